@@ -1,0 +1,637 @@
+Boucle-SDT interface
+====================
+
+This document gives what is seen at the ports and registers of ``sdt_top`` and
+``sdt_lane``. It is the reference for the testbench and the model, so every
+number that a check needs is stated here once.
+
+Conventions
+-----------
+
+Cycles are counted at the rising edge of ``clk_sample`` unless a port belongs
+to ``clk_fabric``. A value "presented in cycle n" is held on the port in the
+cycle that ends with rising edge n, and is captured by that edge. An output
+"high in cycle n" is seen high by a sampler at edge n. Time ``T`` of a frame
+is the cycle in which the word holding the frame's last bit is presented on
+``laneN_data``.
+
+Samples in a word are ordered by bit index: ``laneN_data[0]`` is the oldest
+sample, ``laneN_data[15]`` the newest. A sample position is this index (0 to
+15). The slicer gives 1 for a recessive CAN level or the USB J state, and 0
+for dominant or K. While a USB HS bus is idle the slicer gives a constant
+level (either one).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk_sample``
+     - in
+     -
+     - sample clock, 116 MHz (1.856 GS/s divided by 16)
+   * - ``rst_sample_n``
+     - in
+     - async
+     - sample-domain reset, active low
+   * - ``clk_fabric``
+     - in
+     -
+     - fabric clock, 100 MHz, asynchronous to ``clk_sample``
+   * - ``rst_fabric_n``
+     - in
+     - async
+     - fabric-domain reset, active low
+   * - ``laneN_data[15:0]``
+     - in
+     - sample
+     - 16 samples of lane N (N = 0 to 3)
+   * - ``laneN_valid``
+     - in
+     - sample
+     - the word on ``laneN_data`` holds samples
+   * - ``laneN_ready``
+     - out
+     - sample
+     - high except while the sample domain is in reset
+   * - ``timebase_trigger``
+     - out
+     - sample
+     - one-cycle trigger pulse
+   * - ``timebase_position[3:0]``
+     - out
+     - sample
+     - sample position of the triggering frame's last bit, valid with the pulse
+   * - ``timebase_arm``
+     - in
+     - sample
+     - the timebase accepts a trigger
+   * - ``timebase_holdoff``
+     - in
+     - sample
+     - the timebase is in holdoff; no trigger is given
+   * - ``ahb_*``
+     - in/out
+     - fabric
+     - AHB-Lite slave, 32-bit data, 16-bit address
+   * - ``record_data[63:0]``
+     - out
+     - sample
+     - trigger record
+   * - ``record_valid``
+     - out
+     - sample
+     - ``record_data`` holds a record
+   * - ``record_ready``
+     - in
+     - sample
+     - the fabric takes the record in this cycle
+   * - ``scan_en``
+     - in
+     - both
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - static
+     - test mode: clock gates open, asynchronous resets held inactive
+   * - ``scan_in[20:0]``
+     - in
+     - both
+     - scan chain inputs
+   * - ``scan_out[20:0]``
+     - out
+     - both
+     - scan chain outputs
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. Scan chains 0 to 15
+belong to the lanes (chains ``4N`` to ``4N+3`` in lane N), chains 16 to 19
+to the top's sample domain and chain 20 to the fabric domain. The RTL carries
+the scan ports; chains are stitched in the layout, so the RTL drives the
+top's own ``scan_out[20:16]`` low and passes the lanes' chains through.
+
+Lane input
+~~~~~~~~~~
+
+``laneN_ready`` is high in every cycle in which the sample domain is out of
+reset, so a lane takes one word per cycle and never stalls. A word is taken
+in a cycle with both ``laneN_valid`` and ``laneN_ready`` high. A cycle with
+``laneN_valid`` low carries no samples: the lane's bit clock does not advance
+and the cycle is not counted as a sample time. Frames are timed by cycles, so
+a gap inside a frame delays its events by the gap.
+
+Trigger output
+~~~~~~~~~~~~~~
+
+A frame whose event completes the sequencer's last stage gives a trigger
+request due in cycle ``T + 24``. ``timebase_trigger`` is high in cycle
+``T + 24`` and only then, with ``timebase_position`` equal to the frame's
+last-bit position, if all of these hold:
+
+* ``timebase_arm`` was high and ``timebase_holdoff`` low in cycle ``T + 22``
+  (both are registered at the pin, and the decision is registered at the
+  output);
+* the trigger is armed: after reset, and after each trigger, it becomes armed
+  only once ``timebase_arm`` has been seen low and then high (a trigger needs
+  ``timebase_arm`` seen low in some cycle after the previous trigger, or
+  after reset, and high again by cycle ``T + 22``).
+
+Otherwise the request is dropped. One request waits at a time; a request that
+arrives while another waits is dropped, so the earlier frame wins. A request
+that reaches the output stage after its due cycle (more than 7 cycles of
+merge contention) fires in the next cycle and is counted in
+``TRIGGER_STATUS.late``. ``timebase_position`` holds its last value between
+pulses.
+
+Record port
+~~~~~~~~~~~
+
+``record_valid`` and ``record_data`` come from a register. A record is taken
+in a cycle with ``record_valid`` and ``record_ready`` both high; the next
+record, if any, is presented in the following cycle, so one record can be
+taken every cycle. ``record_ready`` acts on the output register directly and
+is not registered. Records leave in the order written. ``record_valid`` is
+low while the sample domain is in reset, and the queue is empty after it.
+
+AHB-Lite slave
+~~~~~~~~~~~~~~
+
+Only 32-bit single transfers are served. ``ahb_hburst`` and ``ahb_hprot`` are
+ignored. Any other ``ahb_hsize`` than word, and any address that is not a
+register below, ends with an ERROR response. An ERROR response takes two
+cycles as the AHB-Lite protocol requires (``ahb_hreadyout`` low with
+``ahb_hresp`` high, then both high). ``ahb_hsel``, ``ahb_htrans`` and
+``ahb_hready`` set the next ``ahb_hreadyout`` and ``ahb_hresp`` without a pin
+register, so the first data phase of a NONSEQ after IDLE already has its
+wait state.
+
+Every register but ``FABRIC_STATUS`` is in the sample domain. An access to it
+crosses by a four-phase request and acknowledge handshake with address, write
+data and read data held stable while they cross. Its data phase has wait
+states until the acknowledge returns, typically 8 to 12 fabric cycles. A
+write that reaches a lane register or a table takes longer (see the tables
+below).
+
+Lane partition ports
+~~~~~~~~~~~~~~~~~~~~
+
+``sdt_lane`` has ``in_data[15:0]``, ``in_valid`` and ``in_ready`` on its
+north edge, connected straight to ``laneN_data``, ``laneN_valid`` and
+``laneN_ready``. All its other ports face the top on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - function
+   * - ``clk_sample``
+     - in
+     - sample clock
+   * - ``rst_sample_n``
+     - in
+     - the top's synchronized sample reset
+   * - ``event_valid``
+     - out
+     - ``event_data`` holds an event, for one cycle, in cycle ``T + 12``
+   * - ``event_data[63:0]``
+     - out
+     - lane event (see below)
+   * - ``reg_req``
+     - in
+     - one-cycle request of a register access
+   * - ``reg_write``
+     - in
+     - the request is a write
+   * - ``reg_addr[5:0]``
+     - in
+     - word offset of the lane register
+   * - ``reg_wdata[31:0]``
+     - in
+     - write data
+   * - ``reg_ack``
+     - out
+     - one-cycle acknowledge, at least two cycles after the request
+   * - ``reg_rdata[31:0]``
+     - out
+     - read data, valid with ``reg_ack``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - as at the top
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - the lane's four scan chains
+
+The top issues one lane access at a time and holds ``reg_write``,
+``reg_addr`` and ``reg_wdata`` until ``reg_ack``. Both sides register the bus
+at the boundary.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. The top sends its synchronized sample reset to
+each lane, where one more register stage drives the lane's logic, so every
+lane leaves reset in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - sample domain
+     - fabric domain and AHB port
+   * - ``rst_sample_n`` low
+     - every register returns to its reset value, the queue empties,
+       ``laneN_ready``, ``record_valid`` and ``timebase_trigger`` are low, the
+       time counter is cleared; table contents are kept
+     - ``FABRIC_STATUS.sample_reset_seen`` is set; any access but to
+       ``FABRIC_STATUS`` ends with ERROR, including one already waiting
+   * - ``rst_fabric_n`` low
+     - keeps its configuration and keeps decoding, triggering and recording;
+       an access already crossing completes on the sample side
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY; transfers are
+       ignored; ``sample_reset_seen`` is cleared
+   * - first cycle after either reset ends
+     - lanes take words, the time counter counts from 0
+     - an access in the first address phase is served normally
+
+The lane decoders wait for an idle line after reset (11 recessive bits for
+CAN, 8 bit times with no transition for USB), so a frame already under way
+when reset ends is not decoded. The handshake's holding registers have no
+reset, and a new request is raised only when the synchronized acknowledge is
+low, so an access after a fabric reset never pairs with an old acknowledge.
+
+Sample time and events
+----------------------
+
+The time counter is a 32-bit count of ``clk_sample`` cycles, 0 in the first
+cycle after the sample reset ends, and wraps. A lane gives its event exactly
+``L = 12`` cycles after ``T``; the top computes ``T`` as the arrival cycle
+less 12.
+
+Lane event, ``event_data[63:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 63:62
+     - protocol
+     - 0 USB HS, 1 CAN, 2 CAN FD
+   * - 61:60
+     - outcome
+     - 0 good, 1 CRC error, 2 stuff error, 3 form error
+   * - 59:49
+     - identifier
+     - CAN base identifier, or USB token field (address in 6:0, endpoint in
+       10:7); 0 if the frame ended before it was complete
+   * - 48:45
+     - class
+     - qualifier table entry of the identifier; 0 if there is none
+   * - 44:37
+     - hits
+     - pattern ``p`` of the class matched at some offset (bit ``37 + p``)
+   * - 36:34
+     - offset
+     - lowest comparator index with any hit; 0 if there is no hit
+   * - 33:30
+     - position
+     - sample position of the frame's last bit
+   * - 29:26
+     - pid or dlc
+     - USB PID (low nibble) or CAN DLC; 0 if not received
+   * - 25:16
+     - length
+     - data field length in bytes, saturating at 1023
+   * - 15:0
+     - first data
+     - data byte 0 in 15:8, byte 1 in 7:0; 0 where absent
+
+For an outcome other than good, hits, offset, length and first data are 0.
+
+Frames and their last bit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+USB HS (``MODE.protocol`` = 1), after NRZI decoding (a transition is a 0 bit)
+and removal of the 0 bit that follows six 1 bits:
+
+* A packet starts at an edge on an idle line. The SYNC is at least three 0
+  bits and then a 1 bit (12 to 32 bits arrive after hubs); an edge followed by
+  fewer than three 0 bits is ignored.
+* The packet ends at the seventh 1 bit in a row (the end-of-packet stuff
+  violation); that bit is the last bit. The seven bits before it belong to
+  the EOP. If the remaining bit count is not a multiple of 8, the outcome is
+  a stuff error.
+* PID check nibble wrong, or PID 0000: form error.
+* Tokens OUT, IN, SOF, SETUP and PING carry 11 bits and CRC-5 (24 bits after
+  the SYNC); SPLIT carries 19 bits and CRC-5 (32 bits). Other lengths are a
+  form error, a bad CRC-5 a CRC error. The 11-bit field of OUT, IN, SOF,
+  SETUP and PING is the identifier and is kept as the lane's last identifier
+  with its class.
+* DATA0, DATA1, DATA2 and MDATA carry 0 to 1,024 bytes and CRC-16; fewer
+  than 16 bits after the PID is a form error, a bad CRC-16 a CRC error.
+* Handshakes ACK, NAK, STALL, NYET and ERR carry nothing after the PID;
+  anything more is a form error.
+* Data, handshake and SPLIT packets report the last identifier and its class.
+  Only a good token updates them; after reset both are 0.
+* After an error the decoder waits for 8 bit times with no transition.
+
+CAN and CAN FD (``MODE.protocol`` = 2), sampled at the sample point:
+
+* A start of frame is a dominant bit after at least 11 recessive bits.
+* Base and extended formats are decoded; the identifier is the 11-bit base
+  identifier. Remote frames have no data field.
+* Dynamic stuffing from SOF to the end of the CRC (classic) or of the data
+  field (FD); six equal bits there are a stuff error. FD frames have the
+  stuff count (Gray count modulo 8 and parity) with fixed stuff bits, and a
+  fixed stuff bit after every four CRC bits; a fixed stuff bit equal to the
+  bit before it is a stuff error, a wrong stuff count a CRC error.
+* CRC-15 (classic), CRC-17 (FD, up to 16 bytes) or CRC-21 (FD, more); a
+  mismatch is a CRC error.
+* A dominant CRC delimiter, ACK delimiter or EOF bit, or a recessive FD
+  reserved bit after FDF, is a form error. The ACK slot is not checked.
+* The last bit of a good frame is the seventh EOF bit. The last bit of a
+  frame with an error is the bit at which the error is found, and the decoder
+  then waits for 11 recessive bits.
+* With BRS recessive the bit rate changes to the data rate at the sample
+  point of BRS, and back at the sample point of the CRC delimiter, on an
+  error, or on reset.
+
+Pattern comparison
+~~~~~~~~~~~~~~~~~~
+
+Comparator ``k`` (0 to ``COMPARATORS``-1, 4 in this design) compares the
+eight data bytes from ``base + k`` to ``base + k + 7`` with each of the eight
+patterns of the frame's class, where ``base`` is ``COMPARE_BASE``. Byte ``j``
+of a window lies in bits ``8j+7:8j`` of the pattern's value and mask rows
+(byte ``base + k`` in bits 7:0). A byte matches if every bit with mask 1 is
+equal; a byte past the end of the data field matches only if its mask byte is
+0. A pattern hits at offset ``k`` if all eight bytes match. ``hits[p]`` is the
+OR over all offsets. Only good frames with a data field (USB data packets,
+CAN data frames) are compared; others report no hits.
+
+Trigger records
+---------------
+
+An event is recorded if ``CONTROL.record`` is 1 and it passes
+``RECORD_FILTER``, or if it gives a trigger. Event record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - 0 (event record)
+   * - 62
+     - this event completed the sequence (a trigger request, fired or not)
+   * - 61
+     - one or more records were dropped before this one
+   * - 60:59
+     - lane
+   * - 58:57
+     - protocol
+   * - 56:55
+     - outcome
+   * - 54:44
+     - identifier
+   * - 43:40
+     - class
+   * - 39:32
+     - hits
+   * - 31:29
+     - offset
+   * - 28:4
+     - ``T`` bits 24:0
+   * - 3:0
+     - position
+
+Time marker record: bit 63 is 1, bit 62 is 0, bit 61 the dropped flag, bits
+60:48 are 0, bits 47:32 the dropped count (as ``RECORD_STATUS``), and bits
+31:0 the full time of the cycle it was written. A marker is written when
+2\ :sup:`24` cycles have passed since the last record was written, so two
+records in a row are always less than 2\ :sup:`25` cycles apart and software
+rebuilds the upper time bits by counting wraps of bits 28:4.
+
+The queue holds 1,024 records. A record that finds it full is dropped, the
+drop count rises (saturating at 65,535) and the next record written carries
+the dropped flag. Records written in one cycle are at most one; events are
+released one per cycle.
+
+Merge and sequencer
+-------------------
+
+Each lane's event waits in a four-entry FIFO. The merge releases one event
+per cycle: the one with the earliest ``T``, then the lowest position, then
+the lowest lane. With no contention an event is released in the cycle after
+it arrives. A lane whose FIFO is full drops its new event and counts it in
+``RECORD_STATUS.lost``; four lanes of one event per cycle cannot fill it.
+
+The sequencer has ``SEQ_CONTROL.stages`` stages (0 disables it). It starts at
+stage 0. An event released at stage ``s`` matches if its lane, class, outcome
+and hits pass ``STAGE_MATCH[s]``. On a match at the last stage it makes a
+trigger request for that event and returns to stage 0. On a match at an
+earlier stage it moves to stage ``s+1`` and loads a countdown with
+``STAGE_WINDOW[s]``. An event released ``d`` cycles after the event that
+matched stage ``s`` is checked against stage ``s+1`` only if ``d`` is at most
+``STAGE_WINDOW[s]``; once the window has passed the sequencer is back at
+stage 0, and that event is checked against stage 0. An event that does not
+match its stage is ignored.
+
+Registers
+---------
+
+Addresses are byte addresses on ``ahb_haddr``. Every register is 32 bits;
+unlisted bits read 0. RW registers reset to 0 unless stated.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5344_5401
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0 ``record``: record events that pass the filter
+   * - 0x0008
+     - ``FABRIC_STATUS``
+     - RO, W1C
+     - 0 ``sample_reset_seen`` (sticky, write 1 to clear), 1
+       ``sample_in_reset`` (live); served in the fabric domain, also during a
+       sample reset
+   * - 0x000C
+     - ``TIME``
+     - RO
+     - the time counter
+   * - 0x0010
+     - ``RECORD_FILTER``
+     - RW
+     - 3:0 lane mask, 7:4 outcome mask, 31:16 class mask; an event passes if
+       the bits of its lane, outcome and class are all set
+   * - 0x0014
+     - ``RECORD_STATUS``
+     - RO
+     - 15:0 dropped records, 26:16 records queued, 31:28 ``lost`` events
+       (saturating)
+   * - 0x0018
+     - ``TRIGGER_STATUS``
+     - RO
+     - 0 armed, 1 request waiting, 5:4 lane of the last request, 15:8
+       ``late`` (saturating), 31:16 triggers fired (wrapping)
+   * - 0x0024
+     - ``TRIGGER_TIME``
+     - RO
+     - ``T`` of the last trigger request
+   * - 0x0028
+     - ``TRIGGER_EVENT_LO``
+     - RO
+     - bits 31:0 of the lane event of the last trigger request
+   * - 0x002C
+     - ``TRIGGER_EVENT_HI``
+     - RO
+     - bits 63:32 of that event
+   * - 0x0020
+     - ``SEQ_CONTROL``
+     - RW
+     - 2:0 ``stages``, 0 to 4
+   * - 0x0040 + 16s
+     - ``STAGE_MATCH[s]``
+     - RW
+     - 3:0 lane mask, 7:4 outcome mask, 15:8 hit mask (0: any hits, else at
+       least one of these hits), 31:16 class mask
+   * - 0x0044 + 16s
+     - ``STAGE_WINDOW[s]``
+     - RW
+     - 23:0 cycles allowed for stage ``s+1``
+
+Lane registers
+~~~~~~~~~~~~~~
+
+Lane N's registers lie at ``0x0100 * (N+1)`` plus the offset below. They
+cross to the lane over its register bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ``MODE``
+     - RW
+     - 1:0 protocol: 0 off, 1 USB HS, 2 CAN and CAN FD
+   * - 0x04
+     - ``NCO_NOMINAL``
+     - RW
+     - 23:0 phase step per sample at the nominal bit rate, in 2\ :sup:`-24`
+       bit; reset 0x4234F7 (480 Mb/s)
+   * - 0x08
+     - ``NCO_DATA``
+     - RW
+     - 23:0 phase step per sample at the CAN FD data bit rate; reset
+       0x011A7C (8 Mb/s)
+   * - 0x0C
+     - ``SAMPLE_POINT``
+     - RW
+     - 7:0 nominal sample point, 15:8 data sample point, in 1/256 bit; reset
+       0x8080
+   * - 0x10
+     - ``LOOP``
+     - RW
+     - 3:0 proportional shift, 7:4 integral shift; reset 0x62
+   * - 0x14
+     - ``COMPARE_BASE``
+     - RW
+     - 7:0 first data byte compared by comparator 0
+   * - 0x18
+     - ``TABLE_INDEX``
+     - RW
+     - 8 table (0 qualifier, 1 pattern), 7:0 qualifier row, or 6:0 pattern
+       number (``8 * class + p``)
+   * - 0x1C
+     - ``TABLE_COMMAND``
+     - WO
+     - 0 write the staged data to the indexed row or pattern, 1 read it into
+       ``TABLE_DATA``, 2 clear both tables to 0
+   * - 0x20 to 0x2C
+     - ``TABLE_DATA[0..3]``
+     - RW
+     - qualifier row in ``DATA0``; pattern value in ``DATA1:DATA0``, mask in
+       ``DATA3:DATA2``
+   * - 0x30
+     - ``FRAME_COUNT``
+     - RO
+     - 15:0 good frames, 31:16 frames with an error (wrapping)
+   * - 0x34
+     - ``LANE_STATUS``
+     - RO
+     - 0 in a frame, 1 CAN FD data rate, 2 waiting for idle
+
+Qualifier row ``r`` holds the class of identifier ``8r + j`` in bits
+``4j+3:4j``. Pattern ``n`` is stored as value row ``2n`` and mask row
+``2n+1`` of the pattern table. Table contents are not reset; software writes
+them, or clears them with ``TABLE_COMMAND`` bit 2 (256 cycles).
+
+Digital PLL
+~~~~~~~~~~~
+
+The lane keeps a 24-bit phase, one bit period being 2\ :sup:`24`. Each
+sample advances it by the step (``NCO_NOMINAL``, or ``NCO_DATA`` in a CAN FD
+data phase) plus the loop's integral term. A bit centre is picked at the
+first sample at or after the phase passes the sample point (0.5 for USB,
+``SAMPLE_POINT`` for CAN), up to five a word. At each word's first transition
+the phase error is the phase at that sample less half a step; the phase is
+corrected by the error shifted right by the proportional shift, and the
+integral term by the error shifted right by the integral shift. On the first
+edge after an idle line (USB) or at a start of frame (CAN) the phase is set
+as if that edge were a bit boundary halfway between two samples, and the
+integral term is cleared. At the CAN FD rate change the phase is set to the
+new sample point at the bit's sample.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - bank load and table access by software
+     - lookups and bank loads first; a software access waits for at most one
+       bank load (18 cycles) and then takes the table
+   * - pattern write and bank load
+     - the value and mask rows are written in two consecutive cycles; a bank
+       load waits, so a frame sees a pattern entirely old or entirely new
+   * - frame and pattern update
+     - a frame uses the rows as read at its bank load
+   * - record write and record read on one buffer
+     - the write wins; reads run ahead into a two-entry output FIFO
+   * - record and time marker due in one cycle
+     - the record is written; it resets the marker count
+   * - events of several lanes in one cycle
+     - released one per cycle, earliest ``T``, then position, then lane
+   * - trigger request and arm or holdoff
+     - decided by ``timebase_arm`` and ``timebase_holdoff`` in cycle
+       ``T + 22``
+   * - two trigger requests
+     - the first is kept, the second dropped
+   * - AHB access during a sample reset
+     - ERROR, except ``FABRIC_STATUS``
+   * - AHB access during a fabric reset
+     - ignored
