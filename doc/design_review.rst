@@ -1,0 +1,207 @@
+Boucle-SDT design review
+========================
+
+The plan was checked against the specification's requirements before any
+design work, by working concrete cases through it and recomputing its
+budgets. Every finding below came with a case that failed, and each has been
+fixed in the plan (Boucle-SDT design plan) and, where it shows at a port or
+register, in the Boucle-SDT interface.
+
+A test named in the last column is a run of the top-level testbench. A layout
+run is named by its stage. "Not yet" means that nothing covers the finding so
+far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 14 28 8 28 19
+
+   * - no.
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - short data fields never compared
+     - A classic CAN frame with DLC 2, or a 1-byte USB DATA0 right after an
+       IN token. Comparator ``k`` wanted bytes ``base+k`` to ``base+k+7``,
+       and the bank load, about 20 cycles after the identifier, ended after
+       the short packet's data had passed.
+     - serious
+     - The comparison runs at a fixed point after the frame's last bit,
+       bytes past the field mismatch unless masked, the lookup starts before
+       the identifier's CRC, and the lane latency is the constant 12.
+     - ``short_fields``
+   * - 2
+     - digital PLL could not lock inside a 12-bit USB SYNC
+     - A packet behind five hubs on an idle line with a random NCO phase. Its
+       12 SYNC bits last 2.9 words, against a loop of 3 cycles.
+     - serious
+     - The phase is set hard on the first edge after an idle line or at a
+       CAN start of frame, and PI tracking follows.
+     - ``usb_sync``
+   * - 3
+     - CAN FD switched bit rate at the wrong point
+     - 500 kb/s nominal, 8 Mb/s data, sample point 80%, ESI recessive, DLC
+       15. A switch at the centre of BRS comes 4.8 data bits early and gives a
+       stuff error. An error in the data phase was also sampled at the data
+       rate.
+     - serious
+     - The rate changes at the sample point of BRS and back at the sample
+       point of the CRC delimiter, on an error or on reset. Both sample points
+       are registers.
+     - ``canfd_rates``
+   * - 4
+     - two accesses on one alignment buffer
+     - Two records queued after a stall, then ``record_ready`` rises in the
+       cycle a new record arrives. The write of entry 2 and the read of entry
+       0 both need the even buffer.
+     - serious
+     - A write always takes the buffer, and reads run ahead into a two-entry
+       output FIFO. The plan no longer promises a read in every cycle.
+     - ``record_stall``
+   * - 5
+     - AHB-Lite slave could not insert a wait state or ERROR
+     - IDLE followed by a NONSEQ read. With ``ahb_hsel``, ``ahb_htrans`` and
+       ``ahb_hready`` behind pin registers, ``ahb_hreadyout`` for the data
+       phase is fixed before the slave has seen the transfer.
+     - serious
+     - Those three inputs set the next ``ahb_hreadyout`` and ``ahb_hresp``
+       without a pin register. Every other input keeps its pin register.
+     - ``ahb``
+   * - 6
+     - one Metal1 rail in five could not reach the grid
+     - Metal1 and Metal5 both run horizontally, and rails 3.78 um apart meet
+       reserved tracks every 2.1 um, so one rail in five lies under a
+       reserved track where no via may land. The installed flow also made
+       Metal5 tracks at 0.48 um instead of the LEF's 0.42 um.
+     - serious
+     - The via stack of such a rail jogs on a short Metal4 segment into a
+       free window. Straps stay on Metal5 and TopMetal1, and Metal5 tracks
+       are created at 0.42 um.
+     - not yet (grid check and manufacturability check on the first routed
+       DEF of each level)
+   * - 7
+     - trigger latency moved with merge contention
+     - Frames end in the same word on all four lanes, and lane 3's event
+       completes the sequence. The trigger left 3 cycles (48 samples) late,
+       which the 4-bit position cannot correct.
+     - moderate
+     - The trigger fires exactly 24 cycles after the word holding the last
+       bit, which absorbs up to 7 cycles of contention.
+     - ``contention``
+   * - 8
+     - 64-bit record could not hold a 32-bit time and the event
+     - 36 bits of time and position and about 32 bits of event exceed 64.
+     - moderate
+     - The record carries time bits 24:0, and a time marker with the full
+       time is written after 2\ :sup:`24` cycles with no record.
+     - not yet (the rollover is too far out for a short run, so a marker
+       check in the testbench or a formal proof is needed)
+   * - 9
+     - registered ``record_ready`` duplicated records
+     - Ready high with two records queued. The block sees the first
+       acceptance one cycle late and presents the same record twice.
+     - moderate
+     - ``record_ready`` enables the record output register directly.
+     - ``record_stall``
+   * - 10
+     - two triggers around one arm
+     - Two qualifying events released in consecutive cycles gave two pulses
+       before the timebase's holdoff arrived.
+     - moderate
+     - One trigger per arm. A new trigger needs ``timebase_arm`` seen low and
+       then high again.
+     - ``trigger_arm``
+   * - 11
+     - fabric reset in mid-handshake could corrupt or lose an access
+     - A fabric reset after the request has been synchronized. The holding
+       registers were cleared to zero, or a short reset left the old
+       acknowledge high for the next access.
+     - moderate
+     - The handshake's holding registers are not reset, and a new request
+       waits until the synchronized acknowledge is low.
+     - ``reset_fabric``
+   * - 12
+     - configuration read back wrong after a sample reset
+     - A fabric-side copy kept the programmed values while the sample side
+       ran on its reset values.
+     - moderate
+     - The configuration is kept in the sample domain alone, and reads cross
+       the handshake. A sticky bit on the fabric side records that the sample
+       domain was reset.
+     - ``ahb``, ``reset_sample``
+   * - 13
+     - decoder restarted too soon after a reset or an error
+     - Sample reset released inside a CAN data field, and the next edge was
+       taken as a start of frame.
+     - moderate
+     - After a reset or an error, CAN waits for 11 recessive bits and USB
+       for an idle line.
+     - ``reset_sample``, ``errors``
+   * - 14
+     - hold into the SRAM inputs under-budgeted
+     - At the slow corner the data and bit-mask pins need about 1.06 ns of
+       hold (up to 1.22 ns at a slow clock edge), not 0.85 ns. A flop at the
+       pins misses by about 0.8 ns, and about 1,100 macro inputs are
+       affected.
+     - moderate
+     - Every macro's clock pin leads the registers around it by about 1 ns,
+       which also gives the read path that much more time.
+     - not yet (hold at both corners after the clock tree, with the hold
+       buffer count of each level)
+   * - 15
+     - lane SRAM column fitted only with margins below the flow's defaults
+     - 1,201 um of stacked macros in a 1,218 um partition, against 17.5 um
+       core margins and 40 um halos.
+     - moderate
+     - Halos are set per side. One column is used only in a partition at
+       least 1,209.6 um tall, and the lane is made exactly that tall.
+     - floorplan check (``flow/check_floorplan.py``) on the placement run
+   * - 16
+     - the top's utilization counted the channels
+     - The channels carry only routing and repeaters, so the strip alone ran
+       at 63%.
+     - moderate
+     - The 54% is measured over the strip alone, which makes the die larger
+       (3,175.2 by 1,587.6 um in the plan).
+     - floorplan check (``flow/check_floorplan.py``) on the placement run
+   * - 17
+     - lane clock entered far from the boundary registers
+     - A clock pin on the lane's north edge put about 1.3 ns of insertion
+       between the top's registers and the lane's south-edge registers.
+     - moderate
+     - Every lane pin except the lane inputs is on the south edge, and the
+       top's clock tree takes each partition's insertion delay from its
+       routed run.
+     - not yet (flat timing of the hierarchy at both corners)
+   * - 18
+     - timestamp clear and wrap
+     - A counter clear between two sequencer stages, or a quiet gap of 37 s,
+       fired or missed a window.
+     - minor
+     - The counter is cleared only by the sample reset, the merge orders by
+       arrival, and each stage window is a countdown that expires.
+     - ``seq_window``
+   * - 19
+     - half-written patterns
+     - A value row and a mask row written as four bus writes while frames
+       load the bank.
+     - minor
+     - A whole pattern is staged and written in two consecutive cycles, with
+       bank loads held off meanwhile.
+     - ``seq_window``
+   * - 20
+     - AHB address range could not map the tables
+     - Four lanes of 3 KB of tables against a 4 KB register window.
+     - minor
+     - The tables are reached indirectly through a window of registers in
+       each lane.
+     - ``ahb``
+   * - 21
+     - padding rule read too narrowly
+     - ``sg13g2_nand2_1`` has three signal pins but five pins in its LEF.
+     - minor
+     - Supply pins are counted, so every gate of two inputs or more is
+       padded, about 35,000 um\ :sup:`2` a lane.
+     - not yet (manufacturability check on the routed DEF)

@@ -1,0 +1,642 @@
+Boucle-SDT design plan
+======================
+
+Boucle-SDT is the serial-bus decode trigger of the oscilloscope's acquisition
+ASIC. It watches the four digital probe lanes, decodes USB 2.0 high-speed and
+CAN FD frames on each of them, classifies every frame by its identifier and
+data, and fires the scope's trigger a fixed 24 sample-clock cycles after the
+word that holds the frame's last bit. A 64-bit record of each qualified frame
+goes out to the fabric. The block is built in IHP SG13G2 and runs at 116 MHz.
+
+Ports, formats, registers and the outcome of requests that meet are
+specified in the Boucle-SDT interface and are not repeated here.
+
+Hierarchy
+---------
+
+The design has two levels. ``sdt_lane`` is a hardened partition that is laid
+out once and placed four times (``u_lane0`` to ``u_lane3``). ``sdt_top`` holds
+the four partitions and the logic that combines them: the merge, the
+sequencer, the trigger and record outputs, the record queue with its two
+alignment buffers, and the AHB-Lite register slave.
+
+============ ========= ======= ==========================================
+level        instances SRAMs   planned standard cells
+============ ========= ======= ==========================================
+``sdt_lane`` 4         2 each  16,000 each, with ``COMPARATORS`` = 4
+``sdt_top``  1         2       13,000 of its own
+============ ========= ======= ==========================================
+
+``COMPARATORS`` is the parameter that moves the lane's size most. Each
+comparator is eight 64-bit masked equality trees, about 1,100 cells. It is set
+after the first synthesis to the value (2 to 8) that brings a lane nearest
+16,000 cells, and the interface is written for 4.
+
+Clocks, resets and modes
+------------------------
+
+Two clocks enter the block, and neither is divided inside it. ``clk_sample``
+is 1.856 GS/s divided by 16 outside the block, and every partition receives
+it at its own clock pin. ``clk_fabric`` runs the AHB-Lite slave and is
+asynchronous to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period (ns)
+     - setup uncertainty (ns)
+     - hold uncertainty (ns)
+     - logic
+   * - ``clk_sample``
+     - func
+     - 8.62
+     - 0.259
+     - 0.05
+     - lanes, merge, sequencer, trigger, records, configuration
+   * - ``clk_fabric``
+     - func
+     - 10.0
+     - 0.300
+     - 0.05
+     - AHB-Lite slave and its half of the handshake
+   * - both
+     - shift
+     - 20.0
+     - 0.600
+     - 0.05
+     - scan chains
+
+The setup uncertainty is 3% of the period. Setup is signed off at the slow
+corner (1.08 V, 125 C) with 5% OCV, and hold at the slow and fast corners.
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, every clock gate is
+open and ``test_mode`` holds the asynchronous resets inactive. The tester
+drives both clock ports at 20 ns. Each of the 21 chains stays inside one clock
+domain (four per lane, four in the top's sample domain, one in the fabric
+domain), so no lockup latches are needed. A chain never ends on the first
+stage of a synchronizer. Clock gates, synchronizers and SRAMs sit behind
+wrappers, and the bank's 1,024 row flops are gated in 16 groups, one per row
+register. Synthesis infers further gates.
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. The top sends its synchronized
+sample reset to each partition's ``rst_sample_n`` pin on the south edge,
+where one more register stage, cleared asynchronously by it, drives the
+lane's logic. Every lane therefore leaves reset in the same cycle, and each
+recovery path stays inside one partition. What each domain does while the
+other is in reset is listed in the Boucle-SDT interface, Resets. The
+important points for the design are that configuration lives only in the
+sample domain, that the handshake's holding registers have no reset, and that
+a new request is raised only while the synchronized acknowledge is low.
+
+The only crossing is the AHB access to the sample domain. Address, write data
+and read data are held stable while a four-phase request and acknowledge pass
+through two-stage synchronizers, so the data is a qualified crossing and
+needs no synchronizer of its own. ``FABRIC_STATUS`` reads a synchronized copy
+of the sample reset.
+
+Lane pipeline
+-------------
+
+A lane takes one 16-sample word per cycle and never stalls. At 480 Mb/s a bit
+lasts 1856 / 480 = 3.87 samples, so a word carries 4.14 bits and the digital
+PLL picks at most five bit centres per word. At the CAN FD data rate of
+8 Mb/s a bit lasts 14.5 words.
+
+Cycles below are counted from ``T``, the cycle in which the word holding the
+frame's last bit is presented, and give the cycle in which a stage's result
+is held in its register.
+
+===================== ====== ========= =========================================
+stage                 cycles result in job
+===================== ====== ========= =========================================
+input register        1      T+1       captures ``in_data`` at the north edge
+digital PLL           3      T+4       phase detector, PI loop filter and NCO
+bit decoder           2      T+6       NRZI, unstuffing, framing of up to five bits, CRC
+frame alignment       3      T+9       carries the frame's fields and marks the window bytes inside the data field
+comparators           1      T+10      ``COMPARATORS`` windows against the eight patterns of the class
+event                 2      T+12      hits, offset, lane event at the south-edge register
+===================== ====== ========= =========================================
+
+The lane latency is therefore the constant ``L`` = 12 for every protocol,
+frame length and outcome, and the top recovers ``T`` as the arrival cycle
+less 12. Because the latency never varies, events from the four lanes arrive
+at the top in the order of their ``T``.
+
+The framing stage updates its state for up to five bits in one cycle. This
+loop is the longest in the lane and is written and synthesized first.
+
+Two table reads run beside the main path. The qualifier lookup starts as
+soon as the identifier's last bit is decoded, before its CRC is checked, and
+gives the class 3 cycles later. The bank load then reads the class's sixteen
+pattern rows from the 256x64 table and ends 18 cycles after it starts. The
+two take 21 cycles, and the comparators take the bank 4 cycles after the
+frame's end is decoded, so the identifier must end at least 21 - 4 = 17 words
+(about 70 bit times at 480 Mb/s) before the frame's last bit. CAN frames are
+far longer than this. The tight case is a USB data packet, which is compared
+with the class of the last token (see Known risks).
+
+Top pipeline and trigger latency
+--------------------------------
+
+Each lane's event waits in a four-entry FIFO, and the merge releases one
+event per cycle in the order given in the Boucle-SDT interface, Merge and
+sequencer. The sequencer has up to four stages with a 24-bit window each, and
+the timestamp is a free-running 32-bit count of ``clk_sample`` that only the
+sample reset clears.
+
+The trigger output stage sits at the east edge and holds each request until
+its due cycle ``T+24``, so the trigger time does not depend on which lane
+fired or on merge contention. It decides from ``timebase_arm`` and
+``timebase_holdoff`` as registered at their pins in cycle ``T+22``, as the
+Boucle-SDT interface, Trigger output, describes.
+
+================================================ ====== =========
+stage                                            cycles result in
+================================================ ====== =========
+lane, word with the last bit to ``event_valid``  12     T+12
+top input register                               1      T+13
+merge select                                     1      T+14
+sequencer                                        2      T+16
+request register at the east edge                1      T+17
+wait for the due cycle (contention slack)        7      T+24
+total                                            24
+================================================ ====== =========
+
+The specification's limit is 32 cycles, which leaves 8 cycles of margin. The
+7 cycles of slack cover more contention than the lanes can produce. Even a
+malformed USB packet (three 0 bits and then seven 1 bits) and the 8 idle bit
+times that must follow it span 18 bit times, or 4.3 words, so a lane gives
+at most one event every 4 cycles. Four lanes whose frames end in the same
+word then queue four events, the last of which waits 3 cycles, and the queue
+is empty again before the next four can arrive. A request that still reaches
+the output stage after its due cycle fires one cycle late and is counted
+(``TRIGGER_STATUS.late``).
+
+The testbench measures the latency of every trigger from the cycle the last
+bit was presented and prints ``FIGURE trigger_latency_cycles N``, the largest
+uncontended value (24 expected). In the sustained workload it prints
+``FIGURE lane_words_per_cycle X``, the words accepted per lane per cycle,
+which must be 1.0.
+
+Records and time
+~~~~~~~~~~~~~~~~
+
+The record layout is fixed in the Boucle-SDT interface, Trigger records. An
+event record carries bits 24:0 of ``T``, and this field wraps every
+2\ :sup:`25` cycles (0.29 s). The queue writes a time marker, which carries
+the full 32-bit time, whenever 2\ :sup:`24` cycles (0.14 s) pass with no
+record written. A marker counts as a record for this rule, so markers repeat
+every 0.14 s on a quiet bus, and two records written in a row are always
+less than 2\ :sup:`25` cycles apart. Software rebuilds the upper time bits by
+adding 2\ :sup:`25` each time the field goes backwards.
+
+Note that a marker holds the cycle in which it was written, while an event
+record holds the frame's ``T``, which precedes the record's write by the
+pipeline and any contention. The first record after a marker can therefore
+show a time a few cycles earlier than the marker, and software takes the
+candidate nearest to its last reference time. The 32-bit counter itself
+wraps after 2\ :sup:`32` / 116 MHz = 37 s.
+
+A marker that finds the queue full is dropped and counted like any record,
+and its cycle still restarts the 2\ :sup:`24` count. The drop count thus
+rises by one per 0.14 s while the fabric holds the queue full, instead of
+once per cycle.
+
+Memories
+--------
+
+A wrapper around each macro ties off the BIST port and holds ``A_DLY`` at 1.
+The read data goes straight into flops beside the macro's pins, with no
+logic in between.
+
+========== ===================================== =============== ===== =====
+table      macro                                 size (um)       per   count
+========== ===================================== =============== ===== =====
+qualifier  ``RM_IHPSG13_1P_256x32_c2_bm_bist``   416.64 x 118.78 lane  4
+pattern    ``RM_IHPSG13_1P_256x64_c2_bm_bist``   784.48 x 118.78 lane  4
+alignment  ``RM_IHPSG13_1P_512x64_c2_bm_bist``   784.48 x 191.34 top   2
+========== ===================================== =============== ===== =====
+
+The figures below are read from the kit's Liberty views at a clock slew of
+0.11 ns, data slews of 0.03 to 0.11 ns and a 10 fF load on ``A_DOUT``. The
+worst of rise and fall is given. Control means ``A_MEN``, ``A_WEN`` and
+``A_REN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - read, slow
+     - read, fast
+     - setup, slow (address, data, control)
+     - hold, slow (address, data, control)
+     - hold, fast (address, data, control)
+     - hold, slow, table maximum (address, data)
+   * - 256x32
+     - 5.19
+     - 1.90
+     - -0.60, -0.69, 0.45
+     - 0.92, 0.92, 0.48
+     - 0.38, 0.36, 0.23
+     - 1.38, 1.08
+   * - 256x64
+     - 5.22
+     - 1.91
+     - -0.60, -0.77, 0.45
+     - 0.92, 1.06, 0.48
+     - 0.38, 0.41, 0.23
+     - 1.38, 1.22
+   * - 512x64
+     - 6.48
+     - 2.37
+     - -0.60, -0.77, 0.45
+     - 0.92, 1.06, 0.48
+     - 0.38, 0.41, 0.23
+     - 1.38, 1.22
+
+All times are in ns. Slow is 1.08 V and 125 C, fast is 1.32 V and -55 C for
+the macros (the cells' fast view is at -40 C). The last column is the
+largest address and data hold anywhere in the table, which occurs only with
+a clock slew of 0.6 ns. With the clock slew at a macro held below 0.2 ns, the
+data hold stays under 1.09 ns.
+
+The hold at the data and bit-mask pins is the problem. A flop placed at the
+pins launches in about 0.30 ns at the slow corner, which misses a 1.06 ns
+hold by 0.81 ns once the 0.05 ns hold uncertainty is added. Counting
+address, data, bit-mask and control pins, the block has about 1,100 macro
+inputs (214 per lane and 140 per alignment buffer). We therefore clock every macro early. The macro's clock pin is
+driven from the first level of its partition's clock tree while the
+registers around it sit at the tree's full depth, with a lead of 1.0 ns at
+the slow corner as the target. The lead moves time from the write side of
+the macro, where setup is negative or small, to the read side.
+
+================================================ ============= ===============
+slow-corner budget                               no lead (ns)  1.0 ns lead (ns)
+================================================ ============= ===============
+512x64 read: 8.62 - 0.26 - 1.05 x 6.48 - 0.15    1.41          2.41
+256x64 read: 8.62 - 0.26 - 1.05 x 5.22 - 0.15    2.73          3.73
+256x32 read: 8.62 - 0.26 - 1.05 x 5.19 - 0.15    2.76          3.76
+write side, control pins: 8.62 - 0.26 - 0.45     7.91          6.91
+data hold, flop at the pins: 0.30 - 1.06 - 0.05  -0.81         +0.19
+================================================ ============= ===============
+
+The read rows give what is left after the read with 5% OCV and 0.15 ns for
+the capture flop's setup and wire. The write row is the time left for
+clock-to-output, logic and wire into the macro. At the fast corner the cells
+are about 2.1 times faster (a ``sg13g2_buf_1`` takes 0.10 ns against
+0.21 ns), so the lead shrinks to about 0.48 ns, and a flop launching in
+0.15 ns meets the 0.41 ns hold with 0.17 ns to spare. Where the tree cannot
+give the full lead, the shortfall is closed with hold buffers, and the run
+record gives the hold buffer count per level.
+
+Timing budgets
+--------------
+
+A register-to-register path in the sample domain has 8.62 - 0.259 =
+8.36 ns, less 5% OCV on the path. The top's ports take the budgets below,
+where "inside" is what is left for the block after the external delay and
+the setup uncertainty at the slow corner.
+
+======================== ========= ================== ===========
+interface                clock     external (ns)      inside (ns)
+======================== ========= ================== ===========
+lane inputs (north)      sample    45%, 3.88          4.48
+``laneN_ready``          sample    50%, 4.31          4.05
+timebase, both ways      sample    65%, 5.60          2.76
+record port, both ways   sample    50%, 4.31          4.05
+AHB inputs               fabric    45%, 4.50          5.20
+AHB outputs              fabric    50%, 5.00          4.70
+every port in shift      both      30% of 20, 6.00    13.40
+======================== ========= ================== ===========
+
+The timebase output is the tight one. Its 2.76 ns must hold the clock
+insertion delay to the east-edge register, the register's clock-to-output
+(about 0.43 ns) and the buffer and wire to the pin (about 0.3 ns), so the
+top's tree must reach that register within about 2.0 ns at the slow corner.
+The sequencer sits in the middle of the strip, 1.5 mm from the east edge,
+and gets a whole cycle for the wire to the request register.
+
+``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` set the next
+``ahb_hreadyout`` and ``ahb_hresp`` without a pin register, and
+``record_ready`` enables the record output register directly. Both paths
+have more than 4 ns for a buffer tree and a few gates. Every other
+functional input is captured next to its pin, and every functional output
+leaves from a register next to its pin.
+
+Both sides of the lane boundary are registered. The partition's own port
+budgets are set in its constraints from these figures and are checked by
+flat timing of the whole hierarchy. The top's clock tree takes each
+partition's clock-pin insertion delay from the partition's routed run, and
+the partition's clock pin is on the south edge next to the registers that
+face the top.
+
+Floorplan
+---------
+
+All cell-based figures in this section are estimates from the planned cell
+counts (16,000 a lane, 13,000 for the top, about 20 um\ :sup:`2` a cell after
+scan insertion). They will be redone from the first synthesis. Utilization
+here means standard-cell and macro area over core area at the floorplan.
+
+The outline is a 2:1 rectangle with the four partitions in a row along the
+north edge, lane 0 at the west, and the top's own logic in a strip along the
+south edge. Partitions are placed on an 18.9 um grid in y, and their height
+is a multiple of it. 18.9 um is the least common multiple of the row height
+(3.78 um) and the period of the reserved Metal5 tracks (2.1 um), so a
+partition sees the same row phase and the same reserved tracks in its own
+frame as in the top's.
+
+Lane partition
+~~~~~~~~~~~~~~
+
+The lane's two macros are stacked in one column along the west edge, turned
+R90 so that their pins face east into the logic, because the 784.48 um macro
+is wider than the partition. The qualifier table is at the north end, near
+the decoder, and the pattern table below it, beside the bank and the
+comparators. The column needs 416.64 + 784.48 = 1,201.12 um, so the smallest
+partition height on the 18.9 um grid that holds it is 64 x 18.9 = 1,209.6 um.
+The 8.48 um left over is split as 2.12 um at each end and 4.24 um between the
+macros. A partition one grid step lower (1,190.7 um) would need a second
+column.
+
+========================================= ===================================
+quantity                                  value
+========================================= ===================================
+standard cells                            16,000 x 20 = 320,000 um\ :sup:`2`
+macros                                    49,488 + 93,181 = 142,669 um\ :sup:`2`
+core area at 52%                          462,669 / 0.52 = 889,748 um\ :sup:`2`
+height                                    64 x 18.9 = 1,209.6 um (320 rows)
+width                                     889,748 / 1,209.6 = 735.6, rounded to 736.32 um (1,534 sites)
+utilization                               462,669 / 890,653 = 51.9%
+SRAM column with halos                    4.32 + 118.78 + 10.08 = 133.18 um wide
+logic area                                602.9 x 1,209.6 = 729,558 um\ :sup:`2`
+========================================= ===================================
+
+The halo is 4.32 um on the west side, which has no pins, and 10.08 um on the
+pin side, which is enough to bring the 346 signal pins of the 256x64 macro
+(one every 2.3 um) out on Metal2 and Metal3. The read-data flops and any hold
+buffers go in the first rows east of the halo. The decode pipeline is placed
+at the north, near the lane inputs, the bank and comparators beside the
+pattern table, and the event builder and register bus at the south edge.
+
+Top
+~~~
+
+The strip runs under the whole row of partitions. Its width is the row's
+width, four partitions and three channels of 39.84 um (83 sites, within the
+specification's 40 um). The channels hold routing and repeaters and nothing
+else.
+
+========================================= ===================================
+quantity                                  value
+========================================= ===================================
+standard cells                            13,000 x 20 = 260,000 um\ :sup:`2`
+alignment buffers                         2 x 150,102 = 300,205 um\ :sup:`2`
+strip area at 54%                         560,205 / 0.54 = 1,037,416 um\ :sup:`2`
+strip width                               4 x 736.32 + 3 x 39.84 = 3,064.80 um
+strip height                              1,037,416 / 3,064.80 = 338.5, rounded to 340.2 um (90 rows)
+utilization of the strip                  560,205 / 1,042,645 = 53.7%
+core height                               340.2 + 1,209.6 = 1,549.8 um
+die height, 18.9 um margin north, south   1,587.6 um
+die width, 2:1                            3,175.2 um, leaving 55.2 um at west and east
+die area                                  5.04 mm\ :sup:`2`
+========================================= ===================================
+
+The top's utilization is measured over the strip alone, because the channels
+and the margins cannot take its logic. With 18.9 um margins at the north and
+south, the three targets (2:1, 52% and 54%) fix the die at 3,175.2 by
+1,587.6 um, which is 110.4 um wider than the row of partitions. This spare
+width stays in the margins at the west and east edges, where the supply
+enters and the scan and timebase pins are.
+
+================ ====================== =====================================
+instance         lower-left corner (um) size (um)
+================ ====================== =====================================
+``u_lane0``      55.20, 359.10          736.32 x 1,209.6
+``u_lane1``      831.36, 359.10         736.32 x 1,209.6
+``u_lane2``      1,607.52, 359.10       736.32 x 1,209.6
+``u_lane3``      2,383.68, 359.10       736.32 x 1,209.6
+core             55.20, 18.90           3,064.80 x 1,549.8
+================ ====================== =====================================
+
+The partitions' y origin, 359.1 um, is 19 x 18.9. The alignment buffers are
+flush with the south edge of the core at its west and east ends, mirrored
+(MX) so that their pins face north into the strip, with 148.9 um of strip
+above each. The merge and the sequencer are placed mid-strip. The trigger
+output stage goes to the east edge above the east buffer, the AHB slave and
+its pins under lane 1, and the record port under lane 2.
+
+Pins
+~~~~
+
+Horizontal edges carry pins on Metal2 or Metal4 (0.48 um pitch) and vertical
+edges on Metal3 (0.42 um pitch). Every edge has far more room than it needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - length used (um)
+   * - top north
+     - ``laneN_data``, ``laneN_valid``, ``laneN_ready``
+     - 72
+     - 4 x 603, above each lane's logic
+   * - top east
+     - timebase
+     - 7
+     - 139, above the east buffer
+   * - top south
+     - AHB (97), record (66), clocks and resets (4)
+     - 167
+     - 717 under lane 1 and 717 under lane 2
+   * - top west
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 44
+     - 139, above the west buffer
+   * - lane north
+     - ``in_data``, ``in_valid``, ``in_ready``
+     - 18
+     - 603, east of the SRAM column
+   * - lane south
+     - clock, reset, event, register bus, scan
+     - 150
+     - 603, east of the SRAM column
+
+The densest edge is the lane's south edge, with one pin every 4.0 um, which
+is 8 tracks of 0.48 um per pin.
+
+Figures to be measured
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sizes above follow from the estimates in this table. Each one is
+replaced by its measured value, and the sizes are derived again, once the
+first synthesis has run.
+
+====================================== ================== ========================================
+figure                                 estimate           measured
+====================================== ================== ========================================
+cells per lane                         16,000             to be updated from the first synthesis
+cells in the top                       13,000             to be updated from the first synthesis
+cell area after scan insertion         20 um\ :sup:`2`    to be updated from the first synthesis
+padded cells                           60%                to be updated from the first synthesis
+``COMPARATORS``                        4                  to be updated from the first synthesis
+block power, every cell switching      200 mW             to be updated from the first synthesis
+====================================== ================== ========================================
+
+Power plan and IR drop
+----------------------
+
+The specification's static drop limit is 3% per rail. The two levels' drops
+add, so the limit is shared as 1.5% in the partition and 1.5% in the top, 18 mV
+each at 1.20 V. The partition is analysed with its supply at its TopMetal1
+pins. The top is analysed with each partition as a load at the same pins, so
+a lane cell sees the sum of the two.
+
+=========== ============================== ======================================
+level       layers                         use
+=========== ============================== ======================================
+partition   Metal1                         rails along the rows, 0.44 um
+partition   Metal5                         straps over the SRAM column, 1.4 um, in free windows
+partition   TopMetal1                      vertical straps at 75.6 um (4 x 18.9), also the pins
+top         Metal1, Metal5, TopMetal1      as in the partition, in the strip
+top         TopMetal2                      horizontal straps across the die at 75.6 um, 10 um wide
+=========== ============================== ======================================
+
+Each rail is joined to every TopMetal1 strap it crosses by a via stack. Metal5
+runs horizontally like the rails, so only the straps over the macros use it.
+There they lie over the macros' Metal4 supply stripes (2.81 um wide at
+11.24 um pitch). Wherever such a stripe lies, it overlaps a free Metal5
+window by at least 1.06 um, which is room for the vias. The macros' supply
+pins are named ``VDD!``, ``VSS!`` and ``VDDARRAY!``, and the global
+connections must match them, with ``VDDARRAY!`` on VDD.
+
+For sizing we take an upper estimate of the power in which every cell
+switches every cycle at about 20 fJ a transition. That gives 37 mW a lane and
+30 mW in the top, about 200 mW for the block with the macros. The power
+figures will be updated from the workload's activity after the first
+synthesis.
+
+Supply reaches the top through both ends of each TopMetal2 strap, at the
+die's west and east edges. A strap fed from both ends with an evenly spread load drops
+``I R / 8`` at its middle. A 10 um strap across 3,175 um has
+R = 0.0145 x 3,175 / 10 = 4.6 ohm, and with 170 mA shared by 21 VDD straps
+(8.1 mA each) it drops 4.7 mV. The stock 2.2 um strap would have 20.9 ohm and
+drop 21 mV, more than the whole 18 mV, which is why the straps are wider.
+
+The rails are no concern. A 0.44 um Metal1 rail has 0.31 ohm per um, and fed
+every 75.6 um it drops 0.31 x 75.6\ :sup:`2` / 8 = 219 ohm um times its
+current per um. A VDD rail feeds the two rows beside it, 7.56 um\ :sup:`2`
+per um of rail, which at 37 mW over the lane's logic area is 0.32 uA per um,
+so the rail drops 0.07 mV. Electromigration is checked with the analysis'
+currents against the technology LEF's DC limits (1 mA/um on Metal1, 2 on
+Metal5, 15 on TopMetal1 and 16 on TopMetal2).
+
+Routing uses Metal1 to Metal5 at both levels, with Metal5 tracks created at
+the LEF's 0.42 um pitch (the installed flow would make them at 0.48 um).
+At the top, only TopMetal2 crosses the partitions.
+
+Manufacturability rules
+-----------------------
+
+The product's three rules are applied by a script that reads the installed
+kit at build time, and a second script checks the routed DEF of every level
+and passes only with zero exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - how it is applied
+     - what the check of the routed DEF requires
+   * - clock nets on Metal4 and Metal5 at double width and spacing
+     - a non-default rule of 0.40 um width and 0.42 um spacing (twice the
+       LEF's 0.20 and 0.21) on both layers, with routing limited to them, on
+       every clock net from the root to the inputs of the last buffer level
+     - every wire of a clock net that drives a clock buffer, inverter or
+       gate is on Metal4 or Metal5 at the rule's width and spacing
+   * - one site of padding
+     - placement padding of one site (0.48 um) on each side of every
+       flip-flop and every master whose LEF has five or more pins, supply
+       pins counted
+     - the sites beside each such cell hold no logic cell
+   * - every fifth Metal5 track reserved
+     - routing and fill blockages on each reserved track, and a power grid
+       that places no strap or via landing on one
+     - no Metal5 shape within 0.31 um of a reserved track's centre line
+
+Leaf nets, from the last buffer level to the register and macro clock pins,
+use the default rule. A clock wire still needs a short via stack down to
+each buffer's Metal1 pin, and the check allows those stacks.
+
+Counting supply pins makes the padding rule hold however "pins" is read. It
+pads every gate of two inputs or more (``sg13g2_nand2_1`` has A, B, Y, VDD
+and VSS), while inverters, buffers, delay cells, tie and fill cells stay
+unpadded. A padded cell costs 2 x 0.48 x 3.78 = 3.63 um\ :sup:`2`. If 60% of
+the cells are padded, that is about 35,000 um\ :sup:`2` a lane and
+28,000 um\ :sup:`2` in the top. In the lane it raises the density of the
+logic area from 320,000 / 729,558 = 43.9% to 48.6%. Fill cells go into the
+padding sites after routing and do not count as neighbours.
+
+The reserved tracks are every fifth Metal5 track of the top's grid, so their
+centre lines lie at y = 2.1 k um from the die's origin and cross the whole
+outline. A minimum-width bus wire (0.20 um) on such a track needs 0.21 um of
+spacing to a narrow shape and 0.24 um to one 0.39 um wide or more. No
+shape of ours may therefore come within 0.31 um of the centre line, or
+0.34 um for a wide one. This leaves windows of 2.1 - 2 x 0.34 = 1.42 um for
+straps, and the straps are 1.4 um wide. For signals, four of every five
+tracks stay free. A double-width clock wire on Metal5 must keep its 0.42 um
+spacing from the reserved wire, so its centre lies at least
+0.10 + 0.42 + 0.20 = 0.72 um from the track. That allows one clock wire per
+window, and it takes three of the window's four free tracks.
+
+Rows are 3.78 um apart, and 5 x 3.78 = 9 x 2.1 = 18.9 um, so the rails of five
+rows fall on the five different 0.42 um positions within one 2.1 um period.
+Whatever the row offset, one rail in five lies under a reserved track, where
+its via stack cannot land on Metal5. The stack of such a rail jogs on a short
+Metal4 segment, under 1 um, into the nearest free window and rises from
+there to TopMetal1.
+
+Verification and checks
+-----------------------
+
+The sign-off command checks each level in both modes at every corner. The
+project's own scripts cover what it does not measure: a scan shift
+simulation through every chain, a short four-state simulation in which no
+control output is unknown after reset, flat timing of the whole hierarchy
+with each level's parasitics, the manufacturability check, the floorplan
+check (utilization, channel widths, halos, pin sides, macro orientation, scan
+chains and routing layers), electromigration, and the trigger latency. The
+review findings and the test or run that covers each one are listed in the
+Boucle-SDT design review.
+
+Known risks
+-----------
+
+* The trigger output has about 2.8 ns inside the block, and its request
+  starts in the sequencer, which is fed by all four partitions and placed
+  1.5 mm from the east edge. The request is registered at the east edge a
+  whole cycle earlier, so only the tree's insertion and the output register
+  count against the budget.
+* Along the lane's west edge the SRAM column takes Metal1 to Metal4 and
+  brings all its pins out on one side. Padding and the reserved Metal5
+  tracks reduce routing in the same region.
+* The framing loop for five bits in one cycle is the lane's longest path.
+* If the early macro clock is not built, about 1,100 SRAM input pins need
+  hold repair.
+* The bank must be loaded about 17 words before the frame's last bit. An IN
+  token followed after the 8-bit minimum turnaround by a zero-length DATA
+  packet with a 12-bit SYNC gives only 5 + 8 + 8 + 12 + 8 + 16 + 8 = 65 bit
+  times (15.7 words). A SYNC shortened by hubs comes with their repeater
+  delay added to the gap, so a real bus should not show this case, but the
+  ``short_fields`` run covers it and any miss shows as wrong hits.
+* Metal fill is untried in this flow. Metal5 needs 35% density per 200 um
+  window, and fill has to stay off the reserved tracks.
+* The macros' fast Liberty view is at -55 C and the cells' at -40 C, so the
+  fast-corner hold at the macros mixes two temperatures.
+* Every size in the floorplan rests on 20 um\ :sup:`2` a cell and 60% of
+  cells padded. Both are to be updated from the first synthesis.
