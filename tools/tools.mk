@@ -1,0 +1,104 @@
+# Tool commands and rules: synthesis (gatesyn), equivalence (eqcheck) and
+# the router (laypnr), included by the Makefile
+
+SYNTH_THREADS ?= 4
+PYTHON ?= python3
+
+# The router runs one Tcl script and exits. LAYOUT_THREADS is set by the flow.
+PNR = laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram_slow = $(foreach macro,$(1),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+LANE_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# RTL file lists, from the design descriptions unless given on the command line
+json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+ifndef LANE_FILES
+LANE_FILES := $(call json_files,designs/sdt_lane.json)
+endif
+ifndef TOP_FILES
+TOP_FILES := $(call json_files,design.json)
+endif
+
+SYNTH_DIR := build/synth
+EQCHECK_DIR := build/eqcheck
+LANE_NETLIST := $(SYNTH_DIR)/sdt_lane/synth.v
+TOP_NETLIST := $(SYNTH_DIR)/sdt_top/synth.v
+
+# The RTL is copied into the build folder first, so that the netlist and the
+# equivalence reference come from the same text while others edit rtl/.
+snapshot = $(addprefix $(SYNTH_DIR)/$(1)/rtl/,$(notdir $(2)))
+
+# Synthesis: $(1) top, $(2) files, $(3) black boxes, $(4) parameters, $(5) resets
+define synthesize
+	@test -n "$(strip $(2))" || { echo "no RTL files for $(1): check its design description"; exit 1; }
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl
+	@cp $(2) $(@D)/rtl/
+	SYNTH_TOP=$(1) SYNTH_FILES="$(addprefix $(@D)/rtl/,$(notdir $(2)))" SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_OUT=$(@D) SYNTH_BLACKBOX="$(3)" SYNTH_PARAMS="$(4)" SYNTH_RESETS="$(5)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@! grep '\[SDC-' $(@D)/synth.log || { rm -f $@; echo "the constraints were not read cleanly"; exit 1; }
+	@$(call synth_summary,$(@D)/synth.log) | tee $(@D)/summary.txt
+endef
+
+# Cell counts from the flat usage table: all cells, and without buffers and ties
+synth_summary = awk '/^ +[0-9]+ +[0-9.]+ +(sg13g2_|RM_)/ { total += $$1; area += $$2; \
+	if ($$3 ~ /^sg13g2_(buf_|tie)/) buffers += $$1; if ($$3 ~ /^RM_/) macro_area += $$2 } \
+	/^(worst slack|registers) / { print } \
+	END { printf "cells %d\nlogic cells %d\narea %.0f um2, %.0f um2 without macros\n", \
+	total, total - buffers, area, area - macro_area }' $(1)
+
+$(LANE_NETLIST): $(LANE_FILES) constraints/sdt_lane.sdc tools/synth.tcl
+	$(call synthesize,sdt_lane,$(LANE_FILES),,,rst_sample_n)
+
+# Sizing trials of the lane, such as build/synth/sdt_lane-c6 for COMPARATORS = 6
+$(SYNTH_DIR)/sdt_lane-c%/synth.v: $(LANE_FILES) constraints/sdt_lane.sdc tools/synth.tcl
+	$(call synthesize,sdt_lane,$(LANE_FILES),,COMPARATORS=$*,rst_sample_n)
+
+$(TOP_NETLIST): $(TOP_FILES) constraints/sdt_top.sdc tools/synth.tcl
+	$(call synthesize,sdt_top,$(TOP_FILES),sdt_lane,,rst_sample_n rst_fabric_n)
+
+# Equivalence of the netlist and the RTL: $(1) top, $(2) files, $(3) black
+# boxes, $(4) clocks, $(5) macros, $(6) job options. eqcheck refuses paths
+# through links and inputs in its own folder, so each job runs in the real
+# folder on copies one level below it.
+define equivalence
+	@test -n "$(strip $(2))" || { echo "no RTL files for $(1): check its design description"; exit 1; }
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	gatesyn ref --top $(1) --lib $(STDCELL_SLOW) $(foreach lib,$(call sram_slow,$(5)),--lib $(lib)) \
+		$(foreach box,$(3),--blackbox $(box)) --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v \
+		$(call snapshot,$(1),$(2)) \
+		> $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
+	cp $(SYNTH_DIR)/$(1)/synth.v $(@D)/in/synth.v
+	cp -r $(SYNTH_DIR)/$(1)/stages $(@D)/in/stages
+	$(PYTHON) tools/eqcheck_job.py --top $(1) $(foreach clock,$(4),--clock $(clock)) \
+		--lib $(STDCELL_SLOW) $(foreach lib,$(call sram_slow,$(5)),--lib $(lib)) \
+		--findings $(@D)/in/ref.findings --threads $(SYNTH_THREADS) $(6) > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && eqcheck --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -1 run.log; exit $$status
+	@touch $@
+endef
+
+# The lane is proved twice: in every mode without the pulse guard, which
+# cannot pair the complemented flip-flops whose clear test_mode bypasses,
+# and in functional mode with it. The top has two clocks, which the guard
+# refuses.
+LANE_EQCHECK := $(LANE_NETLIST) tools/eqcheck_job.py
+$(EQCHECK_DIR)/sdt_lane/modes/passed: $(LANE_EQCHECK)
+	$(call equivalence,sdt_lane,$(LANE_FILES),,clk_sample,$(LANE_MACROS),--control-rule off)
+
+$(EQCHECK_DIR)/sdt_lane/func/passed: $(LANE_EQCHECK)
+	$(call equivalence,sdt_lane,$(LANE_FILES),,clk_sample,$(LANE_MACROS),--constant scan_en=0 --constant test_mode=0)
+
+$(EQCHECK_DIR)/sdt_lane/passed: $(EQCHECK_DIR)/sdt_lane/modes/passed $(EQCHECK_DIR)/sdt_lane/func/passed
+	@touch $@
+
+$(EQCHECK_DIR)/sdt_top/passed: $(TOP_NETLIST) tools/eqcheck_job.py
+	$(call equivalence,sdt_top,$(TOP_FILES),sdt_lane,clk_sample clk_fabric,$(TOP_MACROS),--control-rule off)
+
+.PHONY: eqcheck-lane eqcheck-top
+eqcheck-lane: $(EQCHECK_DIR)/sdt_lane/passed
+eqcheck-top: $(EQCHECK_DIR)/sdt_top/passed
