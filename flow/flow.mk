@@ -1,0 +1,91 @@
+# Layout stages through placement, for the lane partition and the top
+#
+# The router command comes from the tools include as $(PNR), which runs one
+# Tcl script and exits. Pictures are drawn by OpenROAD from the DEF.
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+OPENROAD ?= openroad
+LAYOUT_THREADS ?= 4
+LANE_NETLIST ?= build/synth/lane/sdt_lane.v
+TOP_NETLIST ?= build/synth/top/sdt_top.v
+LANE_DIR := build/lane
+TOP_DIR := build/top
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+sram = $(SRAM_DIR)/$(1)/RM_IHPSG13_1P_$(2)_c2_bm_bist$(3)
+
+export PLATFORM_DIR
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export CELL_LIB_DIR := $(PLATFORM_DIR)/lib
+export THREADS := $(LAYOUT_THREADS)
+
+LANE_ENV = LEVEL=lane RESULTS_DIR=$(LANE_DIR) REPORTS_DIR=$(LANE_DIR)/reports \
+	NETLIST=$(LANE_NETLIST) SDC_FILE=constraints/sdt_lane.sdc \
+	MACRO_LEFS="$(call sram,lef,256x32,.lef) $(call sram,lef,256x64,.lef)" \
+	MACRO_LIBS_SLOW="$(call sram,lib,256x32,_slow_1p08V_125C.lib) $(call sram,lib,256x64,_slow_1p08V_125C.lib)" \
+	MACRO_LIBS_TYP="$(call sram,lib,256x32,_typ_1p20V_25C.lib) $(call sram,lib,256x64,_typ_1p20V_25C.lib)" \
+	MACRO_LIBS_FAST="$(call sram,lib,256x32,_fast_1p32V_m55C.lib) $(call sram,lib,256x64,_fast_1p32V_m55C.lib)"
+
+TOP_ENV = LEVEL=top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
+	NETLIST=$(TOP_NETLIST) SDC_FILE=constraints/sdt_top.sdc \
+	MACRO_LEFS="$(call sram,lef,512x64,.lef) $(LANE_DIR)/sdt_lane.lef" \
+	MACRO_LIBS_SLOW="$(call sram,lib,512x64,_slow_1p08V_125C.lib) $(LANE_DIR)/sdt_lane_slow_1p08V_125C.lib" \
+	MACRO_LIBS_TYP="$(call sram,lib,512x64,_typ_1p20V_25C.lib) $(LANE_DIR)/sdt_lane_typ_1p20V_25C.lib" \
+	MACRO_LIBS_FAST="$(call sram,lib,512x64,_fast_1p32V_m55C.lib) $(LANE_DIR)/sdt_lane_fast_1p32V_m40C.lib"
+
+LANE_SCRIPTS := $(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/lane/*.tcl)
+TOP_SCRIPTS := $(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/top/*.tcl)
+
+.PHONY: floorplan-lane place-lane abstract-lane floorplan-top place-top layout-check
+
+floorplan-lane: $(LANE_DIR)/2_grid.odb
+place-lane: $(LANE_DIR)/3_place.odb $(LANE_DIR)/sdt_lane.png
+abstract-lane: $(LANE_DIR)/sdt_lane.lef
+floorplan-top: $(TOP_DIR)/2_grid.odb
+place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/sdt_top.png
+
+# Lane partition
+$(LANE_DIR)/1_floorplan.odb: $(LANE_NETLIST) constraints/sdt_lane.sdc $(LANE_SCRIPTS)
+	mkdir -p $(LANE_DIR)/logs
+	$(LANE_ENV) $(PNR) flow/lane/floorplan.tcl > $(LANE_DIR)/logs/1_floorplan.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/1_floorplan.log; exit 1; }
+
+$(LANE_DIR)/2_grid.odb: $(LANE_DIR)/1_floorplan.odb
+	$(LANE_ENV) $(PNR) flow/lane/grid.tcl > $(LANE_DIR)/logs/2_grid.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/2_grid.log; exit 1; }
+
+$(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_grid.odb
+	$(LANE_ENV) $(PNR) flow/place.tcl > $(LANE_DIR)/logs/3_place.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/3_place.log; exit 1; }
+
+$(LANE_DIR)/sdt_lane.lef: $(LANE_DIR)/3_place.odb
+	for corner in $(CORNERS); do \
+	    $(LANE_ENV) CORNER=$$corner $(PNR) flow/lane/abstract.tcl > $(LANE_DIR)/logs/4_abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+$(LANE_DIR)/sdt_lane.png: $(LANE_DIR)/3_place.odb
+	$(LANE_ENV) PICTURE_DEF=$(LANE_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(LANE_DIR)/logs/picture.log 2>&1
+
+# Top level, placed with the lane's abstract
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) constraints/sdt_top.sdc $(LANE_DIR)/sdt_lane.lef $(TOP_SCRIPTS)
+	mkdir -p $(TOP_DIR)/logs
+	$(TOP_ENV) $(PNR) flow/top/floorplan.tcl > $(TOP_DIR)/logs/1_floorplan.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/1_floorplan.log; exit 1; }
+
+$(TOP_DIR)/2_grid.odb: $(TOP_DIR)/1_floorplan.odb
+	$(TOP_ENV) $(PNR) flow/top/grid.tcl > $(TOP_DIR)/logs/2_grid.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/2_grid.log; exit 1; }
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_grid.odb
+	$(TOP_ENV) $(PNR) flow/place.tcl > $(TOP_DIR)/logs/3_place.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/3_place.log; exit 1; }
+
+$(TOP_DIR)/sdt_top.png: $(TOP_DIR)/3_place.odb
+	$(TOP_ENV) PICTURE_DEF=$(TOP_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+
+# Floorplan and scan targets of both placed levels
+layout-check: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
+	python3 flow/check_floorplan.py --level lane --utilization 52 --chains 0 1 2 3 --supply-layer TopMetal1 \
+	    --floorplan-def $(LANE_DIR)/1_floorplan.def --placed-def $(LANE_DIR)/3_place.def \
+	    --lef $(CELL_LEF) $(call sram,lef,256x32,.lef) $(call sram,lef,256x64,.lef)
+	python3 flow/check_floorplan.py --level top --utilization 54 --chains 16 17 18 19 20 --supply-layer TopMetal2 \
+	    --floorplan-def $(TOP_DIR)/1_floorplan.def --placed-def $(TOP_DIR)/3_place.def \
+	    --lef $(CELL_LEF) $(call sram,lef,512x64,.lef) $(LANE_DIR)/sdt_lane.lef

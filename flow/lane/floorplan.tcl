@@ -1,0 +1,101 @@
+# Lane partition floorplan: outline, memories, pins, reserved tracks and scan flops
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join $flow_dir lane settings.tcl]
+
+read_kit slow_1p08V_125C
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+check_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+foreach library [$db getLibs] {
+    if {[$library findSite CoreSite] ne "NULL"} {
+        set site [$library findSite CoreSite]
+    }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+# Cell and macro area, with every flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [$db findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+    if {$twin ne "NULL"} {
+        set master $twin
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Outline
+# The memories stand in one column along the west edge, turned R90, with a
+# halo above, below and between them. The height is the column rounded up to
+# the top's partition grid, and the width gives the utilization.
+set qualifier [find_instances $qualifier_master]
+set pattern [find_instances $pattern_master]
+if {[llength $qualifier] != 1 || [llength $pattern] != 1} {
+    error "floorplan: expected one qualifier and one pattern table, found [llength $qualifier] and [llength $pattern]"
+}
+set qualifier_master [$qualifier getMaster]
+set pattern_master [$pattern getMaster]
+set column [expr {[microns [$qualifier_master getWidth]] + [microns [$pattern_master getWidth]] + 3 * $macro_halo + 2 * $row_height}]
+# The core keeps one row clear at the north and south edges, so that the
+# outer rails stay inside the outline.
+set height [snap $column $grid_step]
+set core_height [expr {$height - 2 * $row_height}]
+set width [snap [expr {($cell_area + $macro_area) / ($utilization * $core_height)}] $site_width]
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list 0 $row_height $width [expr {$height - $row_height}]] -site CoreSite
+source [file join $flow_dir tracks.tcl]
+
+# Memories
+# R90 turns the pin edge of each macro to the east, toward the logic.
+set macro_x [snap $macro_halo $site_width]
+set pattern_y $row_height
+set pattern_top [expr {$pattern_y + [microns [$pattern_master getWidth]]}]
+set qualifier_y [snap [expr {$pattern_top + $macro_halo}] $row_height]
+place_macro -macro_name [$pattern getName] -location [list $macro_x $pattern_y] -orientation R90 -exact
+place_macro -macro_name [$qualifier getName] -location [list $macro_x $qualifier_y] -orientation R90 -exact
+
+# Halos
+# Small on the sides without pins, wider on the east for the pin escape and
+# the hold buffers on the memory inputs.
+foreach inst [list $pattern $qualifier] {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block 0 [expr {[$box yMin] - [dbu $macro_halo]}] \
+        [expr {[$box xMax] + [dbu $pin_side_halo]}] [expr {[$box yMax] + [dbu $macro_halo]}]
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
+check_macros
+
+# Pins
+# The lane inputs enter on the north edge and everything else faces the top
+# on the south edge, both over the logic east of the memory column.
+set logic_x [expr {$macro_x + [microns [$pattern_master getHeight]] + $pin_side_halo}]
+set north [get_ports $north_pins]
+set south [lmap port [get_ports *] {
+    if {$port in $north} continue
+    set port
+}]
+set_io_pin_constraint -pin_names [lmap port $north {get_full_name $port}] -region top:$logic_x-$width
+set_io_pin_constraint -pin_names [lmap port $south {get_full_name $port}] -region bottom:$logic_x-$width
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+
+# Manufacturability rules and scan flops
+source [file join $flow_dir rules reserved_tracks.tcl]
+source [file join $flow_dir scan swap.tcl]
+
+set core_area [expr {$width * $core_height}]
+puts [format "floorplan: die %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+    $width $height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+save_stage 1_floorplan

@@ -1,0 +1,32 @@
+# Placement of either level: global placement, scan chains, repair, legal placement
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir $::env(LEVEL) settings.tcl]
+load_stage 2_grid
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use
+source [file join $flow_dir rules padding.tcl]
+
+global_placement -timing_driven -density $place_density
+
+source [file join $flow_dir scan stitch.tcl]
+check_constraints
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_macros
+
+# Placement-stage timing at the slow corner
+estimate_parasitics -placement
+set report [file join $::env(REPORTS_DIR) 3_place_timing.rpt]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -group_path_count 2 -digits 3 >> $report
+report_wns -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_design_area >> $report
+report_wns -digits 3
+report_tns -digits 3
+report_design_area
+save_stage 3_place
