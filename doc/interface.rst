@@ -259,9 +259,10 @@ lane leaves reset in the same cycle.
      - lanes take words, the time counter counts from 0
      - an access in the first address phase is served normally
 
-The lane decoders wait for an idle line after reset (11 recessive bits for
-CAN, 8 bit times with no transition for USB), so a frame already under way
-when reset ends is not decoded. The handshake's holding registers have no
+The lane decoders wait for an idle line after reset and after every write
+that changes ``MODE`` (11 recessive bits for CAN, 8 bit times with no
+transition for USB), so a frame already under way when reset ends or the
+lane is switched on is not decoded. The handshake's holding registers have no
 reset, and a new request is raised only when the synchronized acknowledge is
 low, so an access after a fabric reset never pairs with an old acknowledge.
 
@@ -328,7 +329,8 @@ and removal of the 0 bit that follows six 1 bits:
   violation); that bit is the last bit. The seven bits before it belong to
   the EOP. If the remaining bit count is not a multiple of 8, the outcome is
   a stuff error.
-* PID check nibble wrong, or PID 0000: form error.
+* PID check nibble wrong, or PID 0000: form error, with identifier and
+  class 0.
 * Tokens OUT, IN, SOF, SETUP and PING carry 11 bits and CRC-5 (24 bits after
   the SYNC); SPLIT carries 19 bits and CRC-5 (32 bits). Other lengths are a
   form error, a bad CRC-5 a CRC error. The 11-bit field of OUT, IN, SOF,
@@ -586,7 +588,9 @@ cross to the lane over its register bus.
 Qualifier row ``r`` holds the class of identifier ``8r + j`` in bits
 ``4j+3:4j``. Pattern ``n`` is stored as value row ``2n`` and mask row
 ``2n+1`` of the pattern table. Table contents are not reset; software writes
-them, or clears them with ``TABLE_COMMAND`` bit 2 (256 cycles).
+them, or clears them with ``TABLE_COMMAND`` bit 2 (256 cycles). The register
+access that starts a command is acknowledged when the command has
+completed, so a following access never overlaps it.
 
 Digital PLL
 ~~~~~~~~~~~
