@@ -368,7 +368,7 @@ CAN and CAN FD (``MODE.protocol`` = 2), sampled at the sample point:
 Pattern comparison
 ~~~~~~~~~~~~~~~~~~
 
-Comparator ``k`` (0 to ``COMPARATORS``-1, 4 in this design) compares the
+Comparator ``k`` (0 to ``COMPARATORS``-1, 2 in this design) compares the
 eight data bytes from ``base + k`` to ``base + k + 7`` with each of the eight
 patterns of the frame's class, where ``base`` is ``COMPARE_BASE``. Byte ``j``
 of a window lies in bits ``8j+7:8j`` of the pattern's value and mask rows

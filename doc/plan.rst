@@ -23,14 +23,15 @@ alignment buffers, and the AHB-Lite register slave.
 ============ ========= ======= ==========================================
 level        instances SRAMs   planned standard cells
 ============ ========= ======= ==========================================
-``sdt_lane`` 4         2 each  16,000 each, with ``COMPARATORS`` = 4
+``sdt_lane`` 4         2 each  16,000 each, with ``COMPARATORS`` = 2
 ``sdt_top``  1         2       13,000 of its own
 ============ ========= ======= ==========================================
 
 ``COMPARATORS`` is the parameter that moves the lane's size most. Each
-comparator is eight 64-bit masked equality trees, about 1,100 cells. It is set
-after the first synthesis to the value (2 to 8) that brings a lane nearest
-16,000 cells, and the interface is written for 4.
+comparator is eight 64-bit masked equality trees. The first synthesis found
+about 1,500 cells a comparator, not the 1,100 planned, and a lane of 19,600
+cells with 4. We therefore set it to 2, which gives 15,900 cells (the trial
+counts are in the run record of the first synthesis).
 
 Clocks, resets and modes
 ------------------------
@@ -484,7 +485,7 @@ cells per lane                         16,000             to be updated from the
 cells in the top                       13,000             to be updated from the first synthesis
 cell area after scan insertion         20 um\ :sup:`2`    to be updated from the first synthesis
 padded cells                           60%                to be updated from the first synthesis
-``COMPARATORS``                        4                  to be updated from the first synthesis
+``COMPARATORS``                        4                  2
 block power, every cell switching      200 mW             to be updated from the first synthesis
 ====================================== ================== ========================================
 

@@ -123,13 +123,13 @@ class Case:
         self.pattern_values[lane][8 * class_ + p] = (value, mask)
 
     def write_tables(self):
-        # Clears go ahead of the register writes, so that each clear has run
-        # its 256 cycles before the rows of its lane are written.
+        # Every lane is cleared, since the tables power up at random. Clears
+        # go ahead of the register writes, so that each has run its 256
+        # cycles before the rows of its lane are written.
         clears = []
         for lane in range(4):
-            if self.qualifier_rows[lane] or self.pattern_values[lane]:
-                self.lane_configs[lane].write(TABLE_COMMAND, COMMAND_CLEAR)
-                clears.append((0, lane_address(lane, TABLE_COMMAND), COMMAND_CLEAR))
+            self.lane_configs[lane].write(TABLE_COMMAND, COMMAND_CLEAR)
+            clears.append((0, lane_address(lane, TABLE_COMMAND), COMMAND_CLEAR))
         self.config[:0] = clears
         for lane in range(4):
             rows = self.qualifier_rows[lane]

@@ -9,7 +9,7 @@ from protocols import (
     bits_to_int_lsb, bits_to_int_msb, can_length,
 )
 
-COMPARATORS = 4
+COMPARATORS = 2
 LANE_BASE = 0x0100
 
 # lane register offsets

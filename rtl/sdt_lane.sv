@@ -1,7 +1,7 @@
 // Lane partition: decoder, qualifier, pattern bank, comparators and event builder
 
 module sdt_lane #(
-    parameter int COMPARATORS = 4
+    parameter int COMPARATORS = 2
 ) (
     input  logic        clk_sample,
     input  logic        rst_sample_n,
