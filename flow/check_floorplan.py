@@ -171,6 +171,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=1.0, help="percentage points")
     parser.add_argument("--halo", type=float, default=4.0, help="least halo on a side without pins, um")
     parser.add_argument("--pin-halo", type=float, default=10.0, help="least halo on the pin side, um")
+    parser.add_argument("--aspect", type=float, default=2.0, help="die width over height at the top")
     parser.add_argument("--grid", type=float, default=18.9, help="partition grid, um")
     parser.add_argument("--channel", type=float, default=40.0, help="widest channel between partitions, um")
     parser.add_argument("--chains", type=int, nargs="+", required=True, help="scan chain indices of the level")
@@ -204,19 +205,24 @@ def main():
     area = lambda item: sizes[item["master"]][0] * sizes[item["master"]][1]
     cell_area = sum(area(item) for item in fp_components.values() if item["master"].startswith("sg13g2_"))
     buffer_area = sum(area(item) for item in fp_components.values() if item["master"].startswith("RM_"))
-    fp_die = floorplan["die"]
-    core_area = (fp_die[2] - fp_die[0]) / dbu * (core[3] - core[1]) / dbu
     if args.level == "lane":
+        core_area = (floorplan["die"][2] - floorplan["die"][0]) / dbu * (core[3] - core[1]) / dbu
         utilization = 100 * (cell_area + buffer_area) / core_area
         check.expect(abs(utilization - args.utilization) <= args.tolerance,
                      f"utilization {utilization:.1f}% against {args.utilization:.1f}% at the floorplan")
     else:
-        lanes = sorted((item for item in fp_components.values() if item["master"].startswith("sdt_")), key=lambda item: item["x"])
-        lane_boxes = [box_of(item, sizes, dbu) for item in lanes]
-        band = (lane_boxes[-1][2] - lane_boxes[0][0]) / dbu * (core[3] - lane_boxes[0][1]) / dbu
-        utilization = 100 * (cell_area + buffer_area) / (core_area - band)
+        # Strip: the core's width times the height under the partitions
+        lanes = [item for item in fp_components.values() if item["master"].startswith("sdt_")]
+        lane_bottom = min(item["y"] for item in lanes) if lanes else core[1]
+        strip_height = lane_bottom - core[1]
+        check.expect(all(y + row_height <= lane_bottom for _, y, _, _ in rows), "rows only in the strip")
+        strip_area = (core[2] - core[0]) / dbu * strip_height / dbu
+        utilization = 100 * (cell_area + buffer_area) / strip_area if strip_area > 0 else 0
         check.expect(abs(utilization - args.utilization) <= args.tolerance,
                      f"utilization {utilization:.1f}% of the strip against {args.utilization:.1f}% at the floorplan")
+        width = (die[2] - die[0]) / dbu
+        height = (die[3] - die[1]) / dbu
+        check.expect(abs(width / height - args.aspect) < 0.001, f"die {width:.2f} x {height:.2f} um, {args.aspect}:1")
 
     # Every cell placed, none in a macro's halo
     check.expect(all(item["x"] is not None for item in components.values()), "every instance placed")
@@ -266,8 +272,8 @@ def main():
         for name, item in sorted(memories.items()):
             box = box_of(item, sizes, dbu)
             check.expect(item["orient"] == "MX", f"{name} mirrored, pins north (is {item['orient']})")
-            check.expect(box[1] - die[1] <= round(row_height), f"{name} at the south edge")
-            check.expect(box[0] == die[0] or die[2] - box[2] < round(dbu), f"{name} at the west or east end")
+            check.expect(box[1] == core[1], f"{name} at the core's south edge")
+            check.expect(box[0] == core[0] or core[2] - box[2] < round(dbu), f"{name} at the core's west or east end")
 
     # Pin sides and layers
     pins = placed["pins"]

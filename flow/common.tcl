@@ -131,8 +131,9 @@ proc check_macros {} {
 
 # Supply connectivity
 # Every supply pin must be on its global net, and each net must pass the
-# grid's own connectivity check.
-proc check_supplies {nets} {
+# grid's own connectivity check. That check needs legal cells on the rails,
+# so it is skipped between global and detailed placement.
+proc check_supplies {nets {grid_check 1}} {
     set block [ord::get_db_block]
     set floating {}
     foreach inst [$block getInsts] {
@@ -147,6 +148,9 @@ proc check_supplies {nets} {
     }
     if {[llength $floating]} {
         error "supply: [llength $floating] supply pins unconnected, first [lrange $floating 0 4]"
+    }
+    if {!$grid_check} {
+        return
     }
     foreach net $nets {
         if {[catch {check_power_grid -net $net} message]} {

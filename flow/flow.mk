@@ -38,7 +38,7 @@ TOP_ENV = LEVEL=top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
 LANE_SCRIPTS := $(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/lane/*.tcl)
 TOP_SCRIPTS := $(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/top/*.tcl)
 
-.PHONY: floorplan-lane place-lane abstract-lane floorplan-top place-top layout-check
+.PHONY: floorplan-lane place-lane abstract-lane floorplan-top place-top layout-check ci-layout
 
 floorplan-lane: $(LANE_DIR)/2_grid.odb
 place-lane: $(LANE_DIR)/3_place.odb $(LANE_DIR)/sdt_lane.png
@@ -56,6 +56,13 @@ $(LANE_DIR)/2_grid.odb: $(LANE_DIR)/1_floorplan.odb
 
 $(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_grid.odb
 	$(LANE_ENV) $(PNR) flow/place.tcl > $(LANE_DIR)/logs/3_place.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/3_place.log; exit 1; }
+
+# Quick run for CI: the lane through global placement, with every check of
+# the flow, and a DEF for the early sign-off
+ci-layout: $(LANE_DIR)/3_global.def
+
+$(LANE_DIR)/3_global.def: $(LANE_DIR)/2_grid.odb
+	$(LANE_ENV) $(PNR) flow/global_place.tcl > $(LANE_DIR)/logs/3_global.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/3_global.log; exit 1; }
 
 $(LANE_DIR)/sdt_lane.lef: $(LANE_DIR)/3_place.odb
 	for corner in $(CORNERS); do \

@@ -6,9 +6,10 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 1200 $::env(PICTURE)
+
+# The supply straps on the upper layers would cover the cells at this scale
+set hidden {}
+foreach layer {Metal5 TopMetal1 TopMetal2} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 1200 {*}$hidden $::env(PICTURE)

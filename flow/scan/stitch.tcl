@@ -59,6 +59,9 @@ set domains {}
 foreach inst [$block getInsts] {
     set enable [$inst findITerm SCE]
     if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
+
+    # Clock gates have a test enable too, but no scan data input
+    if {[$inst findITerm SCD] eq "NULL"} continue
     set port [clock_port_of [$inst findITerm CLK]]
     if {$port eq ""} {
         error "scan: [$inst getName] has no clock from a port"

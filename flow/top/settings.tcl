@@ -7,7 +7,7 @@ set utilization 0.54
 set aspect 2.0
 set grid_step 18.9
 set channel 40.0
-set north_margin 18.9
+set margin 18.9
 set macro_halo 4.0
 set pin_side_halo 10.0
 set partition_master sdt_lane
