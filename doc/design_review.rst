@@ -30,7 +30,8 @@ far.
      - serious
      - The comparison runs at a fixed point after the frame's last bit,
        bytes past the field mismatch unless masked, the lookup starts before
-       the identifier's CRC, and the lane latency is the constant 12.
+       the identifier's CRC, and the lane latency is a constant (18 since
+       finding 22).
      - ``short_fields``
    * - 2
      - digital PLL could not lock inside a 12-bit USB SYNC
@@ -87,7 +88,7 @@ far.
        completes the sequence. The trigger left 3 cycles (48 samples) late,
        which the 4-bit position cannot correct.
      - moderate
-     - The trigger fires exactly 24 cycles after the word holding the last
+     - The trigger fires a fixed number of cycles (28 since finding 22) after the word holding the last
        bit, which absorbs up to 7 cycles of contention.
      - ``contention``
    * - 8
@@ -205,3 +206,17 @@ far.
      - Supply pins are counted, so every gate of two inputs or more is
        padded, about 35,000 um\ :sup:`2` a lane.
      - not yet (manufacturability check on the routed DEF)
+   * - 22
+     - bank not loaded for a USB data packet at the shortest turnaround
+     - A zero-length DATA0 after an IN token with a 12-bit SYNC and an 8-bit
+       gap ends 65 bit times (16 words) after the token's identifier. The
+       lookup and bank load take 21 cycles and the comparators read the bank
+       at T+9, so patterns 6 and 7 still held the previous class's rows
+       (bench cases short_fields, usb_sync and contention, first RTL).
+     - serious
+     - The lane holds the frame's end 6 more cycles, so the lane latency is
+       18 and the comparators read the bank at T+15. To keep 5 cycles of
+       contention slack, more than the 3 that four lanes can produce, the
+       fixed trigger latency rises from 24 to 28 cycles, within the
+       specification's 32.
+     - ``short_fields``, ``usb_sync``, ``contention``

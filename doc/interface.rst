@@ -128,21 +128,21 @@ Trigger output
 ~~~~~~~~~~~~~~
 
 A frame whose event completes the sequencer's last stage gives a trigger
-request due in cycle ``T + 24``. ``timebase_trigger`` is high in cycle
-``T + 24`` and only then, with ``timebase_position`` equal to the frame's
+request due in cycle ``T + 28``. ``timebase_trigger`` is high in cycle
+``T + 28`` and only then, with ``timebase_position`` equal to the frame's
 last-bit position, if all of these hold:
 
-* ``timebase_arm`` was high and ``timebase_holdoff`` low in cycle ``T + 22``
+* ``timebase_arm`` was high and ``timebase_holdoff`` low in cycle ``T + 26``
   (both are registered at the pin, and the decision is registered at the
   output);
 * the trigger is armed: after reset, and after each trigger, it becomes armed
   only once ``timebase_arm`` has been seen low and then high (a trigger needs
   ``timebase_arm`` seen low in some cycle after the previous trigger, or
-  after reset, and high again by cycle ``T + 22``).
+  after reset, and high again by cycle ``T + 26``).
 
 Otherwise the request is dropped. One request waits at a time; a request that
 arrives while another waits is dropped, so the earlier frame wins. A request
-that reaches the output stage after its due cycle (more than 7 cycles of
+that reaches the output stage after its due cycle (more than 5 cycles of
 merge contention) fires in the next cycle and is counted in
 ``TRIGGER_STATUS.late``. ``timebase_position`` holds its last value between
 pulses.
@@ -197,7 +197,7 @@ north edge, connected straight to ``laneN_data``, ``laneN_valid`` and
      - the top's synchronized sample reset
    * - ``event_valid``
      - out
-     - ``event_data`` holds an event, for one cycle, in cycle ``T + 12``
+     - ``event_data`` holds an event, for one cycle, in cycle ``T + 18``
    * - ``event_data[63:0]``
      - out
      - lane event (see below)
@@ -271,8 +271,8 @@ Sample time and events
 
 The time counter is a 32-bit count of ``clk_sample`` cycles, 0 in the first
 cycle after the sample reset ends, and wraps. A lane gives its event exactly
-``L = 12`` cycles after ``T``; the top computes ``T`` as the arrival cycle
-less 12.
+``L = 18`` cycles after ``T``; the top computes ``T`` as the arrival cycle
+less 18.
 
 Lane event, ``event_data[63:0]``:
 
@@ -632,7 +632,7 @@ Requests that meet
      - released one per cycle, earliest ``T``, then position, then lane
    * - trigger request and arm or holdoff
      - decided by ``timebase_arm`` and ``timebase_holdoff`` in cycle
-       ``T + 22``
+       ``T + 26``
    * - two trigger requests
      - the first is kept, the second dropped
    * - AHB access during a sample reset

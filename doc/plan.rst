@@ -4,7 +4,7 @@ Boucle-SDT design plan
 Boucle-SDT is the serial-bus decode trigger of the oscilloscope's acquisition
 ASIC. It watches the four digital probe lanes, decodes USB 2.0 high-speed and
 CAN FD frames on each of them, classifies every frame by its identifier and
-data, and fires the scope's trigger a fixed 24 sample-clock cycles after the
+data, and fires the scope's trigger a fixed 28 sample-clock cycles after the
 word that holds the frame's last bit. A 64-bit record of each qualified frame
 goes out to the fabric. The block is built in IHP SG13G2 and runs at 116 MHz.
 
@@ -116,14 +116,15 @@ stage                 cycles result in job
 input register        1      T+1       captures ``in_data`` at the north edge
 digital PLL           3      T+4       phase detector, PI loop filter and NCO
 bit decoder           2      T+6       NRZI, unstuffing, framing of up to five bits, CRC
-frame alignment       3      T+9       carries the frame's fields and marks the window bytes inside the data field
-comparators           1      T+10      ``COMPARATORS`` windows against the eight patterns of the class
-event                 2      T+12      hits, offset, lane event at the south-edge register
+frame-end delay       6      T+12      holds the frame's end until the bank load has finished
+frame alignment       3      T+15      carries the frame's fields and marks the window bytes inside the data field
+comparators           1      T+16      ``COMPARATORS`` windows against the eight patterns of the class
+event                 2      T+18      hits, offset, lane event at the south-edge register
 ===================== ====== ========= =========================================
 
-The lane latency is therefore the constant ``L`` = 12 for every protocol,
+The lane latency is therefore the constant ``L`` = 18 for every protocol,
 frame length and outcome, and the top recovers ``T`` as the arrival cycle
-less 12. Because the latency never varies, events from the four lanes arrive
+less 18. Because the latency never varies, events from the four lanes arrive
 at the top in the order of their ``T``.
 
 The framing stage updates its state for up to five bits in one cycle. This
@@ -133,11 +134,13 @@ Two table reads run beside the main path. The qualifier lookup starts as
 soon as the identifier's last bit is decoded, before its CRC is checked, and
 gives the class 3 cycles later. The bank load then reads the class's sixteen
 pattern rows from the 256x64 table and ends 18 cycles after it starts. The
-two take 21 cycles, and the comparators take the bank 4 cycles after the
-frame's end is decoded, so the identifier must end at least 21 - 4 = 17 words
-(about 70 bit times at 480 Mb/s) before the frame's last bit. CAN frames are
-far longer than this. The tight case is a USB data packet, which is compared
-with the class of the last token (see Known risks).
+two take 21 cycles. A zero-length USB data packet that follows its token
+after the shortest gap (8 bit times) and a 12-bit SYNC ends 65 bit times, or
+16 words, after the token's identifier. The first design compared at T+9 and
+found pattern rows of the previous class in this case (bench cases
+short_fields, usb_sync and contention), so the frame's end is now held 6
+cycles and the comparators take the bank 10 cycles after the frame's end is
+decoded. CAN frames are far longer than a bank load.
 
 Top pipeline and trigger latency
 --------------------------------
@@ -149,25 +152,25 @@ the timestamp is a free-running 32-bit count of ``clk_sample`` that only the
 sample reset clears.
 
 The trigger output stage sits at the east edge and holds each request until
-its due cycle ``T+24``, so the trigger time does not depend on which lane
+its due cycle ``T+28``, so the trigger time does not depend on which lane
 fired or on merge contention. It decides from ``timebase_arm`` and
-``timebase_holdoff`` as registered at their pins in cycle ``T+22``, as the
+``timebase_holdoff`` as registered at their pins in cycle ``T+26``, as the
 Boucle-SDT interface, Trigger output, describes.
 
 ================================================ ====== =========
 stage                                            cycles result in
 ================================================ ====== =========
-lane, word with the last bit to ``event_valid``  12     T+12
-top input register                               1      T+13
-merge select                                     1      T+14
-sequencer                                        2      T+16
-request register at the east edge                1      T+17
-wait for the due cycle (contention slack)        7      T+24
-total                                            24
+lane, word with the last bit to ``event_valid``  18     T+18
+top input register                               1      T+19
+merge select                                     1      T+20
+sequencer                                        2      T+22
+request register at the east edge                1      T+23
+wait for the due cycle (contention slack)        5      T+28
+total                                            28
 ================================================ ====== =========
 
-The specification's limit is 32 cycles, which leaves 8 cycles of margin. The
-7 cycles of slack cover more contention than the lanes can produce. Even a
+The specification's limit is 32 cycles, which leaves 4 cycles of margin. The
+5 cycles of slack cover more contention than the lanes can produce. Even a
 malformed USB packet (three 0 bits and then seven 1 bits) and the 8 idle bit
 times that must follow it span 18 bit times, or 4.3 words, so a lane gives
 at most one event every 4 cycles. Four lanes whose frames end in the same
@@ -178,7 +181,7 @@ the output stage after its due cycle fires one cycle late and is counted
 
 The testbench measures the latency of every trigger from the cycle the last
 bit was presented and prints ``FIGURE trigger_latency_cycles N``, the largest
-uncontended value (24 expected). In the sustained workload it prints
+uncontended value (28 expected). In the sustained workload it prints
 ``FIGURE lane_words_per_cycle X``, the words accepted per lane per cycle,
 which must be 1.0.
 

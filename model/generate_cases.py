@@ -534,7 +534,7 @@ def workload():
 
 def arm_toggles(case, records, every=2500):
     """Drop timebase_arm for one cycle now and then, away from any decision."""
-    due = sorted(r.event.cycle + 22 for r in records if r.event.request)
+    due = sorted(r.event.cycle + 26 for r in records if r.event.request)
     cycle = every
     while cycle < case.cycles - 100:
         index = bisect.bisect_left(due, cycle - 6)
@@ -859,8 +859,8 @@ def trigger_arm():
         case.usb_transaction(lane, packets[2:], frames[-1].end_sample + 8 * USB_BIT)
         return frames[-1]
 
-    # With no contention a request is due 24 cycles after T; arm and holdoff
-    # count in the cycle T + 22.
+    # With no contention a request is due 28 cycles after T; arm and holdoff
+    # count in the cycle T + 26.
     case.control.append((5, ARM, 1))
     request(0, 600)                         # fires
     request(0, 1000)                        # arm never went low: dropped

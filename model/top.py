@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-LANE_LATENCY = 12
+LANE_LATENCY = 18
 FIFO_DEPTH = 4
 QUEUE_DEPTH = 1024
 

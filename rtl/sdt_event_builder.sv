@@ -1,4 +1,4 @@
-// Frame-end pipeline from frame_end (cycle T+6) to the lane event (cycle T+12).
+// Frame-end pipeline from frame_end (cycle T+12) to the lane event (cycle T+18).
 // The frame's fields are taken at frame_end with the zeroing rules already
 // applied and move one stage a cycle. Stage 3 marks the window bytes that lie
 // inside the data field, the comparators take the bank in stage 4, stage 5

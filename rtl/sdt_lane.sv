@@ -51,6 +51,16 @@ module sdt_lane #(
     logic        end_has_data;
     logic [3:0]  end_position;
     logic        end_token;
+    logic        decoded_frame_end;
+    logic [1:0]  decoded_end_protocol;
+    logic [1:0]  decoded_end_outcome;
+    logic [10:0] decoded_end_id;
+    logic        decoded_end_id_known;
+    logic [3:0]  decoded_end_pid_dlc;
+    logic [10:0] decoded_end_length;
+    logic        decoded_end_has_data;
+    logic [3:0]  decoded_end_position;
+    logic        decoded_end_token;
     logic        in_frame;
     logic        data_phase;
     logic        waiting_idle;
@@ -122,20 +132,78 @@ module sdt_lane #(
         .byte_valid(byte_valid),
         .byte_data(byte_data),
         .byte_index(byte_index),
-        .frame_end(frame_end),
-        .end_protocol(end_protocol),
-        .end_outcome(end_outcome),
-        .end_id(end_id),
-        .end_id_known(end_id_known),
-        .end_pid_dlc(end_pid_dlc),
-        .end_length(end_length),
-        .end_has_data(end_has_data),
-        .end_position(end_position),
-        .end_token(end_token),
+        .frame_end(decoded_frame_end),
+        .end_protocol(decoded_end_protocol),
+        .end_outcome(decoded_end_outcome),
+        .end_id(decoded_end_id),
+        .end_id_known(decoded_end_id_known),
+        .end_pid_dlc(decoded_end_pid_dlc),
+        .end_length(decoded_end_length),
+        .end_has_data(decoded_end_has_data),
+        .end_position(decoded_end_position),
+        .end_token(decoded_end_token),
         .in_frame(in_frame),
         .data_phase(data_phase),
         .waiting_idle(waiting_idle)
     );
+
+    // Frame-end delay
+    // The frame's end is held FRAME_END_DELAY cycles before the back end
+    // takes it, so that the comparators read the bank late enough. A
+    // zero-length USB data packet can end 16 cycles after its token's
+    // identifier, and the lookup and bank load take 21.
+    localparam int FRAME_END_DELAY = 6;
+
+    typedef struct packed {
+        logic        frame_end;
+        logic [1:0]  protocol;
+        logic [1:0]  outcome;
+        logic [10:0] id;
+        logic        id_known;
+        logic [3:0]  pid_dlc;
+        logic [10:0] length;
+        logic        has_data;
+        logic [3:0]  position;
+        logic        token;
+    } frame_end_t;
+
+    frame_end_t decoded_end;
+    frame_end_t end_delay [FRAME_END_DELAY];
+
+    assign decoded_end.frame_end = decoded_frame_end;
+    assign decoded_end.protocol = decoded_end_protocol;
+    assign decoded_end.outcome = decoded_end_outcome;
+    assign decoded_end.id = decoded_end_id;
+    assign decoded_end.id_known = decoded_end_id_known;
+    assign decoded_end.pid_dlc = decoded_end_pid_dlc;
+    assign decoded_end.length = decoded_end_length;
+    assign decoded_end.has_data = decoded_end_has_data;
+    assign decoded_end.position = decoded_end_position;
+    assign decoded_end.token = decoded_end_token;
+
+    always_ff @(posedge clk_sample or negedge lane_rst_n) begin
+        if (!lane_rst_n) begin
+            for (int stage = 0; stage < FRAME_END_DELAY; stage++) begin
+                end_delay[stage] <= '0;
+            end
+        end else begin
+            end_delay[0] <= decoded_end;
+            for (int stage = 1; stage < FRAME_END_DELAY; stage++) begin
+                end_delay[stage] <= end_delay[stage - 1];
+            end
+        end
+    end
+
+    assign frame_end = end_delay[FRAME_END_DELAY-1].frame_end;
+    assign end_protocol = end_delay[FRAME_END_DELAY-1].protocol;
+    assign end_outcome = end_delay[FRAME_END_DELAY-1].outcome;
+    assign end_id = end_delay[FRAME_END_DELAY-1].id;
+    assign end_id_known = end_delay[FRAME_END_DELAY-1].id_known;
+    assign end_pid_dlc = end_delay[FRAME_END_DELAY-1].pid_dlc;
+    assign end_length = end_delay[FRAME_END_DELAY-1].length;
+    assign end_has_data = end_delay[FRAME_END_DELAY-1].has_data;
+    assign end_position = end_delay[FRAME_END_DELAY-1].position;
+    assign end_token = end_delay[FRAME_END_DELAY-1].token;
 
     sdt_lane_registers u_registers (
         .clk(clk_sample),

@@ -146,9 +146,9 @@ module sdt_sequencer (
     end
 
     // Trigger request
-    // The request is due at edge T+23 and is seen by the trigger stage in the
-    // cycle after this register loads, so the cycles left are T+22 less now.
-    localparam logic [7:0] DUE_OFFSET = 8'd22;
+    // The request is due at edge T+27 and is seen by the trigger stage in the
+    // cycle after this register loads, so the cycles left are T+26 less now.
+    localparam logic [7:0] DUE_OFFSET = 8'd26;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -7,10 +7,10 @@ module sdt_timestamp (
     output logic [31:0] boundary_time
 );
 
-    // An event held in a lane boundary register arrived 13 cycles after its
-    // frame's last word (12 in the lane, 1 in the boundary register), so this
-    // second counter runs 13 behind and gives that event's T directly.
-    localparam logic [31:0] BOUNDARY_LATENCY = 32'd13;
+    // An event held in a lane boundary register arrived 19 cycles after its
+    // frame's last word (18 in the lane, 1 in the boundary register), so this
+    // second counter runs 19 behind and gives that event's T directly.
+    localparam logic [31:0] BOUNDARY_LATENCY = 32'd19;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

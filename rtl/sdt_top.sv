@@ -2,7 +2,7 @@
 //
 // Four lane partitions decode their probe inputs and each give one event per
 // frame. The top merges the events in time order, runs the trigger sequencer,
-// fires the timebase trigger a fixed 24 cycles after the frame's last word,
+// fires the timebase trigger a fixed 28 cycles after the frame's last word,
 // and queues trigger records for the fabric. Registers are reached from the
 // AHB-Lite port on the fabric clock through a request and acknowledge
 // handshake into the sample domain.

@@ -5,7 +5,7 @@
 module sdt_lane_tb;
 
     parameter int COMPARATORS = 4;
-    localparam int LATENCY = 6;
+    localparam int LATENCY = 12;
 
     // Lane ports
     logic        clk_sample = 1'b0;

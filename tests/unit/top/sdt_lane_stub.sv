@@ -1,5 +1,5 @@
 // Lane stand-in for the top's unit bench: a word with bit 15 set ends a frame
-// and gives an event 12 cycles later, and a small register file answers the
+// and gives an event 18 cycles later, and a small register file answers the
 // register bus.
 
 module sdt_lane #(
@@ -24,7 +24,7 @@ module sdt_lane #(
     output logic [3:0]  scan_out
 );
 
-    localparam int LATENCY = 12;
+    localparam int LATENCY = 18;
 
     logic reset_stage;
 
@@ -42,7 +42,7 @@ module sdt_lane #(
     assign in_ready = reset_stage;
     assign scan_out = scan_in & {4{scan_en}};
 
-    // Event pipeline: word in at edge T, event out in cycle T+12
+    // Event pipeline: word in at edge T, event out in cycle T+18
     logic [LATENCY-1:0]       stage_valid;
     logic [LATENCY-1:0][15:0] stage_word;
     logic [10:0]              sequence_number;

@@ -566,7 +566,7 @@ module sdt_top_tb;
         received.delete();
         ahb_write(CONTROL, 32'd0);
 
-        // Trigger at T+24, once per arm
+        // Trigger at T+28, once per arm
         ahb_write(SEQ_CONTROL, 32'd1);
         ahb_write(STAGE_MATCH0, class_match(5));
         timebase_arm = 1'b1;
@@ -578,13 +578,13 @@ module sdt_top_tb;
         quiet(5);
         frame_on(2, 4'd5, 4'd9, cycle);
         quiet(40);
-        expect_fire(cycle + 24, 4'd9, "armed");
+        expect_fire(cycle + 28, 4'd9, "armed");
         frame_on(1, 4'd5, 4'd3, cycle);
         quiet(40);
         expect_no_fire("second trigger on one arm");
 
         // Arm low in the pulse cycle does not count, low in the next one does
-        for (int low_cycle = 24; low_cycle <= 25; low_cycle++) begin
+        for (int low_cycle = 28; low_cycle <= 29; low_cycle++) begin
             rearm();
             quiet(5);
             frame_on(1, 4'd5, 4'd3, cycle);
@@ -593,13 +593,13 @@ module sdt_top_tb;
             @(negedge clk_sample);
             timebase_arm = 1'b1;
             quiet(20);
-            expect_fire(cycle + 24, 4'd3, "pulse before arm test");
+            expect_fire(cycle + 28, 4'd3, "pulse before arm test");
             frame_on(1, 4'd5, 4'd4, first_cycle);
             quiet(40);
-            if (low_cycle == 24) begin
+            if (low_cycle == 28) begin
                 expect_no_fire("arm low only in the pulse cycle");
             end else begin
-                expect_fire(first_cycle + 24, 4'd4, "arm low in the cycle after the pulse");
+                expect_fire(first_cycle + 28, 4'd4, "arm low in the cycle after the pulse");
             end
         end
 
@@ -607,29 +607,29 @@ module sdt_top_tb;
         rearm();
         quiet(5);
         frame_on(0, 4'd5, 4'd1, cycle);
-        quiet(22);
+        quiet(26);
         timebase_arm = 1'b0;
         @(negedge clk_sample);
         timebase_arm = 1'b1;
         quiet(20);
         if (fire_cycle.size() != 0) begin
-            fail("trigger with arm low in cycle T+22");
+            fail("trigger with arm low in cycle T+26");
         end
         fire_cycle.delete();
         fire_position.delete();
         frame_on(0, 4'd5, 4'd2, cycle);
-        quiet(21);
+        quiet(25);
         timebase_arm = 1'b0;
         @(negedge clk_sample);
         timebase_arm = 1'b1;
         quiet(20);
-        expect_fire(cycle + 24, 4'd2, "arm low in T+21 only");
+        expect_fire(cycle + 28, 4'd2, "arm low in T+25 only");
 
         // Holdoff
         rearm();
         quiet(5);
         frame_on(3, 4'd5, 4'd4, cycle);
-        quiet(22);
+        quiet(26);
         timebase_holdoff = 1'b1;
         @(negedge clk_sample);
         timebase_holdoff = 1'b0;
@@ -637,7 +637,7 @@ module sdt_top_tb;
         expect_no_fire("holdoff");
         frame_on(3, 4'd5, 4'd6, cycle);
         quiet(40);
-        expect_fire(cycle + 24, 4'd6, "after holdoff");
+        expect_fire(cycle + 28, 4'd6, "after holdoff");
 
         // Back-to-back requests: the earlier frame wins
         rearm();
@@ -650,7 +650,7 @@ module sdt_top_tb;
         words[3] = frame_word(2'd0, 4'd5, 5'd1, 4'd2);
         present(4'b1000, words);
         quiet(40);
-        expect_fire(cycle + 24, 4'd7, "back-to-back requests");
+        expect_fire(cycle + 28, 4'd7, "back-to-back requests");
 
         // Four lanes in one word, lane 3 triggers
         rearm();
@@ -662,9 +662,9 @@ module sdt_top_tb;
         present(4'b1111, words);
         cycle = current_cycle();
         quiet(40);
-        expect_fire(cycle + 24, 4'd15, "contention of four lanes");
+        expect_fire(cycle + 28, 4'd15, "contention of four lanes");
 
-        // Seven cycles of contention are on time, eight are late
+        // Five cycles of contention are on time, six are late
         for (int late_case = 0; late_case < 2; late_case++) begin
             rearm();
             quiet(5);
@@ -672,19 +672,16 @@ module sdt_top_tb;
                 words[lane] = frame_word(2'd0, 4'd1, 5'd1, 4'd0);
             end
             present(4'b1111, words);
-            present(4'b1111, words);
-            words[0] = frame_word(2'd0, 4'd1, 5'd1, 4'd0);
-            words[1] = frame_word(2'd0, 4'd1, 5'd1, 4'd0);
-            words[2] = frame_word(2'd0, 4'd1, 5'd1, 4'd0);
-            words[3] = frame_word(2'd0, 4'd5, 5'd1, 4'd12);
             if (late_case == 0) begin
-                present(4'b1001, words);
+                present(4'b0011, words);
             end else begin
-                present(4'b1011, words);
+                present(4'b0111, words);
             end
+            words[3] = frame_word(2'd0, 4'd5, 5'd1, 4'd12);
+            present(4'b1001, words);
             cycle = current_cycle();
             quiet(40);
-            expect_fire(cycle + 24 + late_case, 4'd12, late_case == 0 ? "contention of 7" : "contention of 8");
+            expect_fire(cycle + 28 + late_case, 4'd12, late_case == 0 ? "contention of 5" : "contention of 6");
         end
         ahb_read(TRIGGER_STATUS, value);
         if (value[15:8] != 8'd1) begin
@@ -702,7 +699,7 @@ module sdt_top_tb;
         quiet(5);
         frame_on(2, 4'd2, 4'd8, cycle);
         quiet(40);
-        expect_fire(cycle + 24, 4'd8, "window of 6 after 6 cycles");
+        expect_fire(cycle + 28, 4'd8, "window of 6 after 6 cycles");
         rearm();
         quiet(5);
         frame_on(0, 4'd1, 4'd0, first_cycle);
