@@ -102,3 +102,25 @@ $(EQCHECK_DIR)/sdt_top/passed: $(TOP_NETLIST) tools/eqcheck_job.py
 .PHONY: eqcheck-lane eqcheck-top
 eqcheck-lane: $(EQCHECK_DIR)/sdt_lane/passed
 eqcheck-top: $(EQCHECK_DIR)/sdt_top/passed
+
+# Equivalence of the placed lane that CI builds: the scan flops are
+# swapped in and stitched, so the chain outputs are taken off both sides and
+# the scan controls are held at their functional values.
+LANE_PLACED_NETLIST ?= build/lane/3_place.v
+$(EQCHECK_DIR)/sdt_lane/placed/passed: $(LANE_PLACED_NETLIST) tools/eqcheck_job.py tools/drop_ports.py
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	gatesyn ref --top sdt_lane --lib $(STDCELL_SLOW) $(foreach lib,$(call sram_slow,$(LANE_MACROS)),--lib $(lib)) \
+		--remove-port scan_out --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v \
+		$(call snapshot,sdt_lane,$(LANE_FILES)) > $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
+	$(PYTHON) tools/drop_ports.py $(LANE_PLACED_NETLIST) $(@D)/in/synth.v scan_out
+	cp -r $(SYNTH_DIR)/sdt_lane/stages $(@D)/in/stages
+	$(PYTHON) tools/eqcheck_job.py --top sdt_lane --clock clk_sample \
+		--lib $(STDCELL_SLOW) $(foreach lib,$(call sram_slow,$(LANE_MACROS)),--lib $(lib)) \
+		--findings $(@D)/in/ref.findings --threads $(SYNTH_THREADS) \
+		--constant scan_en=0 --constant test_mode=0 > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && eqcheck --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -1 run.log; exit $$status
+	@touch $@
+
+.PHONY: eqcheck-lane-placed
+eqcheck-lane-placed: $(EQCHECK_DIR)/sdt_lane/placed/passed
