@@ -38,7 +38,7 @@ TOP_ENV = LEVEL=top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
 LANE_SCRIPTS := $(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/lane/*.tcl)
 TOP_SCRIPTS := $(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/top/*.tcl)
 
-.PHONY: floorplan-lane place-lane abstract-lane floorplan-top place-top layout-check ci-layout
+.PHONY: floorplan-lane place-lane abstract-lane floorplan-top place-top layout-check ci-layout ci-layout-check
 
 floorplan-lane: $(LANE_DIR)/2_grid.odb
 place-lane: $(LANE_DIR)/3_place.odb $(LANE_DIR)/sdt_lane.png
@@ -59,10 +59,9 @@ $(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_grid.odb
 
 # Quick run for CI: the lane through global placement, with every check of
 # the flow, and a DEF for the early sign-off
-ci-layout: $(LANE_DIR)/3_global.def
+ci-layout: $(LANE_DIR)/3_place.odb
 
-$(LANE_DIR)/3_global.def: $(LANE_DIR)/2_grid.odb
-	$(LANE_ENV) $(PNR) flow/global_place.tcl > $(LANE_DIR)/logs/3_global.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/3_global.log; exit 1; }
+$(LANE_DIR)/3_place.v $(LANE_DIR)/3_place.def: $(LANE_DIR)/3_place.odb
 
 $(LANE_DIR)/sdt_lane.lef: $(LANE_DIR)/3_place.odb
 	for corner in $(CORNERS); do \
@@ -96,3 +95,13 @@ layout-check: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	python3 flow/check_floorplan.py --level top --utilization 54 --chains 16 17 18 19 20 --supply-layer TopMetal2 \
 	    --floorplan-def $(TOP_DIR)/1_floorplan.def --placed-def $(TOP_DIR)/3_place.def \
 	    --lef $(CELL_LEF) $(call sram,lef,512x64,.lef) $(LANE_DIR)/sdt_lane.lef
+
+# The floorplan check on CI's placed lane, and once on a target it
+# must miss, so that a check that passes everything is noticed
+ci-layout-check: $(LANE_DIR)/3_place.def
+	python3 flow/check_floorplan.py --level lane --utilization 52 --chains 0 1 2 3 --supply-layer TopMetal1 \
+	    --floorplan-def $(LANE_DIR)/1_floorplan.def --placed-def $(LANE_DIR)/3_place.def \
+	    --lef $(CELL_LEF) $(call sram,lef,256x32,.lef) $(call sram,lef,256x64,.lef)
+	! python3 flow/check_floorplan.py --level lane --utilization 60 --chains 0 1 2 3 --supply-layer TopMetal1 \
+	    --floorplan-def $(LANE_DIR)/1_floorplan.def --placed-def $(LANE_DIR)/3_place.def \
+	    --lef $(CELL_LEF) $(call sram,lef,256x32,.lef) $(call sram,lef,256x64,.lef) > $(LANE_DIR)/logs/check_bad_target.log 2>&1

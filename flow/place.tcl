@@ -21,6 +21,7 @@ repair_design
 detailed_placement
 check_placement -verbose
 check_macros
+check_supplies {VDD VSS}
 
 # Placement-stage timing at the slow corner
 estimate_parasitics -placement
@@ -39,3 +40,6 @@ set cells [llength [lmap inst [[ord::get_db_block] getInsts] {
 }]]
 puts "placement: $cells cells"
 save_stage 3_place
+
+# Netlist for the equivalence check of the placed design
+write_verilog $::results/3_place.v
