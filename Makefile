@@ -9,3 +9,8 @@ include flow/flow.mk
 
 synth-lane: $(LANE_NETLIST)
 synth-top: $(TOP_NETLIST)
+
+# The checks of every landing (the README's test command)
+.PHONY: ci
+ci:
+	bash tests/ci.sh

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# The checks that run on every landing, in order; each is one line of the
+# summary, and the run fails if any of them fails.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAILED"
+    fi
+}
+
+jobs=${CI_JOBS:-8}
+
+# Model and generated cases
+step model python3 -m pytest -q model/test_model.py
+step cases-current bash -c 'python3 model/generate_cases.py > /dev/null && git diff --quiet -- tests/cases'
+
+# Function at both levels: lock, design description, bench
+step function-lane signoff run signoff/sdt_lane.toml -j "$jobs" --only lock,design,bench --out build/signoff/ci/sdt_lane
+step function-top signoff run signoff/sdt_top.toml -j "$jobs" --only lock,design,bench --out build/signoff/ci/sdt_top
+
+# Synthesis, the lane through placement, and equivalence of that netlist
+step synthesis make synth-lane synth-top
+step lane-placement make ci-layout LAYOUT_THREADS=4
+step lane-floorplan-check make ci-layout-check
+step lane-equivalence make eqcheck-lane-placed
+
+# Constraints and taps before routing, at both levels
+step early-lane signoff run signoff/sdt_lane.toml -j "$jobs" --early build/lane/3_place.def --out build/signoff/ci/sdt_lane.early
+step early-top signoff run signoff/sdt_top.toml -j "$jobs" --early build/synth/sdt_top/synth.v --out build/signoff/ci/sdt_top.early
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
