@@ -1,8 +1,8 @@
 First synthesis and the comparator count
 =========================================
 
-The first synthesis of the lane (commit ``bb1af7c``, slow corner, 8.62 ns,
-registers kept) came out at 19,620 cells with four comparators, 23% over the
+The first synthesis of the lane (the RTL as first committed in ``bb1af7c``,
+slow corner, 8.62 ns, registers kept) came out at 19,620 cells with four comparators, 23% over the
 planned 16,000. Each comparator costs about 1,500 cells, where the plan had
 assumed 1,100, because every one of its eight masked 64-bit compares carries
 its own mask and past-end gating. The decoder and digital PLL are about 8,200

@@ -1,0 +1,17 @@
+Runs
+====
+
+One line for each run that decided something; its record is in the file
+named in the first column. Slacks are at the slow corner with 5% OCV.
+
+=============================== ======== ========== ============ ========== ======= ========= ===== ===============================
+record                          commit   level      stage        WNS (ns)   TNS     hold      DRC   area (um2)
+=============================== ======== ========== ============ ========== ======= ========= ===== ===============================
+01_first_synthesis.rst          bb1af7c  lane       synthesis    n/a        0       not timed none  312,639 cells at 4 comparators
+01_first_synthesis.rst          bb1af7c  top        synthesis    n/a        0       not timed none  270,555 cells
+02_placement.rst                4e12255  lane       placement    +1.503     0       not timed none  507,839 with SRAMs
+02_placement.rst                4e12255  top        placement    +0.837     0       not timed none  own strip 54.0% at floorplan
+03_bank_load.rst                ee64136  top        RTL bench    n/a        n/a     n/a       n/a   n/a
+=============================== ======== ========== ============ ========== ======= ========= ===== ===============================
+
+No run has reached global routing, so there is no overflow figure yet.
