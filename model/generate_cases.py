@@ -17,9 +17,10 @@ from protocols import (  # noqa: E402
     usb_token, usb_pid_bits, Frame, FORM_ERROR, STUFF_ERROR,
 )
 from lane import (  # noqa: E402
-    COMPARE_BASE, COMMAND_CLEAR, COMMAND_WRITE, EventBuilder, LOOP, LaneConfig,
-    MODE, NCO_DATA, NCO_NOMINAL, SAMPLE_POINT, TABLE_COMMAND, TABLE_DATA,
-    TABLE_INDEX, lane_address,
+    COMPARE_BASE, COMMAND_CLEAR, COMMAND_WRITE, EventBuilder, LANE_BASE,
+    LOOKUP_AFTER, LOOKUP_BEFORE, LOOP, LaneConfig, MODE, NCO_DATA, NCO_NOMINAL,
+    SAMPLE_POINT, TABLE_COMMAND, TABLE_DATA, TABLE_INDEX, lane_address,
+    table_access, write_windows,
 )
 from top import (  # noqa: E402
     CONTROL, Event, RECORD_FILTER, READY_HIGH, READY_LOW, READY_RANDOM,
@@ -79,16 +80,27 @@ class Case:
 
     def write(self, cycle, address, value):
         self.config.append((cycle, address, value))
-        if address >= 0x100:
-            lane = address // 0x100 - 1
-            if cycle == 0:
-                self.lane_configs[lane].write(address & 0xFF, value)
-            else:
-                self.lane_changes[lane].append((cycle, address & 0xFF, value))
-        elif cycle == 0:
-            self.top.write(address, value)
+        if cycle:
+            return
+        if address >= LANE_BASE:
+            self.lane_configs[address // LANE_BASE - 1].write(address & 0xFF, value)
         else:
-            self.top_writes.append((cycle, address, value))
+            self.top.write(address, value)
+
+    def later_writes(self):
+        """Split the later writes by lane, in the order the testbench issues them,
+        with the window of cycles in which each lands."""
+        self.config.sort(key=lambda write: write[0])
+        later = [write for write in self.config if write[0]]
+        self.lane_changes = [[] for _ in range(4)]
+        self.top_writes = []
+        for (cycle, address, value), window in zip(later, write_windows(later)):
+            if address >= LANE_BASE:
+                lane = address // LANE_BASE - 1
+                self.lane_changes[lane].append((window, address & 0xFF, value))
+            else:
+                # The top model applies a write once it has surely landed.
+                self.top_writes.append((window[1], address, value))
 
     def lane_write(self, cycle, lane, offset, value):
         self.write(cycle, lane_address(lane, offset), value)
@@ -355,16 +367,28 @@ class Case:
         events = []
         for lane in range(4):
             builder = EventBuilder()
+            lookup = None
             frames = sorted(self.waves[lane].frames, key=lambda f: f.last_sample)
             resets = sorted(cycle * WORD_SAMPLES for cycle in self.resets)
             for frame in frames:
                 while resets and resets[0] <= frame.last_sample:
                     resets.pop(0)
                     builder.reset()
+                    lookup = None
                 if frame.extras.get('skip'):
                     continue
                 index = frame.last_index
-                configs = self.configs_around(lane, frame)
+                span = (frame.start_sample / WORD_SAMPLES - LOOKUP_BEFORE,
+                        frame.last_sample / WORD_SAMPLES + LOOKUP_AFTER)
+                if frame.protocol != USB:
+                    # the base identifier is complete 12 to 14 bits after SOF
+                    start = frame.start_sample / WORD_SAMPLES
+                    lookup = (start, start + 16 * frame.bit_samples / WORD_SAMPLES
+                              + LOOKUP_AFTER)
+                elif frame.usb_kind == 'token' and frame.identifier_complete:
+                    last = frame.last_sample / WORD_SAMPLES
+                    lookup = (last - LOOKUP_BEFORE, last + LOOKUP_AFTER)
+                configs = self.configs_around(lane, span, lookup or span)
                 saved = (builder.last_identifier, builder.last_class)
                 variants = []
                 for config in configs:
@@ -381,24 +405,30 @@ class Case:
         events.sort(key=lambda e: (e.sample, e.lane))
         return events
 
-    def configs_around(self, lane, frame):
+    def configs_around(self, lane, span, lookup):
+        """Every lane configuration the frame can see. Writes land in order,
+        so the frame sees all writes up to some cut. A table write counts
+        against the frame's lookup, any other against the whole frame."""
         changes = self.lane_changes[lane]
         if not changes:
             return [self.lane_configs[lane]]
-        first = frame.start_sample / WORD_SAMPLES - 400
-        last = frame.last_sample / WORD_SAMPLES + 100
-        before = self.lane_configs[lane].copy()
-        for cycle, offset, value in changes:
-            if cycle > first:
-                break
-            before.write(offset, value)
-        after = before.copy()
-        for cycle, offset, value in changes:
-            if first < cycle <= last:
-                after.write(offset, value)
-        return [before, after]
+        seen, unseen = 0, len(changes)
+        for number, ((earliest, latest), offset, _) in enumerate(changes):
+            first, last = lookup if table_access(offset) else span
+            if latest < first:
+                seen = number + 1
+            elif earliest > last:
+                unseen = min(unseen, number)
+        configs = []
+        for cut in range(min(seen, unseen), max(seen, unseen) + 1):
+            config = self.lane_configs[lane].copy()
+            for _, offset, value in changes[:cut]:
+                config.write(offset, value)
+            configs.append(config)
+        return configs
 
     def finish(self, end_cycle=None):
+        self.later_writes()
         events = self.events()
         last = max((e.cycle for e in events), default=0)
         stimulus = max(math.ceil(w.time / WORD_SAMPLES) for w in self.waves)
@@ -1071,8 +1101,11 @@ def seq_window():
     case.usb_traffic(3, 100 * WORD_SAMPLES, 6000 * WORD_SAMPLES, identifiers,
                      {identifiers[0]: reference_d}, sizes=(2, 8, 12, 16),
                      idle=(40, 200))
-    for cycle in (2000, 4000):
+    # One pattern every 160 cycles, longer than its six writes can take, so
+    # the uncertainty of when a pattern lands does not build up.
+    for first in (2000, 4000):
         for p in range(8):
+            cycle = first + 160 * p
             value = int.from_bytes(bytes(rng.randrange(256) for _ in range(8)), 'little')
             if p < 4:
                 value = int.from_bytes(reference_d[p:p + 8], 'little')

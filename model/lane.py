@@ -1,6 +1,7 @@
 """Lane model: qualifier, pattern comparators, lane event, digital PLL and decoders."""
 
 import copy
+import math
 
 from protocols import (
     USB, CAN, CANFD, GOOD, CRC_ERROR, STUFF_ERROR, FORM_ERROR, PHASE_ONE,
@@ -42,6 +43,44 @@ RESET_VALUES = {
 
 def lane_address(lane, offset):
     return LANE_BASE * (lane + 1) + offset
+
+
+# Landing of later writes
+# The testbench issues later writes one at a time, in file order, each no
+# earlier than its cycle. A plain write holds the port for 14 to 20 sample cycles. A
+# table command may also wait for one bank load (18 cycles) and writes two
+# rows, so it takes 2 to 24 cycles more. A write lands somewhere between the
+# earliest start and the latest end of its own access.
+WRITE_CYCLES = (14, 20)
+COMMAND_CYCLES = (16, 44)
+
+# Cycles around the last bit of a token (or the start of a CAN frame) in which
+# its lookup and bank load read the tables. The lookup starts a few bits
+# before the token's last bit, and the load ends 21 cycles after it.
+LOOKUP_BEFORE = 8
+LOOKUP_AFTER = 32
+
+
+def write_windows(writes):
+    """writes: (cycle, address, value) in testbench order, cycles from C0.
+    Returns (earliest, latest) landing cycle for each write."""
+    windows = []
+    earliest_start = latest_end = 0
+    previous_shortest = 0
+    for cycle, address, _ in writes:
+        command = address >= LANE_BASE and address & 0xFF == TABLE_COMMAND
+        shortest, longest = COMMAND_CYCLES if command else WRITE_CYCLES
+        earliest_start = max(cycle, earliest_start + previous_shortest)
+        latest_end = max(cycle, latest_end) + longest
+        previous_shortest = shortest
+        windows.append((earliest_start, latest_end))
+    return windows
+
+
+def table_access(offset):
+    """True for the writes of a table access, whose effect a frame takes at
+    its lookup and bank load."""
+    return offset == TABLE_INDEX or TABLE_COMMAND <= offset < TABLE_DATA + 16
 
 
 class LaneConfig:
@@ -140,7 +179,8 @@ class EventBuilder:
         self.last_identifier = 0
         self.last_class = 0
 
-    def build(self, frame, config, position=0):
+    def build(self, frame, config, position=0, bank=None):
+        """bank: the tables as read at the frame's bank load, if not config."""
         identifier = frame.identifier if frame.identifier_complete else 0
         class_ = config.class_of(identifier) if frame.identifier_complete else 0
         if frame.protocol == USB:
@@ -154,7 +194,7 @@ class EventBuilder:
         hits = offset = length = first_data = 0
         if frame.outcome == GOOD and frame.data is not None:
             length = len(frame.data)
-            hits, offset = compare(config, class_, frame.data)
+            hits, offset = compare(bank or config, class_, frame.data)
             padded = bytes(frame.data[:2]).ljust(2, b'\0')
             first_data = padded[0] << 8 | padded[1]
         return event_data(frame.protocol, frame.outcome, identifier, class_,
@@ -449,6 +489,7 @@ class LaneModel:
         self.config = config
         self.builder = EventBuilder()
         self.frames = []
+        self.changing = False
         self.reset()
 
     def reset(self):
@@ -460,6 +501,7 @@ class LaneModel:
         self.data_rate = False
         self.corrected_word = -1
         self.level = None
+        self.bank = None
         self.builder.reset()
 
     def step(self):
@@ -480,18 +522,21 @@ class LaneModel:
         sample = 0
         skip = sorted(skip)
         changes = sorted(changes, key=lambda change: change[0])
+        self.changing = bool(changes)
         for level, count in runs:
-            while changes and changes[0][0] <= sample:
-                self.config.write(changes[0][1], changes[0][2])
-                changes.pop(0)
             end = sample + count
             while sample < end:
+                while changes and changes[0][0] <= sample:
+                    self.config.write(changes[0][1], changes[0][2])
+                    changes.pop(0)
                 hole = next(((a, b) for a, b in skip if b > sample and a < end), None)
                 if hole and hole[0] <= sample:
                     sample = min(hole[1], end)
                     self.reset()
                     continue
                 stop = hole[0] if hole else end
+                if changes and sample < math.ceil(changes[0][0]) < stop:
+                    stop = math.ceil(changes[0][0])
                 self.take(level, sample, stop)
                 sample = stop
         return self.frames
@@ -556,7 +601,13 @@ class LaneModel:
         else:
             frame = result
         if frame is not None:
+            # A USB token and a CAN frame load the bank. Data packets compare
+            # with the tables as they were at the token, so we keep a copy.
+            if frame.protocol != USB or (frame.usb_kind == 'token'
+                                         and frame.identifier_complete):
+                self.bank = self.config.copy() if self.changing else None
+            bank = self.bank if frame.protocol == USB else None
             position = index % WORD_SAMPLES
-            frame.extras['event'] = self.builder.build(frame, self.config, position)
+            frame.extras['event'] = self.builder.build(frame, self.config, position, bank)
             frame.extras['index'] = index
             self.frames.append(frame)

@@ -10,7 +10,7 @@ from protocols import (  # noqa: E402
     WORD_SAMPLES, bytes_lsb_first, bytes_msb_first, bits_to_int_lsb, crc_bits,
     crc5_usb, crc15_can, crc16_usb, reflect, usb_token, usb_data,
 )
-from lane import LaneConfig, LaneModel, lane_address  # noqa: E402
+from lane import LaneConfig, LaneModel, lane_address, write_windows  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -53,8 +53,14 @@ def decode_case(name):
     folder = os.path.join(CASES, name)
     configs = [LaneConfig() for _ in range(4)]
     changes = [[] for _ in range(4)]
-    for word in read_hex(os.path.join(folder, 'config.hex')):
-        cycle, address, value = word >> 48, word >> 32 & 0xFFFF, word & 0xFFFFFFFF
+    writes = [(word >> 48, word >> 32 & 0xFFFF, word & 0xFFFFFFFF)
+              for word in read_hex(os.path.join(folder, 'config.hex'))]
+    later = [write for write in writes if write[0]]
+    assert later == sorted(later, key=lambda write: write[0]), f'{name}: writes out of order'
+    # a later write is applied in the middle of the cycles in which it can land
+    landing = iter(write_windows(later))
+    for cycle, address, value in writes:
+        window = next(landing) if cycle else None
         if address < 0x100:
             continue
         lane = address // 0x100 - 1
@@ -62,7 +68,7 @@ def decode_case(name):
         if cycle == 0:
             configs[lane].write(address & 0xFF, value)
         else:
-            changes[lane].append((cycle * WORD_SAMPLES, address & 0xFF, value))
+            changes[lane].append((sum(window) / 2 * WORD_SAMPLES, address & 0xFF, value))
     skips = []
     for word in read_hex(os.path.join(folder, 'control.hex')):
         cycle, action, argument = word >> 32, word >> 24 & 0xFF, word & 0xFFFFFF
