@@ -477,19 +477,22 @@ is 8 tracks of 0.48 um per pin.
 Figures to be measured
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sizes above follow from the estimates in this table. Each one is
-replaced by its measured value, and the sizes are derived again, once the
-first synthesis has run.
+The sizes above follow from the estimates in this table. The measured
+column comes from the placement run of both levels (Runs, placement of both
+levels at 8.62 ns). The flow derives die and partition sizes from the
+measured cell area at every run, so the floorplan figures of that run
+(lane 773.76 x 1,228.50 um, die 3,252.48 x 1,626.24 um, strip 359.10 um)
+replace the estimates above.
 
 ====================================== ================== ========================================
 figure                                 estimate           measured
 ====================================== ================== ========================================
-cells per lane                         16,000             to be updated from the first synthesis
-cells in the top                       13,000             to be updated from the first synthesis
-cell area after scan insertion         20 um\ :sup:`2`    to be updated from the first synthesis
-padded cells                           60%                to be updated from the first synthesis
+cells per lane                         16,000             16,424 synthesized, 18,996 placed
+cells in the top                       13,000             14,047 synthesized, 17,392 placed
+cell area after scan insertion         20 um\ :sup:`2`    19.2 um\ :sup:`2` in the placed lane
+padded cells                           60%                about 72% lane, 56% top (placed)
 ``COMPARATORS``                        4                  2
-block power, every cell switching      200 mW             to be updated from the first synthesis
+block power, every cell switching      200 mW             not measured yet
 ====================================== ================== ========================================
 
 Power plan and IR drop
