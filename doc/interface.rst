@@ -598,8 +598,11 @@ Digital PLL
 The lane keeps a 24-bit phase, one bit period being 2\ :sup:`24`. Each
 sample advances it by the step (``NCO_NOMINAL``, or ``NCO_DATA`` in a CAN FD
 data phase) plus the loop's integral term. A bit centre is picked at the
-first sample at or after the phase passes the sample point (0.5 for USB,
-``SAMPLE_POINT`` for CAN), up to five a word. At each word's first transition
+first sample at or after the phase passes the sample point, up to five a
+word. For CAN the sample point is ``SAMPLE_POINT``. For USB it is 0.5 less
+half a step, so the pick is the sample nearest the bit's centre: with under
+four samples a bit, the first sample after the centre can lie next to the
+following edge once the line has jitter. At each word's first transition
 the phase error is the phase at that sample less half a step; the phase is
 corrected by the error shifted right by the proportional shift, and the
 integral term by the error shifted right by the integral shift. On the first

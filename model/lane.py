@@ -511,7 +511,7 @@ class LaneModel:
 
     def sample_point(self):
         if self.config.protocol == 1:
-            return PHASE_ONE // 2
+            return PHASE_ONE // 2 - self.step() // 2
         points = self.config.registers[SAMPLE_POINT]
         point = points >> 8 & 0xFF if self.data_rate else points & 0xFF
         return point << 16

@@ -472,6 +472,7 @@ module sdt_can_framer (
 
             if (fixed_bit && !finish) begin
                 fixed_due <= 1'b0;
+                dynamic <= 1'b0;
             end
 
             if (field_bit) begin
@@ -523,8 +524,10 @@ module sdt_can_framer (
                     end
                 end
 
+                // Dynamic stuffing stays on for one more bit, so five equal
+                // bits at the end of the data field still get their stuff bit
+                // ahead of the first fixed one.
                 if (entering_crc) begin
-                    dynamic <= 1'b0;
                     fixed_due <= 1'b1;
                     fixed_group <= '0;
                 end

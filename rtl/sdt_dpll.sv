@@ -91,7 +91,11 @@ module sdt_dpll (
             nominal_triple <= '0;
             sync_base <= '0;
         end else begin
-            sample_point_nominal_phase <= usb_mode ? 24'h800000 : {sample_point_nominal, 16'd0};
+            // USB takes the sample nearest the bit centre, half a step ahead
+            // of 0.5. At 3.87 samples a bit the first sample after the centre
+            // left too little margin for a jittered first edge.
+            sample_point_nominal_phase <= usb_mode ? 24'h800000 - {1'b0, nco_nominal[23:1]}
+                                                   : {sample_point_nominal, 16'd0};
             sample_point_data_phase <= {sample_point_data, 16'd0};
             nominal_triple <= {2'd0, nco_nominal} + {1'b0, nco_nominal, 1'b0};
             sync_base <= 24'd0 - sample_point_nominal_phase - {1'b0, nco_nominal[23:1]};
@@ -128,7 +132,8 @@ module sdt_dpll (
     logic [27:0] idle_accumulator;
     logic [7:0]  idle_counter;
     logic [8:0]  idle_remaining;
-    logic [3:0]  recessive_run;
+    logic [29:0] quiet_time;
+    logic        quiet_done;
 
     // Stage A: transitions and hard sync
     logic        previous_sample;
@@ -164,7 +169,7 @@ module sdt_dpll (
     end
 
     assign armed_usb = usb_mode && idle_samples_ready && idle_remaining == 9'd0;
-    assign armed_can = can_mode && (recessive_run >= 4'd11) && previous_sample;
+    assign armed_can = can_mode && quiet_done && previous_sample;
     assign hard_sync = any_edge && (armed_usb || armed_can) && !switch_busy && !restart;
 
     assign error_split = factor_split({1'b0, first_edge} + 5'd1);
@@ -511,17 +516,29 @@ module sdt_dpll (
         end
     end
 
-    // Recessive bits in a row, for the CAN start of frame
+    // Recessive time for the CAN start of frame, in nominal bits. The count is
+    // taken from the line and NCO_NOMINAL rather than from picked bits, so a
+    // loop still running at a stale step after reset, or an FD data phase
+    // sampled at the nominal rate, never passes for an idle line. Eleven bits
+    // seen at their sample points span ten bits and the sample point, which is
+    // also all that the shortest interframe space leaves after the ACK slot.
+    logic [29:0] quiet_threshold;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            recessive_run <= '0;
-        end else if (restart || idle_restart) begin
-            recessive_run <= '0;
-        end else if (bit_count != 3'd0) begin
-            if (!bit_value[0]) begin
-                recessive_run <= '0;
-            end else if (recessive_run != 4'd15) begin
-                recessive_run <= recessive_run + 4'd1;
+            quiet_threshold <= '0;
+            quiet_time <= '0;
+            quiet_done <= 1'b0;
+        end else begin
+            quiet_threshold <= {6'd10, sample_point_nominal, 16'd0};
+            if (restart || idle_restart || (word_valid && !(&word))) begin
+                quiet_time <= '0;
+                quiet_done <= 1'b0;
+            end else begin
+                quiet_done <= quiet_time >= quiet_threshold;
+                if (word_valid && !quiet_done) begin
+                    quiet_time <= quiet_time + {2'd0, nco_nominal, 4'd0};
+                end
             end
         end
     end
@@ -533,7 +550,7 @@ module sdt_dpll (
         end else begin
             data_phase <= b_rate_data;
             line_idle <= usb_mode ? (idle_samples_ready && idle_remaining == 9'd0)
-                       : can_mode ? (recessive_run >= 4'd11) : 1'b0;
+                       : can_mode ? quiet_done : 1'b0;
         end
     end
 

@@ -263,14 +263,16 @@ module sdt_usb_framer (
 
     // PID classes
     logic pid_checked;
+    logic token_nibble;
     logic is_token;
     logic is_split;
     logic is_data;
     logic is_handshake;
 
     assign pid_checked = bytes_start != 11'd0 && (pid[7:4] == ~pid[3:0]) && (pid[3:0] != 4'b0000);
-    assign is_token = pid_checked && (pid[3:0] == 4'b0001 || pid[3:0] == 4'b1001 || pid[3:0] == 4'b0101
-                                      || pid[3:0] == 4'b1101 || pid[3:0] == 4'b0100);
+    assign token_nibble = pid[3:0] == 4'b0001 || pid[3:0] == 4'b1001 || pid[3:0] == 4'b0101
+                       || pid[3:0] == 4'b1101 || pid[3:0] == 4'b0100;
+    assign is_token = pid_checked && token_nibble;
     assign is_split = pid_checked && pid[3:0] == 4'b1000;
     assign is_data = pid_checked && pid[1:0] == 2'b11;
     assign is_handshake = pid_checked && (pid[3:0] == 4'b0010 || pid[3:0] == 4'b1010 || pid[3:0] == 4'b1110
@@ -300,6 +302,9 @@ module sdt_usb_framer (
     logic        crc_ok;
     logic [1:0]  outcome;
     logic        field_known;
+    logic        pid_received;
+    logic        pid_bad;
+    logic        token_complete;
 
     assign aligned = total[2:0] == 3'd7;
     assign length_ok = is_token ? bytes_next == 11'd3
@@ -313,11 +318,19 @@ module sdt_usb_framer (
                    : !crc_ok ? 2'd1 : 2'd0;
     assign field_known = field_done_start || field_cross;
 
+    // The seven EOP bits are kept like packet bits, so a field or PID that
+    // only fills up with them was never received. A token that ends in a
+    // stuff error reports no identifier.
+    assign pid_received = aligned ? bytes_next != 11'd0 : bytes_next >= 11'd2;
+    assign pid_bad = aligned && !pid_checked;
+    assign token_complete = aligned && bytes_next >= 11'd3 && field_known;
+
     assign frame_end = enable && p_end;
     assign end_outcome = outcome;
-    assign end_id = is_token ? (field_known ? token_field : 11'd0) : last_id;
-    assign end_id_known = !is_token || field_known;
-    assign end_pid = (bytes_next != 11'd0) ? pid[3:0] : 4'd0;
+    assign end_id = is_token ? (token_complete ? token_field : 11'd0) : last_id;
+    assign end_id_known = aligned ? !pid_bad && (!is_token || token_complete)
+                                  : !(pid_received && token_nibble);
+    assign end_pid = pid_received ? pid[3:0] : 4'd0;
     assign end_length = (is_data && bytes_next >= 11'd3) ? bytes_next - 11'd3 : 11'd0;
     assign end_has_data = outcome == 2'd0 && is_data;
     assign end_position = p_end_position;

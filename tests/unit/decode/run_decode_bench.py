@@ -254,11 +254,14 @@ def build_usb(rng, offset_ppm, jitter):
     stream.packet(bits, usb_expectation(2, last_field, 1, USB_DATA["DATA0"], None, 0, 0))
     gap()
     bits = byte_bits_lsb_first(usb_pid_byte(USB_DATA["DATA1"], good_check=False)) + usb_data_bits([7])
-    stream.packet(bits, usb_expectation(3, last_field, 1, USB_DATA["DATA1"], None, 0, 0))
+    stream.packet(bits, usb_expectation(3, 0, 0, USB_DATA["DATA1"], None, 0, 0))
     gap()
     field = rng.randrange(2048)
     bits = byte_bits_lsb_first(usb_pid_byte(USB_TOKENS["IN"])) + usb_token_bits(field) + [0] * 8
     stream.packet(bits, usb_expectation(3, field, 1, USB_TOKENS["IN"], None, 0, 0, None, field))
+    gap()
+    bits = byte_bits_lsb_first(usb_pid_byte(USB_TOKENS["IN"])) + usb_token_bits(rng.randrange(2048))[:8]
+    stream.packet(bits, usb_expectation(3, 0, 0, USB_TOKENS["IN"], None, 0, 0))
     gap()
     bits = byte_bits_lsb_first(usb_pid_byte(USB_DATA["DATA0"])) + [0, 1, 1, 0, 1, 0, 0, 1]
     stream.packet(bits, usb_expectation(3, last_field, 1, USB_DATA["DATA0"], None, 0, 0))
@@ -293,19 +296,19 @@ def can_length(dlc, flexible):
     return min(dlc, 8)
 
 
-def can_stuff(bits, trailing):
+def can_stuff(bits):
     out = []
     run_value = None
     run = 0
     stuffed = 0
-    for position, bit in enumerate(bits):
+    for bit in bits:
         out.append((bit, False))
         if bit == run_value:
             run += 1
         else:
             run_value = bit
             run = 1
-        if run == 5 and (trailing or position + 1 < len(bits)):
+        if run == 5:
             out.append((1 - bit, True))
             stuffed += 1
             run_value = 1 - bit
@@ -352,12 +355,12 @@ class CanStream:
             crc = crc_bits(unstuffed, 15, 0x4599, 0)
             if error == "crc":
                 crc ^= 0x0010
-            stuffed, _, _, _ = can_stuff(unstuffed + value_bits_msb_first(crc, 15), True)
+            stuffed, _, _, _ = can_stuff(unstuffed + value_bits_msb_first(crc, 15))
             for bit, stuff in stuffed:
                 line.append([bit, "n", "stuff" if stuff else "field"])
             crc_last = max(i for i, entry in enumerate(line) if entry[2] == "field")
         else:
-            stuffed, stuff_count, _, _ = can_stuff(unstuffed, False)
+            stuffed, stuff_count, _, _ = can_stuff(unstuffed)
             if error == "stuff_count":
                 stuff_count += 1
             gray = (stuff_count % 8) ^ ((stuff_count % 8) >> 1)
