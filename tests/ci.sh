@@ -28,9 +28,9 @@ jobs=${CI_JOBS:-8}
 step model python3 -m pytest -q model/test_model.py
 step cases-current bash -c 'python3 model/generate_cases.py > /dev/null && git diff --quiet -- tests/cases'
 
-# Function at both levels: lock, design description, bench
-step function-lane signoff run signoff/sdt_lane.toml -j "$jobs" --only lock,design,bench --out build/signoff/ci/sdt_lane
-step function-top signoff run signoff/sdt_top.toml -j "$jobs" --only lock,design,bench --out build/signoff/ci/sdt_top
+# Function at both levels: lock, design description, bench and mutants
+step function-lane signoff run signoff/sdt_lane.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff/ci/sdt_lane
+step function-top signoff run signoff/sdt_top.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff/ci/sdt_top
 
 # Synthesis, the lane through placement, and equivalence of that netlist
 step synthesis make synth-lane synth-top
