@@ -131,6 +131,10 @@ class Case:
         shift = 4 * (identifier & 7)
         rows[row] = rows.get(row, 0) & ~(0xF << shift) | class_ << shift
 
+    def class_of(self, lane, identifier):
+        row = self.qualifier_rows[lane].get(identifier >> 3, 0)
+        return row >> 4 * (identifier & 7) & 0xF
+
     def set_pattern(self, lane, class_, p, value, mask):
         self.pattern_values[lane][8 * class_ + p] = (value, mask)
 
@@ -812,10 +816,30 @@ def ahb():
     end = 25000 * WORD_SAMPLES
     identifiers, references = plans[2]
     case.can_traffic(2, timing, 0.0, end, identifiers, references, gap=(40, 120))
+
+    # Lane 1: a token that fails after its identifier loads the bank with its
+    # own class, so the bank must return to the last good class before the
+    # next data packet. Extra bytes make it end after its bank load.
+    identifiers, references = plans[1]
+    good = next(i for i in identifiers if case.class_of(1, i) == 1)
+    failed = next(i for i in identifiers if case.class_of(1, i) == 2)
+    payload = references[good][:16]
+    long_bits, long_token = usb_token('OUT', failed & 0x7F, failed >> 7)
+    long_bits = long_bits + [rng.randrange(2) for _ in range(96)]
+    long_token.outcome = FORM_ERROR
+    time = 40.0 * WORD_SAMPLES
+    for packets, gaps in (
+            ([usb_token('IN', good & 0x7F, good >> 7), usb_data('DATA0', payload),
+              usb_handshake('ACK')], [8, 8]),
+            ([(long_bits, long_token), usb_data('DATA1', payload),
+              usb_handshake('ACK')], [200, 8])):
+        frames = case.usb_transaction(1, packets, time, gaps)
+        time = frames[-1].end_sample + 200 * USB_BIT
+
     for lane in (1, 3):
         identifiers, references = plans[lane]
-        case.usb_traffic(lane, 200 * WORD_SAMPLES, end, identifiers, references,
-                         sizes=(0, 2, 8, 64), idle=(3000, 9000))
+        case.usb_traffic(lane, max(200 * WORD_SAMPLES, case.waves[lane].time + 200 * USB_BIT),
+                         end, identifiers, references, sizes=(0, 2, 8, 64), idle=(3000, 9000))
     case.finish(25000)
     return case
 
@@ -835,12 +859,25 @@ def contention():
         case.set_class(lane, identifiers[0], 1 + lane)
         case.set_class(lane, identifiers[1], 8 + lane)
         case.patterns_from(lane, 1 + lane, reference, 0, shift=lane % 2)
+    # A pattern that every data packet of the class hits
+    case.set_pattern(1, 2, 7, 0, 0)
     case.write_tables()
     time = 60.0 * WORD_SAMPLES
-    for group in range(24):
+    for group in range(28):
         identifier = identifiers[group % 3]
         size = rng.choice([0, 2, 8, 16])
         data = reference[:size] if group % 2 else bytes(rng.randrange(256) for _ in range(size))
+        spacing = (400, 900)
+        if group >= 24:
+            # Lane 1 events wait in its FIFO, and four groups in a row put a
+            # data packet in every slot, each with its data bits varied.
+            identifier = identifiers[0]
+            data = bytes([0x5A ^ (0x10 << (group - 24)), 0xFF ^ (1 << (group - 24))])
+            data += bytes(rng.randrange(256) for _ in range(6))
+            spacing = (1600, 1700)
+        if group == 24:
+            case.write(math.ceil(time / WORD_SAMPLES) - 60, stage_match(0),
+                       stage_word(lanes=0x2, hits=0x80, classes=1 << 2))
         packets = [usb_token('IN', identifier & 0x7F, identifier >> 7),
                    usb_data('DATA0', data), usb_handshake('ACK')]
         syncs = [rng.randrange(12, 33) for _ in packets]
@@ -850,7 +887,7 @@ def contention():
                                           group=f'g{group}')
         starts = {round(f.start_sample, 6) for w in case.waves for f in w.frames[-3:]}
         assert len(starts) == 3, 'lanes drifted apart'
-        time = frames[-1].end_sample + rng.uniform(400, 900) * USB_BIT
+        time = frames[-1].end_sample + rng.uniform(*spacing) * USB_BIT
     events, records = case.finish()
     arm_toggles(case, records, every=300)
     case.control.append((2, ARM, 1))

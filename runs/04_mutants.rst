@@ -35,5 +35,32 @@ register's ``word_valid`` stuck at 1 (no run drops ``laneN_valid`` inside a
 frame), two past-end gates in comparator 0, the USB last-class update and
 ``table_done`` stuck at 1.
 
-The top's miss stands as an open item until the tests named in its row of
-the pending list catch at least two more.
+Second run
+----------
+
+New tests were written for the survivors from the interface document: every
+``STAGE_MATCH`` and ``STAGE_WINDOW`` written and read back; every table row
+the configuration wrote read back while lanes 1 to 3 carry traffic, with
+``TABLE_DATA`` overwritten before each read command; on lane 1 a token that
+ends in a form error between two data packets of the last good token, whose
+bank must return to the good class; and lane 1 triggers with a data packet
+in each of its four merge FIFO slots, whose data bit 5 ``TRIGGER_EVENT_LO``
+must show. Each new test was seen to fail with its target mutant on
+(mutants 2, 7, 102 and 106 of the top's draw).
+
+======== ============== ========================= =======
+level    draw           caught                    bar
+======== ============== ========================= =======
+lane     all modules    26 of 30                  26
+lane     control logic  19 of 20                  14
+top      all modules    26 of 30                  26
+top      control logic  16 of 20                  14
+======== ============== ========================= =======
+
+Still surviving at the top: the reset bypass in lane 0, which no port shows
+(``laneN_ready`` comes from the same register, and the top's synchronizer
+already holds the lane's reset input inactive in test mode); the CAN rate
+flag at the CRC delimiter, which only adds a switch to the rate already in
+use; the USB position bit, which needs exact expected positions rather than
+the 2-sample tolerance; the USB stuff-bit ``keep`` in lane 2, not yet
+studied; and control mutants 95, 100, 105 and 109, not yet studied.
