@@ -12,6 +12,7 @@ record                          commit   level      stage        WNS (ns)   TNS 
 02_placement.rst                4e12255  lane       placement    +1.503     0       not timed none  507,839 with SRAMs
 02_placement.rst                4e12255  top        placement    +0.837     0       not timed none  own strip 54.0% at floorplan
 03_bank_load.rst                ee64136  top        RTL bench    n/a        n/a     n/a       n/a   n/a
+04_mutants.rst                  3de5f04  both       mutants      n/a        n/a     n/a       n/a   n/a
 =============================== ======== ========== ============ ========== ======= ========= ===== ===============================
 
 No run has reached global routing, so there is no overflow figure yet.
