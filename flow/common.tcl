@@ -57,6 +57,48 @@ proc load_stage {name} {
     read_constraints
 }
 
+# Slow and fast corners in one session, for repair after the clock tree
+proc read_kit_corners {} {
+    define_corners slow fast
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+    foreach {name corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+        read_liberty -corner $name $::env(CELL_LIB_DIR)/sg13g2_stdcell_${corner}.lib
+        foreach lib $::env(MACRO_LIBS_[string toupper $name]) {
+            read_liberty -corner $name $lib
+        }
+    }
+}
+
+proc load_stage_corners {name} {
+    read_kit_corners
+    read_db $::results/$name.odb
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+# Setup and hold at each corner, one line each, also into a report
+proc report_corners {stage {report ""}} {
+    set lines {}
+    foreach corner {slow fast} {
+        lappend lines [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $stage $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    foreach line $lines {
+        puts $line
+    }
+    if {$report ne ""} {
+        set file [open $report a]
+        puts $file [join $lines \n]
+        close $file
+    }
+}
+
 proc save_stage {name} {
     write_db $::results/$name.odb
     write_def $::results/$name.def

@@ -1,4 +1,4 @@
-# Layout stages through placement, for the lane partition and the top
+# Layout stages of the lane partition and the top
 #
 # The router command comes from the tools include as $(PNR), which runs one
 # Tcl script and exits. Pictures are drawn by OpenROAD from the DEF.
@@ -6,6 +6,8 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
+CELL_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 LAYOUT_THREADS ?= 4
 LANE_NETLIST ?= build/synth/lane/sdt_lane.v
 TOP_NETLIST ?= build/synth/top/sdt_top.v
@@ -35,16 +37,28 @@ TOP_ENV = LEVEL=top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
 	MACRO_LIBS_TYP="$(call sram,lib,512x64,_typ_1p20V_25C.lib) $(LANE_DIR)/sdt_lane_typ_1p20V_25C.lib" \
 	MACRO_LIBS_FAST="$(call sram,lib,512x64,_fast_1p32V_m55C.lib) $(LANE_DIR)/sdt_lane_fast_1p32V_m40C.lib"
 
-LANE_SCRIPTS := $(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/lane/*.tcl)
-TOP_SCRIPTS := $(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/top/*.tcl)
+# The stages after placement depend on their own scripts alone, so that an
+# edit there does not start the floorplan again.
+LATE_SCRIPTS := flow/cts.tcl flow/global_route.tcl flow/route.tcl flow/finish.tcl flow/lane/abstract.tcl
+LANE_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/lane/*.tcl))
+TOP_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/top/*.tcl))
 
-.PHONY: floorplan-lane place-lane abstract-lane floorplan-top place-top layout-check ci-layout ci-layout-check
+.PHONY: floorplan-lane place-lane cts-lane global-route-lane route-lane finish-lane abstract-lane
+.PHONY: floorplan-top place-top cts-top global-route-top route-top finish-top layout-check ci-layout ci-layout-check
 
 floorplan-lane: $(LANE_DIR)/2_grid.odb
 place-lane: $(LANE_DIR)/3_place.odb $(LANE_DIR)/sdt_lane.png
+cts-lane: $(LANE_DIR)/4_cts.odb
+global-route-lane: $(LANE_DIR)/5_1_global_route.odb
+route-lane: $(LANE_DIR)/5_2_route.odb
+finish-lane: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds
 abstract-lane: $(LANE_DIR)/sdt_lane.lef
 floorplan-top: $(TOP_DIR)/2_grid.odb
 place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/sdt_top.png
+cts-top: $(TOP_DIR)/4_cts.odb
+global-route-top: $(TOP_DIR)/5_1_global_route.odb
+route-top: $(TOP_DIR)/5_2_route.odb
+finish-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
 # Lane partition
 $(LANE_DIR)/1_floorplan.odb: $(LANE_NETLIST) constraints/sdt_lane.sdc $(LANE_SCRIPTS)
@@ -57,15 +71,33 @@ $(LANE_DIR)/2_grid.odb: $(LANE_DIR)/1_floorplan.odb
 $(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_grid.odb
 	$(LANE_ENV) $(PNR) flow/place.tcl > $(LANE_DIR)/logs/3_place.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/3_place.log; exit 1; }
 
+$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/3_place.odb flow/cts.tcl
+	$(LANE_ENV) $(PNR) flow/cts.tcl > $(LANE_DIR)/logs/4_cts.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/4_cts.log; exit 1; }
+
+$(LANE_DIR)/5_1_global_route.odb: $(LANE_DIR)/4_cts.odb flow/global_route.tcl
+	$(LANE_ENV) $(PNR) flow/global_route.tcl > $(LANE_DIR)/logs/5_1_global_route.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/5_1_global_route.log; exit 1; }
+
+$(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_global_route.odb flow/route.tcl
+	$(LANE_ENV) $(PNR) flow/route.tcl > $(LANE_DIR)/logs/5_2_route.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/5_2_route.log; exit 1; }
+
+$(LANE_DIR)/final.odb: $(LANE_DIR)/5_2_route.odb flow/finish.tcl
+	$(LANE_ENV) $(PNR) flow/finish.tcl > $(LANE_DIR)/logs/6_finish.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/6_finish.log; exit 1; }
+
+$(LANE_DIR)/final.def $(LANE_DIR)/final.v: $(LANE_DIR)/final.odb
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.def flow/merge_gds.py
+	$(LANE_ENV) FINAL_DEF=$< GDS=$@ CELL_GDS=$(CELL_GDS) MACRO_GDS="$(call sram,gds,256x32,.gds) $(call sram,gds,256x64,.gds)" \
+	    $(KLAYOUT) -zz -r flow/merge_gds.py > $(LANE_DIR)/logs/6_gds.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/6_gds.log; exit 1; }
+
 # Quick run for CI: the lane through global placement, with every check of
 # the flow, and a DEF for the early sign-off
 ci-layout: $(LANE_DIR)/3_place.odb
 
 $(LANE_DIR)/3_place.v $(LANE_DIR)/3_place.def: $(LANE_DIR)/3_place.odb
 
-$(LANE_DIR)/sdt_lane.lef: $(LANE_DIR)/3_place.odb
+$(LANE_DIR)/sdt_lane.lef: $(LANE_DIR)/final.odb flow/lane/abstract.tcl
 	for corner in $(CORNERS); do \
-	    $(LANE_ENV) CORNER=$$corner $(PNR) flow/lane/abstract.tcl > $(LANE_DIR)/logs/4_abstract_$$corner.log 2>&1 || exit 1; \
+	    $(LANE_ENV) CORNER=$$corner $(PNR) flow/lane/abstract.tcl > $(LANE_DIR)/logs/7_abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
 $(LANE_DIR)/sdt_lane.png: $(LANE_DIR)/3_place.odb
@@ -82,6 +114,24 @@ $(TOP_DIR)/2_grid.odb: $(TOP_DIR)/1_floorplan.odb
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_grid.odb
 	$(TOP_ENV) $(PNR) flow/place.tcl > $(TOP_DIR)/logs/3_place.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/3_place.log; exit 1; }
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/cts.tcl
+	$(TOP_ENV) $(PNR) flow/cts.tcl > $(TOP_DIR)/logs/4_cts.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/4_cts.log; exit 1; }
+
+$(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/4_cts.odb flow/global_route.tcl
+	$(TOP_ENV) $(PNR) flow/global_route.tcl > $(TOP_DIR)/logs/5_1_global_route.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/5_1_global_route.log; exit 1; }
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_global_route.odb flow/route.tcl
+	$(TOP_ENV) $(PNR) flow/route.tcl > $(TOP_DIR)/logs/5_2_route.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/5_2_route.log; exit 1; }
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_2_route.odb flow/finish.tcl
+	$(TOP_ENV) $(PNR) flow/finish.tcl > $(TOP_DIR)/logs/6_finish.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/6_finish.log; exit 1; }
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(LANE_DIR)/final.gds flow/merge_gds.py
+	$(TOP_ENV) FINAL_DEF=$< GDS=$@ CELL_GDS=$(CELL_GDS) MACRO_GDS="$(call sram,gds,512x64,.gds) $(LANE_DIR)/final.gds" \
+	    $(KLAYOUT) -zz -r flow/merge_gds.py > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
 
 $(TOP_DIR)/sdt_top.png: $(TOP_DIR)/3_place.odb
 	$(TOP_ENV) PICTURE_DEF=$(TOP_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
