@@ -13,6 +13,9 @@ record                          commit   level      stage        WNS (ns)   TNS 
 02_placement.rst                4e12255  top        placement    +0.837     0       not timed none  own strip 54.0% at floorplan
 03_bank_load.rst                ee64136  top        RTL bench    n/a        n/a     n/a       n/a   n/a
 04_mutants.rst                  3de5f04  both       mutants      n/a        n/a     n/a       n/a   n/a
+05_lane_route.rst               b32a6b8  lane       routed       +1.778     0       +0.101    1     19,688 placed cells
+05_lane_route.rst               b32a6b8  top        global route -0.587     -3.81   +0.087    n/a   2,129 overflowing edges
 =============================== ======== ========== ============ ========== ======= ========= ===== ===============================
 
-No run has reached global routing, so there is no overflow figure yet.
+Hold is the worst at the fast corner; DRC is the router's marker count that
+sign-off reads.
