@@ -14,6 +14,7 @@ record                          commit   level      stage        WNS (ns)   TNS 
 03_bank_load.rst                ee64136  top        RTL bench    n/a        n/a     n/a       n/a   n/a
 04_mutants.rst                  3de5f04  both       mutants      n/a        n/a     n/a       n/a   n/a
 05_lane_route.rst               b32a6b8  lane       routed       +1.778     0       +0.101    1     19,688 placed cells
+06_lane_signoff.rst             b32a6b8  lane       sign-off     +1.650     0       +0.097    1     391,542 cells
 05_lane_route.rst               b32a6b8  top        global route -0.587     -3.81   +0.087    n/a   2,129 overflowing edges
 =============================== ======== ========== ============ ========== ======= ========= ===== ===============================
 
