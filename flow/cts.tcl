@@ -135,7 +135,7 @@ report_corners "4_cts before repair" $report
 # Repair
 set cells_before [llength [$block getInsts]]
 repair_design -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $setup_margin
 set cells_after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_after_setup}]

@@ -59,16 +59,53 @@ proc is_empty {box} {
 }
 
 # Cuts of one tech via over a box, at a pitch, kept an inset from its edges
+# The cuts go in as one block via with rows and columns. Separate single-cut
+# vias, even at the same pitch, fail the minimum-cut rule (two cuts on Metal4
+# and Metal5 wires 1.4 um wide or more).
 proc via_array {swire via box pitch inset_x inset_y} {
     lassign $box x1 y1 x2 y2
-    set count 0
-    for {set x [expr {$x1 + $inset_x}]} {$x <= $x2 - $inset_x} {incr x $pitch} {
-        for {set y [expr {$y1 + $inset_y}]} {$y <= $y2 - $inset_y} {incr y $pitch} {
-            odb::dbSBox_create $swire $via $x $y STRIPE
-            incr count
-        }
+    if {$x2 - $x1 < 2 * $inset_x || $y2 - $y1 < 2 * $inset_y} {
+        return 0
     }
-    return $count
+    set columns [expr {($x2 - $x1 - 2 * $inset_x) / $pitch + 1}]
+    set rows [expr {($y2 - $y1 - 2 * $inset_y) / $pitch + 1}]
+    set block [$swire getBlock]
+    set name [$via getName]_${rows}x${columns}
+    set array [$block findVia $name]
+    if {$array eq "NULL"} {
+        foreach shape [$via getBoxes] {
+            if {[[$shape getTechLayer] getType] eq "CUT"} {
+                set cut [$shape getTechLayer]
+                set cut_x [$shape dx]
+                set cut_y [$shape dy]
+            }
+        }
+        set params [odb::dbViaParams]
+        $params setCutLayer $cut
+        $params setBottomLayer [$via getBottomLayer]
+        $params setTopLayer [$via getTopLayer]
+        $params setXCutSize $cut_x
+        $params setYCutSize $cut_y
+        $params setXCutSpacing [expr {$pitch - $cut_x}]
+        $params setYCutSpacing [expr {$pitch - $cut_y}]
+        $params setNumCutRows $rows
+        $params setNumCutCols $columns
+        foreach shape [$via getBoxes] {
+            set layer [$shape getTechLayer]
+            if {$layer eq [$via getBottomLayer]} {
+                $params setXBottomEnclosure [expr {([$shape dx] - $cut_x) / 2}]
+                $params setYBottomEnclosure [expr {([$shape dy] - $cut_y) / 2}]
+            } elseif {$layer eq [$via getTopLayer]} {
+                $params setXTopEnclosure [expr {([$shape dx] - $cut_x) / 2}]
+                $params setYTopEnclosure [expr {([$shape dy] - $cut_y) / 2}]
+            }
+        }
+        set array [odb::dbVia_create $block $name]
+        $array setViaParams $params
+    }
+    odb::dbSBox_create $swire $array [expr {$x1 + $inset_x + ($columns - 1) * $pitch / 2}] \
+        [expr {$y1 + $inset_y + ($rows - 1) * $pitch / 2}] STRIPE
+    return [expr {$rows * $columns}]
 }
 
 # Cut the other net's Metal5 straps where a pad needs their window. A piece

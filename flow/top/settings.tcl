@@ -31,6 +31,9 @@ set clock_max_skew 0.15
 set memory_clock_pin A_CLK
 set memory_clock_buffer sg13g2_buf_8
 set memory_buffer_offset 12.0
+# Sign-off's extraction put the read-enable path of the east SRAM 0.43 ns
+# below the router's own figure, so setup is repaired with a margin.
+set setup_margin 0.5
 set hold_margin 0.1
 set port_buffer sg13g2_buf_2
 
@@ -41,7 +44,10 @@ set cap_margin 20
 
 # Routing
 set signal_layers Metal1-Metal5
-set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal1 to Metal3 keep a smaller reserve than in the lane. With the lane's
+# adjustments 2,129 gcell edges in the strip overflowed, every one within its
+# raw capacity, while Metal4 and Metal5 stayed a quarter full.
+set layer_adjustments {Metal1 0.7 Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 set route_time_limit 3600
 set route_seed [expr {[info exists ::env(ROUTE_SEED)] ? $::env(ROUTE_SEED) : 0}]
 set trunk_diode_length 300.0
