@@ -17,6 +17,7 @@ record                          commit   level      stage        WNS (ns)   TNS 
 06_lane_signoff.rst             b32a6b8  lane       sign-off     +1.650     0       +0.097    1     391,542 cells
 05_lane_route.rst               b32a6b8  top        global route -0.587     -3.81   +0.087    n/a   2,129 overflowing edges
 07_top_route.rst                2b92598  top        routed       +0.067     0       +0.064    0     48 edges at global route
+08_top_signoff.rst              2b92598  top        sign-off     +0.067     0       +0.064    0     lvs waits on the lane
 =============================== ======== ========== ============ ========== ======= ========= ===== ===============================
 
 Hold is the worst at the fast corner; DRC is the router's marker count that
