@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir $::env(LEVEL) settings.tcl]
-load_stage_corners 5_2_route
+load_stage_corners 5_3_eco
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Fill without decap cells, whose Metal1 breaks M1.b beside some cells

@@ -39,7 +39,7 @@ TOP_ENV = LEVEL=top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
 
 # The stages after placement depend on their own scripts alone, so that an
 # edit there does not start the floorplan again.
-LATE_SCRIPTS := flow/cts.tcl flow/global_route.tcl flow/route.tcl flow/finish.tcl flow/lane/abstract.tcl
+LATE_SCRIPTS := flow/cts.tcl flow/global_route.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl flow/lane/abstract.tcl
 LANE_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/lane/*.tcl))
 TOP_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/top/*.tcl))
 
@@ -80,7 +80,10 @@ $(LANE_DIR)/5_1_global_route.odb: $(LANE_DIR)/4_cts.odb flow/global_route.tcl
 $(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_global_route.odb flow/route.tcl
 	$(LANE_ENV) $(PNR) flow/route.tcl > $(LANE_DIR)/logs/5_2_route.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/5_2_route.log; exit 1; }
 
-$(LANE_DIR)/final.odb: $(LANE_DIR)/5_2_route.odb flow/finish.tcl
+$(LANE_DIR)/5_3_eco.odb: $(LANE_DIR)/5_2_route.odb flow/eco.tcl
+	$(LANE_ENV) $(PNR) flow/eco.tcl > $(LANE_DIR)/logs/5_3_eco.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/5_3_eco.log; exit 1; }
+
+$(LANE_DIR)/final.odb: $(LANE_DIR)/5_3_eco.odb flow/finish.tcl
 	$(LANE_ENV) $(PNR) flow/finish.tcl > $(LANE_DIR)/logs/6_finish.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/6_finish.log; exit 1; }
 
 $(LANE_DIR)/final.def $(LANE_DIR)/final.v: $(LANE_DIR)/final.odb
@@ -124,7 +127,10 @@ $(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/4_cts.odb flow/global_route.tcl
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_global_route.odb flow/route.tcl
 	$(TOP_ENV) $(PNR) flow/route.tcl > $(TOP_DIR)/logs/5_2_route.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/5_2_route.log; exit 1; }
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_2_route.odb flow/finish.tcl
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/eco.tcl
+	$(TOP_ENV) $(PNR) flow/eco.tcl > $(TOP_DIR)/logs/5_3_eco.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/5_3_eco.log; exit 1; }
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_3_eco.odb flow/finish.tcl
 	$(TOP_ENV) $(PNR) flow/finish.tcl > $(TOP_DIR)/logs/6_finish.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/6_finish.log; exit 1; }
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
