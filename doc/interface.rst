@@ -169,6 +169,11 @@ cycles as the AHB-Lite protocol requires (``ahb_hreadyout`` low with
 register, so the first data phase of a NONSEQ after IDLE already has its
 wait state.
 
+``ahb_hreadyout`` is low while the fabric domain is in reset and for two
+cycles after ``rst_fabric_n`` rises, where AHB-Lite slaves usually drive it
+high. The bus must pass it to the master as ``HREADY`` in that time, so that
+no address phase toward the block completes until the slave can take it.
+
 Every register but ``FABRIC_STATUS`` is in the sample domain. An access to it
 crosses by a four-phase request and acknowledge handshake with address, write
 data and read data held stable while they cross. Its data phase has wait
@@ -253,11 +258,14 @@ lane leaves reset in the same cycle.
    * - ``rst_fabric_n`` low
      - keeps its configuration and keeps decoding, triggering and recording;
        an access already crossing completes on the sample side
-     - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY; transfers are
-       ignored; ``sample_reset_seen`` is cleared
+     - ``ahb_hreadyout`` is low and ``ahb_hresp`` OKAY from the assertion of
+       ``rst_fabric_n`` until the slave leaves its synchronized reset, two
+       ``clk_fabric`` cycles after ``rst_fabric_n`` rises, so no transfer is
+       accepted; ``sample_reset_seen`` is cleared
    * - first cycle after either reset ends
      - lanes take words, the time counter counts from 0
-     - an access in the first address phase is served normally
+     - ``ahb_hreadyout`` is high, and an access in the first address phase
+       is served normally
 
 The lane decoders wait for an idle line after reset and after every write
 that changes ``MODE`` (11 recessive bits for CAN, 8 bit times with no
@@ -382,7 +390,12 @@ Trigger records
 ---------------
 
 An event is recorded if ``CONTROL.record`` is 1 and it passes
-``RECORD_FILTER``, or if it gives a trigger. Event record:
+``RECORD_FILTER``, or if it completes the sequence. A record enters the queue
+8 cycles after the sequencer has taken its event, when the trigger decision
+for that event is known, so that bit 62 marks exactly the record of the
+frame that fired the trigger. A completed sequence whose request was dropped
+(not armed, in holdoff, or behind another waiting request) is recorded with
+bit 62 at 0. Event record:
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +405,7 @@ An event is recorded if ``CONTROL.record`` is 1 and it passes
    * - 63
      - 0 (event record)
    * - 62
-     - this event completed the sequence (a trigger request, fired or not)
+     - this event's trigger request gave the ``timebase_trigger`` pulse
    * - 61
      - one or more records were dropped before this one
    * - 60:59
@@ -416,10 +429,14 @@ An event is recorded if ``CONTROL.record`` is 1 and it passes
 
 Time marker record: bit 63 is 1, bit 62 is 0, bit 61 the dropped flag, bits
 60:48 are 0, bits 47:32 the dropped count (as ``RECORD_STATUS``), and bits
-31:0 the full time of the cycle it was written. A marker is written when
-2\ :sup:`24` cycles have passed since the last record was written, so two
-records in a row are always less than 2\ :sup:`25` cycles apart and software
-rebuilds the upper time bits by counting wraps of bits 28:4.
+31:0 the full time of the cycle it was written. A marker is due when
+2\ :sup:`24` cycles have passed since the last record or marker entered the
+queue. A due marker that finds the queue full is not dropped. It waits and
+is written in the first cycle with room, ahead of any record, and a record
+that arrives in that cycle finds the queue full. Two entries in a row are
+therefore less than 2\ :sup:`25` cycles apart, or the second is a marker
+with the full time, and software rebuilds the upper time bits by counting
+wraps of bits 28:4 from the last marker.
 
 The queue holds 1,024 records. A record that finds it full is dropped, the
 drop count rises (saturating at 65,535) and the next record written carries
@@ -439,12 +456,21 @@ The sequencer has ``SEQ_CONTROL.stages`` stages (0 disables it). It starts at
 stage 0. An event released at stage ``s`` matches if its lane, class, outcome
 and hits pass ``STAGE_MATCH[s]``. On a match at the last stage it makes a
 trigger request for that event and returns to stage 0. On a match at an
-earlier stage it moves to stage ``s+1`` and loads a countdown with
-``STAGE_WINDOW[s]``. An event released ``d`` cycles after the event that
-matched stage ``s`` is checked against stage ``s+1`` only if ``d`` is at most
-``STAGE_WINDOW[s]``; once the window has passed the sequencer is back at
-stage 0, and that event is checked against stage 0. An event that does not
-match its stage is ignored.
+earlier stage it moves to stage ``s+1``. The window is measured in event
+time, so contention in the merge never changes a decision. A later event is
+checked against stage ``s+1`` only if its ``T`` is at most
+``STAGE_WINDOW[s]`` cycles after the ``T`` of the event that matched stage
+``s``. Otherwise the window has passed, the sequencer is back at stage 0, and
+that event is checked against stage 0. An event that does not match its
+stage is ignored.
+
+For example, with ``STAGE_WINDOW[0]`` at 100, an event at ``T = 1000`` that
+matches stage 0 lets an event at ``T = 1100`` match stage 1, however long
+either waited in the merge, and an event at ``T = 1101`` is checked against
+stage 0. Events are released in order of ``T``, and the sequencer also
+returns to stage 0 once ``STAGE_WINDOW[s]`` plus 17 cycles have passed since
+the release of the stage ``s`` event, which no event inside the window can
+outlast.
 
 Registers
 ---------
@@ -631,6 +657,9 @@ Requests that meet
      - the write wins; reads run ahead into a two-entry output FIFO
    * - record and time marker due in one cycle
      - the record is written; it resets the marker count
+   * - waiting time marker and a record when the full queue gets room
+     - the marker is written; the record finds the queue full and is
+       dropped and counted
    * - events of several lanes in one cycle
      - released one per cycle, earliest ``T``, then position, then lane
    * - trigger request and arm or holdoff
@@ -641,4 +670,4 @@ Requests that meet
    * - AHB access during a sample reset
      - ERROR, except ``FABRIC_STATUS``
    * - AHB access during a fabric reset
-     - ignored
+     - not accepted, ``ahb_hreadyout`` is low
