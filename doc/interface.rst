@@ -251,7 +251,8 @@ lane leaves reset in the same cycle.
      - fabric domain and AHB port
    * - ``rst_sample_n`` low
      - every register returns to its reset value, the queue empties,
-       ``laneN_ready``, ``record_valid`` and ``timebase_trigger`` are low, the
+       ``laneN_ready``, ``record_valid`` and ``timebase_trigger`` are low, records
+       not yet in the queue are dropped, the
        time counter is cleared; table contents are kept
      - ``FABRIC_STATUS.sample_reset_seen`` is set; any access but to
        ``FABRIC_STATUS`` ends with ERROR, including one already waiting
@@ -431,7 +432,8 @@ Time marker record: bit 63 is 1, bit 62 is 0, bit 61 the dropped flag, bits
 60:48 are 0, bits 47:32 the dropped count (as ``RECORD_STATUS``), and bits
 31:0 the full time of the cycle it was written. A marker is due when
 2\ :sup:`24` cycles have passed since the last record or marker entered the
-queue. A due marker that finds the queue full is not dropped. It waits and
+queue, or since the end of a sample reset. A due marker that finds the
+queue full is not dropped. It waits and
 is written in the first cycle with room, ahead of any record, and a record
 that arrives in that cycle finds the queue full. Two entries in a row are
 therefore less than 2\ :sup:`25` cycles apart, or the second is a marker

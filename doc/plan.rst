@@ -90,7 +90,13 @@ recovery path stays inside one partition. What each domain does while the
 other is in reset is listed in the Boucle-SDT interface, Resets. The
 important points for the design are that configuration lives only in the
 sample domain, that the handshake's holding registers have no reset, and that
-a new request is raised only while the synchronized acknowledge is low.
+a new request is raised only while the synchronized acknowledge is low. A low
+acknowledge alone does not show that the sample side is idle: after a fabric
+reset the sample side may still be serving the aborted access, for up to one
+bank load. The sample side therefore drops an access whose request fell
+before it was served, without an acknowledge, and starts the next access
+only after it has seen the request low. The AHB port holds
+``ahb_hreadyout`` low until the fabric side has left its reset.
 
 The only crossing is the AHB access to the sample domain. Address, write data
 and read data are held stable while a four-phase request and acknowledge pass
@@ -192,10 +198,11 @@ The record layout is fixed in the Boucle-SDT interface, Trigger records. An
 event record carries bits 24:0 of ``T``, and this field wraps every
 2\ :sup:`25` cycles (0.29 s). The queue writes a time marker, which carries
 the full 32-bit time, whenever 2\ :sup:`24` cycles (0.14 s) pass with no
-record written. A marker counts as a record for this rule, so markers repeat
-every 0.14 s on a quiet bus, and two records written in a row are always
-less than 2\ :sup:`25` cycles apart. Software rebuilds the upper time bits by
-adding 2\ :sup:`25` each time the field goes backwards.
+entry written. A marker counts as an entry for this rule, so markers repeat
+every 0.14 s on a quiet bus. The count starts at the end of a sample reset
+and restarts only when a record or marker enters the queue, so a dropped
+record does not restart it. Software takes the full time from the last
+marker and counts the wraps of the 25-bit field from there.
 
 Note that a marker holds the cycle in which it was written, while an event
 record holds the frame's ``T``, which precedes the record's write by the
@@ -204,10 +211,16 @@ show a time a few cycles earlier than the marker, and software takes the
 candidate nearest to its last reference time. The 32-bit counter itself
 wraps after 2\ :sup:`32` / 116 MHz = 37 s.
 
-A marker that finds the queue full is dropped and counted like any record,
-and its cycle still restarts the 2\ :sup:`24` count. The drop count thus
-rises by one per 0.14 s while the fabric holds the queue full, instead of
-once per cycle.
+A marker that falls due while the fabric holds the queue full is not lost.
+It waits and takes the first entry that frees, ahead of any record, and a
+record that arrives in that cycle is dropped and counted. The marker then
+gives the full time after any stall, however long, and records written
+later are placed from it.
+
+Records pass an 8-cycle line between the sequencer and the queue, long
+enough for the trigger output to decide every request, so that bit 62 of a
+record says whether its frame fired the trigger. A sample reset empties the
+line with the queue.
 
 Memories
 --------

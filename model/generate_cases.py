@@ -23,9 +23,9 @@ from lane import (  # noqa: E402
     table_access, write_windows,
 )
 from top import (  # noqa: E402
-    CONTROL, Event, RECORD_FILTER, READY_HIGH, READY_LOW, READY_RANDOM,
-    READY_TOGGLE, SEQ_CONTROL, TopModel, queue_records, stage_match,
-    stage_window,
+    CONTROL, DECISION, Event, RECORD_FILTER, READY_HIGH, READY_LOW,
+    READY_RANDOM, READY_TOGGLE, SEQ_CONTROL, TopModel, decide_triggers,
+    queue_records, stage_match, stage_window,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -43,6 +43,7 @@ RESET_FABRIC = 0x02
 READY = 0x03
 ARM = 0x04
 HOLDOFF = 0x05
+TABLE_FABRIC_RESET = 0x07
 END = 0x0F
 
 
@@ -201,7 +202,8 @@ class Case:
         for other_sample, other_tol, other_lane, other_group in self.placed[low:high]:
             if other_lane == lane:
                 continue
-            if group is not None and group == other_group and other_sample == sample:
+            if group is not None and group == other_group and (
+                    other_sample == sample or abs(other_sample - sample) > tol + other_tol):
                 continue
             if (safe and self.word_safe(other_sample, other_tol)
                     and sample // WORD_SAMPLES != other_sample // WORD_SAMPLES):
@@ -431,7 +433,7 @@ class Case:
             configs.append(config)
         return configs
 
-    def finish(self, end_cycle=None):
+    def finish(self, end_cycle=None, arm_every=None):
         self.later_writes()
         events = self.events()
         last = max((e.cycle for e in events), default=0)
@@ -441,6 +443,11 @@ class Case:
 
         kept = self.top.merge([e for e in events])
         records = self.top.sequence(kept, self.top_writes, self.resets)
+        if arm_every:
+            arm_toggles(self, kept, arm_every)
+        resets = [(cycle, argument) for cycle, action, argument in self.control
+                  if action == RESET_SAMPLE]
+        decide_triggers(kept, self.control, resets)
         records = queue_records(records, self.ready_changes)
         self.expected_events = events
         self.expected_records = records
@@ -487,8 +494,15 @@ class Case:
         for record in self.expected_records:
             event = record.event
             word = record.word & ~((1 << 29) - 1)
-            lines.append(f'{event.sample:08x}{event.tolerance:04x}'
-                         f'{record.optional << 15:04x}{word:016x}')
+            flags = record.optional << 15 | event.request << 14
+            words = [word]
+            if event.fired is None:
+                # either outcome of the trigger request may be seen
+                flags |= 1 << 15
+                words = [word | 1 << 62, word & ~(1 << 62)]
+            for word in words:
+                lines.append(f'{event.sample:08x}{event.tolerance:04x}'
+                             f'{flags:04x}{word:016x}')
         lines.append('F' * 32)
         self.save(folder, 'records.hex', lines)
 
@@ -561,14 +575,13 @@ def workload():
                          references, ppm=rng.uniform(-200, 200))
 
     case.control.append((2, ARM, 1))
-    events, records = case.finish(cycles)
-    arm_toggles(case, records)
+    case.finish(cycles, arm_every=2500)
     return case
 
 
-def arm_toggles(case, records, every=2500):
+def arm_toggles(case, events, every):
     """Drop timebase_arm for one cycle now and then, away from any decision."""
-    due = sorted(r.event.cycle + 26 for r in records if r.event.request)
+    due = sorted(e.cycle + DECISION for e in events if e.request)
     cycle = every
     while cycle < case.cycles - 100:
         index = bisect.bisect_left(due, cycle - 6)
@@ -582,7 +595,8 @@ def arm_toggles(case, records, every=2500):
 
 def short_fields():
     case = Case('short_fields', 2, 'short data fields: CAN DLC 0 to 15, '
-                'USB data packets of 0 to 2 bytes after their token')
+                'USB data packets of 0 to 2 bytes after their token, tokens '
+                'right after a data packet whose bank hits anything')
     rng = case.rng
     timing = CanTiming(1e6, 8e6, 205, 205)
     case.setup_usb(0)
@@ -619,6 +633,16 @@ def short_fields():
     usb_ids = [0x05 | 1 << 7, 0x06 | 2 << 7, 0x07]
     case.set_class(0, usb_ids[0], 1)
     case.set_class(0, usb_ids[1], 2)
+    # Class 5 has a pattern that any data field hits, even an empty one. All
+    # other patterns of both classes are exact, and no packet sent hits them.
+    any_id, exact_id = 0x15 | 5 << 7, 0x13 | 3 << 7
+    case.set_class(0, any_id, 5)
+    case.set_class(0, exact_id, 3)
+    for p in range(8):
+        case.set_pattern(0, 3, p, 0x0123456789ABCDEF ^ p << 56, (1 << 64) - 1)
+        if p:
+            case.set_pattern(0, 5, p, 0xFEDCBA9876543210 ^ p << 56, (1 << 64) - 1)
+    case.set_pattern(0, 5, 0, 0, 0)
     can_ids = [0x123, 0x2A4, 0x0F0]
     for lane in (1, 2, 3):
         case.set_class(lane, can_ids[0], 1)
@@ -663,6 +687,33 @@ def short_fields():
                          extended=item.get('extended', False),
                          extended_id=rng.randrange(1 << 18))
         times[lane] = frame.end_sample
+
+    # USB: the bank holds class 5 when a token, handshake, SOF or SPLIT
+    # follows at the shortest gap. None of them has a data field, so each
+    # reports no hits, while a zero-length data packet of class 5 hits.
+    def token(kind, identifier):
+        return usb_token(kind, identifier & 0x7F, identifier >> 7)
+
+    time = case.waves[0].time + 40 * USB_BIT
+    for repeat in range(4):
+        size = [0, 8, 0, 3][repeat]
+        sequences = [
+            [token('IN', any_id), usb_data('DATA0', case.payload(None, size)),
+             token('OUT', exact_id), usb_data('DATA1', b''), usb_handshake('ACK')],
+            [token('OUT', any_id), usb_data('DATA1', case.payload(None, size)),
+             usb_handshake('ACK'), token('IN', exact_id), usb_handshake('NAK')],
+            [token('IN', any_id), usb_data('DATA0', b''), usb_handshake('ACK'),
+             token('SOF', rng.randrange(2048)), token('PING', exact_id),
+             usb_handshake('NYET')],
+            [token('OUT', any_id), usb_data('DATA0', case.payload(None, 2)),
+             usb_split(rng.randrange(1 << 19)), token('SETUP', exact_id),
+             usb_data('DATA0', bytes(8)), usb_handshake('ACK')],
+        ]
+        for packets in sequences:
+            syncs = [12 if repeat % 2 == 0 else rng.randrange(12, 33) for _ in packets]
+            frames = case.usb_transaction(0, packets, time, [8] * (len(packets) - 1),
+                                          sync_bits=syncs)
+            time = frames[-1].end_sample + rng.randrange(20, 60) * USB_BIT
     case.finish()
     return case
 
@@ -888,9 +939,8 @@ def contention():
         starts = {round(f.start_sample, 6) for w in case.waves for f in w.frames[-3:]}
         assert len(starts) == 3, 'lanes drifted apart'
         time = frames[-1].end_sample + rng.uniform(*spacing) * USB_BIT
-    events, records = case.finish()
-    arm_toggles(case, records, every=300)
     case.control.append((2, ARM, 1))
+    case.finish(arm_every=300)
     return case
 
 
@@ -903,8 +953,8 @@ def usb_at(case, lane, packets, cycle, position, gaps=None, syncs=None, group=No
 
 
 def trigger_arm():
-    case = Case('trigger_arm', 8, 'back-to-back requests, arm dropped before a '
-                'due trigger, holdoff and re-arm')
+    case = Case('trigger_arm', 8, 'back-to-back requests, arm and holdoff around '
+                'the decision, re-arm, contended requests and the record trigger bit')
     case.write(0, CONTROL, 1)
     case.write(0, RECORD_FILTER, 0xFFFF00FF)
     case.write(0, SEQ_CONTROL, 1)
@@ -926,43 +976,73 @@ def trigger_arm():
         case.usb_transaction(lane, packets[2:], frames[-1].end_sample + 8 * USB_BIT)
         return frames[-1]
 
+    def toggle(cycle):
+        case.control.append((cycle, ARM, 0))
+        case.control.append((cycle + 1, ARM, 1))
+
+    def pulse(action, first, last):
+        case.control.append((first, action, 1))
+        case.control.append((last + 1, action, 0))
+
     # With no contention a request is due 28 cycles after T; arm and holdoff
     # count in the cycle T + 26.
     case.control.append((5, ARM, 1))
     request(0, 600)                         # fires
     request(0, 1000)                        # arm never went low: dropped
-    case.control.append((1300, ARM, 0))
-    case.control.append((1301, ARM, 1))
+    toggle(1300)
     request(0, 1600, group='pair')          # fires
     request(1, 1600, group='pair')          # released next cycle while the first waits
     case.control.append((1900, ARM, 0))
     case.control.append((1902, ARM, 1))
     request(1, 2200)                        # fires
     request(0, 2201)                        # back-to-back in the next word: dropped
-    case.control.append((2500, ARM, 0))
-    case.control.append((2501, ARM, 1))
+    toggle(2500)
     request(0, 2800)
-    case.control.append((2800 + 22, ARM, 0))   # low two cycles before due: dropped
-    case.control.append((2800 + 30, ARM, 1))
+    case.control.append((2800 + 26, ARM, 0))   # arm low in T + 26: dropped
+    case.control.append((2800 + 34, ARM, 1))
     request(1, 3200)
-    case.control.append((3200 + 23, ARM, 0))   # low one cycle before due: fires
-    case.control.append((3200 + 30, ARM, 1))
-    request(0, 3600)                        # re-armed after the last trigger: fires
-    case.control.append((3900, ARM, 0))
-    case.control.append((3901, ARM, 1))
-    case.control.append((4200 + 21, HOLDOFF, 1))
-    request(1, 4200)                        # holdoff in T + 22: dropped
-    case.control.append((4200 + 23, HOLDOFF, 0))
+    case.control.append((3200 + 27, ARM, 0))   # arm low only from T + 27: fires
+    case.control.append((3200 + 34, ARM, 1))
+    request(0, 3600)                        # arm was low after the last pulse: fires
+    toggle(3900)
+    pulse(HOLDOFF, 4200 + 25, 4200 + 26)
+    request(1, 4200)                        # holdoff rises just before T + 26: dropped
     request(0, 4600)                        # still armed: fires
-    case.control.append((4900, ARM, 0))
-    case.control.append((4901, ARM, 1))
-    case.control.append((5200 + 23, HOLDOFF, 1))
-    request(1, 5200)                        # holdoff only after T + 22: fires
-    case.control.append((5200 + 26, HOLDOFF, 0))
-    case.control.append((5500, ARM, 0))
-    case.control.append((5501, ARM, 1))
+    toggle(4900)
+    pulse(HOLDOFF, 5200 + 27, 5200 + 29)
+    request(1, 5200)                        # holdoff only from T + 27: fires
+    toggle(5500)
     request(0, 5800, hit=False)             # no hit: no request
     request(1, 5900)                        # fires
+
+    # Each record carries bit 62 exactly when its request gave the pulse.
+    toggle(6200)
+    pulse(HOLDOFF, 6500 + 26, 6500 + 26)
+    request(0, 6500)                        # holdoff in T + 26 alone: dropped
+    request(1, 6800)                        # still armed: fires
+    request(0, 7100)                        # not armed again: dropped
+    toggle(7400)
+    request(1, 7700)                        # fires
+    request(0, 7703)                        # behind the waiting request: dropped
+
+    # Four lanes end in one word and only lane 3 matches, so its event is
+    # released three cycles late and its request waits two cycles less.
+    case.write(7900, stage_match(0), stage_word(lanes=0x8, hits=0x01, classes=1 << 6))
+    toggle(8200)
+    for lane in range(4):
+        request(lane, 8500, group='late1')  # fires at T + 28
+    toggle(8800)
+    pulse(HOLDOFF, 9100 + 26, 9100 + 26)
+    for lane in range(4):
+        request(lane, 9100, group='late2')  # holdoff in T + 26: dropped
+    pulse(HOLDOFF, 9500 + 27, 9500 + 29)
+    for lane in range(4):
+        request(lane, 9500, group='late3')  # holdoff from T + 27: fires
+    toggle(9900 + 25)
+    for lane in range(4):
+        request(lane, 9900, group='late4')  # arm low in T + 25 only: fires
+    for lane in range(4):
+        request(lane, 10300, group='late5')  # not armed again: dropped
     case.finish()
     return case
 
@@ -1048,7 +1128,7 @@ def reset_sample():
 
 def reset_fabric():
     case = Case('reset_fabric', 10, 'fabric resets in mid-access and mid-traffic '
-                'while decoding goes on')
+                'while decoding goes on, one while a table write waits for a bank load')
     rng = case.rng
     timing = CanTiming(1e6, 8e6, 205, 205)
     case.write(0, CONTROL, 1)
@@ -1067,9 +1147,31 @@ def reset_fabric():
     end = 14000 * WORD_SAMPLES
     identifiers, references = plans[1]
     case.can_traffic(1, timing, 0.0, end, identifiers, references, gap=(3, 10))
+
+    # A token ends in the word after the testbench starts a pattern write on
+    # its lane, so that the write is likely to wait for the token's bank
+    # load while the fabric reset comes. The argument holds the reset's
+    # length, the lane and whether the first access after it is a read.
+    crossings = {0: (4500, 0), 2: (7500, 1), 3: (10500, 0)}
     for lane in (0, 2, 3):
         identifiers, references = plans[lane]
-        case.usb_traffic(lane, 100 * WORD_SAMPLES, end, identifiers, references,
+        start = 100 * WORD_SAMPLES
+        if lane in crossings:
+            cycle, read_first = crossings[lane]
+            case.usb_traffic(lane, start, (cycle - 80) * WORD_SAMPLES, identifiers,
+                             references, sizes=(0, 2, 8, 64, 256), idle=(50, 400))
+            identifier = identifiers[0]
+            packet = usb_token('OUT', identifier & 0x7F, identifier >> 7)
+            for shift in range(0, 400, 16):
+                try:
+                    frames = usb_at(case, lane, [packet], cycle + shift + 1, 8)
+                    break
+                except RuntimeError:
+                    continue
+            case.control.append((cycle + shift, TABLE_FABRIC_RESET,
+                                 3 | lane << 8 | read_first << 12))
+            start = frames[-1].end_sample + 40 * USB_BIT
+        case.usb_traffic(lane, start, end, identifiers, references,
                          sizes=(0, 2, 8, 64, 256), idle=(50, 400))
     for cycle, length in ((3000, 3), (6000, 1), (9000, 40), (12000, 200)):
         case.control.append((cycle, RESET_FABRIC, length))
@@ -1079,7 +1181,8 @@ def reset_fabric():
 
 def seq_window():
     case = Case('seq_window', 11, 'two- and three-stage sequences whose windows '
-                'hold exactly or expire by one cycle; pattern rewrite in traffic')
+                'hold exactly or expire by one cycle, also across merge contention; '
+                'pattern rewrite in traffic')
     rng = case.rng
     ids = {'A': 0x0A | 1 << 7, 'B': 0x0B | 1 << 7, 'C': 0x0C | 1 << 7}
     classes = {'A': 1, 'B': 2, 'C': 3}
@@ -1101,11 +1204,12 @@ def seq_window():
     case.patterns_from(3, 4, reference_d, 0)
     case.write_tables()
 
-    def stage_event(name, lane, cycle, hit=True):
-        data = bytes([classes[name], 0x50 if hit else 0x51, rng.randrange(256)])
+    def stage_event(name, lane, cycle, hit=True, position=8, group=None, data=None):
+        if data is None:
+            data = bytes([classes[name], 0x50 if hit else 0x51, rng.randrange(256)])
         packets = [usb_token('OUT', ids[name] & 0x7F, ids[name] >> 7),
                    usb_data('DATA0', data)]
-        frames = usb_at(case, lane, packets, cycle, 8)
+        frames = usb_at(case, lane, packets, cycle, position, group=group)
         case.usb_transaction(lane, [usb_handshake('ACK')],
                              frames[-1].end_sample + 8 * USB_BIT)
 
@@ -1155,7 +1259,36 @@ def seq_window():
                                  (TABLE_DATA + 12, mask >> 32),
                                  (TABLE_COMMAND, COMMAND_WRITE)):
                 case.lane_write(cycle, 3, offset, word)
-    case.finish()
+
+    # The window is measured between the events' T. Stage 0 takes lane 3 and
+    # stage 1 lane 0. Where all four lanes end in one word, lane 3's event is
+    # released three cycles late; where lanes 1 to 3 end earlier in lane 0's
+    # word, lane 0's event is.
+    def together(name, cycle, positions, group):
+        data = bytes([classes[name], 0x50, rng.randrange(256)])
+        for lane in range(4):
+            stage_event(name, lane, cycle, position=positions[lane], group=group,
+                        data=data)
+
+    case.write(6100, SEQ_CONTROL, 2)
+    case.write(6100, stage_match(0), stage_word(lanes=0x8, hits=0x01, classes=1 << 1))
+    case.write(6100, stage_match(1), stage_word(lanes=0x1, hits=0x01, classes=1 << 2))
+    same = [8, 8, 8, 8]
+    last = [12, 4, 4, 4]
+    together('A', 6600, same, 'late_a1')
+    stage_event('B', 0, 6702)                # 102 in T, 99 in release: ignored
+    together('A', 7200, same, 'late_a2')
+    stage_event('B', 0, 7300)                # 100: trigger
+    together('A', 7800, same, 'late_a3')
+    stage_event('B', 0, 7901)                # 101: ignored
+    stage_event('A', 3, 8400)
+    together('B', 8499, last, 'late_b1')     # 99 in T, 102 in release: trigger
+    stage_event('A', 3, 9000)
+    together('B', 9100, last, 'late_b2')     # 100: trigger
+    stage_event('A', 3, 9600)
+    together('B', 9701, last, 'late_b3')     # 101: ignored
+    case.control.append((5, ARM, 1))
+    case.finish(arm_every=150)
     return case
 
 

@@ -11,6 +11,10 @@ from protocols import (  # noqa: E402
     crc5_usb, crc15_can, crc16_usb, reflect, usb_token, usb_data,
 )
 from lane import LaneConfig, LaneModel, lane_address, write_windows  # noqa: E402
+from top import (  # noqa: E402
+    ARM, HOLDOFF, SEQ_CONTROL, Event, Record, TopModel, decide_triggers,
+    queue_records, stage_match, stage_window,
+)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -145,6 +149,91 @@ def test_usb_packets_on_the_wire():
 
 def test_crc_check_fails_on_wrong_input():
     assert crc15_can(bytes_msb_first(b'123456780')) != 0x059E
+
+
+# sequencer window and trigger bit
+
+def top_event(lane, cycle, position=8, class_=1, hits=0x01):
+    return Event(lane, cycle, position, class_ << 45 | hits << 37 | position << 30)
+
+
+def sequenced(events, window=100):
+    top = TopModel()
+    top.write(SEQ_CONTROL, 2)
+    top.write(stage_match(0), 0x8 | 0x1 << 4 | 1 << 1 << 16)
+    top.write(stage_window(0), window)
+    top.write(stage_match(1), 0x1 | 0x1 << 4 | 1 << 2 << 16)
+    kept = top.merge(events)
+    top.sequence(kept)
+    return kept
+
+
+def test_window_in_event_time_with_stage_zero_late():
+    # lane 3 is released three cycles after its arrival, so its release and
+    # that of lane 0 lie 3 cycles closer than their T
+    for offset, request in ((100, True), (101, False), (102, False)):
+        events = [top_event(lane, 1000) for lane in range(4)]
+        events.append(top_event(0, 1000 + offset, class_=2))
+        kept = sequenced(events)
+        assert events[3].contention == 3
+        assert events[4].released - events[3].released == offset - 3
+        assert events[4].request is request, offset
+        assert sum(e.request for e in kept) == int(request)
+
+
+def test_window_in_event_time_with_stage_one_late():
+    for offset, request in ((99, True), (100, True), (101, False)):
+        events = [top_event(3, 2000)]
+        events += [top_event(lane, 2000 + offset, position=4, class_=2) for lane in (1, 2, 3)]
+        events.append(top_event(0, 2000 + offset, position=12, class_=2))
+        sequenced(events)
+        assert events[-1].contention == 3
+        assert events[-1].released - events[0].released == offset + 3
+        assert events[-1].request is request, offset
+
+
+def requests(*cycles, contention=0):
+    events = []
+    for cycle in cycles:
+        event = top_event(0, cycle)
+        event.request = True
+        event.released = cycle + 19 + contention
+        events.append(event)
+    return events
+
+
+def test_trigger_bit_follows_arm_and_holdoff():
+    control = [(5, ARM, 1), (1300, ARM, 0), (1301, ARM, 1), (2500, ARM, 0),
+               (2501, ARM, 1), (2826, HOLDOFF, 1), (2827, HOLDOFF, 0)]
+    events = requests(600, 1000, 1600, 2800, 3200)
+    decide_triggers(events, control)
+    assert [e.fired for e in events] == [True, False, True, False, True]
+
+
+def test_trigger_bit_of_close_requests():
+    control = [(5, ARM, 1), (700, ARM, 0), (701, ARM, 1), (1026, HOLDOFF, 1),
+               (1027, HOLDOFF, 0), (1100, ARM, 0), (1101, ARM, 1)]
+    events = requests(600, 603, 1000, 1006, 1200, 1209)
+    decide_triggers(events, control)
+    # 3 cycles behind a waiting request it is dropped, 6 behind it may go
+    # either way, and 9 behind it is taken but finds the trigger not armed
+    assert [e.fired for e in events] == [True, False, False, None, True, False]
+
+
+def test_contended_request_fires_and_is_marked():
+    control = [(5, ARM, 1)]
+    events = requests(600, contention=3)
+    decide_triggers(events, control)
+    assert events[0].fired is True
+    records = queue_records([Record(0, event) for event in events], [])
+    assert records[0].word >> 62 & 1
+
+
+def test_holdoff_in_the_decision_cycle_of_a_contended_request():
+    control = [(5, ARM, 1), (626, HOLDOFF, 1), (627, HOLDOFF, 0)]
+    events = requests(600, contention=3)
+    decide_triggers(events, control)
+    assert events[0].fired is False
 
 
 # generated cases

@@ -1,10 +1,20 @@
 """Top model: merge, sequencer, trigger requests and the record stream."""
 
+import bisect
 from dataclasses import dataclass, field
 
 LANE_LATENCY = 18
 FIFO_DEPTH = 4
 QUEUE_DEPTH = 1024
+
+# Trigger timing, in cycles after T
+RELEASE = LANE_LATENCY + 1
+DECISION = 26
+TRIGGER_DELAY = 28
+LATE_AFTER = 5
+
+# A record enters the queue this many cycles after the sequencer takes its event
+RECORD_DELAY = 8
 
 # top register addresses
 ID = 0x0000
@@ -36,6 +46,10 @@ RW_REGISTERS = ([CONTROL, RECORD_FILTER, SEQ_CONTROL]
 # record_ready patterns of the bench
 READY_HIGH, READY_RANDOM, READY_TOGGLE, READY_LOW = 0, 1, 2, 3
 
+# control actions of the bench that the top model reads
+ARM = 0x04
+HOLDOFF = 0x05
+
 
 @dataclass
 class Event:
@@ -46,6 +60,7 @@ class Event:
     optional: bool = False
     released: int = None
     request: bool = False
+    fired: bool = False   # None where the outcome depends on the pipeline
 
     @property
     def protocol(self):
@@ -71,6 +86,10 @@ class Event:
     def offset(self):
         return self.data >> 34 & 7
 
+    @property
+    def contention(self):
+        return self.released - (self.cycle + RELEASE)
+
 
 @dataclass
 class Record:
@@ -79,8 +98,8 @@ class Record:
     optional: bool = False
 
 
-def record_word(event, request, dropped):
-    return (request << 62 | dropped << 61 | event.lane << 59
+def record_word(event, fired, dropped):
+    return (fired << 62 | dropped << 61 | event.lane << 59
             | event.protocol << 57 | event.outcome << 55
             | event.identifier << 44 | event.class_ << 40 | event.hits << 32
             | event.offset << 29)
@@ -156,7 +175,9 @@ class TopModel:
             stages = registers[SEQ_CONTROL] & 7
             request = False
             if stages:
-                if stage and event.released - matched_at > (
+                # The window is measured between the events' T, so waiting
+                # in the merge never changes a decision.
+                if stage and event.cycle - matched_at > (
                         registers[stage_window(stage - 1)] & 0xFFFFFF):
                     stage = 0
                 if stage_passes(registers[stage_match(stage)], event):
@@ -165,13 +186,106 @@ class TopModel:
                         stage = 0
                     else:
                         stage += 1
-                        matched_at = event.released
+                        matched_at = event.cycle
             event.request = request
             recorded = request or (registers[CONTROL] & 1 and
                                    passes(registers[RECORD_FILTER], event))
-            if recorded:
+            # A record still in the sequencer's line when a reset comes is lost.
+            lost = resets and resets[0] <= event.released + RECORD_DELAY
+            if recorded and not lost:
                 records.append(Record(0, event, event.optional))
         return records
+
+
+def pin_levels(control, action):
+    """Level of an arm or holdoff pin in any cycle from C0, as a function.
+    Both pins are low before the first action."""
+    changes = sorted((cycle, argument & 1) for cycle, kind, argument in control
+                     if kind == action)
+    cycles = [cycle for cycle, _ in changes]
+
+    def level(cycle):
+        index = bisect.bisect_right(cycles, cycle)
+        return changes[index - 1][1] if index else 0
+    return level, changes
+
+
+def decide_triggers(events, control, resets=()):
+    """Set fired on every event that made a trigger request: True or False,
+    or None where the outcome is left open by the merge contention or by an
+    arm edge next to the previous pulse.
+
+    control: (cycle, action, argument) as in control.hex; resets:
+    (cycle, length) of the sample resets."""
+    arm, arm_changes = pin_levels(control, ARM)
+    holdoff, _ = pin_levels(control, HOLDOFF)
+    low_cycles = []
+    level = 0
+    for cycle, value in arm_changes:
+        if value == 0 and level == 1:
+            low_cycles.append(cycle)
+        level = value
+
+    def arm_low_in(first, last):
+        if first > last:
+            return False
+        if arm(first) == 0:
+            return True
+        index = bisect.bisect_right(low_cycles, first)
+        return index < len(low_cycles) and low_cycles[index] <= last
+
+    resets = sorted(resets)
+    epoch = None
+    # Each state is (T of the request the output stage holds, pulse cycle)
+    states = {(None, None)}
+    for event in sorted((e for e in events if e.request), key=lambda e: e.released):
+        t = event.cycle
+        while resets and resets[0][0] <= t:
+            cycle, length = resets.pop(0)
+            epoch = cycle + length
+            states = {(None, None)}
+        if resets and resets[0][0] <= t + TRIGGER_DELAY:
+            event.fired = False
+            continue
+        assert event.contention <= LATE_AFTER, f'late request at T = {t}'
+        arrival = t + event.contention
+        decision = t + DECISION
+        gate = arm(decision) == 1 and holdoff(decision) == 0
+        outcomes = set()
+        following = set()
+        # The output stage holds a request from about T + 23 to its due
+        # cycle, so a request arriving 4 cycles after the T of the one it
+        # holds is dropped and one 5 cycles after is taken. The exact cycle
+        # belongs to the pipeline, so 4 to 8 cycles are left open.
+        for kept, pulse in states:
+            if kept is None or arrival - kept >= 9:
+                accepted = (True,)
+            elif arrival - kept <= 3:
+                accepted = (False,)
+            else:
+                accepted = (True, False)
+            for accept in accepted:
+                if not accept:
+                    outcomes.add(False)
+                    following.add((kept, pulse))
+                    continue
+                # Arm low in the pulse cycle or the one before may or may
+                # not count as seen after the trigger.
+                if pulse is None:
+                    first = -10 ** 9 if epoch is None else epoch
+                    armed = (True,) if arm_low_in(first, decision - 1) else (True, False)
+                elif arm_low_in(pulse + 1, decision - 1):
+                    armed = (True,)
+                elif arm_low_in(pulse - 1, pulse):
+                    armed = (True, False)
+                else:
+                    armed = (False,)
+                for ready in armed:
+                    fire = gate and ready
+                    outcomes.add(fire)
+                    following.add((t, t + TRIGGER_DELAY if fire else pulse))
+        event.fired = outcomes.pop() if len(outcomes) == 1 else None
+        states = following
 
 
 def queue_records(records, ready_changes, margin=6):
@@ -185,7 +299,7 @@ def queue_records(records, ready_changes, margin=6):
     dropped = False
     kept = []
     for record in records:
-        when = record.event.released
+        when = record.event.released + RECORD_DELAY
         while True:
             upto = when
             if changes and changes[0][0] <= when:
@@ -204,7 +318,7 @@ def queue_records(records, ready_changes, margin=6):
             dropped = True
             continue
         optional = occupancy >= QUEUE_DEPTH - margin
-        record.word = record_word(record.event, record.event.request,
+        record.word = record_word(record.event, bool(record.event.fired),
                                   dropped and not optional)
         record.optional = record.optional or optional
         if not optional:

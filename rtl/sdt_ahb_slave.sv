@@ -6,6 +6,7 @@
 // is served here. Every other register is reached through the handshake,
 // and the transfer ends with ERROR if the sample domain goes into reset
 // while the request is up, or is still in reset 16 cycles into the transfer.
+// HREADYOUT is low for as long as the slave is in reset.
 
 module sdt_ahb_slave (
     input  logic        clk,
@@ -94,7 +95,13 @@ module sdt_ahb_slave (
     end
 
     // Transfer control
+    // The reset input gates HREADYOUT, so that it falls with rst_fabric_n and
+    // rises in the cycle the slave leaves reset. A master that waits for it
+    // never completes an address phase that the slave would miss. The reset
+    // comes straight from the synchronizer's last flop, so the output does not
+    // glitch.
     state_t      state;
+    logic        transfer_ready;
     logic        transfer_start;
     logic        status_write;
     logic        sample_reset_seen;
@@ -109,11 +116,12 @@ module sdt_ahb_slave (
     assign fabric_write = saved_write;
     assign fabric_wdata = wdata_registered;
     assign status_write = state == STATE_STATUS && saved_write && wdata_registered[0];
+    assign ahb_hreadyout = transfer_ready && rst_n;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
-            ahb_hreadyout <= 1'b1;
+            transfer_ready <= 1'b1;
             ahb_hresp <= 1'b0;
         end else begin
             case (state)
@@ -121,7 +129,7 @@ module sdt_ahb_slave (
                     ahb_hresp <= 1'b0;
                     if (transfer_start) begin
                         state <= STATE_DECODE;
-                        ahb_hreadyout <= 1'b0;
+                        transfer_ready <= 1'b0;
                     end
                 end
                 STATE_DECODE: begin
@@ -136,7 +144,7 @@ module sdt_ahb_slave (
                 end
                 STATE_STATUS: begin
                     state <= STATE_IDLE;
-                    ahb_hreadyout <= 1'b1;
+                    transfer_ready <= 1'b1;
                 end
                 STATE_REQUEST: begin
                     if (reset_wait_over) begin
@@ -152,16 +160,16 @@ module sdt_ahb_slave (
                         ahb_hresp <= 1'b1;
                     end else if (fabric_done) begin
                         state <= STATE_IDLE;
-                        ahb_hreadyout <= 1'b1;
+                        transfer_ready <= 1'b1;
                     end
                 end
                 STATE_ERROR: begin
                     state <= STATE_IDLE;
-                    ahb_hreadyout <= 1'b1;
+                    transfer_ready <= 1'b1;
                 end
                 default: begin
                     state <= STATE_IDLE;
-                    ahb_hreadyout <= 1'b1;
+                    transfer_ready <= 1'b1;
                     ahb_hresp <= 1'b0;
                 end
             endcase

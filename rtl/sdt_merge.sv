@@ -189,6 +189,16 @@ module sdt_merge (
         end
     end
 
+    // The age order above and the sequencer's window guard both take 16
+    // cycles as the longest wait. The boundary register holds the events
+    // that arrive now, so its time less the winner's T is the wait.
+    always_ff @(posedge clk) begin
+        if (|winner) begin
+            assert (boundary_time - winner_time <= 32'd16)
+                else $error("event released after waiting more than 16 cycles");
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             released_valid <= 1'b0;

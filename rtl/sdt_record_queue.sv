@@ -6,9 +6,12 @@
 // into the pin flops, a two-entry FIFO and the output register. Four credits
 // cover a read from its issue until its record leaves the port, which is
 // enough for one record per cycle. A record that finds 1,024 queued is
-// dropped and counted, and the next record written carries the dropped flag.
+// dropped and counted, and the next entry written carries the dropped flag.
+// A time marker is never dropped: it waits for room and then goes first.
 
-module sdt_record_queue (
+module sdt_record_queue #(
+    parameter int MARKER_INTERVAL_BITS = 24
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic [31:0] time_now,
@@ -31,41 +34,56 @@ module sdt_record_queue (
     assign record_taken = record_valid && record_ready;
     assign output_free = !record_valid || record_ready;
 
-    // Cycles since the last record, for the time marker
-    logic [23:0] idle_cycles;
-    logic        marker_due;
-    logic        write_attempt;
-    logic        queue_full;
-    logic        dropped_flag;
-    logic        write_accept;
+    // Time marker
+    // The count restarts when a record or marker enters the queue and stops
+    // at its last value, where the marker is due. A due marker that finds the
+    // queue full waits, and in the first cycle with room it is written
+    // instead of any record that arrives.
+    logic [MARKER_INTERVAL_BITS-1:0] idle_cycles;
+    logic marker_due;
+    logic marker_waiting;
+    logic queue_full;
+    logic marker_write;
+    logic record_write;
+    logic record_drop;
+    logic write_accept;
+    logic dropped_flag;
 
-    assign marker_due = &idle_cycles;
-    assign write_attempt = record_in_valid || marker_due;
     assign queue_full = queued_count == CAPACITY;
-    assign write_accept = write_attempt && !queue_full;
+    assign marker_due = &idle_cycles;
+    assign marker_write = marker_due && !queue_full && (marker_waiting || !record_in_valid);
+    assign record_write = record_in_valid && !queue_full && !marker_waiting;
+    assign record_drop = record_in_valid && !record_write;
+    assign write_accept = marker_write || record_write;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             idle_cycles <= '0;
-        end else if (write_attempt) begin
-            idle_cycles <= '0;
+            marker_waiting <= 1'b0;
         end else begin
-            idle_cycles <= idle_cycles + 24'd1;
+            if (write_accept) begin
+                idle_cycles <= '0;
+            end else if (!marker_due) begin
+                idle_cycles <= idle_cycles + 1'b1;
+            end
+            marker_waiting <= marker_due && !write_accept;
         end
     end
 
     // Drop accounting
+    // A record dropped in the cycle a waiting marker is written still sets
+    // the flag, which the next entry carries.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dropped_count <= '0;
             dropped_flag <= 1'b0;
-        end else if (write_accept) begin
-            dropped_flag <= 1'b0;
-        end else if (write_attempt) begin
+        end else if (record_drop) begin
             dropped_flag <= 1'b1;
             if (dropped_count != 16'hFFFF) begin
                 dropped_count <= dropped_count + 16'd1;
             end
+        end else if (write_accept) begin
+            dropped_flag <= 1'b0;
         end
     end
 
@@ -91,7 +109,7 @@ module sdt_record_queue (
     end
 
     always_ff @(posedge clk) begin
-        if (record_in_valid) begin
+        if (record_in_valid && !marker_waiting) begin
             write_data <= {record_in_data[63:62], record_in_data[61] | dropped_flag, record_in_data[60:0]};
         end else begin
             write_data <= {2'b10, dropped_flag, 13'd0, dropped_count, time_now};

@@ -1,11 +1,11 @@
 // Event sequencer and record selection
 //
-// The first stage matches each released event against all four stage masks
-// and the record filter in parallel. The second stage keeps the sequence
-// state: the current stage and a window countdown loaded by the stage that
-// matched. An expired window puts the sequence back at stage 0 before the
-// next event is checked. A match at the last stage makes a trigger request,
-// and the event goes to the record queue if it is filtered in or triggers.
+// The first stage matches each released event against the four stage masks
+// and the record filter, and tests its T against the window of the stage the
+// sequence waits in. The second stage keeps the sequence state and makes the
+// trigger request on a match at the last stage. Records then pass through an
+// eight-slot line, long enough for the trigger to decide every request, so
+// that bit 62 can say whether the request fired.
 
 module sdt_sequencer (
     input  logic             clk,
@@ -23,6 +23,10 @@ module sdt_sequencer (
     output logic             request_valid,
     output logic [3:0]       request_position,
     output logic [7:0]       request_remaining,
+    input  logic             arriving_fired,
+    input  logic             arriving_held,
+    input  logic             held_decided,
+    input  logic             held_fired,
     output logic [1:0]       last_request_lane,
     output logic [31:0]      last_request_time,
     output logic [63:0]      last_request_event,
@@ -55,11 +59,34 @@ module sdt_sequencer (
             && record_filter[16 + event_class];
     end
 
+    // Window tests
+    // The stored test compares T with the window end of the event that moved
+    // the sequence on. 25 bits of T suffice, because the guard below closes
+    // the window long before T could run 2^24 past that end. The recent test
+    // is for an event released in the cycle after the one that is moving the
+    // sequence on just now. The two T are at most 17 apart (16 cycles of
+    // waiting in the merge plus one), so five bits of the difference do.
     logic        matched_valid;
+    logic [31:0] matched_time;
+    logic [24:0] stage_time;
+    logic [23:0] window_length;
+    logic [4:0]  recent_difference;
+    logic [2:0]  recent_within;
+    logic        stored_within;
+
+    always_comb begin
+        recent_difference = released_time[4:0] - matched_time[4:0];
+        for (int stage = 0; stage < 3; stage++) begin
+            recent_within[stage] = stage_window[stage][23:5] != '0 || recent_difference <= stage_window[stage][4:0];
+        end
+        stored_within = $signed(stage_time + 25'(window_length) - released_time[24:0]) >= 25'sd0;
+    end
+
     logic [3:0]  matched_stage_hit;
     logic        matched_filter_pass;
+    logic [2:0]  matched_recent_within;
+    logic        matched_stored_within;
     logic [1:0]  matched_lane;
-    logic [31:0] matched_time;
     logic [63:0] matched_event;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -67,11 +94,15 @@ module sdt_sequencer (
             matched_valid <= 1'b0;
             matched_stage_hit <= '0;
             matched_filter_pass <= 1'b0;
+            matched_recent_within <= '0;
+            matched_stored_within <= 1'b0;
             matched_lane <= '0;
         end else begin
             matched_valid <= released_valid;
             matched_stage_hit <= stage_hit;
             matched_filter_pass <= filter_pass;
+            matched_recent_within <= recent_within;
+            matched_stored_within <= stored_within;
             matched_lane <= released_lane;
         end
     end
@@ -82,13 +113,14 @@ module sdt_sequencer (
     end
 
     // Sequence state
-    // The window's end is kept as a flag computed a cycle ahead, so that the
-    // stage decision does not wait for a 24-bit zero test.
     logic [1:0]  current_stage;
-    logic [23:0] window_count;
+    logic        previous_advanced;
     logic        window_closed;
+    logic [24:0] guard_count;
     logic        sequence_enabled;
     logic [1:0]  last_stage;
+    logic        recent_open;
+    logic        window_open;
     logic [1:0]  effective_stage;
     logic        stage_matched;
     logic        sequence_complete;
@@ -102,7 +134,18 @@ module sdt_sequencer (
             last_stage = 2'(stages - 3'd1);
         end
 
-        if (current_stage > last_stage || (current_stage != 2'd0 && window_closed)) begin
+        case (current_stage)
+            2'd1: recent_open = matched_recent_within[0];
+            2'd2: recent_open = matched_recent_within[1];
+            default: recent_open = matched_recent_within[2];
+        endcase
+        if (previous_advanced) begin
+            window_open = recent_open;
+        end else begin
+            window_open = matched_stored_within;
+        end
+
+        if (current_stage > last_stage || (current_stage != 2'd0 && (window_closed || (matched_valid && !window_open)))) begin
             effective_stage = 2'd0;
         end else begin
             effective_stage = current_stage;
@@ -113,34 +156,51 @@ module sdt_sequencer (
         sequence_advance = stage_matched && effective_stage != last_stage;
     end
 
-    logic [3:0] window_empty;
-    logic       window_last;
+    // Window of the next stage
+    // The advancing event was checked against stage 0 or the current stage,
+    // so the wide select waits only for that choice.
+    logic [23:0] advance_window;
 
     always_comb begin
-        for (int stage = 0; stage < 4; stage++) begin
-            window_empty[stage] = stage_window[stage] == 24'd0;
+        if (effective_stage == 2'd0) begin
+            advance_window = stage_window[0];
+        end else begin
+            advance_window = stage_window[current_stage];
         end
-        window_last = window_count == 24'd1;
     end
+
+    // Window guard
+    // The guard counts down from STAGE_WINDOW[s] to -15 and then closes the
+    // window, so stage s is left to events released up to STAGE_WINDOW[s] + 16
+    // cycles after the stage-s event. No event of the window comes later, and
+    // closing then keeps the 25-bit test within its range.
+    localparam logic [24:0] GUARD_LAST = -25'd15;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             current_stage <= '0;
-            window_count <= '0;
+            previous_advanced <= 1'b0;
             window_closed <= 1'b1;
-        end else if (sequence_complete) begin
-            current_stage <= 2'd0;
-            window_count <= '0;
-            window_closed <= 1'b1;
-        end else if (sequence_advance) begin
-            current_stage <= effective_stage + 2'd1;
-            window_count <= stage_window[effective_stage];
-            window_closed <= window_empty[effective_stage];
+            guard_count <= '0;
+            stage_time <= '0;
+            window_length <= '0;
         end else begin
-            current_stage <= effective_stage;
-            if (!window_closed) begin
-                window_count <= window_count - 24'd1;
-                window_closed <= window_last;
+            previous_advanced <= sequence_advance;
+            if (sequence_complete) begin
+                current_stage <= 2'd0;
+                window_closed <= 1'b1;
+            end else if (sequence_advance) begin
+                current_stage <= effective_stage + 2'd1;
+                window_closed <= 1'b0;
+                guard_count <= 25'(advance_window);
+                stage_time <= matched_time[24:0];
+                window_length <= advance_window;
+            end else begin
+                current_stage <= effective_stage;
+                if (!window_closed) begin
+                    guard_count <= guard_count - 25'd1;
+                    window_closed <= guard_count == GUARD_LAST;
+                end
             end
         end
     end
@@ -176,24 +236,39 @@ module sdt_sequencer (
         end
     end
 
-    // Event record, with the dropped flag left for the queue
-    logic        record_triggering;
-    logic [60:0] record_fields;
+    // Record line
+    // Slot 1 takes the record together with its request, and the queue takes
+    // it from slot 8. A request is decided when it arrives or while it is
+    // held, at most five cycles later, and the decision is written into the
+    // record wherever it is in the line. Bits 63 and 61 are left for the
+    // queue and bit 62 is kept from slot 2 on.
+    localparam int SLOTS = 8;
 
-    assign record_data = {1'b0, record_triggering, 1'b0, record_fields};
+    logic [SLOTS:1]       slot_valid;
+    logic [SLOTS:1][60:0] slot_fields;
+    logic [SLOTS:2]       slot_fired;
+    logic [SLOTS-1:2]     slot_held;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            record_valid <= 1'b0;
-            record_triggering <= 1'b0;
+            slot_valid <= '0;
+            slot_fired <= '0;
+            slot_held <= '0;
         end else begin
-            record_valid <= matched_valid && ((record_enable && matched_filter_pass) || sequence_complete);
-            record_triggering <= sequence_complete;
+            slot_valid <= {slot_valid[SLOTS-1:1], matched_valid && ((record_enable && matched_filter_pass) || sequence_complete)};
+            slot_fired[2] <= arriving_fired;
+            slot_held[2] <= arriving_held;
+            for (int slot = 3; slot <= SLOTS; slot++) begin
+                slot_fired[slot] <= slot_fired[slot-1] || (slot_held[slot-1] && held_fired);
+            end
+            for (int slot = 3; slot < SLOTS; slot++) begin
+                slot_held[slot] <= slot_held[slot-1] && !held_decided;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        record_fields <= {
+        slot_fields[1] <= {
             matched_lane,
             matched_event[63:62],
             matched_event[61:60],
@@ -204,6 +279,19 @@ module sdt_sequencer (
             matched_time[24:0],
             matched_event[33:30]
         };
+        for (int slot = 2; slot <= SLOTS; slot++) begin
+            slot_fields[slot] <= slot_fields[slot-1];
+        end
     end
+
+    always_ff @(posedge clk) begin
+        if (slot_held[SLOTS-1]) begin
+            assert (held_decided)
+                else $error("record enters the last slot with its trigger request undecided");
+        end
+    end
+
+    assign record_valid = slot_valid[SLOTS];
+    assign record_data = {1'b0, slot_fired[SLOTS], 1'b0, slot_fields[SLOTS]};
 
 endmodule

@@ -233,6 +233,10 @@ module sdt_top (
     logic             request_valid;
     logic [3:0]       request_position;
     logic [7:0]       request_remaining;
+    logic             arriving_fired;
+    logic             arriving_held;
+    logic             held_decided;
+    logic             held_fired;
     logic [1:0]       last_request_lane;
     logic [31:0]      last_request_time;
     logic [63:0]      last_request_event;
@@ -255,6 +259,10 @@ module sdt_top (
         .request_valid(request_valid),
         .request_position(request_position),
         .request_remaining(request_remaining),
+        .arriving_fired(arriving_fired),
+        .arriving_held(arriving_held),
+        .held_decided(held_decided),
+        .held_fired(held_fired),
         .last_request_lane(last_request_lane),
         .last_request_time(last_request_time),
         .last_request_event(last_request_event),
@@ -276,6 +284,10 @@ module sdt_top (
         .request_valid(request_valid),
         .request_position(request_position),
         .request_remaining(request_remaining),
+        .arriving_fired(arriving_fired),
+        .arriving_held(arriving_held),
+        .held_decided(held_decided),
+        .held_fired(held_fired),
         .timebase_trigger(timebase_trigger),
         .timebase_position(timebase_position),
         .armed(armed),

@@ -4,8 +4,10 @@
 // edge. It waits here, one at a time, and is decided on its due edge: it
 // fires if the trigger is armed and the registered arm and holdoff allow it,
 // otherwise it is dropped. A request that arrives on or after its due edge is
-// decided at once. After a trigger, arm must be seen low in a cycle after the
-// pulse and high again before the next one.
+// decided at once. The decision on every accepted request is reported back,
+// so that the sequencer can mark the record of the request that fired. After
+// a trigger, arm must be seen low in a cycle after the pulse and high again
+// before the next one.
 
 module sdt_trigger (
     input  logic        clk,
@@ -15,6 +17,10 @@ module sdt_trigger (
     input  logic        request_valid,
     input  logic [3:0]  request_position,
     input  logic [7:0]  request_remaining,
+    output logic        arriving_fired,
+    output logic        arriving_held,
+    output logic        held_decided,
+    output logic        held_fired,
     output logic        timebase_trigger,
     output logic [3:0]  timebase_position,
     output logic        armed,
@@ -66,6 +72,12 @@ module sdt_trigger (
     end
 
     assign armed = arm_seen_low && arm_registered;
+
+    // Decisions for the record line
+    assign arriving_fired = fire && !waiting_due;
+    assign arriving_held = incoming_accepted && !incoming_due;
+    assign held_decided = waiting_due;
+    assign held_fired = fire && waiting_due;
 
     // Waiting request
     always_ff @(posedge clk or negedge rst_n) begin
