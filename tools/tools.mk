@@ -1,5 +1,5 @@
-# Tool commands and rules: synthesis (gatesyn), equivalence (eqcheck) and
-# the router (laypnr), included by the Makefile
+# Tool commands and rules: synthesis (gatesyn), equivalence (eqcheck), the
+# router (laypnr) and the simulator (poppy), included by the Makefile
 
 SYNTH_THREADS ?= 4
 PYTHON ?= python3
@@ -124,3 +124,31 @@ $(EQCHECK_DIR)/sdt_lane/placed/passed: $(LANE_PLACED_NETLIST) tools/eqcheck_job.
 
 .PHONY: eqcheck-lane-placed
 eqcheck-lane-placed: $(EQCHECK_DIR)/sdt_lane/placed/passed
+
+# Gate-level simulation: the netlist runs from x on the kit's cell models,
+# timing off. $(1) file list, $(2) testbench.
+SIM = poppy sim
+SIM_THREADS ?= 2
+SIM_DEFINE = +define+
+SIM_INCDIR = +incdir+
+sim_gate = $(SIM) -nospecify --threads $(SIM_THREADS) -f $(1) --top $(2)
+
+# Unit bench of the record queue with a time marker every 64 quiet cycles,
+# one run a seed; a run exits nonzero on any miss
+UNIT_DIR ?= build/unit
+RECORD_QUEUE_SEEDS ?= 1 2 3
+SRAM_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog
+RECORD_QUEUE_FILES := rtl/sdt_record_queue.sv rtl/sdt_sram_512x64.sv \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	tests/unit/record_queue/sdt_record_queue_tb.sv
+
+.PHONY: unit-record-queue
+unit-record-queue:
+	@mkdir -p $(UNIT_DIR)/record_queue
+	@for seed in $(RECORD_QUEUE_SEEDS); do \
+		log=$(UNIT_DIR)/record_queue/seed$$seed.log; \
+		poppy sim --top sdt_record_queue_tb -DFUNCTIONAL --threads 1 --seed $$seed $(RECORD_QUEUE_FILES) > $$log 2>&1 \
+			|| { grep -v '^ *Time:' $$log | tail -n 25; echo "seed $$seed: FAIL"; exit 1; }; \
+		echo "seed $$seed: $$(tail -n 1 $$log)"; \
+	done
