@@ -28,6 +28,9 @@ jobs=${CI_JOBS:-8}
 step model python3 -m pytest -q model/test_model.py
 step cases-current bash -c 'python3 model/generate_cases.py > /dev/null && git diff --quiet -- tests/cases'
 
+# Record queue alone, with a short time marker interval
+step record-queue make unit-record-queue
+
 # Function at both levels: lock, design description, bench and mutants
 step function-lane signoff run signoff/sdt_lane.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff/ci/sdt_lane
 step function-top signoff run signoff/sdt_top.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff/ci/sdt_top
