@@ -108,8 +108,46 @@ foreach port [lsort -unique [lmap item $memory_pins {lindex $item 1}]] {
         incr index
     }
 }
+
+# Roots at the port
+# The router tapers a double-width trunk down to minimum width inside the
+# routing cell of a pin, so a port net that runs along the edge to roots
+# placed apart stays narrow all the way. The roots of the register tree and
+# of the memory branch stand in the rows next to the port instead, one above
+# the other, each with its input pin over the port, and the legalizer moves
+# the cells around them.
+set port_roots {}
+foreach term [$block getBTerms] {
+    if {[$term getName] ni $clock_ports} continue
+    set port_box [$term getBBox]
+    set middle [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set core [$block getCoreArea]
+    set row 0
+    foreach iterm [[$term getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isBlock]} continue
+        set master [$inst getMaster]
+        set pin_box [[$iterm getMTerm] getBBox]
+        set x [expr {$middle - ([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set height [$master getHeight]
+        if {[$port_box yMin] > [$core yMax]} {
+            set y [expr {[$core yMax] - ($row + 1) * $height}]
+        } else {
+            set y [expr {[$core yMin] + $row * $height}]
+        }
+        set site [[lindex [$block getRows] 0] getSite]
+        set x [expr {[$core xMin] + round(double($x - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend port_roots $inst
+        incr row
+    }
+}
 global_connect
 detailed_placement
+foreach inst $port_roots {
+    $inst setPlacementStatus PLACED
+}
 foreach inst $branch_buffers {
     set_dont_touch [get_cells [$inst getName]]
 }
@@ -120,6 +158,64 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Memory lead
+# The branch is short, but the registers' own tree is as deep as the level
+# needs: at the top it is balanced to the lanes' insertion delay, and the
+# SRAMs saw the edge about 2 ns before their registers, which took that much
+# from every path into the macros. Delay cells go in ahead of the branch's
+# root until the lead at the slow corner is within the planned figure.
+proc clock_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {!$count} {
+        error "memory lead: no clock arrival on [llength $pins] pins"
+    }
+    expr {$sum / $count}
+}
+set registers [lmap cell [all_registers -edge_triggered] {
+    if {![string match sg13g2_* [get_property $cell ref_name]]} continue
+    set cell
+}]
+set register_pins [get_pins -of_objects $registers -filter "is_clock"]
+set macro_clock_pins [lmap item $memory_pins {
+    get_pins [[[lindex $item 0] getInst] getName]/$memory_clock_pin
+}]
+set delays 0
+while {[llength $macro_clock_pins]} {
+    set lead [expr {[clock_arrival $register_pins] - [clock_arrival $macro_clock_pins]}]
+    puts [format "memory lead: %.3f ns with %d delay cells" $lead $delays]
+    if {$lead <= $memory_lead + $memory_lead_tolerance} break
+    if {$delays == 8} {
+        error "memory lead: still [format %.3f $lead] ns after $delays delay cells"
+    }
+    foreach root [lsearch -all -inline -glob [lmap inst $branch_buffers {$inst getName}] *_memory_root] {
+        set buffer [$block findInst $root]
+        set input [$buffer findITerm A]
+        set port_net [$input getNet]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $memory_delay_cell] ${root}_delay$delays]
+        set net [odb::dbNet_create $block ${root}_delayed$delays]
+        $net setSigType CLOCK
+        [$delay findITerm [lindex $memory_delay_pins 0]] connect $port_net
+        $input disconnect
+        [$delay findITerm [lindex $memory_delay_pins 1]] connect $net
+        $input connect $net
+        $delay setLocation {*}[$buffer getLocation]
+        $delay setPlacementStatus PLACED
+        lappend branch_buffers $delay
+    }
+    incr delays
+    global_connect
+    detailed_placement
+    set_dont_touch [get_cells *_memory_root_delay*]
+    estimate_parasitics -placement
+}
 report_clock_latency -digits 3 >> $report
 report_clock_skew -digits 3 >> $report
 report_clock_latency -digits 3

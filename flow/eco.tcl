@@ -62,6 +62,68 @@ foreach marker $markers {
     puts "eco: $type on $layer_name at $box um, nets [join $nets {, }] routed again"
 }
 
+# Trunk wires off Metal4 and Metal5
+# Where a grid via stack stands on a trunk's track, the router may pass it
+# under on Metal3 instead of turning to another track. A blockage over such
+# a jumper during a reroute of the trunk makes it go round on its layers.
+# Wires within the access length of the net's pins are the way into them.
+proc near_pin {name x0 y0 x1 y1} {
+    set net [[ord::get_db_block] findNet $name]
+    set reach [dbu $::clock_access_length]
+    set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    foreach box $boxes {
+        set dx [expr {max(0, max([$box xMin] - max($x0, $x1), min($x0, $x1) - [$box xMax]))}]
+        set dy [expr {max(0, max([$box yMin] - max($y0, $y1), min($y0, $y1) - [$box yMax]))}]
+        if {$dx <= $reach && $dy <= $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc off_layer_jumpers {def_path nets layers} {
+    set jumpers {}
+    set file [open $def_path]
+    set in_nets 0
+    set name ""
+    while {[gets $file line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [regexp {^NETS } $line]
+            continue
+        }
+        if {[regexp {^\s*- (\S+)} $line -> net]} {
+            set name [expr {$net in $nets ? $net : ""}]
+        }
+        if {$name ne "" && ![string match *TAPER* $line] && ![string match *RECT* $line]
+                && [regexp {(?:ROUTED|NEW) (\S+) \( (\d+) (\d+) \) \( (\S+) (\S+) \)} $line -> layer x0 y0 x1 y1]
+                && $layer ni $layers} {
+            if {$x1 eq "*"} {set x1 $x0}
+            if {$y1 eq "*"} {set y1 $y0}
+            if {![near_pin $name $x0 $y0 $x1 $y1]} {
+                lappend jumpers [list $name $layer $x0 $y0 $x1 $y1]
+            }
+        }
+        if {[regexp {^END NETS} $line]} break
+    }
+    close $file
+    return $jumpers
+}
+
+set jumpers [off_layer_jumpers [file join $results 5_2_route.def] $trunks $rule_layers]
+foreach jumper $jumpers {
+    lassign $jumper name layer_name x0 y0 x1 y1
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set margin [$layer getWidth]
+    lappend blockages [odb::dbObstruction_create $block $layer \
+        [expr {min($x0, $x1) - $margin}] [expr {min($y0, $y1) - $margin}] \
+        [expr {max($x0, $x1) + $margin}] [expr {max($y0, $y1) + $margin}]]
+    lappend touched [$block findNet $name]
+    puts "eco: trunk $name runs on $layer_name from [microns $x0] [microns $y0] to [microns $x1] [microns $y1] um, routed again"
+}
+
 if {[llength $touched]} {
     global_route -start_incremental
     foreach net [lsort -unique $touched] {
@@ -77,12 +139,13 @@ if {[llength $touched]} {
 
 detailed_route -check_only -output_drc [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt]
 set left [llength [read_markers [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt]]]
-set antennas [check_antennas]
-puts "eco: [llength [lsort -unique $touched]] nets routed again, $left markers and $antennas antenna nets left"
-check_wiring
 save_stage 5_3_eco
-if {$left > 0 || $antennas > 0} {
-    error "eco: $left markers and $antennas antenna nets left on the routed database"
+set jumpers [off_layer_jumpers [file join $results 5_3_eco.def] $trunks $rule_layers]
+set antennas [check_antennas]
+puts "eco: [llength [lsort -unique $touched]] nets routed again, $left markers, $antennas antenna nets and [llength $jumpers] trunk jumpers left"
+check_wiring
+if {$left > 0 || $antennas > 0 || [llength $jumpers] > 0} {
+    error "eco: $left markers, $antennas antenna nets and [llength $jumpers] trunk jumpers left on the routed database"
 }
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules

@@ -14,6 +14,8 @@ TOP_NETLIST ?= build/synth/top/sdt_top.v
 LANE_DIR := build/lane
 TOP_DIR := build/top
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LANE_SPEFS := $(foreach corner,$(CORNERS),$(LANE_DIR)/final_$(corner).spef)
+TOP_SPEFS := $(foreach corner,$(CORNERS),$(TOP_DIR)/final_$(corner).spef)
 
 sram = $(SRAM_DIR)/$(1)/RM_IHPSG13_1P_$(2)_c2_bm_bist$(3)
 
@@ -39,12 +41,12 @@ TOP_ENV = LEVEL=top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
 
 # The stages after placement depend on their own scripts alone, so that an
 # edit there does not start the floorplan again.
-LATE_SCRIPTS := flow/cts.tcl flow/global_route.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl flow/lane/abstract.tcl
+LATE_SCRIPTS := flow/cts.tcl flow/global_route.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl flow/spef.tcl flow/lane/abstract.tcl
 LANE_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/lane/*.tcl))
 TOP_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/top/*.tcl))
 
-.PHONY: floorplan-lane place-lane cts-lane global-route-lane route-lane finish-lane abstract-lane
-.PHONY: floorplan-top place-top cts-top global-route-top route-top finish-top layout-check ci-layout ci-layout-check
+.PHONY: floorplan-lane place-lane cts-lane global-route-lane route-lane finish-lane abstract-lane spef-lane
+.PHONY: floorplan-top place-top cts-top global-route-top route-top finish-top spef-top layout-check ci-layout ci-layout-check
 
 floorplan-lane: $(LANE_DIR)/2_grid.odb
 place-lane: $(LANE_DIR)/3_place.odb $(LANE_DIR)/sdt_lane.png
@@ -53,12 +55,14 @@ global-route-lane: $(LANE_DIR)/5_1_global_route.odb
 route-lane: $(LANE_DIR)/5_2_route.odb
 finish-lane: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds
 abstract-lane: $(LANE_DIR)/sdt_lane.lef
+spef-lane: $(LANE_SPEFS)
 floorplan-top: $(TOP_DIR)/2_grid.odb
 place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/sdt_top.png
 cts-top: $(TOP_DIR)/4_cts.odb
 global-route-top: $(TOP_DIR)/5_1_global_route.odb
 route-top: $(TOP_DIR)/5_2_route.odb
 finish-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+spef-top: $(TOP_SPEFS)
 
 # Lane partition
 $(LANE_DIR)/1_floorplan.odb: $(LANE_NETLIST) constraints/sdt_lane.sdc $(LANE_SCRIPTS)
@@ -98,9 +102,18 @@ ci-layout: $(LANE_DIR)/3_place.odb
 
 $(LANE_DIR)/3_place.v $(LANE_DIR)/3_place.def: $(LANE_DIR)/3_place.odb
 
-$(LANE_DIR)/sdt_lane.lef: $(LANE_DIR)/final.odb flow/lane/abstract.tcl
+# Parasitics of the final layout, one SPEF a corner, for the hand-off, the
+# lane's timing views and flat timing
+
+$(LANE_SPEFS) &: $(LANE_DIR)/final.odb flow/spef.tcl
+	$(LANE_ENV) $(PNR) flow/spef.tcl > $(LANE_DIR)/logs/7_spef.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/7_spef.log; exit 1; }
+
+$(TOP_SPEFS) &: $(TOP_DIR)/final.odb flow/spef.tcl
+	$(TOP_ENV) $(PNR) flow/spef.tcl > $(TOP_DIR)/logs/7_spef.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/7_spef.log; exit 1; }
+
+$(LANE_DIR)/sdt_lane.lef: $(LANE_DIR)/final.odb $(LANE_SPEFS) flow/lane/abstract.tcl
 	for corner in $(CORNERS); do \
-	    $(LANE_ENV) CORNER=$$corner $(PNR) flow/lane/abstract.tcl > $(LANE_DIR)/logs/7_abstract_$$corner.log 2>&1 || exit 1; \
+	    $(LANE_ENV) CORNER=$$corner $(PNR) flow/lane/abstract.tcl > $(LANE_DIR)/logs/8_abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
 $(LANE_DIR)/sdt_lane.png: $(LANE_DIR)/3_place.odb

@@ -5,6 +5,7 @@ source [file join $flow_dir $::env(LEVEL) settings.tcl]
 load_stage_corners 5_1_global_route
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
+source [file join $flow_dir rules padding.tcl]
 set report [file join $::env(REPORTS_DIR) 5_2_route.rpt]
 file delete $report
 

@@ -3,7 +3,9 @@
 # Each corner's timing view is written in a session of its own, since with
 # several corners loaded the fast view takes the slow clock-to-output. The
 # constraints are read without set_driving_cell, which would add the port
-# buffer's delay to every arc of the clock pin.
+# buffer's delay to every arc of the clock pin. The parasitics are the
+# corner's own SPEF, as sign-off times the lane, so that the top sees the
+# boundary as the flat hierarchy does.
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join $flow_dir lane settings.tcl]
 set corner $::env(CORNER)
@@ -24,7 +26,7 @@ set ::env(SDC_FILE) $constraints
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+read_spef [file join $results final_$corner.spef]
 
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
 if {[string match slow* $corner]} {

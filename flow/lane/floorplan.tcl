@@ -90,6 +90,7 @@ set south [lmap port [get_ports *] {
 set_io_pin_constraint -pin_names [lmap port $north {get_full_name $port}] -region top:$logic_x-$width
 set_io_pin_constraint -pin_names [lmap port $south {get_full_name $port}] -region bottom:$logic_x-$width
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+source [file join $flow_dir rules clock_ports.tcl]
 
 # Manufacturability rules and scan flops
 source [file join $flow_dir rules reserved_tracks.tcl]

@@ -30,6 +30,10 @@ set clock_max_skew 0.15
 set memory_clock_pin A_CLK
 set memory_clock_buffer sg13g2_buf_8
 set memory_buffer_offset 12.0
+set memory_lead 1.0
+set memory_lead_tolerance 0.25
+set memory_delay_cell sg13g2_dlygate4sd3_1
+set memory_delay_pins {A X}
 set setup_margin 0.0
 set hold_margin 0.1
 set port_buffer sg13g2_buf_2

@@ -124,6 +124,7 @@ set_io_pin_constraint -pin_names {clk_sample rst_sample_n clk_fabric rst_fabric_
     -region bottom:[expr {[lindex $lane_boxes 1 1] - 20}]-[expr {[lindex $lane_boxes 2 0] + 20}]
 set_io_pin_constraint -pin_names [lmap port [get_ports {scan_* test_mode}] {get_full_name $port}] -region left:$above_buffers-$lane_y
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+source [file join $flow_dir rules clock_ports.tcl]
 
 # Manufacturability rules and scan flops
 source [file join $flow_dir rules reserved_tracks.tcl]

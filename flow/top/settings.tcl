@@ -31,6 +31,10 @@ set clock_max_skew 0.15
 set memory_clock_pin A_CLK
 set memory_clock_buffer sg13g2_buf_8
 set memory_buffer_offset 12.0
+set memory_lead 1.0
+set memory_lead_tolerance 0.25
+set memory_delay_cell sg13g2_dlygate4sd3_1
+set memory_delay_pins {A X}
 # Sign-off's extraction put the read-enable path of the east SRAM 0.43 ns
 # below the router's own figure, so setup is repaired with a margin.
 set setup_margin 0.5
