@@ -6,6 +6,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 
 synth-lane: $(LANE_NETLIST)
 synth-top: $(TOP_NETLIST)
@@ -14,3 +15,25 @@ synth-top: $(TOP_NETLIST)
 .PHONY: ci
 ci:
 	bash tests/ci.sh
+
+# The project's own checks of the routed levels, after sign-off, whose drop
+# analysis and bench logs two of them read
+OWN_CHECKS := scan-flush-lane scan-flush-top reset-x-lane reset-x-top flat-timing \
+	mfg-check-lane mfg-check-top em-check-lane em-check-top outline-check-lane outline-check-top latency-report
+BAD_INPUT_CHECKS := checks-bad-scan checks-bad-reset checks-bad-timing checks-bad-mfg checks-bad-em \
+	checks-bad-outline checks-bad-latency
+SIGNOFF_JOBS ?= 8
+
+.PHONY: checks checks-bad signoff
+checks: $(OWN_CHECKS)
+checks-bad: $(BAD_INPUT_CHECKS)
+
+# Every level from the checkout to GDS, its whole sign-off run, and the own
+# checks. Each part runs even when an earlier one fails, and the target
+# fails if any did.
+signoff: finish-lane abstract-lane spef-lane finish-top spef-top
+	status=0; \
+	signoff run signoff/sdt_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/sdt_lane || status=1; \
+	signoff run signoff/sdt_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/sdt_top || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status

@@ -1,0 +1,280 @@
+# The project's own checks of the routed levels. Each has a target that runs
+# it once on a broken input and passes only if the check fails there.
+
+# Gate-level checks of the routed netlists: scan flush and reset from x.
+# The simulator command comes from the tools include as $(sim_gate).
+
+LANE_ROUTED_NETLIST ?= build/lane/final.v
+TOP_ROUTED_NETLIST ?= build/top/final.v
+CHECKS_DIR ?= build/checks
+CHECK_TIMEOUT ?= 600
+
+CELL_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+sram_models = $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(1),$(KIT_LIBS)/sg13g2_sram/verilog/$(macro).v)
+LANE_MODELS := $(CELL_MODELS) $(call sram_models,$(LANE_MACROS))
+TOP_MODELS := $(CELL_MODELS) $(call sram_models,$(LANE_MACROS) $(TOP_MACROS))
+
+LANE_CONTROLS := in_ready event_valid reg_ack
+TOP_CONTROLS := lane0_ready lane1_ready lane2_ready lane3_ready record_valid timebase_trigger \
+	ahb_hreadyout ahb_hresp
+
+# The SRAM views run their plain model (FUNCTIONAL), without the timing shell.
+sim_files = printf '%s\n' $(addprefix $(SIM_DEFINE),FUNCTIONAL $(1)) $(2) > $(3)
+
+# Each check is one shell command whose status is the report's, so that
+# the bad-input targets below can run it and expect it to fail.
+start_check = for file in $(2); do test -f $$file || { echo "no file $$file"; exit 1; }; done; \
+	rm -rf $(1) && mkdir -p $(1) || exit 1
+
+# Scan flush: $(1) report folder, $(2) top module, $(3) netlists, $(4)
+# models, $(5) defines. The chains are traced first, and the testbench
+# shifts each one for the length found. A broken chain still gets a table,
+# so that the simulation shows the break too.
+define scan_flush
+work=$(1)/scan_flush; \
+$(call start_check,$$work,$(3) $(4)); \
+$(PYTHON) checks/scan_chains.py --top $(2) $(addprefix --netlist ,$(3)) $(addprefix --models ,$(4)) \
+    --table $$work/scan_chains.svh --report $$work/chains.txt > $$work/chains.log 2>&1; \
+trace=$$?; \
+$(call sim_files,$(5),$(SIM_INCDIR)$$work $(4) $(3) tb/gate/scan_flush_tb.sv,$$work/files.f); \
+start=$$(date +%s); \
+timeout $(CHECK_TIMEOUT) $(call sim_gate,$$work/files.f,scan_flush_tb) > $$work/simulation.log 2>&1; \
+status=$$?; \
+$(PYTHON) checks/gate_report.py scan-flush --title "Scan flush of $(2)" $(addprefix --netlist ,$(3)) \
+    --trace $$work/chains.txt --trace-status $$trace --table $$work/scan_chains.svh \
+    --log $$work/simulation.log --status $$status --seconds $$(( $$(date +%s) - start )) \
+    --report $(1)/scan_flush.txt
+endef
+
+# Reset from x: $(1) report folder, $(2) top module, $(3) netlists, $(4)
+# models, $(5) defines, $(6) control outputs
+define reset_x
+work=$(1)/reset_x; \
+$(call start_check,$$work,$(3) $(4)); \
+$(call sim_files,$(5),$(4) $(3) tb/gate/reset_x_tb.sv,$$work/files.f); \
+start=$$(date +%s); \
+timeout $(CHECK_TIMEOUT) $(call sim_gate,$$work/files.f,reset_x_tb) > $$work/simulation.log 2>&1; \
+status=$$?; \
+$(PYTHON) checks/gate_report.py reset-x --title "Reset from x of $(2)" $(addprefix --netlist ,$(3)) \
+    --controls $(6) --log $$work/simulation.log --status $$status \
+    --seconds $$(( $$(date +%s) - start )) --report $(1)/reset_x.txt
+endef
+
+.PHONY: scan-flush-lane scan-flush-top reset-x-lane reset-x-top checks-bad-scan checks-bad-reset
+
+scan-flush-lane:
+	@$(call scan_flush,$(CHECKS_DIR)/lane,sdt_lane,$(LANE_ROUTED_NETLIST),$(LANE_MODELS),)
+
+scan-flush-top:
+	@$(call scan_flush,$(CHECKS_DIR)/top,sdt_top,$(TOP_ROUTED_NETLIST) $(LANE_ROUTED_NETLIST),$(TOP_MODELS),LEVEL_TOP)
+
+reset-x-lane:
+	@$(call reset_x,$(CHECKS_DIR)/lane,sdt_lane,$(LANE_ROUTED_NETLIST),$(LANE_MODELS),,$(LANE_CONTROLS))
+
+reset-x-top:
+	@$(call reset_x,$(CHECKS_DIR)/top,sdt_top,$(TOP_ROUTED_NETLIST) $(LANE_ROUTED_NETLIST),$(TOP_MODELS),LEVEL_TOP,$(TOP_CONTROLS))
+
+# Each check once on a netlist with a known fault. The target passes only
+# if the check fails, and fails on that fault, so that a check which passes
+# everything, or cannot run at all, is noticed.
+BAD_NETLIST_DIR := $(CHECKS_DIR)/bad
+
+checks-bad-scan:
+	@mkdir -p $(BAD_NETLIST_DIR)
+	$(PYTHON) checks/break_netlist.py --top sdt_lane $(addprefix --models ,$(LANE_MODELS)) \
+	    --cut-chain 2 -o $(BAD_NETLIST_DIR)/lane_cut.v $(LANE_ROUTED_NETLIST)
+	@! ( $(call scan_flush,$(BAD_NETLIST_DIR)/lane,sdt_lane,$(BAD_NETLIST_DIR)/lane_cut.v,$(LANE_MODELS),) ) > $(BAD_NETLIST_DIR)/scan_flush.log 2>&1
+	grep '^miss: chain 2 is cut' $(BAD_NETLIST_DIR)/lane/scan_flush.txt
+	grep '^miss: chain 2: [1-9][0-9]* wrong bits' $(BAD_NETLIST_DIR)/lane/scan_flush.txt
+
+checks-bad-reset:
+	@mkdir -p $(BAD_NETLIST_DIR)
+	$(PYTHON) checks/break_netlist.py --top sdt_top --partition $(LANE_ROUTED_NETLIST) \
+	    $(addprefix --models ,$(TOP_MODELS)) --unreset record_valid -o $(BAD_NETLIST_DIR)/top_unreset.v $(TOP_ROUTED_NETLIST)
+	@! ( $(call reset_x,$(BAD_NETLIST_DIR)/top,sdt_top,$(BAD_NETLIST_DIR)/top_unreset.v $(LANE_ROUTED_NETLIST),$(TOP_MODELS),LEVEL_TOP,$(TOP_CONTROLS)) ) \
+	    > $(BAD_NETLIST_DIR)/reset_x.log 2>&1
+	grep '^miss: record_valid unknown in [1-9][0-9]* of' $(BAD_NETLIST_DIR)/top/reset_x.txt
+
+# Parasitics of both routed levels, and timing of the top with the lanes'
+# routed netlists in place
+
+FLAT_DIR := $(CHECKS_DIR)/top/flat
+FLAT_REPORT := $(CHECKS_DIR)/top/flat_timing.rpt
+BAD_TIMING_DIR := $(CHECKS_DIR)/top/bad_timing
+FLAT_MODES := func shift
+FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+# Every memory of both levels, in one corner's views
+memory_libs = $(foreach size,256x32 256x64 512x64,$(call sram,lib,$(size),_$(1).lib))
+
+FLAT_ENV = TOP_VERILOG=$(TOP_DIR)/final.v LANE_VERILOG=$(LANE_DIR)/final.v SDC_FILE=constraints/sdt_top.sdc \
+	MACRO_LIBS_SLOW="$(call memory_libs,slow_1p08V_125C)" MACRO_LIBS_FAST="$(call memory_libs,fast_1p32V_m55C)"
+
+# One session: $(1) mode, $(2) corner, $(3) results folder, $(4) log name, $(5) more settings
+flat_session = $(FLAT_ENV) FLAT_DIR=$(3) SIGNOFF_MODE=$(1) CORNER=$(2) \
+	TOP_SPEF=$(TOP_DIR)/final_$(2).spef LANE_SPEF=$(LANE_DIR)/final_$(2).spef $(5) \
+	$(PNR) checks/flat_timing.tcl > $(3)/$(4).log 2>&1
+
+FLAT_INPUTS := $(TOP_DIR)/final.v $(LANE_DIR)/final.v $(TOP_SPEFS) $(LANE_SPEFS) constraints/sdt_top.sdc checks/flat_timing.tcl
+
+# Each mode and corner is timed in a session of its own, after the top on
+# the lane's Liberty view, whose boundary slacks the flat session compares.
+flat-timing: $(FLAT_INPUTS) $(LANE_DIR)/sdt_lane.lef
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        $(call flat_session,$$mode,$$corner,$(FLAT_DIR),view_$${mode}_$$corner,LANE_VIEW=$(LANE_DIR)/sdt_lane_$$corner.lib) || status=1; \
+	        $(call flat_session,$$mode,$$corner,$(FLAT_DIR),$${mode}_$$corner) || status=1; \
+	        grep -q "^$$mode  *$$corner " $(FLAT_DIR)/summary.txt 2>/dev/null || \
+	            echo "$$mode $$corner: no result, see $(FLAT_DIR)/$${mode}_$$corner.log" >> $(FLAT_DIR)/summary.txt; \
+	    done; \
+	done; \
+	cat $(FLAT_DIR)/summary.txt $(FLAT_DIR)/details.txt > $(FLAT_REPORT) 2>/dev/null; \
+	cat $(FLAT_DIR)/summary.txt; \
+	grep -h '^FAIL' $(FLAT_DIR)/*.log; \
+	exit $$status
+
+# The flat check on a lane whose parasitic capacitance is 50 times too
+# large, which it must fail on setup
+checks-bad-timing: $(FLAT_INPUTS)
+	rm -rf $(BAD_TIMING_DIR) && mkdir -p $(BAD_TIMING_DIR)
+	awk '{ if (substr($$0, 1, 1) == "*") { section = $$1; if (section == "*D_NET") $$3 *= 50 } \
+	    else if (section == "*CAP" && NF >= 3) $$NF *= 50; print }' \
+	    $(LANE_DIR)/final_slow_1p08V_125C.spef > $(BAD_TIMING_DIR)/lane_slow_1p08V_125C.spef
+	! $(call flat_session,func,slow_1p08V_125C,$(BAD_TIMING_DIR),func_slow_1p08V_125C, \
+	    LANE_SPEF=$(BAD_TIMING_DIR)/lane_slow_1p08V_125C.spef)
+	grep '^FAIL: setup slack' $(BAD_TIMING_DIR)/func_slow_1p08V_125C.log
+
+# Manufacturability of the routed DEFs: clock trunks, padding and the
+# reserved Metal5 tracks. The clock ports come from each level's
+# constraints and the pin access allowance from its settings, so that the
+# check follows the figure the router was given.
+
+LANE_ROUTED_DEF ?= $(LANE_DIR)/final.def
+TOP_ROUTED_DEF ?= $(TOP_DIR)/final.def
+LANE_ABSTRACT ?= $(LANE_DIR)/sdt_lane.lef
+MFG_LIBERTY ?= $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+# Pin access: the stubs into a pin, up to the access length, may keep the
+# pin's own width and spacing.
+MFG_OPTIONS ?= --pin-access-exempt
+BAD_DEF_DIR := $(CHECKS_DIR)/bad
+
+mfg_clock_ports = $(shell sed -n 's/^create_clock .*\[get_ports \([A-Za-z0-9_]*\)\].*/\1/p' constraints/$(1).sdc)
+mfg_access = $(shell sed -n 's/^set clock_access_length \([0-9.]*\)$$/\1/p' flow/$(1)/settings.tcl)
+
+LANE_MFG = --lef $(TECH_LEF) $(CELL_LEF) $(call sram,lef,256x32,.lef) $(call sram,lef,256x64,.lef) \
+	--liberty $(MFG_LIBERTY) --clock-ports $(call mfg_clock_ports,sdt_lane) \
+	--access-length $(call mfg_access,lane) $(MFG_OPTIONS)
+TOP_MFG = --lef $(TECH_LEF) $(CELL_LEF) $(call sram,lef,512x64,.lef) $(LANE_ABSTRACT) \
+	--liberty $(MFG_LIBERTY) --clock-ports $(call mfg_clock_ports,sdt_top) \
+	--access-length $(call mfg_access,top) $(MFG_OPTIONS)
+
+.PHONY: mfg-check-lane mfg-check-top checks-bad-mfg
+
+mfg-check-lane:
+	$(PYTHON) checks/manufacturability.py --def $(LANE_ROUTED_DEF) $(LANE_MFG) \
+	    --report $(CHECKS_DIR)/lane/manufacturability.rpt
+
+mfg-check-top:
+	$(PYTHON) checks/manufacturability.py --def $(TOP_ROUTED_DEF) $(TOP_MFG) \
+	    --report $(CHECKS_DIR)/top/manufacturability.rpt
+
+# The check on a copy of the routed lane with a trunk wire moved to Metal2,
+# one narrowed to the LEF width, a signal wire beside one, a logic cell
+# against a flop and a Metal5 wire on a reserved track, which must show
+# each of them. A copy with a DEF section the check does not read, and one
+# cut short, must stop it.
+checks-bad-mfg:
+	@mkdir -p $(BAD_DEF_DIR)
+	$(PYTHON) checks/break_def.py --def $(LANE_ROUTED_DEF) --lef $(CELL_LEF) -o $(BAD_DEF_DIR)/lane_broken.def \
+	    --expect $(BAD_DEF_DIR)/lane_broken.expect --garbled $(BAD_DEF_DIR)/lane_garbled.def
+	head -c $$(( $$(stat -c %s $(LANE_ROUTED_DEF)) / 2 )) $(LANE_ROUTED_DEF) > $(BAD_DEF_DIR)/lane_truncated.def
+	! $(PYTHON) checks/manufacturability.py --def $(BAD_DEF_DIR)/lane_broken.def $(LANE_MFG) --worst 100000 \
+	    --report $(BAD_DEF_DIR)/lane_broken.rpt > $(BAD_DEF_DIR)/lane_broken.log 2>&1
+	while read -r line; do \
+	    grep -E -- "$$line" $(BAD_DEF_DIR)/lane_broken.rpt || { echo "missed: $$line"; exit 1; }; \
+	done < $(BAD_DEF_DIR)/lane_broken.expect
+	for copy in garbled truncated; do \
+	    ! $(PYTHON) checks/manufacturability.py --def $(BAD_DEF_DIR)/lane_$$copy.def $(LANE_MFG) \
+	        > $(BAD_DEF_DIR)/lane_$$copy.log 2>&1 || exit 1; \
+	    grep 'manufacturability: error:' $(BAD_DEF_DIR)/lane_$$copy.log || exit 1; \
+	done
+
+# Electromigration, outline and latency of both levels. The currents are
+# the sign-off drop analysis' own, so the routed DEF must be the one that
+# sign-off read.
+
+EM_LANE_CURRENTS ?= build/signoff/sdt_lane/ir
+EM_TOP_CURRENTS ?= build/signoff/sdt_top/ir
+LANE_FLOORPLAN_DEF ?= $(LANE_DIR)/1_floorplan.def
+TOP_FLOORPLAN_DEF ?= $(TOP_DIR)/1_floorplan.def
+BENCH_LOGS ?= build/signoff/sdt_top/bench
+BAD_EM_DIR := $(CHECKS_DIR)/bad/em
+BAD_OUTLINE_DIR := $(CHECKS_DIR)/bad/outline
+BAD_LATENCY_DIR := $(CHECKS_DIR)/bad/latency
+
+LANE_VIEWS = $(CELL_LEF) $(call sram,lef,256x32,.lef) $(call sram,lef,256x64,.lef)
+TOP_VIEWS = $(CELL_LEF) $(call sram,lef,512x64,.lef) $(LANE_ABSTRACT)
+
+.PHONY: em-check-lane em-check-top outline-check-lane outline-check-top latency-report
+.PHONY: checks-bad-em checks-bad-outline checks-bad-latency
+
+em-check-lane:
+	$(PYTHON) checks/electromigration.py --def $(LANE_ROUTED_DEF) --currents $(EM_LANE_CURRENTS) \
+	    --tech-lef $(TECH_LEF) --lef $(LANE_VIEWS) --report $(CHECKS_DIR)/lane/electromigration.rpt
+
+em-check-top:
+	$(PYTHON) checks/electromigration.py --def $(TOP_ROUTED_DEF) --currents $(EM_TOP_CURRENTS) \
+	    --tech-lef $(TECH_LEF) --lef $(TOP_VIEWS) --report $(CHECKS_DIR)/top/electromigration.rpt
+
+outline-check-lane:
+	$(PYTHON) checks/outline.py --level lane --def $(LANE_ROUTED_DEF) --floorplan-def $(LANE_FLOORPLAN_DEF) \
+	    --lef $(LANE_VIEWS) --utilization 52 --report $(CHECKS_DIR)/lane/outline.rpt
+
+outline-check-top:
+	$(PYTHON) checks/outline.py --level top --def $(TOP_ROUTED_DEF) --floorplan-def $(TOP_FLOORPLAN_DEF) \
+	    --lef $(TOP_VIEWS) --utilization 54 --report $(CHECKS_DIR)/top/outline.rpt
+
+latency-report:
+	$(PYTHON) checks/latency.py --logs $(BENCH_LOGS) --report $(CHECKS_DIR)/top/latency.rpt
+
+# The top's VDD currents with the largest Metal1 current raised a
+# hundredfold, and the last resistor moved under the die, where no shape
+# can hold it. Tenfold is not enough where that resistor crosses a cell's
+# supply pin, which makes the metal 1.1 um wide.
+checks-bad-em:
+	rm -rf $(BAD_EM_DIR) && mkdir -p $(BAD_EM_DIR)
+	awk -F, -v OFS=, 'FNR == NR { if (FNR > 1 && $$1 == "Metal1" && $$4 == "Metal1" && $$7 + 0 > most) \
+	        { most = $$7 + 0; row = FNR }; last = FNR; next } \
+	    FNR == row { $$7 = sprintf("%.3e", 100 * $$7) } FNR == last { $$3 = "-50.0000"; $$6 = "-50.0000" } { print }' \
+	    $(EM_TOP_CURRENTS)/VDD.current.csv $(EM_TOP_CURRENTS)/VDD.current.csv > $(BAD_EM_DIR)/VDD.current.csv
+	! $(PYTHON) checks/electromigration.py --def $(TOP_ROUTED_DEF) --currents $(BAD_EM_DIR) --nets VDD \
+	    --tech-lef $(TECH_LEF) --lef $(TOP_VIEWS) --report $(BAD_EM_DIR)/electromigration.rpt > $(BAD_EM_DIR)/check.log 2>&1
+	grep '^  VIOLATION Metal1 ratio ' $(BAD_EM_DIR)/electromigration.rpt
+	grep 'resistors match no DEF shape or via' $(BAD_EM_DIR)/electromigration.rpt
+
+# The routed top with u_lane1 moved 10 um east, which widens its west
+# channel past the limit
+checks-bad-outline:
+	rm -rf $(BAD_OUTLINE_DIR) && mkdir -p $(BAD_OUTLINE_DIR)
+	awk '$$1 == "UNITS" { scale = $$4 } \
+	    $$1 == "-" && $$2 == "u_lane1" && $$3 == "sdt_lane" { for (i = 4; i < NF; i++) if ($$i == "(") { $$(i + 1) += 10 * scale; break } } \
+	    { print }' $(TOP_ROUTED_DEF) > $(BAD_OUTLINE_DIR)/top_lane1_moved.def
+	! $(PYTHON) checks/outline.py --level top --def $(BAD_OUTLINE_DIR)/top_lane1_moved.def --floorplan-def $(TOP_FLOORPLAN_DEF) \
+	    --lef $(TOP_VIEWS) --utilization 54 --report $(BAD_OUTLINE_DIR)/outline.rpt > $(BAD_OUTLINE_DIR)/check.log 2>&1
+	grep '^MISS  channel u_lane0 to u_lane1 ' $(BAD_OUTLINE_DIR)/outline.rpt
+
+# The bench logs with the trigger latency at 33 cycles, and without the
+# lane latency
+checks-bad-latency:
+	rm -rf $(BAD_LATENCY_DIR) && mkdir -p $(BAD_LATENCY_DIR)/late $(BAD_LATENCY_DIR)/silent
+	for log in $(BENCH_LOGS)/run.*.log; do \
+	    sed 's/^FIGURE trigger_latency_cycles .*/FIGURE trigger_latency_cycles 33/' $$log > $(BAD_LATENCY_DIR)/late/$${log##*/} || exit 1; \
+	    sed '/^FIGURE lane_latency_cycles /d' $$log > $(BAD_LATENCY_DIR)/silent/$${log##*/} || exit 1; \
+	done
+	! $(PYTHON) checks/latency.py --logs $(BAD_LATENCY_DIR)/late --report $(BAD_LATENCY_DIR)/late.rpt > $(BAD_LATENCY_DIR)/late.log 2>&1
+	grep '^sdt_top *trigger_latency_cycles *33 .* MISS ' $(BAD_LATENCY_DIR)/late.rpt
+	! $(PYTHON) checks/latency.py --logs $(BAD_LATENCY_DIR)/silent --report $(BAD_LATENCY_DIR)/silent.rpt > $(BAD_LATENCY_DIR)/silent.log 2>&1
+	grep '^sdt_lane *lane_latency_cycles .* MISS *not printed' $(BAD_LATENCY_DIR)/silent.rpt
