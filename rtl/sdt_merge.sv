@@ -193,7 +193,7 @@ module sdt_merge (
     // cycles as the longest wait. The boundary register holds the events
     // that arrive now, so its time less the winner's T is the wait.
     always_ff @(posedge clk) begin
-        if (|winner) begin
+        if (rst_n && |winner) begin
             assert (boundary_time - winner_time <= 32'd16)
                 else $error("event released after waiting more than 16 cycles");
         end

@@ -217,7 +217,7 @@ module sdt_record_queue #(
     end
 
     always_ff @(posedge clk) begin
-        assert (!(read_landing && holding_valid && !holding_move))
+        assert (!rst_n || !(read_landing && holding_valid && !holding_move))
             else $error("record read landed on a held record");
     end
 

@@ -285,7 +285,7 @@ module sdt_sequencer (
     end
 
     always_ff @(posedge clk) begin
-        if (slot_held[SLOTS-1]) begin
+        if (rst_n && slot_held[SLOTS-1]) begin
             assert (held_decided)
                 else $error("record enters the last slot with its trigger request undecided");
         end
