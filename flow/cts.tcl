@@ -197,6 +197,7 @@ while {[llength $macro_clock_pins]} {
     }
     foreach root [lsearch -all -inline -glob [lmap inst $branch_buffers {$inst getName}] *_memory_root] {
         set buffer [$block findInst $root]
+        unset_dont_touch [get_cells $root]
         set input [$buffer findITerm A]
         set port_net [$input getNet]
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster $memory_delay_cell] ${root}_delay$delays]
@@ -208,6 +209,7 @@ while {[llength $macro_clock_pins]} {
         $input connect $net
         $delay setLocation {*}[$buffer getLocation]
         $delay setPlacementStatus PLACED
+        set_dont_touch [get_cells $root]
         lappend branch_buffers $delay
     }
     incr delays

@@ -41,7 +41,7 @@ TOP_ENV = LEVEL=top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
 
 # The stages after placement depend on their own scripts alone, so that an
 # edit there does not start the floorplan again.
-LATE_SCRIPTS := flow/cts.tcl flow/global_route.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl flow/spef.tcl flow/lane/abstract.tcl
+LATE_SCRIPTS := flow/cts.tcl flow/global_route.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl flow/spef.tcl flow/lane/abstract.tcl flow/picture.tcl
 LANE_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/lane/*.tcl))
 TOP_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/top/*.tcl))
 
@@ -119,6 +119,18 @@ $(LANE_DIR)/sdt_lane.lef: $(LANE_DIR)/final.odb $(LANE_SPEFS) flow/lane/abstract
 $(LANE_DIR)/sdt_lane.png: $(LANE_DIR)/3_place.odb
 	$(LANE_ENV) PICTURE_DEF=$(LANE_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(LANE_DIR)/logs/picture.log 2>&1
+
+# Pictures of the routed levels
+$(LANE_DIR)/sdt_lane_routed.png: $(LANE_DIR)/final.def flow/picture.tcl
+	$(LANE_ENV) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(LANE_DIR)/logs/picture_routed.log 2>&1
+
+$(TOP_DIR)/sdt_top_routed.png: $(TOP_DIR)/final.def flow/picture.tcl
+	$(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(TOP_DIR)/logs/picture_routed.log 2>&1
+
+.PHONY: pictures
+pictures: $(LANE_DIR)/sdt_lane_routed.png $(TOP_DIR)/sdt_top_routed.png
 
 # Top level, placed with the lane's abstract
 $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) constraints/sdt_top.sdc $(LANE_DIR)/sdt_lane.lef $(TOP_SCRIPTS)

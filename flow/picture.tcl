@@ -1,4 +1,4 @@
-# Picture of a placed level, from its DEF
+# Picture of a placed or routed level, from its DEF
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
