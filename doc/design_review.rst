@@ -7,9 +7,15 @@ budgets. Every finding below came with a case that failed, and each has been
 fixed in the plan (Boucle-SDT design plan) and, where it shows at a port or
 register, in the Boucle-SDT interface.
 
-A test named in the last column is a run of the top-level testbench. A layout
-run is named by its stage. "Not yet" means that nothing covers the finding so
-far.
+Findings 23 to 28 came from a second reading of the plan against the
+requirements, after the first layout, again each with its failing case. Two
+of them (24 and 25) were already handled by the design, and only the plan's
+text was short. Each of the six has a directed case that was run on the
+design, and those of 23, 26, 27 and 28 fail on the design before the fix.
+
+A test named in the last column is a run of the top-level testbench unless
+it names a make target. A layout run is named by its stage. Every finding is
+covered by now.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +86,8 @@ far.
      - The via stack of such a rail jogs on a short Metal4 segment into a
        free window. Straps stay on Metal5 and TopMetal1, and Metal5 tracks
        are created at 0.42 um.
-     - not yet (grid check and manufacturability check on the first routed
-       DEF of each level)
+     - sign-off's grid check and the manufacturability check (reserved
+       tracks) on the routed DEF of each level
    * - 7
      - trigger latency moved with merge contention
      - Frames end in the same word on all four lanes, and lane 3's event
@@ -97,8 +103,10 @@ far.
      - moderate
      - The record carries time bits 24:0, and a time marker with the full
        time is written after 2\ :sup:`24` cycles with no record.
-     - not yet (the rollover is too far out for a short run, so a marker
-       check in the testbench or a formal proof is needed)
+     - unit bench of the record queue (``make unit-record-queue``, in CI)
+       with a 64-cycle marker interval, which rebuilds every record's time
+       as software does; the top's unit bench runs to 2\ :sup:`24` cycles
+       outside CI
    * - 9
      - registered ``record_ready`` duplicated records
      - Ready high with two records queued. The block sees the first
@@ -149,8 +157,8 @@ far.
      - moderate
      - Every macro's clock pin leads the registers around it by about 1 ns,
        which also gives the read path that much more time.
-     - not yet (hold at both corners after the clock tree, with the hold
-       buffer count of each level)
+     - sign-off's slack check (hold at the slow and fast corners) of each
+       level, and flat timing of the hierarchy
    * - 15
      - lane SRAM column fitted only with margins below the flow's defaults
      - 1,201 um of stacked macros in a 1,218 um partition, against 17.5 um
@@ -175,14 +183,17 @@ far.
      - Every lane pin except the lane inputs is on the south edge, and the
        top's clock tree takes each partition's insertion delay from its
        routed run.
-     - not yet (flat timing of the hierarchy at both corners)
+     - flat timing of the hierarchy (``make flat-timing``) at both corners
+       in both modes
    * - 18
      - timestamp clear and wrap
      - A counter clear between two sequencer stages, or a quiet gap of 37 s,
        fired or missed a window.
      - minor
      - The counter is cleared only by the sample reset, the merge orders by
-       arrival, and each stage window is a countdown that expires.
+       arrival, and each window is measured between event times, with a
+       countdown that closes it before the 25-bit compare could wrap
+       (finding 23).
      - ``seq_window``
    * - 19
      - half-written patterns
@@ -205,7 +216,8 @@ far.
      - minor
      - Supply pins are counted, so every gate of two inputs or more is
        padded, about 35,000 um\ :sup:`2` a lane.
-     - not yet (manufacturability check on the routed DEF)
+     - manufacturability check on the routed DEF of each level
+       (``make mfg-check-lane mfg-check-top``)
    * - 22
      - bank not loaded for a USB data packet at the shortest turnaround
      - A zero-length DATA0 after an IN token with a 12-bit SYNC and an 8-bit
@@ -220,3 +232,61 @@ far.
        fixed trigger latency rises from 24 to 28 cycles, within the
        specification's 32.
      - ``short_fields``, ``usb_sync``, ``contention``
+   * - 23
+     - sequencer window counted from the merge's release
+     - Window 100, stage 0 on lane 3 and stage 1 on lane 0, frames on all
+       four lanes ending in one word. Lane 3 is released 3 cycles late, so a
+       lane 0 frame 102 cycles later still triggered, and a stage 1 event 99
+       cycles later that waited behind three others was missed.
+     - serious
+     - The sequencer keeps the ``T`` of the stage event and compares the next
+       event's ``T`` with it. A guard closes the window ``STAGE_WINDOW`` + 17
+       cycles after the release, which no event of the window can outlast.
+     - ``seq_window``
+   * - 24
+     - a fabric reset could pair a new access with the old acknowledge
+     - A pattern write waits for a bank load, the fabric domain alone is reset
+       for three cycles, and access B starts once the synchronized
+       acknowledge is low. A completes and its acknowledge ends B.
+     - serious
+     - Already in the design: the sample side drops an access whose request
+       fell before it was served and starts the next only after seeing the
+       request low. The plan now says so.
+     - ``reset_fabric`` (write and read variants), ``ahb`` (short sample
+       reset)
+   * - 25
+     - token events compared with the previous class's patterns
+     - A token of a class 3 endpoint after a class 5 packet whose pattern 0 is
+       fully masked. The token's event leaves before its own bank load ends.
+     - moderate
+     - Already in the specification and the design: only good frames with a
+       data field are compared, others report no hits.
+     - ``short_fields``
+   * - 26
+     - record flagged as triggering before the trigger decision
+     - A record leaves the queue at about T+20, and holdoff rises at T+21, so
+       no trigger fires, but software already holds a record marked as the
+       trigger.
+     - serious
+     - Records wait in an 8-cycle line until the trigger output has decided
+       their request, and bit 62 marks only a request that fired.
+     - ``trigger_arm``
+   * - 27
+     - time markers lost or missing
+     - The record port stalls until the queue is full while the upper time
+       bits move. The marker is dropped like a record, and the records after
+       the stall are placed one or more wraps early.
+     - serious
+     - The marker count restarts only when an entry enters the queue, and a
+       due marker waits for room and goes in ahead of any record.
+     - unit bench of the record queue (``make unit-record-queue``)
+   * - 28
+     - AHB port accepted a transfer during a fabric reset
+     - ``rst_fabric_n`` rises and the master writes in that cycle. With
+       ``ahb_hreadyout`` high in reset, the address phase completed while the
+       slave was still in its synchronized reset, and the write was lost.
+     - serious
+     - ``ahb_hreadyout`` is low from the assertion of ``rst_fabric_n`` until
+       the slave leaves its synchronized reset, and the integration notes ask
+       the bus to pass it on as ``HREADY``.
+     - ``reset_fabric`` and the fabric reset at the start of every run

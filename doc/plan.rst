@@ -591,7 +591,14 @@ and passes only with zero exceptions.
 
 Leaf nets, from the last buffer level to the register and macro clock pins,
 use the default rule. A clock wire still needs a short via stack down to
-each buffer's Metal1 pin, and the check allows those stacks.
+each buffer's Metal1 pin, and the check allows those stacks. We read the
+rule as applying to the trunk between pins: within 5 um of a pin the way
+into it may leave the two layers and keep the pin's own width and spacing,
+as the router tapers a non-default wire into a pin of minimum width. The
+check reports these stubs apart and counts any stub longer than 5 um, and
+any lower-layer jumper away from a pin, as an exception. The clock ports
+are drawn at the rule's width, and the roots of each clock stand beside its
+port, so that the port net is no longer than its access.
 
 Counting supply pins makes the padding rule hold however "pins" is read. It
 pads every gate of two inputs or more (``sg13g2_nand2_1`` has A, B, Y, VDD
@@ -633,6 +640,21 @@ check (utilization, channel widths, halos, pin sides, macro orientation, scan
 chains and routing layers), electromigration, and the trigger latency. The
 review findings and the test or run that covers each one are listed in the
 Boucle-SDT design review.
+
+Each own script has a make target (``make checks`` runs them all after
+sign-off) and a second target that runs it once on a broken input and
+passes only when the script fails there (``make checks-bad``). The record
+queue also has a unit bench with a 64-cycle marker interval, which CI runs,
+because the time markers of the full design come 2\ :sup:`24` cycles apart.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``a5e947a`` (2026-12-20), the
+last change that the first full layout and sign-off runs called for. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and is listed with it in the run that follows. CI adds the coverage
+check from this point.
 
 Known risks
 -----------

@@ -31,9 +31,10 @@ step cases-current bash -c 'python3 model/generate_cases.py > /dev/null && git d
 # Record queue alone, with a short time marker interval
 step record-queue make unit-record-queue
 
-# Function at both levels: lock, design description, bench and mutants
-step function-lane signoff run signoff/sdt_lane.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff/ci/sdt_lane
-step function-top signoff run signoff/sdt_top.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff/ci/sdt_top
+# Function at both levels: lock, design description, bench, mutants and, since
+# RTL freeze, coverage
+step function-lane signoff run signoff/sdt_lane.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_lane
+step function-top signoff run signoff/sdt_top.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_top
 
 # Synthesis, the lane through placement, and equivalence of that netlist
 step synthesis make synth-lane synth-top
