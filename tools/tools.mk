@@ -51,14 +51,14 @@ synth_summary = awk '/^ +[0-9]+ +[0-9.]+ +(sg13g2_|RM_)/ { total += $$1; area +=
 	END { printf "cells %d\nlogic cells %d\narea %.0f um2, %.0f um2 without macros\n", \
 	total, total - buffers, area, area - macro_area }' $(1)
 
-$(LANE_NETLIST): $(LANE_FILES) constraints/sdt_lane.sdc tools/synth.tcl
+$(LANE_NETLIST): $(call stamp,$(LANE_FILES) constraints/sdt_lane.sdc tools/synth.tcl)
 	$(call synthesize,sdt_lane,$(LANE_FILES),,,rst_sample_n)
 
 # Sizing trials of the lane, such as build/synth/sdt_lane-c6 for COMPARATORS = 6
 $(SYNTH_DIR)/sdt_lane-c%/synth.v: $(LANE_FILES) constraints/sdt_lane.sdc tools/synth.tcl
 	$(call synthesize,sdt_lane,$(LANE_FILES),,COMPARATORS=$*,rst_sample_n)
 
-$(TOP_NETLIST): $(TOP_FILES) constraints/sdt_top.sdc tools/synth.tcl
+$(TOP_NETLIST): $(call stamp,$(TOP_FILES) constraints/sdt_top.sdc tools/synth.tcl)
 	$(call synthesize,sdt_top,$(TOP_FILES),sdt_lane,,rst_sample_n rst_fabric_n)
 
 # Equivalence of the netlist and the RTL: $(1) top, $(2) files, $(3) black
