@@ -4,6 +4,22 @@
 .PHONY: synth-lane synth-top
 .DEFAULT_GOAL := synth-lane
 
+# Content stamps
+# A stage depends on the stamps of its inputs, each holding the input's
+# hash and rewritten only when that changes, so that a stage is redone for
+# new content and not for a new date. A new stamp takes its input's date.
+STAMP_DIR := build/stamps
+stamp = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha256,$(1)))
+
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if [ ! -f $@ ]; then mv $@.new $@; touch -r $< $@; \
+	elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk

@@ -210,7 +210,7 @@ EM_LANE_CURRENTS ?= build/signoff/sdt_lane/ir
 EM_TOP_CURRENTS ?= build/signoff/sdt_top/ir
 LANE_FLOORPLAN_DEF ?= $(LANE_DIR)/1_floorplan.def
 TOP_FLOORPLAN_DEF ?= $(TOP_DIR)/1_floorplan.def
-BENCH_LOGS ?= build/signoff/sdt_top/bench
+BENCH_LOGS ?= build/signoff/sdt_lane/bench build/signoff/sdt_top/bench
 BAD_EM_DIR := $(CHECKS_DIR)/bad/em
 BAD_OUTLINE_DIR := $(CHECKS_DIR)/bad/outline
 BAD_LATENCY_DIR := $(CHECKS_DIR)/bad/latency
@@ -270,7 +270,7 @@ checks-bad-outline:
 # lane latency
 checks-bad-latency:
 	rm -rf $(BAD_LATENCY_DIR) && mkdir -p $(BAD_LATENCY_DIR)/late $(BAD_LATENCY_DIR)/silent
-	for log in $(BENCH_LOGS)/run.*.log; do \
+	for log in $(addsuffix /run.*.log,$(BENCH_LOGS)); do \
 	    sed 's/^FIGURE trigger_latency_cycles .*/FIGURE trigger_latency_cycles 33/' $$log > $(BAD_LATENCY_DIR)/late/$${log##*/} || exit 1; \
 	    sed '/^FIGURE lane_latency_cycles /d' $$log > $(BAD_LATENCY_DIR)/silent/$${log##*/} || exit 1; \
 	done

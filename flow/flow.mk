@@ -8,7 +8,9 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 CELL_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-LAYOUT_THREADS ?= 4
+# The layouts on record were made with 8 threads; the router can take other
+# paths with another count, so the count is pinned for a rebuild.
+LAYOUT_THREADS ?= 8
 LANE_NETLIST ?= build/synth/lane/sdt_lane.v
 TOP_NETLIST ?= build/synth/top/sdt_top.v
 LANE_DIR := build/lane
@@ -65,35 +67,35 @@ finish-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 spef-top: $(TOP_SPEFS)
 
 # Lane partition
-$(LANE_DIR)/1_floorplan.odb: $(LANE_NETLIST) constraints/sdt_lane.sdc $(LANE_SCRIPTS)
+$(LANE_DIR)/1_floorplan.odb: $(call stamp,$(LANE_NETLIST) constraints/sdt_lane.sdc $(LANE_SCRIPTS))
 	mkdir -p $(LANE_DIR)/logs
 	$(LANE_ENV) $(PNR) flow/lane/floorplan.tcl > $(LANE_DIR)/logs/1_floorplan.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/1_floorplan.log; exit 1; }
 
-$(LANE_DIR)/2_grid.odb: $(LANE_DIR)/1_floorplan.odb
+$(LANE_DIR)/2_grid.odb: $(call stamp,$(LANE_DIR)/1_floorplan.odb)
 	$(LANE_ENV) $(PNR) flow/lane/grid.tcl > $(LANE_DIR)/logs/2_grid.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/2_grid.log; exit 1; }
 
-$(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_grid.odb
+$(LANE_DIR)/3_place.odb: $(call stamp,$(LANE_DIR)/2_grid.odb)
 	$(LANE_ENV) $(PNR) flow/place.tcl > $(LANE_DIR)/logs/3_place.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/3_place.log; exit 1; }
 
-$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/3_place.odb flow/cts.tcl
+$(LANE_DIR)/4_cts.odb: $(call stamp,$(LANE_DIR)/3_place.odb flow/cts.tcl)
 	$(LANE_ENV) $(PNR) flow/cts.tcl > $(LANE_DIR)/logs/4_cts.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/4_cts.log; exit 1; }
 
-$(LANE_DIR)/5_1_global_route.odb: $(LANE_DIR)/4_cts.odb flow/global_route.tcl
+$(LANE_DIR)/5_1_global_route.odb: $(call stamp,$(LANE_DIR)/4_cts.odb flow/global_route.tcl)
 	$(LANE_ENV) $(PNR) flow/global_route.tcl > $(LANE_DIR)/logs/5_1_global_route.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/5_1_global_route.log; exit 1; }
 
-$(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_global_route.odb flow/route.tcl
+$(LANE_DIR)/5_2_route.odb: $(call stamp,$(LANE_DIR)/5_1_global_route.odb flow/route.tcl)
 	$(LANE_ENV) $(PNR) flow/route.tcl > $(LANE_DIR)/logs/5_2_route.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/5_2_route.log; exit 1; }
 
-$(LANE_DIR)/5_3_eco.odb: $(LANE_DIR)/5_2_route.odb flow/eco.tcl
+$(LANE_DIR)/5_3_eco.odb: $(call stamp,$(LANE_DIR)/5_2_route.odb flow/eco.tcl)
 	$(LANE_ENV) $(PNR) flow/eco.tcl > $(LANE_DIR)/logs/5_3_eco.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/5_3_eco.log; exit 1; }
 
-$(LANE_DIR)/final.odb: $(LANE_DIR)/5_3_eco.odb flow/finish.tcl
+$(LANE_DIR)/final.odb: $(call stamp,$(LANE_DIR)/5_3_eco.odb flow/finish.tcl)
 	$(LANE_ENV) $(PNR) flow/finish.tcl > $(LANE_DIR)/logs/6_finish.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/6_finish.log; exit 1; }
 
 $(LANE_DIR)/final.def $(LANE_DIR)/final.v: $(LANE_DIR)/final.odb
 
-$(LANE_DIR)/final.gds: $(LANE_DIR)/final.def flow/merge_gds.py
-	$(LANE_ENV) FINAL_DEF=$< GDS=$@ CELL_GDS=$(CELL_GDS) MACRO_GDS="$(call sram,gds,256x32,.gds) $(call sram,gds,256x64,.gds)" \
+$(LANE_DIR)/final.gds: $(call stamp,$(LANE_DIR)/final.def flow/merge_gds.py)
+	$(LANE_ENV) FINAL_DEF=$(LANE_DIR)/final.def GDS=$@ CELL_GDS=$(CELL_GDS) MACRO_GDS="$(call sram,gds,256x32,.gds) $(call sram,gds,256x64,.gds)" \
 	    $(KLAYOUT) -zz -r flow/merge_gds.py > $(LANE_DIR)/logs/6_gds.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/6_gds.log; exit 1; }
 
 # Quick run for CI: the lane through global placement, with every check of
@@ -105,66 +107,66 @@ $(LANE_DIR)/3_place.v $(LANE_DIR)/3_place.def: $(LANE_DIR)/3_place.odb
 # Parasitics of the final layout, one SPEF a corner, for the hand-off, the
 # lane's timing views and flat timing
 
-$(LANE_SPEFS) &: $(LANE_DIR)/final.odb flow/spef.tcl
+$(LANE_SPEFS) &: $(call stamp,$(LANE_DIR)/final.odb flow/spef.tcl)
 	$(LANE_ENV) $(PNR) flow/spef.tcl > $(LANE_DIR)/logs/7_spef.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/7_spef.log; exit 1; }
 
-$(TOP_SPEFS) &: $(TOP_DIR)/final.odb flow/spef.tcl
+$(TOP_SPEFS) &: $(call stamp,$(TOP_DIR)/final.odb flow/spef.tcl)
 	$(TOP_ENV) $(PNR) flow/spef.tcl > $(TOP_DIR)/logs/7_spef.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/7_spef.log; exit 1; }
 
-$(LANE_DIR)/sdt_lane.lef: $(LANE_DIR)/final.odb $(LANE_SPEFS) flow/lane/abstract.tcl
+$(LANE_DIR)/sdt_lane.lef: $(call stamp,$(LANE_DIR)/final.odb $(LANE_SPEFS) flow/lane/abstract.tcl)
 	for corner in $(CORNERS); do \
 	    $(LANE_ENV) CORNER=$$corner $(PNR) flow/lane/abstract.tcl > $(LANE_DIR)/logs/8_abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
-$(LANE_DIR)/sdt_lane.png: $(LANE_DIR)/3_place.odb
+$(LANE_DIR)/sdt_lane.png: $(call stamp,$(LANE_DIR)/3_place.odb)
 	$(LANE_ENV) PICTURE_DEF=$(LANE_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(LANE_DIR)/logs/picture.log 2>&1
 
 # Pictures of the routed levels
-$(LANE_DIR)/sdt_lane_routed.png: $(LANE_DIR)/final.def flow/picture.tcl
-	$(LANE_ENV) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+$(LANE_DIR)/sdt_lane_routed.png: $(call stamp,$(LANE_DIR)/final.def flow/picture.tcl)
+	$(LANE_ENV) PICTURE_DEF=$(LANE_DIR)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(LANE_DIR)/logs/picture_routed.log 2>&1
 
-$(TOP_DIR)/sdt_top_routed.png: $(TOP_DIR)/final.def flow/picture.tcl
-	$(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+$(TOP_DIR)/sdt_top_routed.png: $(call stamp,$(TOP_DIR)/final.def flow/picture.tcl)
+	$(TOP_ENV) PICTURE_DEF=$(TOP_DIR)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(TOP_DIR)/logs/picture_routed.log 2>&1
 
 .PHONY: pictures
 pictures: $(LANE_DIR)/sdt_lane_routed.png $(TOP_DIR)/sdt_top_routed.png
 
 # Top level, placed with the lane's abstract
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) constraints/sdt_top.sdc $(LANE_DIR)/sdt_lane.lef $(TOP_SCRIPTS)
+$(TOP_DIR)/1_floorplan.odb: $(call stamp,$(TOP_NETLIST) constraints/sdt_top.sdc $(LANE_DIR)/sdt_lane.lef $(TOP_SCRIPTS))
 	mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) $(PNR) flow/top/floorplan.tcl > $(TOP_DIR)/logs/1_floorplan.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/1_floorplan.log; exit 1; }
 
-$(TOP_DIR)/2_grid.odb: $(TOP_DIR)/1_floorplan.odb
+$(TOP_DIR)/2_grid.odb: $(call stamp,$(TOP_DIR)/1_floorplan.odb)
 	$(TOP_ENV) $(PNR) flow/top/grid.tcl > $(TOP_DIR)/logs/2_grid.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/2_grid.log; exit 1; }
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_grid.odb
+$(TOP_DIR)/3_place.odb: $(call stamp,$(TOP_DIR)/2_grid.odb)
 	$(TOP_ENV) $(PNR) flow/place.tcl > $(TOP_DIR)/logs/3_place.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/3_place.log; exit 1; }
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/cts.tcl
+$(TOP_DIR)/4_cts.odb: $(call stamp,$(TOP_DIR)/3_place.odb flow/cts.tcl)
 	$(TOP_ENV) $(PNR) flow/cts.tcl > $(TOP_DIR)/logs/4_cts.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/4_cts.log; exit 1; }
 
-$(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/4_cts.odb flow/global_route.tcl
+$(TOP_DIR)/5_1_global_route.odb: $(call stamp,$(TOP_DIR)/4_cts.odb flow/global_route.tcl)
 	$(TOP_ENV) $(PNR) flow/global_route.tcl > $(TOP_DIR)/logs/5_1_global_route.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/5_1_global_route.log; exit 1; }
 
-$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_global_route.odb flow/route.tcl
+$(TOP_DIR)/5_2_route.odb: $(call stamp,$(TOP_DIR)/5_1_global_route.odb flow/route.tcl)
 	$(TOP_ENV) $(PNR) flow/route.tcl > $(TOP_DIR)/logs/5_2_route.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/5_2_route.log; exit 1; }
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/eco.tcl
+$(TOP_DIR)/5_3_eco.odb: $(call stamp,$(TOP_DIR)/5_2_route.odb flow/eco.tcl)
 	$(TOP_ENV) $(PNR) flow/eco.tcl > $(TOP_DIR)/logs/5_3_eco.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/5_3_eco.log; exit 1; }
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_3_eco.odb flow/finish.tcl
+$(TOP_DIR)/final.odb: $(call stamp,$(TOP_DIR)/5_3_eco.odb flow/finish.tcl)
 	$(TOP_ENV) $(PNR) flow/finish.tcl > $(TOP_DIR)/logs/6_finish.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/6_finish.log; exit 1; }
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(LANE_DIR)/final.gds flow/merge_gds.py
-	$(TOP_ENV) FINAL_DEF=$< GDS=$@ CELL_GDS=$(CELL_GDS) MACRO_GDS="$(call sram,gds,512x64,.gds) $(LANE_DIR)/final.gds" \
+$(TOP_DIR)/final.gds: $(call stamp,$(TOP_DIR)/final.def $(LANE_DIR)/final.gds flow/merge_gds.py)
+	$(TOP_ENV) FINAL_DEF=$(TOP_DIR)/final.def GDS=$@ CELL_GDS=$(CELL_GDS) MACRO_GDS="$(call sram,gds,512x64,.gds) $(LANE_DIR)/final.gds" \
 	    $(KLAYOUT) -zz -r flow/merge_gds.py > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
 
-$(TOP_DIR)/sdt_top.png: $(TOP_DIR)/3_place.odb
+$(TOP_DIR)/sdt_top.png: $(call stamp,$(TOP_DIR)/3_place.odb)
 	$(TOP_ENV) PICTURE_DEF=$(TOP_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
