@@ -404,8 +404,8 @@ Top
 
 The strip runs under the whole row of partitions. Its width is the row's
 width, four partitions and three channels of 39.84 um (83 sites, within the
-specification's 40 um). The channels hold routing and repeaters and nothing
-else.
+specification's 40 um). The channels have no rows and hold routing only, so
+a net that crosses between partitions is buffered in the strip below them.
 
 ========================================= ===================================
 quantity                                  value
@@ -490,22 +490,20 @@ is 8 tracks of 0.48 um per pin.
 Figures to be measured
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sizes above follow from the estimates in this table. The measured
-column comes from the placement run of both levels (Runs, placement of both
-levels at 8.62 ns). The flow derives die and partition sizes from the
-measured cell area at every run, so the floorplan figures of that run
-(lane 773.76 x 1,228.50 um, die 3,252.48 x 1,626.24 um, strip 359.10 um)
-replace the estimates above.
+The sizes above follow from the estimates in this table. The flow derives
+die and partition sizes from the measured cell area at every run, so the
+floorplan of the closure run (Runs, lane and top closed to the product's
+rules) replaces the estimates above: lane 785.76 x 1,228.50 um, die
+3,300.48 x 1,650.24 um (5.45 mm\ :sup:`2`, 2:1), partitions in a row at
+y 396.90 um with 39.84 um channels.
 
 ====================================== ================== ========================================
-figure                                 estimate           measured
+figure                                 estimate           measured (closure run)
 ====================================== ================== ========================================
-cells per lane                         16,000             16,424 synthesized, 18,996 placed
-cells in the top                       13,000             14,047 synthesized, 17,392 placed
-cell area after scan insertion         20 um\ :sup:`2`    19.2 um\ :sup:`2` in the placed lane
-padded cells                           60%                about 72% lane, 56% top (placed)
+cells per lane                         16,000             16,874 synthesized, 19,688 placed
+cells in the top                       13,000             14,907 synthesized, 18,353 placed
 ``COMPARATORS``                        4                  2
-block power, every cell switching      200 mW             not measured yet
+lane power, typical corner, workload   37 mW              20.7 mW (sign-off, workload activity)
 ====================================== ================== ========================================
 
 Power plan and IR drop
@@ -537,9 +535,9 @@ connections must match them, with ``VDDARRAY!`` on VDD.
 
 For sizing we take an upper estimate of the power in which every cell
 switches every cycle at about 20 fJ a transition. That gives 37 mW a lane and
-30 mW in the top, about 200 mW for the block with the macros. The power
-figures will be updated from the workload's activity after the first
-synthesis.
+30 mW in the top, about 200 mW for the block with the macros. Sign-off
+measured 20.7 mW for a lane on the workload's activity (Runs, whole
+sign-off of both levels).
 
 Supply reaches the top through both ends of each TopMetal2 strap, at the
 die's west and east edges. A strap fed from both ends with an evenly spread load drops

@@ -18,6 +18,9 @@ record                          commit   level      stage        WNS (ns)   TNS 
 05_lane_route.rst               b32a6b8  top        global route -0.587     -3.81   +0.087    n/a   2,129 overflowing edges
 07_top_route.rst                2b92598  top        routed       +0.067     0       +0.064    0     48 edges at global route
 08_top_signoff.rst              2b92598  top        sign-off     +0.067     0       +0.064    0     lvs waits on the lane
+09_closure.rst                  5ed8a7d  lane       routed       +1.772     0       +0.097    0     55.7% routed
+09_closure.rst                  5ed8a7d  top        routed       +0.707     0       +0.066    0     57.5% routed (strip)
+09_closure.rst                  5ed8a7d  both       flat timing  +0.706     0       +0.088    n/a   n/a
 =============================== ======== ========== ============ ========== ======= ========= ===== ===============================
 
 Hold is the worst at the fast corner; DRC is the router's marker count that
