@@ -21,6 +21,8 @@ record                          commit   level      stage        WNS (ns)   TNS 
 09_closure.rst                  5ed8a7d  lane       routed       +1.772     0       +0.097    0     55.7% routed
 09_closure.rst                  5ed8a7d  top        routed       +0.707     0       +0.066    0     57.5% routed (strip)
 09_closure.rst                  5ed8a7d  both       flat timing  +0.706     0       +0.088    n/a   n/a
+10_signoff.rst                  a5e947a  lane       sign-off     +1.671     0       +0.093    0     PASS, 391,508 cells
+10_signoff.rst                  a5e947a  top        sign-off     +0.650     0       +0.096    0     OPEN on mutants, 401,347 cells
 =============================== ======== ========== ============ ========== ======= ========= ===== ===============================
 
 Hold is the worst at the fast corner; DRC is the router's marker count that
