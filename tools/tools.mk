@@ -152,3 +152,12 @@ unit-record-queue:
 			|| { grep -v '^ *Time:' $$log | tail -n 25; echo "seed $$seed: FAIL"; exit 1; }; \
 		echo "seed $$seed: $$(tail -n 1 $$log)"; \
 	done
+
+# Unit bench of the sequencer's window across the wrap of the 25-bit event
+# time, 2^25 cycles; it exits nonzero on any miss
+.PHONY: unit-sequencer
+unit-sequencer:
+	@mkdir -p $(UNIT_DIR)/sequencer
+	@poppy sim --top sdt_sequencer_tb --threads 1 --seed 1 rtl/sdt_sequencer.sv tests/unit/sequencer/sdt_sequencer_tb.sv \
+		> $(UNIT_DIR)/sequencer/run.log 2>&1 || { grep -v '^ *Time:' $(UNIT_DIR)/sequencer/run.log | tail -n 20; exit 1; }
+	@tail -n 1 $(UNIT_DIR)/sequencer/run.log
