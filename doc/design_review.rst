@@ -242,7 +242,8 @@ covered by now.
      - The sequencer keeps the ``T`` of the stage event and compares the next
        event's ``T`` with it. A guard closes the window ``STAGE_WINDOW`` + 17
        cycles after the release, which no event of the window can outlast.
-     - ``seq_window``
+     - ``seq_window``; the guard by the sequencer's unit bench
+       (``make unit-sequencer``)
    * - 24
      - a fabric reset could pair a new access with the old acknowledge
      - A pattern write waits for a bank load, the fabric domain alone is reset

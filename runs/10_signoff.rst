@@ -77,9 +77,12 @@ flag held at the CRC delimiter, and the lane's reset bypass in test mode,
 which the top's own bypass already gives. One is the sign bit of the
 sequencer's window guard, which matters only 2\ :sup:`24` cycles after a
 window opens, far beyond a bench run. One is bit 0 of a CAN frame's end
-position, which the bench's CAN tolerance does not resolve. No short test
-was found for any of them, so the item stays in ``signoff/pending`` and the
-top is not signed off.
+position, which the bench's CAN tolerance does not resolve. For the guard
+we added a unit bench of the sequencer (``make unit-sequencer``, in CI),
+which runs 2\ :sup:`25` cycles in about a second and fails on that mutant
+written into a copy of the RTL; sign-off's mutant check runs the top-level
+bench alone and does not see it. No short test was found for the others,
+so the item stays in ``signoff/pending`` and the top is not signed off.
 
 Own checks on the signed-off runs
 ---------------------------------

@@ -28,8 +28,10 @@ jobs=${CI_JOBS:-8}
 step model python3 -m pytest -q model/test_model.py
 step cases-current bash -c 'python3 model/generate_cases.py > /dev/null && git diff --quiet -- tests/cases'
 
-# Record queue alone, with a short time marker interval
+# Record queue alone, with a short time marker interval, and the
+# sequencer's window across the wrap of the event time
 step record-queue make unit-record-queue
+step sequencer make unit-sequencer
 
 # Function at both levels: lock, design description, bench, mutants and, since
 # RTL freeze, coverage
