@@ -148,5 +148,24 @@ if {$left > 0 || $antennas > 0 || [llength $jumpers] > 0} {
     error "eco: $left markers, $antennas antenna nets and [llength $jumpers] trunk jumpers left on the routed database"
 }
 
+# Clock rule on the final wires, with the detailed route's limit
+utl::redirectStringBegin
+report_net_routing
+set layers [utl::redirectStringEnd]
+if {![regexp {(\d+) of (\d+) nets miss} $layers]} {
+    error "eco: report_net_routing gave no summary"
+}
+set off_layers {}
+foreach line [split $layers \n] {
+    if {[lindex $line end] ne "off_layers"} continue
+    lassign $line name range length
+    if {$length > $clock_access_length} {
+        lappend off_layers "$name ($length um)"
+    }
+}
+if {[llength $off_layers]} {
+    error "eco: trunks off their layers: [join $off_layers {, }]"
+}
+
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 report_corners "5_3 eco" $report
