@@ -80,7 +80,9 @@
       "+test=reset_sample",
       "+test=reset_fabric",
       "+test=seq_window",
-      "+test=errors"
+      "+test=errors",
+      "+test=ahb_reset",
+      "+test=loop_jitter"
     ],
     "timescale": "1ns/1ps"
   },

@@ -142,8 +142,8 @@ last-bit position, if all of these hold:
 
 Otherwise the request is dropped. One request waits at a time; a request that
 arrives while another waits is dropped, so the earlier frame wins. A request
-that reaches the output stage after its due cycle (more than 5 cycles of
-merge contention) fires in the next cycle and is counted in
+that waits d cycles in the merge, d more than 5, reaches the output stage
+after its due cycle, fires d - 5 cycles late and is counted in
 ``TRIGGER_STATUS.late``. ``timebase_position`` holds its last value between
 pulses.
 
@@ -169,10 +169,20 @@ cycles as the AHB-Lite protocol requires (``ahb_hreadyout`` low with
 register, so the first data phase of a NONSEQ after IDLE already has its
 wait state.
 
-``ahb_hreadyout`` is low while the fabric domain is in reset and for two
-cycles after ``rst_fabric_n`` rises, where AHB-Lite slaves usually drive it
-high. The bus must pass it to the master as ``HREADY`` in that time, so that
-no address phase toward the block completes until the slave can take it.
+``rst_fabric_n`` is the ``HRESETn`` of the AHB-Lite bus that the port sits
+on. The master and the interconnect are reset with it, so a transfer under
+way when it is asserted is abandoned and never completes. Its assertion is
+asynchronous. Its release is synchronous to ``clk_fabric``, as AHB-Lite
+requires, and has the port budget of the other AHB inputs.
+
+While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp``
+is OKAY, as AHB-Lite requires of every slave. The registers that take the
+address phase leave reset with ``rst_fabric_n`` itself, so a transfer whose
+address phase completes at the first ``clk_fabric`` edge after the release
+is taken. Its data phase then has wait states until the rest of the slave
+has left its synchronized reset, two cycles after the release, and it is
+served as usual. A write abandoned by a fabric reset may or may not take
+effect, so the register then holds either its old or its new value.
 
 Every register but ``FABRIC_STATUS`` is in the sample domain. An access to it
 crosses by a four-phase request and acknowledge handshake with address, write
@@ -241,7 +251,9 @@ Resets
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The top sends its synchronized sample reset to
 each lane, where one more register stage drives the lane's logic, so every
-lane leaves reset in the same cycle.
+lane leaves reset in the same cycle. The AHB port's address-phase registers
+are the exception, since ``rst_fabric_n`` releases them directly (see
+AHB-Lite slave).
 
 .. list-table::
    :header-rows: 1
@@ -259,14 +271,13 @@ lane leaves reset in the same cycle.
    * - ``rst_fabric_n`` low
      - keeps its configuration and keeps decoding, triggering and recording;
        an access already crossing completes on the sample side
-     - ``ahb_hreadyout`` is low and ``ahb_hresp`` OKAY from the assertion of
-       ``rst_fabric_n`` until the slave leaves its synchronized reset, two
-       ``clk_fabric`` cycles after ``rst_fabric_n`` rises, so no transfer is
-       accepted; ``sample_reset_seen`` is cleared
+     - the bus is in reset with the port, and the transfer under way is
+       abandoned; ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY;
+       ``sample_reset_seen`` is cleared
    * - first cycle after either reset ends
      - lanes take words, the time counter counts from 0
      - ``ahb_hreadyout`` is high, and an access in the first address phase
-       is served normally
+       is taken and served after two wait states or more
 
 The lane decoders wait for an idle line after reset and after every write
 that changes ``MODE`` (11 recessive bits for CAN, 8 bit times with no
@@ -351,7 +362,13 @@ and removal of the 0 bit that follows six 1 bits:
   anything more is a form error.
 * Data, handshake and SPLIT packets report the last identifier and its class.
   Only a good token updates them; after reset both are 0.
-* After an error the decoder waits for 8 bit times with no transition.
+* After an error the decoder waits until the line has had 8 bit times with
+  no transition after the packet's last bit. The next packet's first edge
+  must come more than 8 bit times after the centre of the last bit, which is
+  15.5 bit times after the EOP's transition. A packet that starts earlier is
+  not decoded. After a good packet the decoder is ready again
+  one bit time after the last bit, well inside the shortest inter-packet
+  gap of 8 bit times.
 
 CAN and CAN FD (``MODE.protocol`` = 2), sampled at the sample point:
 
@@ -373,6 +390,54 @@ CAN and CAN FD (``MODE.protocol`` = 2), sampled at the sample point:
 * With BRS recessive the bit rate changes to the data rate at the sample
   point of BRS, and back at the sample point of the CRC delimiter, on an
   error, or on reset.
+
+Edge jitter
+^^^^^^^^^^^
+
+The edges that reach the slicer are moved from their ideal places by the
+transmitter, the cable and the receiver. The decoder must decode every frame
+as it was sent as long as every edge stays within the limits below, with
+``LOOP`` at its reset value and for frames of any length. The limits come from
+the receiver budgets of the two bus standards. On top of them the slicer shows
+an edge at the first sample at or after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - protocol
+     - bit
+     - edges
+     - in samples
+   * - USB HS, 480 Mb/s and 500 ppm either way
+     - 3.87 samples
+     - every edge within 0.15 UI (0.31 ns) of its place
+     - -0.58 to +0.58
+   * - CAN FD data phase, up to 8 Mb/s
+     - 232 samples at 8 Mb/s
+     - edges into recessive from 10 % of the data bit early to 40 % late,
+       edges into dominant in place
+     - -23 to +93 at 8 Mb/s
+
+For USB we take the receiver sensitivity eye template of the Universal
+Serial Bus Specification, Revision 2.0, chapter 7 (Electrical), with its
+opening at the crossing level from 15 % to 85 % of the unit interval. A bit then lasts at least
+3.87 - 2 x 0.58 = 2.7 samples, so the sample nearest its centre still lies
+inside it while the loop's phase error stays under 0.85 sample. One pick per
+bit can take no more than (3.87 - 1) / 2 = 1.43 samples of edge movement,
+even with a perfect loop.
+
+For CAN FD, ISO 11898-2, Road vehicles — Controller area network (CAN) — Part
+2: High-speed medium access unit, gives a receiver's bit on RXD as 120 ns to
+220 ns where 200 ns were sent at 5 Mbit/s, the highest rate it covers.
+Transmitter and receiver both switch to recessive later than to dominant, so a
+recessive bit loses up to 40 % of its length. A controller following ISO
+11898-1, Part 1: Data link layer and physical signalling, copes because it
+resynchronizes on edges into dominant only and samples late in the bit. We ask
+for the same fractions of the bit at every data rate up to 8 Mb/s, which the
+standard does not cover. Every bit then holds its level from 40 % to 90 % of
+the bit, counted from the ideal edges, and the data sample point must lie in
+that window with room for the loop's phase error. In the arbitration phase the
+same delays are a small part of the bit.
 
 Pattern comparison
 ~~~~~~~~~~~~~~~~~~
@@ -584,7 +649,8 @@ cross to the lane over its register bus.
    * - 0x10
      - ``LOOP``
      - RW
-     - 3:0 proportional shift, 7:4 integral shift; reset 0x62
+     - 3:0 proportional shift, 7:4 integral shift; reset 0x00, which
+       selects 0xA2 for USB and 0xF1 for CAN
    * - 0x14
      - ``COMPARE_BASE``
      - RW
@@ -671,5 +737,8 @@ Requests that meet
      - the first is kept, the second dropped
    * - AHB access during a sample reset
      - ERROR, except ``FABRIC_STATUS``
-   * - AHB access during a fabric reset
-     - not accepted, ``ahb_hreadyout`` is low
+   * - AHB access open when a fabric reset is asserted
+     - abandoned by the master, which is reset with the bus; a write holds
+       its old or its new value
+   * - AHB access in the first address phase after a fabric reset
+     - taken, and served after two wait states or more

@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from protocols import (  # noqa: E402
     USB, USB_RATE, WORD_SAMPLES, CanTiming, Waveform, can_frame, nco_step,
     samples_per_bit, usb_data, usb_handshake, usb_line_bits, usb_split,
-    usb_token, usb_pid_bits, Frame, FORM_ERROR, STUFF_ERROR,
+    usb_token, usb_pid_bits, Frame, FORM_ERROR, GOOD, STUFF_ERROR,
 )
 from lane import (  # noqa: E402
     COMPARE_BASE, COMMAND_CLEAR, COMMAND_WRITE, EventBuilder, LANE_BASE,
@@ -23,7 +23,7 @@ from lane import (  # noqa: E402
     table_access, write_windows,
 )
 from top import (  # noqa: E402
-    CONTROL, DECISION, Event, RECORD_FILTER, READY_HIGH, READY_LOW,
+    CONTROL, DECISION, Event, FABRIC_STATUS, RECORD_FILTER, READY_HIGH, READY_LOW,
     READY_RANDOM, READY_TOGGLE, SEQ_CONTROL, TopModel, decide_triggers,
     queue_records, stage_match, stage_window,
 )
@@ -37,6 +37,13 @@ CLEARANCE = 32
 
 USB_BIT = samples_per_bit(USB_RATE)
 
+# Edge jitter that the decoder must take (Boucle-SDT interface, Edge jitter):
+# USB HS edges within 0.15 unit interval of their place, CAN FD edges into
+# recessive from 10 % of a data bit early to 40 % late
+USB_JITTER = 0.15 * USB_BIT
+CAN_RECESSIVE_EARLY = 0.1
+CAN_RECESSIVE_LATE = 0.4
+
 # control actions
 RESET_SAMPLE = 0x01
 RESET_FABRIC = 0x02
@@ -44,6 +51,8 @@ READY = 0x03
 ARM = 0x04
 HOLDOFF = 0x05
 TABLE_FABRIC_RESET = 0x07
+OPEN_ACCESS_RESET = 0x08
+FIRST_WRITE_RESET = 0x09
 END = 0x0F
 
 
@@ -375,13 +384,14 @@ class Case:
             builder = EventBuilder()
             lookup = None
             frames = sorted(self.waves[lane].frames, key=lambda f: f.last_sample)
+            early = usb_too_early(frames)
             resets = sorted(cycle * WORD_SAMPLES for cycle in self.resets)
             for frame in frames:
                 while resets and resets[0] <= frame.last_sample:
                     resets.pop(0)
                     builder.reset()
                     lookup = None
-                if frame.extras.get('skip'):
+                if frame.extras.get('skip') or id(frame) in early:
                     continue
                 index = frame.last_index
                 span = (frame.start_sample / WORD_SAMPLES - LOOKUP_BEFORE,
@@ -510,6 +520,29 @@ class Case:
     def save(folder, name, lines):
         with open(os.path.join(folder, name), 'w') as handle:
             handle.write('\n'.join(lines) + '\n')
+
+
+def usb_too_early(frames):
+    """Ids of the USB frames that start before the decoder is ready again.
+    After an error the line must have 8 quiet bit times after the last bit.
+    A packet that is not decoded ends with an EOP of seven 1 bits, so the
+    line counts as idle one bit after it."""
+    early = set()
+    previous = None
+    for frame in frames:
+        if frame.protocol != USB:
+            previous = None
+            continue
+        if previous is not None:
+            decoded = id(previous) not in early and not previous.extras.get('skip')
+            ready = 7.5 if decoded and previous.outcome != GOOD else 0.5
+            gap = (frame.start_sample - previous.end_sample) / previous.bit_samples
+            # Near the boundary the outcome would rest on the loop's phase
+            assert abs(gap - ready) >= 0.25, f'USB packet {gap:.2f} bit times after the last'
+            if gap < ready:
+                early.add(id(frame))
+        previous = frame
+    return early
 
 
 def random_identifiers(rng, count, usb):
@@ -897,7 +930,8 @@ def ahb():
 
 def contention():
     case = Case('contention', 7, 'frames ending in the same word on all four '
-                'lanes, trigger on the lane 3 event')
+                'lanes, trigger on the lane 3 event, stuff errors at the '
+                'earliest re-arm')
     rng = case.rng
     case.write(0, CONTROL, 1)
     case.write(0, RECORD_FILTER, 0xFFFF00FF)
@@ -939,9 +973,53 @@ def contention():
         starts = {round(f.start_sample, 6) for w in case.waves for f in w.frames[-3:]}
         assert len(starts) == 3, 'lanes drifted apart'
         time = frames[-1].end_sample + rng.uniform(*spacing) * USB_BIT
+    rearm_burst(case, time)
     case.control.append((2, ARM, 1))
     case.finish(arm_every=300)
     return case
+
+
+def rearm_burst(case, time):
+    """Twenty stuff-error packets on all four lanes in phase, each at the
+    earliest start after the error before it, and three that start too early
+    and give no event. Two stages on lane 3 request on every second event,
+    10 cycles apart, and arm is toggled after each pulse, so that every
+    request must fire at T + 28."""
+    cycle = math.ceil(time / WORD_SAMPLES)
+    stuff = stage_word(lanes=0x8, outcomes=1 << STUFF_ERROR)
+    case.write(cycle, SEQ_CONTROL, 2)
+    case.write(cycle, stage_match(0), stuff)
+    case.write(cycle, stage_window(0), 16)
+    case.write(cycle, stage_match(1), stuff)
+
+    # SYNC of three 0 bits, one payload bit, EOP: 13 bit times, 4 transitions
+    def error_packet():
+        return [1], Frame(USB, STUFF_ERROR, 0, True, 0, None, 'data')
+
+    early_gaps = {5: 7, 10: 4, 15: 1}
+    packets, gaps = [], []
+    for number in range(20):
+        if number in early_gaps:
+            packets.append(error_packet())
+            gaps.append(early_gaps[number])
+        packets.append(error_packet())
+        if len(packets) > 1:
+            gaps.append(8)
+    start = (cycle + 200) * WORD_SAMPLES
+    for lane in range(4):
+        lane_packets = [(list(bits), copy.deepcopy(frame)) for bits, frame in packets]
+        frames = case.usb_transaction(lane, lane_packets, start, gaps, 0.0,
+                                      [4] * len(packets), group='rearm')
+        assert frames[0].start_sample == case.waves[0].frames[-len(packets)].start_sample, \
+            'lanes drifted apart'
+
+    decoded = [f for f in frames if id(f) not in usb_too_early(frames)]
+    cycles = [f.last_index // WORD_SAMPLES for f in decoded]
+    assert len(decoded) == 20
+    assert min(b - a for a, b in zip(cycles, cycles[1:])) >= 4
+    for request in cycles[1::2]:
+        case.control.append((request + 30, ARM, 0))
+        case.control.append((request + 31, ARM, 1))
 
 
 def usb_at(case, lane, packets, cycle, position, gaps=None, syncs=None, group=None):
@@ -1179,6 +1257,80 @@ def reset_fabric():
     return case
 
 
+def ahb_reset():
+    case = Case('ahb_reset', 13, 'fabric resets with an AHB access open in each '
+                'state of the slave, and writes in the first address phase after '
+                'the release, while lanes 0 to 2 decode')
+    rng = case.rng
+    timing = CanTiming(1e6, 8e6, 205, 205)
+    case.write(0, CONTROL, 1)
+    case.write(0, RECORD_FILTER, 0xFFFF00FF)
+    case.write(0, SEQ_CONTROL, 1)
+    case.write(0, stage_match(0), stage_word(classes=1 << 3))
+    case.setup_usb(0)
+    case.setup_can(1, timing)
+    case.setup_usb(2)
+    plans = {}
+    for lane in range(3):
+        identifiers = random_identifiers(rng, 6, lane != 1)
+        plans[lane] = (identifiers, classify(case, lane, identifiers, (3,), 16, 0))
+    case.write_tables()
+
+    # With one stage the later stage registers do nothing, lane 3 is off,
+    # and the staging registers of a lane are read by table commands only,
+    # so every target below can take any value while the lanes decode.
+    top_targets = [stage_match(1), stage_window(1), stage_match(2), stage_window(2)]
+    lane_targets = [lane_address(3, NCO_NOMINAL), lane_address(3, SAMPLE_POINT),
+                    lane_address(0, TABLE_DATA + 4), lane_address(0, TABLE_DATA + 12)]
+    unmapped = [0x001C, lane_address(3, 0x38)]
+
+    # A write in the first address phase after the release, then its read
+    # back, to a top register and to a lane register, after resets of one
+    # to three edges, some behind a read. The last four start one or two
+    # cycles after the release, on either side of the end of the slave's
+    # synchronized reset.
+    cycle = 300
+    for address, edges, read_first, idle in (
+            (stage_match(3), 1, 0, 0), (lane_address(3, NCO_DATA), 1, 0, 0),
+            (stage_window(3), 3, 0, 0), (lane_address(0, TABLE_DATA), 2, 1, 0),
+            (stage_match(3), 2, 1, 0), (lane_address(3, LOOP), 3, 0, 0),
+            (stage_window(3), 1, 0, 1), (lane_address(3, NCO_DATA), 2, 0, 1),
+            (stage_match(3), 1, 0, 2), (lane_address(3, LOOP), 2, 1, 2)):
+        case.control.append((cycle, FIRST_WRITE_RESET,
+                             address << 8 | idle << 6 | read_first << 5 | edges))
+        cycle += 100
+
+    # Each round opens one access and asserts the fabric reset a given number
+    # of cycles after its address phase, from the address phase itself
+    # through the data phase. Offset 31 asks the testbench for the cycle in
+    # which the slave first shows ready or ERROR, since the crossing's
+    # length varies with the phase of the two clocks.
+    rounds = []
+    for write in (0, 1):
+        for index, offset in enumerate(list(range(0, 14)) + [31, 31]):
+            rounds.append((top_targets[index % 4], write, offset))
+        for index, offset in enumerate(list(range(0, 18)) + [31, 31]):
+            rounds.append((lane_targets[index % 4], write, offset))
+        for index, offset in enumerate((0, 1, 2, 3, 31)):
+            rounds.append((FABRIC_STATUS, write, offset))
+            rounds.append((unmapped[index % 2], write, offset))
+    for address, write, offset in rounds:
+        edges = rng.randrange(1, 5)
+        case.control.append((cycle, OPEN_ACCESS_RESET,
+                             address << 8 | (edges - 1) << 6 | write << 5 | offset))
+        cycle += 100
+
+    end = (cycle + 300) * WORD_SAMPLES
+    identifiers, references = plans[1]
+    case.can_traffic(1, timing, 0.0, end, identifiers, references, gap=(20, 80))
+    for lane in (0, 2):
+        identifiers, references = plans[lane]
+        case.usb_traffic(lane, 100 * WORD_SAMPLES, end, identifiers, references,
+                         sizes=(0, 2, 8, 32), idle=(300, 1500))
+    case.finish(cycle + 400)
+    return case
+
+
 def seq_window():
     case = Case('seq_window', 11, 'two- and three-stage sequences whose windows '
                 'hold exactly or expire by one cycle, also across merge contention; '
@@ -1382,9 +1534,80 @@ def errors():
     return case
 
 
+def loop_jitter():
+    case = Case('loop_jitter', 13, 'edge jitter at the limit of the specification on '
+                '1,024-byte USB data packets and 64-byte CAN FD frames at 8 Mb/s, '
+                'LOOP left at its reset value')
+    rng = case.rng
+    timings = {2: CanTiming(500e3, 8e6, 205, 179), 3: CanTiming(1e6, 8e6, 205, 179)}
+    case.write(0, CONTROL, 1)
+    case.write(0, RECORD_FILTER, 0xFFFF00FF)
+    case.write(0, SEQ_CONTROL, 1)
+    case.write(0, stage_match(0), stage_word(hits=0x01, classes=1 << 1 | 1 << 3))
+
+    # LOOP stays at its reset value on every lane
+    for lane in (0, 1):
+        case.lane_write(0, lane, MODE, 1)
+        case.jitter[lane] = USB_JITTER
+    for lane, timing in timings.items():
+        case.lane_write(0, lane, MODE, 2)
+        case.lane_write(0, lane, NCO_NOMINAL, nco_step(timing.nominal_rate))
+        case.lane_write(0, lane, NCO_DATA, nco_step(timing.data_rate))
+        case.lane_write(0, lane, SAMPLE_POINT, timing.nominal_point | timing.data_point << 8)
+    plans = {}
+    for lane in range(4):
+        identifiers = random_identifiers(rng, 6, lane < 2)
+        plans[lane] = (identifiers, classify(case, lane, identifiers, (1, 3), 64, 0))
+    case.write_tables()
+
+    def payload(lane, identifier, size):
+        head = case.payload(plans[lane][1].get(identifier), 16)
+        return head + bytes(rng.randrange(256) for _ in range(size - 16))
+
+    cycles = 39500
+    end = (cycles - 300) * WORD_SAMPLES
+    for lane, count in ((2, 2), (3, 3)):
+        timing = timings[lane]
+        time = 0.0
+        for _ in range(count):
+            identifier = rng.choice(plans[lane][0])
+            frame = case.can(lane, timing, time, identifier=identifier,
+                             data=payload(lane, identifier, 64), dlc=15, fd=True,
+                             extended=rng.random() < 0.3, extended_id=rng.randrange(1 << 18),
+                             esi=rng.random() < 0.3)
+            time = frame.end_sample + rng.randrange(3, 12) * timing.nominal_samples
+        # Edges into recessive come late through the transceivers. Each one
+        # moves on its own, which also tests the loop on random jitter.
+        bit = timing.data_samples
+        case.waves[lane].edges = [
+            (edge + rng.uniform(-CAN_RECESSIVE_EARLY, CAN_RECESSIVE_LATE) * bit if level
+             else edge, level) for edge, level in case.waves[lane].edges]
+
+    for lane, ppm in ((0, 500), (1, -500)):
+        identifiers = plans[lane][0]
+        time = rng.uniform(60, 90) * WORD_SAMPLES
+        toggle = 0
+        while True:
+            identifier = rng.choice(identifiers)
+            packets = [usb_token(rng.choice(['IN', 'OUT']), identifier & 0x7F, identifier >> 7),
+                       usb_data('DATA1' if toggle else 'DATA0', payload(lane, identifier, 1024)),
+                       usb_handshake('ACK')]
+            toggle ^= 1
+            syncs = [rng.randrange(12, 33) for _ in packets]
+            duration = sum(len(usb_line_bits(b, s)) for (b, _), s in zip(packets, syncs)) + 16
+            if time + duration * USB_BIT > end:
+                break
+            frames = case.usb_transaction(lane, packets, time, [8, 8], ppm, syncs)
+            time = frames[-1].end_sample + rng.uniform(20, 80) * USB_BIT
+
+    case.control.append((2, ARM, 1))
+    case.finish(cycles, arm_every=2000)
+    return case
+
+
 CASES_BUILT = [workload, short_fields, usb_sync, canfd_rates, record_stall, ahb,
                contention, trigger_arm, reset_sample, reset_fabric, seq_window,
-               errors]
+               errors, ahb_reset, loop_jitter]
 
 
 def main():

@@ -247,7 +247,14 @@ class UsbReceiver:
                 return None
             frame = self.finish(self.bits[:-7])
             frame.last_sample = sample
-            self.state = 'idle' if frame.outcome == GOOD else 'wait_idle'
+            if frame.outcome == GOOD:
+                self.state = 'idle'
+            else:
+                # The EOP's own quiet bits do not count toward the idle line
+                # after an error, so a short error packet cannot re-arm the
+                # decoder one bit after its end.
+                self.state = 'wait_idle'
+                self.quiet = 0
             return frame
         self.bits.append(nrzi)
         self.ones = self.ones + 1 if nrzi else 0
