@@ -91,10 +91,11 @@ port_delays $fabric $fabric_period 0.30 0.30 {scan_en test_mode} -add_delay
 set_max_delay -ignore_clock_latency -from [get_ports rst_sample_n] 8.62
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_sample_n]
-# As rst_sample_n, bounded by one fabric period.
-set_max_delay -ignore_clock_latency -from [get_ports rst_fabric_n] 10.0
-# See the hold exception on rst_sample_n.
-set_false_path -hold -from [get_ports rst_fabric_n]
+# rst_fabric_n is the AHB bus's HRESETn, whose release AHB-Lite makes
+# synchronous to HCLK. It clears the AHB port's address-phase registers
+# directly, so its release is timed as recovery and removal, at 30% of the
+# period as the south edge's other control inputs.
+port_delays $fabric $fabric_period 0.30 0.30 rst_fabric_n
 
 # Crossings
 # Every path between the two clocks ends in a two-stage synchronizer, or

@@ -95,8 +95,16 @@ acknowledge alone does not show that the sample side is idle: after a fabric
 reset the sample side may still be serving the aborted access, for up to one
 bank load. The sample side therefore drops an access whose request fell
 before it was served, without an acknowledge, and starts the next access
-only after it has seen the request low. The AHB port holds
-``ahb_hreadyout`` low until the fabric side has left its reset.
+only after it has seen the request low.
+
+``rst_fabric_n`` is the bus's ``HRESETn``, so its release is synchronous to
+``clk_fabric``. The AHB port's address-phase registers and ``ahb_hreadyout``
+are cleared by it directly, without the synchronizer, and their recovery and
+removal are timed at the port like any AHB input. In reset ``ahb_hreadyout``
+is high, as AHB-Lite requires. A transfer taken in the two cycles before the
+rest of the fabric side leaves its synchronized reset stays pending with
+``ahb_hreadyout`` low, and the state machine takes it in its first cycle out
+of reset.
 
 The only crossing is the AHB access to the sample domain. Address, write data
 and read data are held stable while a four-phase request and acknowledge pass
@@ -176,14 +184,18 @@ total                                            28
 ================================================ ====== =========
 
 The specification's limit is 32 cycles, which leaves 4 cycles of margin. The
-5 cycles of slack cover more contention than the lanes can produce. Even a
-malformed USB packet (three 0 bits and then seven 1 bits) and the 8 idle bit
-times that must follow it span 18 bit times, or 4.3 words, so a lane gives
-at most one event every 4 cycles. Four lanes whose frames end in the same
-word then queue four events, the last of which waits 3 cycles, and the queue
-is empty again before the next four can arrive. A request that still reaches
-the output stage after its due cycle fires one cycle late and is counted
-(``TRIGGER_STATUS.late``).
+5 cycles of slack in the output stage absorb the merge's queue. The shortest
+USB packet that gives an event is a malformed one: a SYNC of three 0 bits
+and a 1 bit, three 0 bits and the seven 1 bits of the EOP (14 bit times).
+After an error the lane waits for 8 bit times with no transition after the
+last bit, so such packets give at most one event every 22 bit times, or 5.3
+words. Four lanes whose frames end in the same word queue four events, the
+last of which waits 3 cycles, and the queue is empty again before the next
+four arrive. A request that waits d cycles in the merge, d more than 5,
+reaches the output stage after its due cycle, fires d - 5 cycles late and is
+counted (``TRIGGER_STATUS.late``). Before the wait after an error counted
+from the last bit, a lane could give an event every 3 cycles and four lanes
+in phase made the eighth request late (review finding 31).
 
 The testbench measures the latency of every trigger from the cycle the last
 bit was presented and prints ``FIGURE trigger_latency_cycles N``, the largest
@@ -653,6 +665,28 @@ last change that the first full layout and sign-off runs called for. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, and is listed with it in the run that follows. CI adds the coverage
 check from this point.
+
+Changes since the freeze, each with its reason and its directed test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - test, and its result on the frozen RTL
+   * - ``ahb_hreadyout`` high in reset; address phase released by
+       ``rst_fabric_n`` itself; a transfer taken before the slave leaves its
+       synchronized reset is held with wait states
+     - review finding 29 (AHB-Lite rule, and the write lost at the first
+       address phase after release)
+     - ``ahb_reset``
+   * - ``rst_fabric_n`` settled as the bus's ``HRESETn`` (no RTL change)
+     - review finding 30
+     - ``ahb_reset``
+   * - after a USB error the decoder settles until 8 bits with no transition
+       have followed the packet's last bit
+     - review finding 31 (a lane could give an event every 3 cycles)
+     - ``usb_errors``
 
 Known risks
 -----------

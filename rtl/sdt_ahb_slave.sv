@@ -1,16 +1,19 @@
 // AHB-Lite slave on the fabric clock
 //
 // HSEL, HTRANS and HREADY decide the next HREADYOUT directly, so every
-// transfer starts its data phase with a wait state. The other inputs are
+// transfer starts its data phase with a wait state. The address phase is
 // registered at the pins and decoded in that first wait state. FABRIC_STATUS
 // is served here. Every other register is reached through the handshake,
 // and the transfer ends with ERROR if the sample domain goes into reset
 // while the request is up, or is still in reset 16 cycles into the transfer.
-// HREADYOUT is low for as long as the slave is in reset.
+// The address-phase registers and HREADYOUT are reset by the bus reset
+// itself, so HREADYOUT is high in reset and a transfer that arrives before
+// the rest of the slave leaves its synchronized reset waits for it.
 
 module sdt_ahb_slave (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        bus_rst_n,
 
     // AHB-Lite port
     input  logic        ahb_hsel,
@@ -49,21 +52,40 @@ module sdt_ahb_slave (
     localparam logic [1:0] TRANS_NONSEQ = 2'b10;
     localparam logic [1:0] TRANS_SEQ = 2'b11;
 
-    // Pin registers
+    // Address phase
+    // These registers leave reset with the bus, two cycles ahead of the rest
+    // of the slave. A transfer taken in that time stays pending, with
+    // HREADYOUT low, until the state machine is out of reset and takes it.
     logic [15:0] address_registered;
     logic        write_registered;
     logic [2:0]  size_registered;
     logic [31:0] wdata_registered;
+    logic        transfer_ready;
+    logic        transfer_start;
+    logic        transfer_accept;
+    logic        transfer_pending;
+    logic        transfer_finish;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    assign transfer_start = ahb_hsel && (ahb_htrans == TRANS_NONSEQ || ahb_htrans == TRANS_SEQ) && ahb_hready;
+    assign transfer_accept = transfer_start && transfer_ready;
+
+    always_ff @(posedge clk or negedge bus_rst_n) begin
+        if (!bus_rst_n) begin
             address_registered <= '0;
             write_registered <= 1'b0;
             size_registered <= '0;
+            transfer_ready <= 1'b1;
+            transfer_pending <= 1'b0;
         end else begin
-            address_registered <= ahb_haddr;
-            write_registered <= ahb_hwrite;
-            size_registered <= ahb_hsize;
+            if (transfer_accept) begin
+                address_registered <= ahb_haddr;
+                write_registered <= ahb_hwrite;
+                size_registered <= ahb_hsize;
+                transfer_ready <= 1'b0;
+            end else if (transfer_finish) begin
+                transfer_ready <= 1'b1;
+            end
+            transfer_pending <= !rst_n && (transfer_pending || transfer_accept);
         end
     end
 
@@ -95,41 +117,33 @@ module sdt_ahb_slave (
     end
 
     // Transfer control
-    // The reset input gates HREADYOUT, so that it falls with rst_fabric_n and
-    // rises in the cycle the slave leaves reset. A master that waits for it
-    // never completes an address phase that the slave would miss. The reset
-    // comes straight from the synchronizer's last flop, so the output does not
-    // glitch.
     state_t      state;
-    logic        transfer_ready;
-    logic        transfer_start;
     logic        status_write;
     logic        sample_reset_seen;
     logic [15:0] saved_address;
     logic        saved_write;
     logic        reset_wait_over;
 
-    assign transfer_start = ahb_hsel && (ahb_htrans == TRANS_NONSEQ || ahb_htrans == TRANS_SEQ) && ahb_hready;
     assign fabric_start = state == STATE_REQUEST && !fabric_sample_in_reset && fabric_idle;
     assign fabric_abort = state == STATE_WAIT && fabric_sample_in_reset;
     assign fabric_address = saved_address;
     assign fabric_write = saved_write;
     assign fabric_wdata = wdata_registered;
     assign status_write = state == STATE_STATUS && saved_write && wdata_registered[0];
-    assign ahb_hreadyout = transfer_ready && rst_n;
+    assign ahb_hreadyout = transfer_ready;
+    assign transfer_finish = state == STATE_STATUS || state == STATE_ERROR
+                          || (state == STATE_WAIT && !fabric_sample_in_reset && fabric_done);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
-            transfer_ready <= 1'b1;
             ahb_hresp <= 1'b0;
         end else begin
             case (state)
                 STATE_IDLE: begin
                     ahb_hresp <= 1'b0;
-                    if (transfer_start) begin
+                    if (transfer_accept || transfer_pending) begin
                         state <= STATE_DECODE;
-                        transfer_ready <= 1'b0;
                     end
                 end
                 STATE_DECODE: begin
@@ -144,7 +158,6 @@ module sdt_ahb_slave (
                 end
                 STATE_STATUS: begin
                     state <= STATE_IDLE;
-                    transfer_ready <= 1'b1;
                 end
                 STATE_REQUEST: begin
                     if (reset_wait_over) begin
@@ -160,16 +173,13 @@ module sdt_ahb_slave (
                         ahb_hresp <= 1'b1;
                     end else if (fabric_done) begin
                         state <= STATE_IDLE;
-                        transfer_ready <= 1'b1;
                     end
                 end
                 STATE_ERROR: begin
                     state <= STATE_IDLE;
-                    transfer_ready <= 1'b1;
                 end
                 default: begin
                     state <= STATE_IDLE;
-                    transfer_ready <= 1'b1;
                     ahb_hresp <= 1'b0;
                 end
             endcase

@@ -29,6 +29,7 @@ module sdt_dpll (
     output logic [4:0]  bit_value,
     output logic [19:0] bit_position,
     output logic        bit_sync,
+    output logic        bit_quiet,
     output logic        bit_reference,
     output logic        data_phase,
     output logic        line_idle
@@ -134,6 +135,12 @@ module sdt_dpll (
     logic [8:0]  idle_remaining;
     logic [29:0] quiet_time;
     logic        quiet_done;
+    logic [8:0]  long_samples;
+    logic        long_samples_ready;
+    logic [27:0] long_accumulator;
+    logic [8:0]  long_counter;
+    logic [8:0]  edge_distance;
+    logic        long_quiet;
 
     // Stage A: transitions and hard sync
     logic        previous_sample;
@@ -171,6 +178,8 @@ module sdt_dpll (
     assign armed_usb = usb_mode && idle_samples_ready && idle_remaining == 9'd0;
     assign armed_can = can_mode && quiet_done && previous_sample;
     assign hard_sync = any_edge && (armed_usb || armed_can) && !switch_busy && !restart;
+    assign long_quiet = long_samples_ready
+                     && {1'b0, edge_distance} + {6'd0, first_edge} + 10'd1 >= {1'b0, long_samples};
 
     assign error_split = factor_split({1'b0, first_edge} + 5'd1);
     assign sync_split = factor_split(5'd16 - {1'b0, first_edge});
@@ -178,6 +187,7 @@ module sdt_dpll (
     logic [15:0] a_word;
     logic        a_valid;
     logic        a_sync;
+    logic        a_quiet;
     logic [3:0]  a_shift;
     logic        a_measure;
     logic [23:0] a_error_term0;
@@ -191,6 +201,7 @@ module sdt_dpll (
             a_word <= '0;
             a_valid <= 1'b0;
             a_sync <= 1'b0;
+            a_quiet <= 1'b0;
             a_shift <= '0;
             a_measure <= 1'b0;
             a_error_term0 <= '0;
@@ -204,6 +215,7 @@ module sdt_dpll (
             a_word <= word;
             a_valid <= word_valid;
             a_sync <= hard_sync;
+            a_quiet <= hard_sync && long_quiet;
             a_shift <= hard_sync ? first_edge : 4'd0;
             a_measure <= any_edge && !hard_sync && !switch_busy && !switch_start && (mode != 2'd0);
             a_error_term0 <= phase_addend(error_split[9:5], step, step_triple[23:0]);
@@ -254,6 +266,7 @@ module sdt_dpll (
     logic [15:0] b_word;
     logic [3:0]  b_shift;
     logic        b_sync;
+    logic        b_quiet;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -264,6 +277,7 @@ module sdt_dpll (
             b_word <= '0;
             b_shift <= '0;
             b_sync <= 1'b0;
+            b_quiet <= 1'b0;
         end else begin
             for (int k = 0; k < 16; k++) begin
                 b_whole[k] <= whole[k];
@@ -272,6 +286,7 @@ module sdt_dpll (
             b_word <= a_word >> a_shift;
             b_shift <= a_shift;
             b_sync <= a_sync;
+            b_quiet <= a_quiet;
         end
     end
 
@@ -310,6 +325,7 @@ module sdt_dpll (
             bit_value <= '0;
             bit_position <= '0;
             bit_sync <= 1'b0;
+            bit_quiet <= 1'b0;
             bit_reference <= 1'b0;
         end else begin
             bit_count <= 3'(c_present[0]) + 3'(c_present[1]) + 3'(c_present[2])
@@ -317,6 +333,7 @@ module sdt_dpll (
             bit_value <= c_value & c_present;
             bit_position <= {c_position[4], c_position[3], c_position[2], c_position[1], c_position[0]};
             bit_sync <= b_sync;
+            bit_quiet <= b_quiet;
             bit_reference <= !b_word[0];
         end
     end
@@ -495,6 +512,47 @@ module sdt_dpll (
             end else begin
                 idle_accumulator <= total;
                 idle_counter <= idle_counter + 8'd1;
+            end
+        end
+    end
+
+    // Samples in 15.5 bit periods, and samples since the last edge. A USB
+    // decoder that settles after an error takes a packet only if its first
+    // edge comes 8 bit times after the centre of the last bit, which is 15.5
+    // bit times after the EOP's transition.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            long_samples <= 9'h1FF;
+            long_samples_ready <= 1'b0;
+            long_accumulator <= '0;
+            long_counter <= '0;
+        end else if (restart) begin
+            long_samples_ready <= 1'b0;
+            long_accumulator <= '0;
+            long_counter <= '0;
+        end else begin
+            logic [27:0] total;
+            total = long_accumulator + {4'd0, nco_nominal};
+            if (total >= 28'hF800000 || long_counter == 9'h1FE) begin
+                long_samples <= long_counter + 9'd1;
+                long_samples_ready <= 1'b1;
+                long_accumulator <= '0;
+                long_counter <= '0;
+            end else begin
+                long_accumulator <= total;
+                long_counter <= long_counter + 9'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edge_distance <= '0;
+        end else if (word_valid) begin
+            if (any_edge) begin
+                edge_distance <= 9'd15 - {5'd0, last_edge};
+            end else if (edge_distance < 9'h1F0) begin
+                edge_distance <= edge_distance + 9'd16;
             end
         end
     end

@@ -67,6 +67,7 @@ module sdt_lane_decode (
     logic [4:0]  bit_value;
     logic [19:0] bit_position;
     logic        bit_sync;
+    logic        bit_quiet;
     logic        bit_reference;
     logic        switch_request;
     logic        switch_to_data;
@@ -96,6 +97,7 @@ module sdt_lane_decode (
         .bit_value(bit_value),
         .bit_position(bit_position),
         .bit_sync(bit_sync),
+        .bit_quiet(bit_quiet),
         .bit_reference(bit_reference),
         .data_phase(loop_data_phase),
         .line_idle(line_idle)
@@ -118,6 +120,7 @@ module sdt_lane_decode (
     logic        usb_token;
     logic        usb_in_frame;
     logic        usb_hunting;
+    logic        usb_settling;
 
     sdt_usb_framer u_usb_framer (
         .clk(clk),
@@ -127,6 +130,7 @@ module sdt_lane_decode (
         .bit_value(bit_value),
         .bit_position(bit_position),
         .bit_sync(bit_sync),
+        .bit_quiet(bit_quiet),
         .bit_reference(bit_reference),
         .id_valid(usb_id_valid),
         .id(usb_id),
@@ -143,7 +147,8 @@ module sdt_lane_decode (
         .end_position(usb_position),
         .end_token(usb_token),
         .in_frame(usb_in_frame),
-        .hunting(usb_hunting)
+        .hunting(usb_hunting),
+        .settling(usb_settling)
     );
 
     // CAN and CAN FD
@@ -233,7 +238,7 @@ module sdt_lane_decode (
             end_token <= usb_token;
             in_frame <= usb_in_frame;
             data_phase <= 1'b0;
-            waiting_idle <= usb_hunting && !line_idle;
+            waiting_idle <= (usb_hunting && !line_idle) || usb_settling;
         end else if (can_enable) begin
             id_valid <= can_id_valid;
             id <= can_id;

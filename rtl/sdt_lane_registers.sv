@@ -108,6 +108,15 @@ module sdt_lane_registers (
     assign read_access = request & ~request_write;
     assign command_access = write_access & (request_address == TABLE_COMMAND);
 
+    // Loop gains
+    // LOOP at 0 selects each protocol's own gains: USB needs the integral
+    // term for its clock tolerance, and CAN FD loses lock at high rate
+    // ratios with it.
+    logic [7:0] loop_setting;
+
+    assign loop_p_shift = (loop_setting != 8'h00) ? loop_setting[3:0] : (mode == 2'd1) ? 4'h2 : 4'h1;
+    assign loop_i_shift = (loop_setting != 8'h00) ? loop_setting[7:4] : (mode == 2'd1) ? 4'hA : 4'hF;
+
     // Configuration
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -116,8 +125,7 @@ module sdt_lane_registers (
             nco_data <= 24'h011A7C;
             sample_point_nominal <= 8'h80;
             sample_point_data <= 8'h80;
-            loop_p_shift <= 4'h2;
-            loop_i_shift <= 4'h6;
+            loop_setting <= 8'h00;
             compare_base <= 8'd0;
             table_index <= 9'd0;
         end else if (write_access) begin
@@ -136,8 +144,7 @@ module sdt_lane_registers (
                     sample_point_data <= request_data[15:8];
                 end
                 LOOP: begin
-                    loop_p_shift <= request_data[3:0];
-                    loop_i_shift <= request_data[7:4];
+                    loop_setting <= request_data[7:0];
                 end
                 COMPARE_BASE: begin
                     compare_base <= request_data[7:0];
@@ -255,7 +262,7 @@ module sdt_lane_registers (
             NCO_NOMINAL: read_value = {8'd0, nco_nominal};
             NCO_DATA: read_value = {8'd0, nco_data};
             SAMPLE_POINT: read_value = {16'd0, sample_point_data, sample_point_nominal};
-            LOOP: read_value = {24'd0, loop_i_shift, loop_p_shift};
+            LOOP: read_value = {24'd0, loop_setting};
             COMPARE_BASE: read_value = {24'd0, compare_base};
             TABLE_INDEX: read_value = {23'd0, table_index};
             TABLE_DATA0: read_value = table_data[0];

@@ -90,6 +90,12 @@ module sdt_top (
         .reset_out_n(fabric_reset_n)
     );
 
+    // The AHB port's address phase leaves reset with the bus itself, whose
+    // release is synchronous to clk_fabric. Scan holds it out of reset.
+    logic fabric_bus_reset_n;
+
+    assign fabric_bus_reset_n = rst_fabric_n | test_mode;
+
     // Lane partitions
     logic [3:0][15:0] lane_data;
     logic [3:0]       lane_valid;
@@ -333,6 +339,7 @@ module sdt_top (
     sdt_ahb_slave u_ahb_slave (
         .clk(clk_fabric),
         .rst_n(fabric_reset_n),
+        .bus_rst_n(fabric_bus_reset_n),
         .ahb_hsel(ahb_hsel),
         .ahb_haddr(ahb_haddr),
         .ahb_htrans(ahb_htrans),

@@ -5,7 +5,10 @@
 // and packs the packet bits it keeps. The second stage places up to five bits
 // a cycle into bytes, runs both CRCs once per completed byte and classifies
 // the packet at its last bit. Results leave combinationally to the caller's
-// output registers.
+// output registers. After an error the first stage settles: it ignores the
+// line until 8 bits with no transition have followed the packet's last bit.
+// The loop drops the picks ahead of a hard sync in its word, so a sync that
+// ends the settling is judged by the loop's own quiet time instead.
 
 module sdt_usb_framer (
     input  logic        clk,
@@ -15,6 +18,7 @@ module sdt_usb_framer (
     input  logic [4:0]  bit_value,
     input  logic [19:0] bit_position,
     input  logic        bit_sync,
+    input  logic        bit_quiet,
     input  logic        bit_reference,
     output logic        id_valid,
     output logic [10:0] id,
@@ -31,12 +35,15 @@ module sdt_usb_framer (
     output logic [3:0]  end_position,
     output logic        end_token,
     output logic        in_frame,
-    output logic        hunting
+    output logic        hunting,
+    output logic        settling
 );
 
     localparam logic [1:0] HUNT = 2'd0;
     localparam logic [1:0] SYNC = 2'd1;
     localparam logic [1:0] PACKET = 2'd2;
+    localparam logic [1:0] SETTLE = 2'd3;
+    localparam logic [3:0] SETTLE_BITS = 4'd8;
 
     localparam logic [4:0] CRC5_RESIDUAL = 5'b01100;
     localparam logic [15:0] CRC16_RESIDUAL = 16'h800D;
@@ -96,7 +103,7 @@ module sdt_usb_framer (
 
     assign level_before = bit_sync ? bit_reference : level;
     assign ones_start = bit_sync ? 3'd0 : ones;
-    assign state_start = bit_sync ? SYNC : state;
+    assign state_start = (bit_sync && (state != SETTLE || settle_sync)) ? SYNC : state;
     assign zeros_start = bit_sync ? 2'd0 : zeros;
 
     always_comb begin
@@ -173,8 +180,41 @@ module sdt_usb_framer (
         end
     end
 
+    // Bits without a transition since the last packet's last bit
+    logic [3:0] quiet;
+    logic [3:0] quiet_next;
+    logic       settled;
+    logic       untouched;
+    logic       untouched_next;
+    logic       settle_sync;
+
+    // A sync after a transition in the settling time comes after 8 quiet
+    // bits, since the loop is armed only then.
+    assign settle_sync = bit_sync && (bit_quiet || !untouched);
+
+    always_comb begin
+        quiet_next = quiet;
+        untouched_next = untouched;
+        settled = 1'b0;
+        for (int i = 0; i < 5; i++) begin
+            if (present[i]) begin
+                if (violation[i] && 3'(i) == violation_index) begin
+                    quiet_next = 4'd0;
+                    untouched_next = 1'b1;
+                end else if (!nrzi[i]) begin
+                    quiet_next = 4'd0;
+                    untouched_next = 1'b0;
+                end else if (quiet_next != SETTLE_BITS) begin
+                    quiet_next = quiet_next + 4'd1;
+                end
+                settled = settled || quiet_next == SETTLE_BITS;
+            end
+        end
+    end
+
     logic [4:0] p_bits;
     logic [4:0] p_keep;
+    logic       settle_start;
     logic       p_first;
     logic       p_end;
     logic [3:0] p_end_position;
@@ -185,6 +225,8 @@ module sdt_usb_framer (
             level <= 1'b0;
             ones <= '0;
             zeros <= '0;
+            quiet <= '0;
+            untouched <= 1'b0;
             p_bits <= '0;
             p_keep <= '0;
             p_first <= 1'b0;
@@ -194,6 +236,8 @@ module sdt_usb_framer (
             state <= HUNT;
             ones <= '0;
             zeros <= '0;
+            quiet <= '0;
+            untouched <= 1'b0;
             p_keep <= '0;
             p_first <= 1'b0;
             p_end <= 1'b0;
@@ -205,23 +249,35 @@ module sdt_usb_framer (
             end else begin
                 zeros <= 2'd0;
             end
-            if (|violation) begin
+            quiet <= quiet_next;
+            untouched <= untouched_next;
+            p_bits <= packed_bits;
+            p_keep <= packed_keep;
+            p_first <= started;
+            p_end <= |violation;
+            p_end_position <= bit_position[violation_index * 4 +: 4];
+
+            // The second stage decides an error a cycle after the last bit,
+            // so a packet begun in that cycle is dropped before it reaches
+            // the second stage.
+            if ((settle_start || state == SETTLE) && !settle_sync) begin
+                state <= settled ? HUNT : SETTLE;
+                p_keep <= '0;
+                p_first <= 1'b0;
+                p_end <= 1'b0;
+            end else if (|violation) begin
                 state <= HUNT;
             end else if (state_start == SYNC && found_one) begin
                 state <= sync_ok ? PACKET : HUNT;
             end else begin
                 state <= state_start;
             end
-            p_bits <= packed_bits;
-            p_keep <= packed_keep;
-            p_first <= started;
-            p_end <= |violation;
-            p_end_position <= bit_position[violation_index * 4 +: 4];
         end
     end
 
-    assign in_frame = state != HUNT;
+    assign in_frame = state == SYNC || state == PACKET;
     assign hunting = state == HUNT;
+    assign settling = state == SETTLE;
 
     // Stage 2: bytes, CRCs and packet end
     logic [2:0]  bit_offset;
@@ -326,6 +382,7 @@ module sdt_usb_framer (
     assign token_complete = aligned && bytes_next >= 11'd3 && field_known;
 
     assign frame_end = enable && p_end;
+    assign settle_start = p_end && outcome != 2'd0;
     assign end_outcome = outcome;
     assign end_id = is_token ? (token_complete ? token_field : 11'd0) : last_id;
     assign end_id_known = aligned ? !pid_bad && (!is_token || token_complete)

@@ -68,11 +68,5 @@ reason = "sample reset, asserted asynchronously and released through its two-sta
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_fabric_n"]
-to = ["u_fabric_reset_sync.chain"]
-reason = "fabric reset, asserted asynchronously and released through its two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
 from = ["u_handshake.sample_in_reset"]
 reason = "the sample reset seen from the fabric side, asserted at once and released through a synchronizer in clk_fabric"
