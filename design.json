@@ -80,9 +80,7 @@
       "+test=reset_sample",
       "+test=reset_fabric",
       "+test=seq_window",
-      "+test=errors",
-      "+test=ahb_reset",
-      "+test=loop_jitter"
+      "+test=errors"
     ],
     "timescale": "1ns/1ps"
   },

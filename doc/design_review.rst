@@ -7,6 +7,10 @@ budgets. Every finding below came with a case that failed, and each has been
 fixed in the plan (Boucle-SDT design plan) and, where it shows at a port or
 register, in the Boucle-SDT interface.
 
+Findings 29 to 31 came from a reading of the changes after the first full
+pass, and finding 28's fix was reworked for finding 29. Each has a directed
+case, run on the frozen RTL first.
+
 Findings 23 to 28 came from a second reading of the plan against the
 requirements, after the first layout, again each with its failing case. Two
 of them (24 and 25) were already handled by the design, and only the plan's
@@ -287,7 +291,49 @@ covered by now.
        ``ahb_hreadyout`` high in reset, the address phase completed while the
        slave was still in its synchronized reset, and the write was lost.
      - serious
-     - ``ahb_hreadyout`` is low from the assertion of ``rst_fabric_n`` until
-       the slave leaves its synchronized reset, and the integration notes ask
-       the bus to pass it on as ``HREADY``.
-     - ``reset_fabric`` and the fabric reset at the start of every run
+     - First fixed by holding ``ahb_hreadyout`` low in reset, which finding 29
+       showed to break AHB-Lite. Now the address phase is taken by registers
+       that ``rst_fabric_n`` releases directly, and the transfer waits until
+       the rest of the slave is out of reset.
+     - ``reset_fabric`` (first-phase writes from cycle 14,400, read back)
+   * - 29
+     - ``ahb_hreadyout`` low in reset breaks AHB-Lite, and a first-cycle
+       write is still lost
+     - An interconnect takes ``HREADY`` from its default slave outside our
+       data phase. ``rst_fabric_n`` rises at E0, a write's address phase
+       completes at E1 unseen, and its data phase ends OKAY at E2 with
+       nothing written. The low ``ahb_hreadyout`` also falls through an
+       asynchronous clear at any phase of ``clk_fabric``.
+     - serious
+     - ``ahb_hreadyout`` high in reset. The address-phase registers are
+       released by ``rst_fabric_n``, whose recovery and removal are timed at
+       the port, and a transfer taken before the slave leaves its
+       synchronized reset is held with wait states.
+     - ``reset_fabric`` from cycle 14,400, with the bench's interconnect model (fails on the
+       frozen RTL: the write reads back 0), and the in-reset check of every
+       run
+   * - 30
+     - a data phase open when ``rst_fabric_n`` asserts ends OKAY with wrong
+       data
+     - A read waits for its crossing when the fabric reset is asserted while
+       the master keeps running, and completes OKAY with zero data after the
+       release.
+     - serious
+     - The interface settles ``rst_fabric_n`` as the bus's ``HRESETn``, so
+       the master and the interconnect are reset with it and abandon the
+       transfer. An abandoned write leaves its old or its new value.
+     - ``reset_fabric`` from cycle 14,400: the reset in every state of the slave, read and write,
+       then read-back of every target (passes on the frozen RTL as well)
+   * - 31
+     - USB lanes can give an event every 3 cycles, beyond the merge's slack
+     - The idle wait was counted from the packet's last transition, so short
+       error packets re-armed a lane after 48 samples. Four lanes in phase
+       made the eighth request fire at T+33.
+     - moderate
+     - After an error the decoder settles until 8 bit times with no
+       transition follow the last bit. A lane then gives at most one event
+       every 22 bit times (5.3 words), and the documents give the late
+       request as d - 5 cycles late for a merge wait of d.
+     - ``contention`` (20 short error packets on four lanes at the earliest
+       start, three too early; fails on the frozen RTL), and the 4-cycle
+       spacing check of every run

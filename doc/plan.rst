@@ -679,14 +679,23 @@ Changes since the freeze, each with its reason and its directed test:
        synchronized reset is held with wait states
      - review finding 29 (AHB-Lite rule, and the write lost at the first
        address phase after release)
-     - ``ahb_reset``
+     - ``reset_fabric`` from cycle 14,400; fails on the frozen RTL (the
+       first-phase write reads back 0, and ``ahb_hreadyout`` is low in
+       reset)
    * - ``rst_fabric_n`` settled as the bus's ``HRESETn`` (no RTL change)
      - review finding 30
-     - ``ahb_reset``
+     - ``reset_fabric`` from cycle 14,400; passes on the frozen RTL apart
+       from the in-reset ``ahb_hreadyout`` rule of finding 29
    * - after a USB error the decoder settles until 8 bits with no transition
        have followed the packet's last bit
      - review finding 31 (a lane could give an event every 3 cycles)
-     - ``usb_errors``
+     - ``contention``, its closing burst of stuff errors; fails on the
+       frozen RTL (packets that start too early are decoded)
+   * - ``LOOP`` resets to 0, which selects 0xA2 for USB and 0xF1 for CAN
+     - the edge jitter now specified (Boucle-SDT interface, Edge jitter),
+       which the old reset value 0x62 did not survive on long packets
+     - ``usb_sync`` from cycle 8,200; fails on the frozen RTL (no
+       1,024-byte packet and no CAN FD frame decoded at 0x62)
 
 Known risks
 -----------

@@ -71,6 +71,7 @@ class Case:
         self.rng = random.Random(seed)
         self.waves = [Waveform(1) for _ in range(4)]
         self.jitter = [0.0] * 4
+        self.jitter_steps = [[] for _ in range(4)]
         self.lane_configs = [LaneConfig() for _ in range(4)]
         self.lane_changes = [[] for _ in range(4)]
         self.top = TopModel()
@@ -115,10 +116,18 @@ class Case:
     def lane_write(self, cycle, lane, offset, value):
         self.write(cycle, lane_address(lane, offset), value)
 
+    def set_jitter(self, lane, amount, start=0.0):
+        """Edges of the lane from sample start on move by up to amount."""
+        steps = self.jitter_steps[lane]
+        while steps and steps[-1][0] >= start:
+            steps.pop()
+        steps.append((start, amount))
+        self.jitter[lane] = amount
+
     def setup_usb(self, lane, base=0):
         self.lane_write(0, lane, MODE, 1)
-        # The reset LOOP value leaves the loop barely damped, and a few long
-        # packets with jitter lose lock, so we slow the integral path.
+        # LOOP at 0 selects these gains as well. We write them, so that most
+        # cases run the loop from a written value.
         self.lane_write(0, lane, LOOP, 0xA2)
         if base:
             self.lane_write(0, lane, COMPARE_BASE, base)
@@ -130,7 +139,7 @@ class Case:
         self.lane_write(0, lane, SAMPLE_POINT,
                         timing.nominal_point | timing.data_point << 8)
         # The integral path adds to the step in every sample, so a slow bit
-        # needs a far smaller integral gain than USB's reset value.
+        # needs a far smaller integral gain than USB.
         self.lane_write(0, lane, LOOP, 0xF2)
         if base:
             self.lane_write(0, lane, COMPARE_BASE, base)
@@ -443,7 +452,7 @@ class Case:
             configs.append(config)
         return configs
 
-    def finish(self, end_cycle=None, arm_every=None):
+    def finish(self, end_cycle=None, arm_every=None, arm_from=0):
         self.later_writes()
         events = self.events()
         last = max((e.cycle for e in events), default=0)
@@ -454,7 +463,7 @@ class Case:
         kept = self.top.merge([e for e in events])
         records = self.top.sequence(kept, self.top_writes, self.resets)
         if arm_every:
-            arm_toggles(self, kept, arm_every)
+            arm_toggles(self, kept, arm_every, arm_from)
         resets = [(cycle, argument) for cycle, action, argument in self.control
                   if action == RESET_SAMPLE]
         decide_triggers(kept, self.control, resets)
@@ -469,7 +478,8 @@ class Case:
         title = f'{HEADER} (case {self.name}: {self.purpose})'
         total = self.cycles * WORD_SAMPLES
         for lane in range(4):
-            runs = self.waves[lane].runs(total, self.jitter[lane], self.rng)
+            steps = self.jitter_steps[lane] or [(0.0, 0.0)]
+            runs = self.waves[lane].runs(total, steps, self.rng)
             lines = [title]
             for level, count in runs:
                 while count:
@@ -581,7 +591,7 @@ def workload():
     end = (cycles - 300) * WORD_SAMPLES
     for lane in (0, 2):
         case.setup_usb(lane, base=lane)
-        case.jitter[lane] = 0.3
+        case.set_jitter(lane, 0.3)
     for lane in (1, 3):
         case.setup_can(lane, timing, base=lane - 1)
 
@@ -612,10 +622,10 @@ def workload():
     return case
 
 
-def arm_toggles(case, events, every):
+def arm_toggles(case, events, every, first=0):
     """Drop timebase_arm for one cycle now and then, away from any decision."""
     due = sorted(e.cycle + DECISION for e in events if e.request)
-    cycle = every
+    cycle = first + every
     while cycle < case.cycles - 100:
         index = bisect.bisect_left(due, cycle - 6)
         if index < len(due) and due[index] <= cycle + 6:
@@ -752,19 +762,22 @@ def short_fields():
 
 
 def usb_sync():
-    case = Case('usb_sync', 3, 'USB HS with 12-bit SYNC, random start phase, '
-                '500 ppm and edges moved by up to one sample')
+    case = Case('usb_sync', 3, 'LOOP at its reset value, USB HS with 12-bit SYNC, '
+                'random start phase, 500 ppm and edges moved by up to one sample, '
+                'then 1,024-byte USB packets and 64-byte CAN FD frames with edge '
+                'jitter at the limit of the specification')
     rng = case.rng
     case.write(0, CONTROL, 1)
     case.write(0, RECORD_FILTER, 0xFFFF00FF)
     offsets = [500, -500, 350, -420]
     plans = {}
     for lane in range(4):
-        case.setup_usb(lane)
+        # LOOP stays at its reset value on every lane, through both parts
+        case.lane_write(0, lane, MODE, 1)
         # Edges move by up to 0.3 sample before sampling, so a sampled edge
         # lands up to one sample off. A full sample each way closes the eye
         # of a 3.9-sample bit too far for a single pick per bit.
-        case.jitter[lane] = 0.3
+        case.set_jitter(lane, 0.3)
         identifiers = random_identifiers(rng, 8, True)
         plans[lane] = (identifiers, classify(case, lane, identifiers, (1, 4), 32, 0))
     case.write_tables()
@@ -787,8 +800,85 @@ def usb_sync():
             frames = case.usb_transaction(lane, packets, time, gaps, offsets[lane], syncs)
             # random phase of the next packet against the sample clock
             time = frames[-1].end_sample + rng.uniform(10, 80) * USB_BIT
-    case.finish()
+
+    start = 8200
+    assert all(wave.time <= (start - 200) * WORD_SAMPLES for wave in case.waves)
+    case.finish(jitter_section(case, plans, start), arm_every=2000, arm_from=start)
     return case
+
+
+def jitter_section(case, plans, start):
+    """Long USB packets on lanes 0 and 1 and CAN FD frames on lanes 2 and 3
+    from cycle start on, with their edges at the limits of the Boucle-SDT
+    interface, Edge jitter. LOOP is never written, so each lane runs the
+    gains that its reset value selects for the protocol. The lanes' tables
+    are used as they are, since a CAN base identifier has the width of a USB
+    token field. Returns the cycle at which the section ends."""
+    rng = case.rng
+    timings = {2: CanTiming(500e3, 8e6, 205, 179), 3: CanTiming(1e6, 8e6, 205, 179)}
+    for lane in (0, 1):
+        case.set_jitter(lane, USB_JITTER, start * WORD_SAMPLES)
+    for lane, timing in timings.items():
+        case.lane_write(start, lane, MODE, 2)
+        case.lane_write(start, lane, NCO_NOMINAL, nco_step(timing.nominal_rate))
+        case.lane_write(start, lane, NCO_DATA, nco_step(timing.data_rate))
+        case.lane_write(start, lane, SAMPLE_POINT, timing.nominal_point | timing.data_point << 8)
+        case.set_jitter(lane, 0.0, start * WORD_SAMPLES)
+    case.write(start, SEQ_CONTROL, 1)
+    case.write(start, stage_match(0), stage_word(hits=0xFF, classes=1 << 1 | 1 << 4))
+    case.control.append((start + 2, ARM, 1))
+
+    # Traffic starts once every write has landed
+    first = start + 400
+    cycles = 39500
+    end = (first + cycles - 300) * WORD_SAMPLES
+
+    def payload(lane, identifier, size):
+        head = case.payload(plans[lane][1].get(identifier), 16)
+        return head + bytes(rng.randrange(256) for _ in range(size - 16))
+
+    for lane, count in ((2, 2), (3, 3)):
+        timing = timings[lane]
+        wave = case.waves[lane]
+        # The USB traffic may have left the line dominant. The decoder then
+        # waits for 11 recessive bits before the first start of frame.
+        wave.idle_until(first * WORD_SAMPLES)
+        if not wave.level:
+            wave.drive(1, 0.0)
+        time = wave.time + 12 * timing.nominal_samples
+        section = wave.time
+        for _ in range(count):
+            identifier = rng.choice(sorted(plans[lane][1]))
+            frame = case.can(lane, timing, time, identifier=identifier,
+                             data=payload(lane, identifier, 64), dlc=15, fd=True,
+                             extended=rng.random() < 0.3, extended_id=rng.randrange(1 << 18),
+                             esi=rng.random() < 0.3)
+            time = frame.end_sample + rng.randrange(3, 12) * timing.nominal_samples
+        assert wave.time <= end, f'lane {lane}: CAN frames past the end of the section'
+        # Edges into recessive come late through the transceivers. Each one
+        # moves on its own, which also tests the loop on random jitter.
+        bit = timing.data_samples
+        wave.edges = [
+            (edge + rng.uniform(-CAN_RECESSIVE_EARLY, CAN_RECESSIVE_LATE) * bit
+             if level and edge > section else edge, level) for edge, level in wave.edges]
+
+    for lane, ppm in ((0, 500), (1, -500)):
+        identifiers = plans[lane][0]
+        time = (first + rng.uniform(60, 90)) * WORD_SAMPLES
+        toggle = 0
+        while True:
+            identifier = rng.choice(identifiers)
+            packets = [usb_token(rng.choice(['IN', 'OUT']), identifier & 0x7F, identifier >> 7),
+                       usb_data('DATA1' if toggle else 'DATA0', payload(lane, identifier, 1024)),
+                       usb_handshake('ACK')]
+            toggle ^= 1
+            syncs = [rng.randrange(12, 33) for _ in packets]
+            duration = sum(len(usb_line_bits(b, s)) for (b, _), s in zip(packets, syncs)) + 16
+            if time + duration * USB_BIT > end:
+                break
+            frames = case.usb_transaction(lane, packets, time, [8, 8], ppm, syncs)
+            time = frames[-1].end_sample + rng.uniform(20, 80) * USB_BIT
+    return first + cycles
 
 
 def canfd_rates():
@@ -1206,7 +1296,9 @@ def reset_sample():
 
 def reset_fabric():
     case = Case('reset_fabric', 10, 'fabric resets in mid-access and mid-traffic '
-                'while decoding goes on, one while a table write waits for a bank load')
+                'while decoding goes on, one while a table write waits for a bank load, '
+                'then resets with an AHB access open in each state of the slave and '
+                'writes in the first address phase after the release')
     rng = case.rng
     timing = CanTiming(1e6, 8e6, 205, 205)
     case.write(0, CONTROL, 1)
@@ -1253,32 +1345,23 @@ def reset_fabric():
                          sizes=(0, 2, 8, 64, 256), idle=(50, 400))
     for cycle, length in ((3000, 3), (6000, 1), (9000, 40), (12000, 200)):
         case.control.append((cycle, RESET_FABRIC, length))
-    case.finish(14400)
+
+    start = 14400
+    assert all(wave.time <= start * WORD_SAMPLES for wave in case.waves)
+    case.finish(bus_reset_rounds(case, plans, timing, start))
     return case
 
 
-def ahb_reset():
-    case = Case('ahb_reset', 13, 'fabric resets with an AHB access open in each '
-                'state of the slave, and writes in the first address phase after '
-                'the release, while lanes 0 to 2 decode')
+def bus_reset_rounds(case, plans, timing, start):
+    """Fabric resets with an AHB access open in each state of the slave, and
+    writes in the first address phase after the release, from cycle start on
+    while lanes 0 to 2 decode. Returns the cycle at which the section ends."""
     rng = case.rng
-    timing = CanTiming(1e6, 8e6, 205, 205)
-    case.write(0, CONTROL, 1)
-    case.write(0, RECORD_FILTER, 0xFFFF00FF)
-    case.write(0, SEQ_CONTROL, 1)
-    case.write(0, stage_match(0), stage_word(classes=1 << 3))
-    case.setup_usb(0)
-    case.setup_can(1, timing)
-    case.setup_usb(2)
-    plans = {}
-    for lane in range(3):
-        identifiers = random_identifiers(rng, 6, lane != 1)
-        plans[lane] = (identifiers, classify(case, lane, identifiers, (3,), 16, 0))
-    case.write_tables()
 
-    # With one stage the later stage registers do nothing, lane 3 is off,
-    # and the staging registers of a lane are read by table commands only,
-    # so every target below can take any value while the lanes decode.
+    # With one stage the later stage registers do nothing, lane 3 is switched
+    # off, and the staging registers of a lane are read by table commands
+    # only, so every target below can take any value while the lanes decode.
+    case.lane_write(start, 3, MODE, 0)
     top_targets = [stage_match(1), stage_window(1), stage_match(2), stage_window(2)]
     lane_targets = [lane_address(3, NCO_NOMINAL), lane_address(3, SAMPLE_POINT),
                     lane_address(0, TABLE_DATA + 4), lane_address(0, TABLE_DATA + 12)]
@@ -1289,7 +1372,7 @@ def ahb_reset():
     # to three edges, some behind a read. The last four start one or two
     # cycles after the release, on either side of the end of the slave's
     # synchronized reset.
-    cycle = 300
+    cycle = start + 300
     for address, edges, read_first, idle in (
             (stage_match(3), 1, 0, 0), (lane_address(3, NCO_DATA), 1, 0, 0),
             (stage_window(3), 3, 0, 0), (lane_address(0, TABLE_DATA), 2, 1, 0),
@@ -1322,13 +1405,13 @@ def ahb_reset():
 
     end = (cycle + 300) * WORD_SAMPLES
     identifiers, references = plans[1]
-    case.can_traffic(1, timing, 0.0, end, identifiers, references, gap=(20, 80))
+    case.can_traffic(1, timing, start * WORD_SAMPLES, end, identifiers, references,
+                     gap=(20, 80))
     for lane in (0, 2):
         identifiers, references = plans[lane]
-        case.usb_traffic(lane, 100 * WORD_SAMPLES, end, identifiers, references,
+        case.usb_traffic(lane, (start + 100) * WORD_SAMPLES, end, identifiers, references,
                          sizes=(0, 2, 8, 32), idle=(300, 1500))
-    case.finish(cycle + 400)
-    return case
+    return cycle + 400
 
 
 def seq_window():
@@ -1534,80 +1617,9 @@ def errors():
     return case
 
 
-def loop_jitter():
-    case = Case('loop_jitter', 13, 'edge jitter at the limit of the specification on '
-                '1,024-byte USB data packets and 64-byte CAN FD frames at 8 Mb/s, '
-                'LOOP left at its reset value')
-    rng = case.rng
-    timings = {2: CanTiming(500e3, 8e6, 205, 179), 3: CanTiming(1e6, 8e6, 205, 179)}
-    case.write(0, CONTROL, 1)
-    case.write(0, RECORD_FILTER, 0xFFFF00FF)
-    case.write(0, SEQ_CONTROL, 1)
-    case.write(0, stage_match(0), stage_word(hits=0x01, classes=1 << 1 | 1 << 3))
-
-    # LOOP stays at its reset value on every lane
-    for lane in (0, 1):
-        case.lane_write(0, lane, MODE, 1)
-        case.jitter[lane] = USB_JITTER
-    for lane, timing in timings.items():
-        case.lane_write(0, lane, MODE, 2)
-        case.lane_write(0, lane, NCO_NOMINAL, nco_step(timing.nominal_rate))
-        case.lane_write(0, lane, NCO_DATA, nco_step(timing.data_rate))
-        case.lane_write(0, lane, SAMPLE_POINT, timing.nominal_point | timing.data_point << 8)
-    plans = {}
-    for lane in range(4):
-        identifiers = random_identifiers(rng, 6, lane < 2)
-        plans[lane] = (identifiers, classify(case, lane, identifiers, (1, 3), 64, 0))
-    case.write_tables()
-
-    def payload(lane, identifier, size):
-        head = case.payload(plans[lane][1].get(identifier), 16)
-        return head + bytes(rng.randrange(256) for _ in range(size - 16))
-
-    cycles = 39500
-    end = (cycles - 300) * WORD_SAMPLES
-    for lane, count in ((2, 2), (3, 3)):
-        timing = timings[lane]
-        time = 0.0
-        for _ in range(count):
-            identifier = rng.choice(plans[lane][0])
-            frame = case.can(lane, timing, time, identifier=identifier,
-                             data=payload(lane, identifier, 64), dlc=15, fd=True,
-                             extended=rng.random() < 0.3, extended_id=rng.randrange(1 << 18),
-                             esi=rng.random() < 0.3)
-            time = frame.end_sample + rng.randrange(3, 12) * timing.nominal_samples
-        # Edges into recessive come late through the transceivers. Each one
-        # moves on its own, which also tests the loop on random jitter.
-        bit = timing.data_samples
-        case.waves[lane].edges = [
-            (edge + rng.uniform(-CAN_RECESSIVE_EARLY, CAN_RECESSIVE_LATE) * bit if level
-             else edge, level) for edge, level in case.waves[lane].edges]
-
-    for lane, ppm in ((0, 500), (1, -500)):
-        identifiers = plans[lane][0]
-        time = rng.uniform(60, 90) * WORD_SAMPLES
-        toggle = 0
-        while True:
-            identifier = rng.choice(identifiers)
-            packets = [usb_token(rng.choice(['IN', 'OUT']), identifier & 0x7F, identifier >> 7),
-                       usb_data('DATA1' if toggle else 'DATA0', payload(lane, identifier, 1024)),
-                       usb_handshake('ACK')]
-            toggle ^= 1
-            syncs = [rng.randrange(12, 33) for _ in packets]
-            duration = sum(len(usb_line_bits(b, s)) for (b, _), s in zip(packets, syncs)) + 16
-            if time + duration * USB_BIT > end:
-                break
-            frames = case.usb_transaction(lane, packets, time, [8, 8], ppm, syncs)
-            time = frames[-1].end_sample + rng.uniform(20, 80) * USB_BIT
-
-    case.control.append((2, ARM, 1))
-    case.finish(cycles, arm_every=2000)
-    return case
-
-
 CASES_BUILT = [workload, short_fields, usb_sync, canfd_rates, record_stall, ahb,
                contention, trigger_arm, reset_sample, reset_fabric, seq_window,
-               errors, ahb_reset, loop_jitter]
+               errors]
 
 
 def main():

@@ -35,10 +35,13 @@ RESET_VALUES = {
     NCO_NOMINAL: 0x4234F7,
     NCO_DATA: 0x011A7C,
     SAMPLE_POINT: 0x8080,
-    LOOP: 0x62,
+    LOOP: 0x00,
     COMPARE_BASE: 0,
     TABLE_INDEX: 0,
 }
+
+# Loop gains that LOOP at 0 selects, by protocol
+PROTOCOL_LOOP = {1: 0xA2, 2: 0xF1}
 
 
 def lane_address(lane, offset):
@@ -500,9 +503,7 @@ class LaneModel:
         self.reset()
 
     def reset(self):
-        protocol = self.config.protocol
-        self.receiver = (UsbReceiver() if protocol == 1 else
-                         CanReceiver() if protocol == 2 else None)
+        self.new_receiver()
         self.phase = 0
         self.integral = 0
         self.data_rate = False
@@ -510,6 +511,27 @@ class LaneModel:
         self.level = None
         self.bank = None
         self.builder.reset()
+
+    def new_receiver(self):
+        protocol = self.config.protocol
+        self.receiver = (UsbReceiver() if protocol == 1 else
+                         CanReceiver() if protocol == 2 else None)
+
+    def write(self, offset, value):
+        """A write that changes MODE makes the decoder wait for an idle line."""
+        protocol = self.config.protocol
+        self.config.write(offset, value)
+        if self.config.protocol == protocol:
+            return
+        # A lane that was off has not followed the line.
+        if protocol == 0:
+            self.level = None
+        self.new_receiver()
+        self.data_rate = False
+
+    def loop_shifts(self):
+        setting = self.config.registers[LOOP] & 0xFF
+        return setting or PROTOCOL_LOOP.get(self.config.protocol, 0)
 
     def step(self):
         registers = self.config.registers
@@ -534,8 +556,8 @@ class LaneModel:
             end = sample + count
             while sample < end:
                 while changes and changes[0][0] <= sample:
-                    self.config.write(changes[0][1], changes[0][2])
-                    changes.pop(0)
+                    _, offset, value = changes.pop(0)
+                    self.write(offset, value)
                 hole = next(((a, b) for a, b in skip if b > sample and a < end), None)
                 if hole and hole[0] <= sample:
                     sample = min(hole[1], end)
@@ -570,7 +592,7 @@ class LaneModel:
         if edge and index // WORD_SAMPLES != self.corrected_word:
             self.corrected_word = index // WORD_SAMPLES
             error = signed_phase(self.phase - step // 2)
-            shifts = self.config.registers[LOOP]
+            shifts = self.loop_shifts()
             self.phase = (self.phase - (error >> (shifts & 0xF))) % PHASE_ONE
             self.integral -= error >> (shifts >> 4 & 0xF)
         self.level = level

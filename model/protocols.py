@@ -1,5 +1,6 @@
 """USB HS and CAN / CAN FD frame encoders and the slicer waveform they give."""
 
+import bisect
 import math
 from dataclasses import dataclass, field
 
@@ -457,12 +458,15 @@ class Waveform:
         self.frames.append(frame)
         return frame
 
-    def runs(self, total_samples, jitter=0.0, rng=None):
-        """Sample the waveform; return (level, count) runs covering total_samples."""
+    def runs(self, total_samples, jitter=((0.0, 0.0),), rng=None):
+        """Sample the waveform; return (level, count) runs covering total_samples.
+        jitter: (time, amount) steps, each moving the edges from its time on."""
+        starts = [start for start, _ in jitter]
         boundaries = []
         for time, level in self.edges:
-            if jitter:
-                time += rng.uniform(-jitter, jitter)
+            amount = jitter[max(0, bisect.bisect_right(starts, time) - 1)][1]
+            if amount:
+                time += rng.uniform(-amount, amount)
             boundaries.append((max(0, math.ceil(time)), level))
         runs = []
         level = self.initial
