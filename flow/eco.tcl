@@ -112,29 +112,146 @@ proc off_layer_jumpers {def_path nets layers} {
     return $jumpers
 }
 
-set jumpers [off_layer_jumpers [file join $results 5_2_route.def] $trunks $rule_layers]
-foreach jumper $jumpers {
-    lassign $jumper name layer_name x0 y0 x1 y1
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    set margin [$layer getWidth]
-    lappend blockages [odb::dbObstruction_create $block $layer \
-        [expr {min($x0, $x1) - $margin}] [expr {min($y0, $y1) - $margin}] \
-        [expr {max($x0, $x1) + $margin}] [expr {max($y0, $y1) + $margin}]]
-    lappend touched [$block findNet $name]
-    puts "eco: trunk $name runs on $layer_name from [microns $x0] [microns $y0] to [microns $x1] [microns $y1] um, routed again"
+proc block_jumpers {jumpers} {
+    set blockages {}
+    foreach jumper $jumpers {
+        lassign $jumper name layer_name x0 y0 x1 y1
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        set margin [$layer getWidth]
+        lappend blockages [odb::dbObstruction_create [ord::get_db_block] $layer \
+            [expr {min($x0, $x1) - $margin}] [expr {min($y0, $y1) - $margin}] \
+            [expr {max($x0, $x1) + $margin}] [expr {max($y0, $y1) + $margin}]]
+        puts "eco: trunk $name runs on $layer_name from [microns $x0] [microns $y0] to [microns $x1] [microns $y1] um, routed again"
+    }
+    return $blockages
 }
 
-if {[llength $touched]} {
+# Trunks go first in the reroute, so that they keep to their guides'
+# layers and other nets make way.
+proc reroute {nets {round 0}} {
     global_route -start_incremental
-    foreach net [lsort -unique $touched] {
+    foreach net [lsort -unique $nets] {
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental
+    set first [lmap net [lsort -unique $nets] {
+        expr {[$net getName] in $::trunks ? [$net getName] : [continue]}
+    }]
+    set options {}
+    if {[llength $first]} {
+        set options [list -first_nets $first]
+    }
+    detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt] \
+        -droute_end_iter 64 -droute_time_limit $::route_time_limit -or_seed [expr {$::route_seed + $round}] -verbose 1 \
+        {*}$options
+}
+
+# Nets with Metal4 or Metal5 wire near a jumper, which can make way for it
+proc neighbours {def_path jumpers reach} {
+    set boxes [lmap jumper $jumpers {
+        lassign $jumper name layer x0 y0 x1 y1
+        list [expr {min($x0, $x1) - $reach}] [expr {min($y0, $y1) - $reach}] \
+            [expr {max($x0, $x1) + $reach}] [expr {max($y0, $y1) + $reach}]
+    }]
+    set found {}
+    set file [open $def_path]
+    set in_nets 0
+    while {[gets $file line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [regexp {^NETS } $line]
+            continue
+        }
+        if {[regexp {^\s*- (\S+)} $line -> net]} continue
+        if {[regexp {^END NETS} $line]} break
+        if {![regexp {(?:ROUTED|NEW) (Metal4|Metal5) \( (\d+) (\d+) \) \( (\S+) (\S+) \)} $line -> layer x0 y0 x1 y1]} continue
+        if {$x1 eq "*"} {set x1 $x0}
+        if {$y1 eq "*"} {set y1 $y0}
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {max($x0, $x1) >= $bx0 && min($x0, $x1) <= $bx1 && max($y0, $y1) >= $by0 && min($y0, $y1) <= $by1} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    close $file
+    return [lsort -unique $found]
+}
+
+set jumpers [off_layer_jumpers [file join $results 5_2_route.def] $trunks $rule_layers]
+lappend blockages {*}[block_jumpers $jumpers]
+foreach jumper $jumpers {
+    lappend touched [$block findNet [lindex $jumper 0]]
+}
+if {[llength $touched]} {
+    reroute $touched
+}
+
+# A rerouted trunk can find another via stack on its way. Its new jumpers
+# are blocked as well, with the earlier blockages kept, for a few rounds.
+# Each round takes a new seed, since with the same one the router tends to
+# take the same way past the new blockage.
+set scratch [file join $results 5_3_eco_round.def]
+set jumped [dict create]
+foreach jumper $jumpers {
+    lassign $jumper name layer x0 y0 x1 y1
+    dict set jumped $name [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+}
+for {set round 1} {$round <= 6 && [llength $jumpers]} {incr round} {
+    write_def $scratch
+    set jumpers [off_layer_jumpers $scratch $trunks $rule_layers]
+    if {![llength $jumpers]} break
+    puts "eco: round $round"
+    lappend blockages {*}[block_jumpers $jumpers]
+    set nets {}
+    foreach jumper $jumpers {
+        lappend nets [$block findNet [lindex $jumper 0]]
+    }
+    # A trunk that jumps again crosses a band whose Metal5 windows other
+    # trunks fill. From the second round Metal2 and Metal3 are blocked over
+    # all the places where it jumped, so that it takes a window elsewhere,
+    # and the signal nets beside it on its own layers are routed again
+    # behind it, so that they can make way.
+    foreach jumper $jumpers {
+        lassign $jumper name layer x0 y0 x1 y1
+        set box [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+        if {[dict exists $jumped $name]} {
+            lassign [dict get $jumped $name] bx0 by0 bx1 by1
+            set box [list [expr {min($bx0, [lindex $box 0])}] [expr {min($by0, [lindex $box 1])}] \
+                [expr {max($bx1, [lindex $box 2])}] [expr {max($by1, [lindex $box 3])}]]
+        }
+        dict set jumped $name $box
+    }
+    if {$round > 1} {
+        foreach jumper $jumpers {
+            lassign [dict get $jumped [lindex $jumper 0]] x0 y0 x1 y1
+            set reach [dbu 2.0]
+            foreach layer_name {Metal2 Metal3} {
+                lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+                    [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+            }
+        }
+        foreach name [neighbours $scratch $jumpers [dbu 15.0]] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && $name ni $trunks} {
+                lappend nets $net
+            }
+        }
+        puts "eco: [llength [lsort -unique $nets]] nets near the jumpers routed again"
+    }
+    lappend touched {*}$nets
+    reroute $nets $round
+}
+file delete $scratch
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
+
+# Wires that the blockages pushed into their neighbours are mended by one
+# more pass over the whole routed database, with the blockages gone.
+if {[llength $blockages]} {
     detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt] \
         -droute_end_iter 64 -droute_time_limit $route_time_limit -or_seed $route_seed -verbose 1
-    foreach blockage $blockages {
-        odb::dbObstruction_destroy $blockage
-    }
 }
 
 detailed_route -check_only -output_drc [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt]

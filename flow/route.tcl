@@ -13,9 +13,12 @@ set_routing_layers -signal $signal_layers
 source [file join $flow_dir rules clock_rule.tcl]
 
 # The reserved Metal5 tracks are obstructions of the floorplan, which the
-# router keeps clear like any other.
+# router keeps clear like any other. The router's own antenna cure can move
+# a whole clock trunk to other layers, which breaks the clock rule, so the
+# first pass leaves antennas to the diodes of the round below.
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_2_route_drc.rpt] \
-    -droute_end_iter 64 -droute_time_limit $route_time_limit -or_seed $route_seed -verbose 1
+    -droute_end_iter 64 -droute_time_limit $route_time_limit -or_seed $route_seed -verbose 1 \
+    -skip_antennas
 
 # The router leaves its antenna cure out when a violation stays open, so one
 # more round of repair and routing follows if any antenna is left. The round
