@@ -38,7 +38,7 @@ OWN_CHECKS := scan-flush-lane scan-flush-top reset-x-lane reset-x-top flat-timin
 	mfg-check-lane mfg-check-top em-check-lane em-check-top outline-check-lane outline-check-top latency-report
 BAD_INPUT_CHECKS := checks-bad-scan checks-bad-reset checks-bad-timing checks-bad-mfg checks-bad-em \
 	checks-bad-outline checks-bad-latency
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
 
 .PHONY: checks checks-bad signoff
 checks: $(OWN_CHECKS)

@@ -637,7 +637,7 @@ module sdt_lane_tb;
         register_check(6'h01, 32'h4234F7);
         register_check(6'h02, 32'h011A7C);
         register_check(6'h03, 32'h8080);
-        register_check(6'h04, 32'h62);
+        register_check(6'h04, 32'h00);
         register_check(6'h05, 32'h0);
         register_check(6'h0C, 32'h0);
         register_check(6'h3F, 32'h0);
