@@ -370,6 +370,10 @@ and removal of the 0 bit that follows six 1 bits:
   one bit time after the last bit, well inside the shortest inter-packet
   gap of 8 bit times.
 
+``NCO_NOMINAL`` sets the bit period in USB mode too, and the rules above
+hold at a lower rate as well. At 265 Mb/s (7 samples a bit,
+``NCO_NOMINAL`` = 0x249249), for example, a word holds two or three bits.
+
 CAN and CAN FD (``MODE.protocol`` = 2), sampled at the sample point:
 
 * A start of frame is a dominant bit after at least 11 recessive bits.
@@ -704,6 +708,15 @@ edge after an idle line (USB) or at a start of frame (CAN) the phase is set
 as if that edge were a bit boundary halfway between two samples, and the
 integral term is cleared. At the CAN FD rate change the phase is set to the
 new sample point at the bit's sample.
+
+The pick is exact when a bit spans a power-of-two number of samples and every
+edge lies halfway between two samples. The step is then exact and each phase
+error is 0, so every bit is picked at the first sample at or after its ideal
+sample point. For example, at 906.25 kb/s (2,048 samples a bit,
+``NCO_NOMINAL`` = 0x002000) with ``SAMPLE_POINT`` bits 7:0 at 236, each bit
+of a frame without a rate switch is picked 1,888 samples after the first
+sample of that bit, and a testbench can check the frame's last-bit position
+with no tolerance.
 
 Requests that meet
 ------------------

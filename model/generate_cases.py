@@ -12,9 +12,9 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from protocols import (  # noqa: E402
-    USB, USB_RATE, WORD_SAMPLES, CanTiming, Waveform, can_frame, nco_step,
-    samples_per_bit, usb_data, usb_handshake, usb_line_bits, usb_split,
-    usb_token, usb_pid_bits, Frame, FORM_ERROR, GOOD, STUFF_ERROR,
+    SAMPLE_RATE, USB, USB_RATE, WORD_SAMPLES, CanTiming, Waveform, can_frame,
+    nco_step, samples_per_bit, usb_data, usb_handshake, usb_line_bits,
+    usb_split, usb_token, usb_pid_bits, Frame, FORM_ERROR, GOOD, STUFF_ERROR,
 )
 from lane import (  # noqa: E402
     COMPARE_BASE, COMMAND_CLEAR, COMMAND_WRITE, EventBuilder, LANE_BASE,
@@ -244,14 +244,15 @@ class Case:
         self.placed.insert(index, (sample, tol, lane, group))
 
     def usb_transaction(self, lane, packets, earliest, gaps=None, ppm=0.0,
-                        sync_bits=None, group=None, exact=None):
+                        sync_bits=None, group=None, exact=None, bit_samples=USB_BIT):
         """packets: (bits, frame); gaps: bit times before packets 1 and on.
         Sends the packets at the first start at or after earliest where their
-        ends clear every other lane; returns the frames."""
-        bit = USB_BIT / (1 + ppm * 1e-6)
+        ends clear every other lane; returns the frames. bit_samples sets
+        another bit rate, which the lane's NCO_NOMINAL must match."""
+        bit = bit_samples / (1 + ppm * 1e-6)
         gaps = gaps or [8] * (len(packets) - 1)
         syncs = sync_bits or [32] * len(packets)
-        tol = tolerance(USB_BIT, self.jitter[lane])
+        tol = tolerance(bit_samples, self.jitter[lane])
         offsets, ends = [], []
         offset = 0.0
         for i, (bits, frame) in enumerate(packets):
@@ -273,7 +274,8 @@ class Case:
             raise RuntimeError('no room for a USB transaction')
         frames = []
         for (bits, frame), offset, sync in zip(packets, offsets, syncs):
-            self.waves[lane].usb_packet(bits, frame, sync, ppm, start=start + offset)
+            self.waves[lane].usb_packet(bits, frame, sync, ppm, start=start + offset,
+                                        bit_samples=bit_samples)
             frame.tolerance = tol
             self.place(lane, frame.last_index, tol, group)
             frames.append(frame)
@@ -883,7 +885,8 @@ def jitter_section(case, plans, start):
 
 def canfd_rates():
     case = Case('canfd_rates', 4, 'CAN FD at 500 kb/s and 8 Mb/s, sample points '
-                '60 to 87.5 percent, ESI recessive, DLC 15, data-phase error')
+                '60 to 87.5 percent, ESI recessive, DLC 15, data-phase error; a '
+                'frame right after an unacknowledged one, at an exact position')
     rng = case.rng
     points = [(154, 224), (205, 205), (224, 154), (205, 179)]
     timings = [CanTiming(500e3, 8e6, n, d) for n, d in points]
@@ -915,8 +918,45 @@ def canfd_rates():
                      esi=True, error=('stuff', 4))
     frame = case.can(3, timing, frame.end_sample, identifier=0x0C1,
                      data=bytes(range(64)), dlc=15, fd=True, esi=True)
+
+    # Lane 3 again, at 906.25 kb/s, where a bit is 2,048 samples and the step
+    # exact. An FD frame that nobody acknowledges ends in 12 recessive bits,
+    # so the next frame may start right at its end of frame. The rate has
+    # switched back at the CRC delimiter, and nothing at the end of frame may
+    # hold off that start. Its edges lie halfway between samples, so its last
+    # bit is picked at an exact position.
+    exact = CanTiming(906.25e3, SAMPLE_RATE / 1536, 236, 192)
+    first = math.ceil(frame.end_sample / WORD_SAMPLES) + 100
+    case.lane_write(first, 3, NCO_NOMINAL, nco_step(exact.nominal_rate))
+    case.lane_write(first, 3, NCO_DATA, nco_step(exact.data_rate))
+    case.lane_write(first, 3, SAMPLE_POINT, exact.nominal_point | exact.data_point << 8)
+    # The CRC field ends in two recessive bits, the most its fixed stuff bits allow
+    for _ in range(1000):
+        data = bytes(rng.randrange(256) for _ in range(2))
+        bits, _, _ = can_frame(0x3A5, data, fd=True, acknowledged=False)
+        delimiter = next(i for i, b in enumerate(bits) if b.timing == 'C')
+        if bits[delimiter - 1].level and bits[delimiter - 2].level:
+            break
+    unacknowledged = dict(identifier=0x3A5, data=data, fd=True, acknowledged=False)
+    follower = dict(identifier=0x0C1, data=b'', dlc=0)
+    pick, length = can_offsets(exact, **unacknowledged)
+    follower_pick, _ = can_offsets(exact, **follower)
+    # the decoder waits for 11 recessive bits at the new rate
+    start = (first + 100) * WORD_SAMPLES + 12 * exact.nominal_samples + 0.5
+    start += (6 - (start + length + follower_pick + 0.5)) % WORD_SAMPLES
+    frame = case.can(3, exact, 0.0, exact=start + pick, **unacknowledged)
+    frame = case.can(3, exact, 0.0, exact=frame.end_sample + follower_pick, **follower)
+    frame.tolerance = 0
+    assert frame.start_sample == start + length and frame.last_index % WORD_SAMPLES == 6
     case.finish()
     return case
+
+
+def can_offsets(timing, **frame_args):
+    """Samples from the start of frame to the pick of its last bit, and to its end."""
+    bits, last, _ = can_frame(**frame_args)
+    durations = [timing.duration(b.timing) for b in bits]
+    return sum(durations[:last]) + timing.pick_offset(bits[last].timing), sum(durations)
 
 
 def record_stall():
@@ -1417,7 +1457,7 @@ def bus_reset_rounds(case, plans, timing, start):
 def seq_window():
     case = Case('seq_window', 11, 'two- and three-stage sequences whose windows '
                 'hold exactly or expire by one cycle, also across merge contention; '
-                'pattern rewrite in traffic')
+                'pattern rewrite in traffic; USB at 7 samples a bit')
     rng = case.rng
     ids = {'A': 0x0A | 1 << 7, 'B': 0x0B | 1 << 7, 'C': 0x0C | 1 << 7}
     classes = {'A': 1, 'B': 2, 'C': 3}
@@ -1522,6 +1562,19 @@ def seq_window():
     together('B', 9100, last, 'late_b2')     # 100: trigger
     stage_event('A', 3, 9600)
     together('B', 9701, last, 'late_b3')     # 101: ignored
+
+    # Lane 2 at 7 samples a bit, where most words hold two picked bits and
+    # the framer's slots above them stay empty
+    slow = 7.0
+    first = math.ceil(case.waves[2].time / WORD_SAMPLES) + 50
+    case.lane_write(first, 2, NCO_NOMINAL, nco_step(SAMPLE_RATE / slow))
+    time = (first + 100) * WORD_SAMPLES
+    identifier = 0x2D | 4 << 7
+    for data in (b'', b'\xFF\xFF\x3F', bytes(rng.randrange(256) for _ in range(12))):
+        packets = [usb_token('OUT', identifier & 0x7F, identifier >> 7),
+                   usb_data('DATA0', data), usb_handshake('ACK')]
+        frames = case.usb_transaction(2, packets, time, [8, 8], bit_samples=slow)
+        time = frames[-1].end_sample + 40 * slow
     case.control.append((5, ARM, 1))
     case.finish(arm_every=150)
     return case

@@ -208,9 +208,11 @@ class CanBit:
 
 
 def can_frame(identifier, data=b'', dlc=None, fd=False, brs=True, esi=False,
-              extended=False, extended_id=0, remote=False, error=None):
+              extended=False, extended_id=0, remote=False, error=None,
+              acknowledged=True):
     """Return the list of CanBit from SOF to the last bit, the index of the
-    last bit, and the Frame truth. The error is None or a tuple:
+    last bit, and the Frame truth. Without acknowledged the ACK slot stays
+    recessive. The error is None or a tuple:
     ('stuff', n): the n-th dynamic stuff bit is sent inverted;
     ('crc', bit): CRC bit flipped; ('crc_delimiter',), ('ack_delimiter',),
     ('eof', n): dominant at that bit; ('fd_reserved',): recessive res bit."""
@@ -289,7 +291,7 @@ def can_frame(identifier, data=b'', dlc=None, fd=False, brs=True, esi=False,
     crc_end = len(line) - 1
     crc_last = max(i for i, s in enumerate(source) if s != -1)
 
-    tail = [1, 0, 1] + [1] * 7
+    tail = [1, 0 if acknowledged else 1, 1] + [1] * 7
     if kind == 'crc_delimiter':
         tail[0] = 0
     if kind == 'ack_delimiter':
@@ -415,9 +417,9 @@ class Waveform:
         self.time = max(self.time, time)
 
     def usb_packet(self, payload, frame, sync_bits=32, ppm=0.0, start=None,
-                   last_at=None):
+                   last_at=None, bit_samples=None):
         """Send one packet; last_at puts the last bit's centre at that time."""
-        bit = samples_per_bit(USB_RATE) / (1 + ppm * 1e-6)
+        bit = (bit_samples or samples_per_bit(USB_RATE)) / (1 + ppm * 1e-6)
         line = usb_line_bits(payload, sync_bits)
         if last_at is not None:
             start = last_at - (len(line) - 0.5) * bit
