@@ -44,6 +44,10 @@ step lane-placement make ci-layout LAYOUT_THREADS=4
 step lane-floorplan-check make ci-layout-check
 step lane-equivalence make eqcheck-lane-placed
 
+# Mutant survivors that no port shows, proved equal to the design in
+# functional mode
+step mutant-proofs make eqcheck-mutants
+
 # Constraints and taps before routing, at both levels
 step early-lane signoff run signoff/sdt_lane.toml -j "$jobs" --early build/lane/3_place.def --out build/signoff/ci/sdt_lane.early
 step early-top signoff run signoff/sdt_top.toml -j "$jobs" --early build/synth/sdt_top/synth.v --out build/signoff/ci/sdt_top.early
