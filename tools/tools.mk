@@ -125,6 +125,47 @@ $(EQCHECK_DIR)/sdt_lane/placed/passed: $(LANE_PLACED_NETLIST) tools/eqcheck_job.
 .PHONY: eqcheck-lane-placed
 eqcheck-lane-placed: $(EQCHECK_DIR)/sdt_lane/placed/passed
 
+# Survivors of the mutant check that no port shows are proved instead. The
+# top is copied with one change in one instance, whose lane gets modules of
+# its own while the other lanes stay boxes. That copy is synthesized and
+# proved equal to its own reference, and then, with the inputs $(4) held, to
+# the design's. $(1) instance path, $(2) text of its module, $(3) the change.
+MUTANT_LIBS := --lib $(STDCELL_SLOW) $(foreach lib,$(call sram_slow,$(LANE_MACROS) $(TOP_MACROS)),--lib $(lib))
+
+define mutant_equivalence
+	@rm -rf $(@D) && mkdir -p $(@D)/copy/in $(@D)/design/in
+	$(PYTHON) checks/mutant_copy.py --top sdt_top --path $(1) --old "$(2)" --new "$(3)" \
+		--golden $(@D)/rtl --mutant $(@D)/mutant $(TOP_FILES)
+	gatesyn ref --top sdt_top $(MUTANT_LIBS) --blackbox sdt_lane --findings $(@D)/design/in/ref.findings \
+		-o $(@D)/design/in/ref.v $(@D)/rtl/*.sv > $(@D)/design/ref.log 2>&1 || { cat $(@D)/design/ref.log; exit 1; }
+	gatesyn ref --top sdt_top $(MUTANT_LIBS) --blackbox sdt_lane --findings $(@D)/copy/in/ref.findings \
+		-o $(@D)/copy/in/ref.v $(@D)/mutant/*.sv > $(@D)/copy/ref.log 2>&1 || { cat $(@D)/copy/ref.log; exit 1; }
+	SYNTH_TOP=sdt_top SYNTH_FILES="$$(ls $(@D)/mutant/*.sv)" SYNTH_SDC=constraints/sdt_top.sdc SYNTH_OUT=$(@D)/synth \
+	SYNTH_BLACKBOX=sdt_lane SYNTH_RESETS="rst_sample_n rst_fabric_n" SYNTH_THREADS=$(SYNTH_THREADS) \
+	gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@! grep '\[SDC-' $(@D)/synth.log || { echo "the constraints were not read cleanly"; exit 1; }
+	for job in copy design; do cp $(@D)/synth/synth.v $(@D)/$$job/in/ && cp -r $(@D)/synth/stages $(@D)/$$job/in/ || exit 1; done
+	$(PYTHON) tools/eqcheck_job.py --top sdt_top --clock clk_sample --clock clk_fabric $(MUTANT_LIBS) \
+		--findings $(@D)/copy/in/ref.findings --threads $(SYNTH_THREADS) --control-rule off > $(@D)/copy/job.yaml
+	$(PYTHON) tools/eqcheck_job.py --top sdt_top --clock clk_sample --clock clk_fabric $(MUTANT_LIBS) \
+		--findings $(@D)/design/in/ref.findings --threads $(SYNTH_THREADS) --control-rule off $(4) > $(@D)/design/job.yaml
+	for job in copy design; do \
+		( cd $$(realpath $(@D)/$$job) && eqcheck --config job.yaml > run.log 2>&1 ); status=$$?; \
+		echo "$$job: $$(tail -1 $(@D)/$$job/run.log)"; test $$status -eq 0 || exit $$status; \
+	done
+	@touch $@
+endef
+
+# test_mode stuck at 0 in lane 0's reset bypass. The bypass is off in
+# functional mode, and in test mode the top's own synchronizer bypass holds
+# the lane's reset input high, so the lane's reset stage is high one clock
+# after test_mode rises.
+$(EQCHECK_DIR)/mutants/lane0_bypass/passed: $(TOP_FILES) checks/mutant_copy.py tools/eqcheck_job.py tools/synth.tcl
+	$(call mutant_equivalence,u_lane0.u_reset,reset_stage | test_mode,reset_stage | 1'b0,--constant test_mode=0)
+
+.PHONY: eqcheck-mutants
+eqcheck-mutants: $(EQCHECK_DIR)/mutants/lane0_bypass/passed
+
 # Gate-level simulation: the netlist runs from x on the kit's cell models,
 # timing off. $(1) file list, $(2) testbench.
 SIM = poppy sim
