@@ -22,6 +22,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include checks/checks.mk
 
 synth-lane: $(LANE_NETLIST)
@@ -37,7 +38,7 @@ ci:
 OWN_CHECKS := scan-flush-lane scan-flush-top reset-x-lane reset-x-top flat-timing \
 	mfg-check-lane mfg-check-top em-check-lane em-check-top outline-check-lane outline-check-top latency-report
 BAD_INPUT_CHECKS := checks-bad-scan checks-bad-reset checks-bad-timing checks-bad-mfg checks-bad-em \
-	checks-bad-outline checks-bad-latency
+	checks-bad-outline checks-bad-latency checks-bad-handoff-sdc
 SIGNOFF_JOBS ?= 12
 
 .PHONY: checks checks-bad signoff

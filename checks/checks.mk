@@ -278,3 +278,55 @@ checks-bad-latency:
 	grep '^sdt_top *trigger_latency_cycles *33 .* MISS ' $(BAD_LATENCY_DIR)/late.rpt
 	! $(PYTHON) checks/latency.py --logs $(BAD_LATENCY_DIR)/silent --report $(BAD_LATENCY_DIR)/silent.rpt > $(BAD_LATENCY_DIR)/silent.log 2>&1
 	grep '^sdt_lane *lane_latency_cycles .* MISS *not printed' $(BAD_LATENCY_DIR)/silent.rpt
+
+# Hand-off SDC against the project's constraints. Each level, mode and
+# corner is timed on sign-off's SPEF twice, with constraints/*.sdc and with
+# the hand-off SDC, in sessions of their own. Both must give sign-off's worst
+# setup and hold slack within 1 ps and hold the same constraints as read.
+
+HANDOFF_CHECK_DIR := $(CHECKS_DIR)/handoff_sdc
+BAD_HANDOFF_DIR := $(CHECKS_DIR)/bad/handoff_sdc
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+	$(HANDOFF_DIR)/$(level)/sdc/$(level)_$(mode)_$(corner).sdc)))
+
+# One session: $(1) level, $(2) mode, $(3) corner, $(4) project or handoff,
+# $(5) SDC, $(6) results folder
+handoff_sdc_session = $(LEVEL_ENV_$(1)) THREADS=$(HANDOFF_THREADS) DESIGN=$(1) MODE=$(2) CORNER=$(3) KIND=$(4) \
+	CHECK_SDC=$(5) NETLIST=$(LEVEL_DIR_$(1))/final.v SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(3).spef \
+	RESULT=$(6)/$(1)_$(2)_$(3)_$(4).txt $(HANDOFF_STA) checks/handoff_sdc.tcl > $(6)/$(1)_$(2)_$(3)_$(4).log 2>&1
+
+handoff_sdc_compare = $(PYTHON) checks/handoff_sdc.py --results $(1) --signoff $(SIGNOFF_DIR) --levels $(2) \
+	--modes $(3) --corners $(4) --report $(1)/report.txt
+
+.PHONY: handoff-sdc-check checks-bad-handoff-sdc
+
+handoff-sdc-check: $(HANDOFF_SDCS)
+	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+	    $(call handoff_sdc_session,$(level),$(mode),$(corner),project,constraints/$(level).sdc,$(HANDOFF_CHECK_DIR)) || status=1; \
+	    $(call handoff_sdc_session,$(level),$(mode),$(corner),handoff,$(HANDOFF_DIR)/$(level)/sdc/$(level)_$(mode)_$(corner).sdc,$(HANDOFF_CHECK_DIR)) \
+	        || status=1;))) \
+	$(call handoff_sdc_compare,$(HANDOFF_CHECK_DIR),$(HANDOFF_LEVELS),$(HANDOFF_MODES),$(CORNERS)) || status=1; \
+	grep -h '^FAIL' $(HANDOFF_CHECK_DIR)/*.log; \
+	exit $$status
+
+# The check on two copies of the lane's hand-off SDC for func at the slow
+# corner: one with 50 ps more setup uncertainty, which moves the worst setup
+# slack, and one with 0.1 ns more input delay on the north edge, which
+# moves no worst slack and shows only in the constraints as read.
+BAD_HANDOFF_SDC := $(HANDOFF_DIR)/sdt_lane/sdc/sdt_lane_func_slow_1p08V_125C.sdc
+
+checks-bad-handoff-sdc: $(BAD_HANDOFF_SDC)
+	rm -rf $(BAD_HANDOFF_DIR) && mkdir -p $(BAD_HANDOFF_DIR)/uncertainty $(BAD_HANDOFF_DIR)/port_delay
+	sed 's/^set_clock_uncertainty -setup 0.259 /set_clock_uncertainty -setup 0.309 /' $(BAD_HANDOFF_SDC) \
+	    > $(BAD_HANDOFF_DIR)/uncertainty/altered.sdc
+	sed '0,/ -max 4.31 / s// -max 4.41 /' $(BAD_HANDOFF_SDC) > $(BAD_HANDOFF_DIR)/port_delay/altered.sdc
+	for case in uncertainty port_delay; do \
+	    ! cmp -s $(BAD_HANDOFF_SDC) $(BAD_HANDOFF_DIR)/$$case/altered.sdc || { echo "$$case: the copy is not altered"; exit 1; }; \
+	    $(call handoff_sdc_session,sdt_lane,func,slow_1p08V_125C,project,constraints/sdt_lane.sdc,$(BAD_HANDOFF_DIR)/$$case) || exit 1; \
+	    $(call handoff_sdc_session,sdt_lane,func,slow_1p08V_125C,handoff,$(BAD_HANDOFF_DIR)/$$case/altered.sdc,$(BAD_HANDOFF_DIR)/$$case) || exit 1; \
+	    ! $(call handoff_sdc_compare,$(BAD_HANDOFF_DIR)/$$case,sdt_lane,func,slow_1p08V_125C) > $(BAD_HANDOFF_DIR)/$$case/check.log 2>&1 || exit 1; \
+	done
+	grep -E '^sdt_lane +func +slow_1p08V_125C .* MISS .*setup differs by -50\.0 ps' $(BAD_HANDOFF_DIR)/uncertainty/report.txt
+	grep -E '^sdt_lane +func +slow_1p08V_125C .* differ +MISS +the constraints as read differ$$' $(BAD_HANDOFF_DIR)/port_delay/report.txt

@@ -18,6 +18,8 @@ TOP_DIR := build/top
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LANE_SPEFS := $(foreach corner,$(CORNERS),$(LANE_DIR)/final_$(corner).spef)
 TOP_SPEFS := $(foreach corner,$(CORNERS),$(TOP_DIR)/final_$(corner).spef)
+LANE_LIBS := $(foreach corner,$(CORNERS),$(LANE_DIR)/sdt_lane_$(corner).lib)
+TOP_LIBS := $(foreach corner,$(CORNERS),$(TOP_DIR)/sdt_top_$(corner).lib)
 
 sram = $(SRAM_DIR)/$(1)/RM_IHPSG13_1P_$(2)_c2_bm_bist$(3)
 
@@ -43,12 +45,12 @@ TOP_ENV = LEVEL=top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
 
 # The stages after placement depend on their own scripts alone, so that an
 # edit there does not start the floorplan again.
-LATE_SCRIPTS := flow/cts.tcl flow/global_route.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl flow/spef.tcl flow/lane/abstract.tcl flow/picture.tcl
+LATE_SCRIPTS := flow/cts.tcl flow/global_route.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl flow/spef.tcl flow/abstract.tcl flow/picture.tcl
 LANE_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/lane/*.tcl))
 TOP_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl flow/rules/*.tcl flow/scan/*.tcl flow/top/*.tcl))
 
 .PHONY: floorplan-lane place-lane cts-lane global-route-lane route-lane finish-lane abstract-lane spef-lane
-.PHONY: floorplan-top place-top cts-top global-route-top route-top finish-top spef-top layout-check ci-layout ci-layout-check
+.PHONY: floorplan-top place-top cts-top global-route-top route-top finish-top abstract-top spef-top layout-check ci-layout ci-layout-check
 
 floorplan-lane: $(LANE_DIR)/2_grid.odb
 place-lane: $(LANE_DIR)/3_place.odb $(LANE_DIR)/sdt_lane.png
@@ -64,6 +66,7 @@ cts-top: $(TOP_DIR)/4_cts.odb
 global-route-top: $(TOP_DIR)/5_1_global_route.odb
 route-top: $(TOP_DIR)/5_2_route.odb
 finish-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+abstract-top: $(TOP_DIR)/sdt_top.lef
 spef-top: $(TOP_SPEFS)
 
 # Lane partition
@@ -113,10 +116,23 @@ $(LANE_SPEFS) &: $(call stamp,$(LANE_DIR)/final.odb flow/spef.tcl)
 $(TOP_SPEFS) &: $(call stamp,$(TOP_DIR)/final.odb flow/spef.tcl)
 	$(TOP_ENV) $(PNR) flow/spef.tcl > $(TOP_DIR)/logs/7_spef.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/7_spef.log; exit 1; }
 
-$(LANE_DIR)/sdt_lane.lef: $(call stamp,$(LANE_DIR)/final.odb $(LANE_SPEFS) flow/lane/abstract.tcl)
+# Views of each level for its parent: abstract LEF and one Liberty view a
+# corner, each corner in a session of its own
+$(LANE_DIR)/sdt_lane.lef: $(call stamp,$(LANE_DIR)/final.odb $(LANE_SPEFS) flow/abstract.tcl)
 	for corner in $(CORNERS); do \
-	    $(LANE_ENV) CORNER=$$corner $(PNR) flow/lane/abstract.tcl > $(LANE_DIR)/logs/8_abstract_$$corner.log 2>&1 || exit 1; \
+	    $(LANE_ENV) CORNER=$$corner $(PNR) flow/abstract.tcl > $(LANE_DIR)/logs/8_abstract_$$corner.log 2>&1 || exit 1; \
 	done
+
+$(LANE_LIBS): $(LANE_DIR)/sdt_lane.lef
+
+# The top's views for the chip are read on the lanes' own views.
+$(TOP_DIR)/sdt_top.lef: $(call stamp,$(TOP_DIR)/final.odb $(TOP_SPEFS) $(LANE_LIBS) flow/abstract.tcl)
+	for corner in $(CORNERS); do \
+	    $(TOP_ENV) CORNER=$$corner $(PNR) flow/abstract.tcl > $(TOP_DIR)/logs/8_abstract_$$corner.log 2>&1 || \
+	        { tail -n 20 $(TOP_DIR)/logs/8_abstract_$$corner.log; exit 1; }; \
+	done
+
+$(TOP_LIBS): $(TOP_DIR)/sdt_top.lef
 
 $(LANE_DIR)/sdt_lane.png: $(call stamp,$(LANE_DIR)/3_place.odb)
 	$(LANE_ENV) PICTURE_DEF=$(LANE_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \

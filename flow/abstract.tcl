@@ -1,13 +1,13 @@
-# Lane partition views for the top: abstract LEF and one Liberty view a corner
+# Views of a level for its parent: abstract LEF and one Liberty view a corner
 
 # Each corner's timing view is written in a session of its own, since with
 # several corners loaded the fast view takes the slow clock-to-output. The
 # constraints are read without set_driving_cell, which would add the port
 # buffer's delay to every arc of the clock pin. The parasitics are the
-# corner's own SPEF, as sign-off times the lane, so that the top sees the
-# boundary as the flat hierarchy does.
-source [file join [file dirname [info script]] .. common.tcl]
-source [file join $flow_dir lane settings.tcl]
+# corner's own SPEF, as sign-off times the level, so that the parent sees
+# the boundary as the flat hierarchy does.
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir $::env(LEVEL) settings.tcl]
 set corner $::env(CORNER)
 read_kit $corner
 read_db $results/final.odb
