@@ -4,8 +4,10 @@
 SYNTH_THREADS ?= 4
 PYTHON ?= python3
 
-# The router runs one Tcl script and exits. LAYOUT_THREADS is set by the flow.
-PNR = laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+# The router runs one Tcl script and exits. LAYOUT_THREADS is set by the
+# flow; pnr_threads takes another count for steps that route nothing.
+pnr_threads = laypnr -no_init -no_splash -exit -threads $(1)
+PNR = $(call pnr_threads,$(LAYOUT_THREADS))
 
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_SLOW := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
