@@ -119,10 +119,20 @@ Lane input
 
 ``laneN_ready`` is high in every cycle in which the sample domain is out of
 reset, so a lane takes one word per cycle and never stalls. A word is taken
-in a cycle with both ``laneN_valid`` and ``laneN_ready`` high. A cycle with
-``laneN_valid`` low carries no samples: the lane's bit clock does not advance
-and the cycle is not counted as a sample time. Frames are timed by cycles, so
-a gap inside a frame delays its events by the gap.
+in a cycle with both ``laneN_valid`` and ``laneN_ready`` high.
+
+A cycle with ``laneN_valid`` low carries no samples, whatever ``laneN_data``
+holds. The lane joins the words it takes into one stream, so the first sample
+after a gap follows the last sample before it. The bit clock does not advance
+in the gap, a level change across the gap is a transition in the first word
+after it, and the wait for an idle line counts only the words taken. A frame
+with gaps inside it, of any length, is therefore decoded as it would be
+without them and gives the same event. Frames are timed by cycles, so ``T``
+is the cycle of the word that holds the last bit, and the event and any
+trigger come later by the length of the gaps. For example, a USB packet whose
+last bit would be presented in cycle 1000 ends with ``T`` = 1003 if
+``laneN_valid`` is low for three cycles in the middle of the packet, and its
+lane event follows in cycle 1021.
 
 Trigger output
 ~~~~~~~~~~~~~~
@@ -686,9 +696,10 @@ cross to the lane over its register bus.
 Qualifier row ``r`` holds the class of identifier ``8r + j`` in bits
 ``4j+3:4j``. Pattern ``n`` is stored as value row ``2n`` and mask row
 ``2n+1`` of the pattern table. Table contents are not reset; software writes
-them, or clears them with ``TABLE_COMMAND`` bit 2 (256 cycles). The register
-access that starts a command is acknowledged when the command has
-completed, so a following access never overlaps it.
+them, or clears them with ``TABLE_COMMAND`` bit 2 (256 cycles on a quiet
+lane, longer in traffic, see Requests that meet). The register access that
+starts a command is acknowledged when the command has completed, so a
+following access never overlaps it.
 
 Digital PLL
 ~~~~~~~~~~~
@@ -741,6 +752,10 @@ Requests that meet
    * - waiting time marker and a record when the full queue gets room
      - the marker is written; the record finds the queue full and is
        dropped and counted
+   * - bank loads during a table clear
+     - bank loads first, and each adds up to 16 cycles to the clear's 256, so
+       under USB polling with an IN token every 21 cycles a clear takes
+       about 1,030 cycles; it is acknowledged when both tables are clear
    * - events of several lanes in one cycle
      - released one per cycle, earliest ``T``, then position, then lane
    * - trigger request and arm or holdoff

@@ -17,10 +17,10 @@ from protocols import (  # noqa: E402
     usb_split, usb_token, usb_pid_bits, Frame, FORM_ERROR, GOOD, STUFF_ERROR,
 )
 from lane import (  # noqa: E402
-    COMPARE_BASE, COMMAND_CLEAR, COMMAND_WRITE, EventBuilder, LANE_BASE,
-    LOOKUP_AFTER, LOOKUP_BEFORE, LOOP, LaneConfig, MODE, NCO_DATA, NCO_NOMINAL,
-    SAMPLE_POINT, TABLE_COMMAND, TABLE_DATA, TABLE_INDEX, lane_address,
-    table_access, write_windows,
+    CLEAR_CYCLES, COMMAND_CYCLES, COMPARE_BASE, COMMAND_CLEAR, COMMAND_WRITE,
+    EventBuilder, LANE_BASE, LOOKUP_AFTER, LOOKUP_BEFORE, LOOP, LaneConfig, MODE,
+    NCO_DATA, NCO_NOMINAL, SAMPLE_POINT, TABLE_COMMAND, TABLE_DATA, TABLE_INDEX,
+    WRITE_CYCLES, lane_address, table_access, write_windows,
 )
 from top import (  # noqa: E402
     CONTROL, DECISION, Event, FABRIC_STATUS, RECORD_FILTER, READY_HIGH, READY_LOW,
@@ -50,6 +50,7 @@ RESET_FABRIC = 0x02
 READY = 0x03
 ARM = 0x04
 HOLDOFF = 0x05
+VALID = 0x06
 TABLE_FABRIC_RESET = 0x07
 OPEN_ACCESS_RESET = 0x08
 FIRST_WRITE_RESET = 0x09
@@ -85,6 +86,8 @@ class Case:
         self.quiet = []
         self.resets = []
         self.ready_changes = []
+        self.gaps = [[] for _ in range(4)]
+        self.gap_rng = random.Random(seed + 1000)
         self.cycles = 0
 
     # configuration
@@ -386,6 +389,41 @@ class Case:
             frame = self.can(lane, timing, time, **args)
             time = frame.end_sample + rng.randrange(*gap) * timing.nominal_samples
 
+    # laneN_valid gaps
+
+    def valid_gap(self, lane, sample, cycles):
+        """Hold laneN_valid low for some cycles ahead of the word that starts
+        at a sample of the lane's own stream, which counts taken words only.
+        The words presented in the gap carry random samples."""
+        assert sample % WORD_SAMPLES == 0 and cycles > 0
+        assert not self.gaps[lane] or sample > self.gaps[lane][-1][0]
+        earlier = WORD_SAMPLES * sum(c for s, c in self.gaps[lane] if s < sample)
+        first = (sample + earlier) // WORD_SAMPLES
+        self.gaps[lane].append((sample, cycles))
+        self.control.append((first, VALID, lane << 8))
+        self.control.append((first + cycles, VALID, lane << 8 | 1))
+
+    def stream_sample(self, lane, sample):
+        """Sample index on the lane's port of a sample of its own stream."""
+        return sample + WORD_SAMPLES * sum(c for s, c in self.gaps[lane] if s <= sample)
+
+    def fill_gaps(self, lane, runs):
+        if not self.gaps[lane]:
+            return runs
+        samples = []
+        for level, count in runs:
+            samples.extend([level] * count)
+        for sample, cycles in sorted(self.gaps[lane], reverse=True):
+            filler = [self.gap_rng.randrange(2) for _ in range(WORD_SAMPLES * cycles)]
+            samples[sample:sample] = filler
+        filled = []
+        for level in samples:
+            if filled and filled[-1][0] == level:
+                filled[-1][1] += 1
+            else:
+                filled.append([level, 1])
+        return [tuple(run) for run in filled]
+
     # output
 
     def events(self):
@@ -398,22 +436,24 @@ class Case:
             early = usb_too_early(frames)
             resets = sorted(cycle * WORD_SAMPLES for cycle in self.resets)
             for frame in frames:
-                while resets and resets[0] <= frame.last_sample:
+                last_sample = self.stream_sample(lane, frame.last_sample)
+                while resets and resets[0] <= last_sample:
                     resets.pop(0)
                     builder.reset()
                     lookup = None
                 if frame.extras.get('skip') or id(frame) in early:
                     continue
-                index = frame.last_index
-                span = (frame.start_sample / WORD_SAMPLES - LOOKUP_BEFORE,
-                        frame.last_sample / WORD_SAMPLES + LOOKUP_AFTER)
+                index = self.stream_sample(lane, frame.last_index)
+                start_sample = self.stream_sample(lane, frame.start_sample)
+                span = (start_sample / WORD_SAMPLES - LOOKUP_BEFORE,
+                        last_sample / WORD_SAMPLES + LOOKUP_AFTER)
                 if frame.protocol != USB:
                     # the base identifier is complete 12 to 14 bits after SOF
-                    start = frame.start_sample / WORD_SAMPLES
+                    start = start_sample / WORD_SAMPLES
                     lookup = (start, start + 16 * frame.bit_samples / WORD_SAMPLES
                               + LOOKUP_AFTER)
                 elif frame.usb_kind == 'token' and frame.identifier_complete:
-                    last = frame.last_sample / WORD_SAMPLES
+                    last = last_sample / WORD_SAMPLES
                     lookup = (last - LOOKUP_BEFORE, last + LOOKUP_AFTER)
                 configs = self.configs_around(lane, span, lookup or span)
                 saved = (builder.last_identifier, builder.last_class)
@@ -458,7 +498,8 @@ class Case:
         self.later_writes()
         events = self.events()
         last = max((e.cycle for e in events), default=0)
-        stimulus = max(math.ceil(w.time / WORD_SAMPLES) for w in self.waves)
+        stimulus = max(math.ceil(self.stream_sample(lane, wave.time) / WORD_SAMPLES)
+                       for lane, wave in enumerate(self.waves))
         self.cycles = end_cycle or max(last + 200, stimulus + 64)
         self.control.append((self.cycles, END, 0))
 
@@ -480,8 +521,10 @@ class Case:
         title = f'{HEADER} (case {self.name}: {self.purpose})'
         total = self.cycles * WORD_SAMPLES
         for lane in range(4):
+            held = WORD_SAMPLES * sum(cycles for _, cycles in self.gaps[lane])
             steps = self.jitter_steps[lane] or [(0.0, 0.0)]
-            runs = self.waves[lane].runs(total, steps, self.rng)
+            runs = self.waves[lane].runs(total - held, steps, self.rng)
+            runs = self.fill_gaps(lane, runs)
             lines = [title]
             for level, count in runs:
                 while count:
@@ -688,6 +731,16 @@ def short_fields():
         if p:
             case.set_pattern(0, 5, p, 0xFEDCBA9876543210 ^ p << 56, (1 << 64) - 1)
     case.set_pattern(0, 5, 0, 0, 0)
+    # Single-bit masks for a zero-length field, where every compared byte
+    # lies past the end. Pattern p of class 8 + c keeps bit (3c + 2p + 2) % 8
+    # of byte (p + c) % 8, so each pattern tries every byte and every bit
+    # position once.
+    past_ids = [0x48 + c | 6 << 7 for c in range(8)]
+    for c, identifier in enumerate(past_ids):
+        case.set_class(0, identifier, 8 + c)
+        for p in range(8):
+            bit = 8 * ((p + c) % 8) + (3 * c + 2 * p + 2) % 8
+            case.set_pattern(0, 8 + c, p, 0, 1 << bit)
     can_ids = [0x123, 0x2A4, 0x0F0]
     for lane in (1, 2, 3):
         case.set_class(lane, can_ids[0], 1)
@@ -759,15 +812,29 @@ def short_fields():
             frames = case.usb_transaction(0, packets, time, [8] * (len(packets) - 1),
                                           sync_bits=syncs)
             time = frames[-1].end_sample + rng.randrange(20, 60) * USB_BIT
+
+    # A data field of 16 zero bytes leaves 0 in every compared byte, and the
+    # packets after it keep it there, since tokens and zero-length fields
+    # write only bytes 0 and 1, here the field's own CRC of zeros. Each class
+    # of single-bit masks then sees a zero-length field and must report no
+    # hit, although every masked bit would be equal.
+    time = case.waves[0].time + 40 * USB_BIT
+    packets = [token('OUT', usb_ids[2]), usb_data('DATA0', bytes(16)), usb_handshake('ACK')]
+    frames = case.usb_transaction(0, packets, time, [8, 8])
+    for identifier in past_ids:
+        time = frames[-1].end_sample + 40 * USB_BIT
+        packets = [token('IN', identifier), usb_data('DATA1', b''), usb_handshake('ACK')]
+        frames = case.usb_transaction(0, packets, time, [8, 8])
     case.finish()
     return case
 
 
 def usb_sync():
     case = Case('usb_sync', 3, 'LOOP at its reset value, USB HS with 12-bit SYNC, '
-                'random start phase, 500 ppm and edges moved by up to one sample, '
-                'then 1,024-byte USB packets and 64-byte CAN FD frames with edge '
-                'jitter at the limit of the specification')
+                'random start phase, 500 ppm, edges moved by up to one sample and '
+                'laneN_valid low inside packets, then 1,024-byte USB packets and '
+                '64-byte CAN FD frames with edge jitter at the limit of the '
+                'specification')
     rng = case.rng
     case.write(0, CONTROL, 1)
     case.write(0, RECORD_FILTER, 0xFFFF00FF)
@@ -803,7 +870,25 @@ def usb_sync():
             # random phase of the next packet against the sample clock
             time = frames[-1].end_sample + rng.uniform(10, 80) * USB_BIT
 
-    start = 8200
+    # Lane 3 alone: laneN_valid drops inside each packet, in the SYNC, at a
+    # word that starts with a transition, for a long stretch of a data field
+    # and just ahead of the last bit. Lane 3 is sampled last and the choices
+    # come from a generator of their own, so the traffic above stays as it was.
+    identifiers, references = plans[3]
+    choice = random.Random(33)
+    time = max(wave.time for wave in case.waves) + 40 * WORD_SAMPLES
+    for size in (0, 2, 16, 64, 300):
+        identifier = choice.choice(identifiers)
+        reference = references.get(identifier, bytes(size))
+        data = reference[:size].ljust(size, bytes([choice.randrange(256)]))
+        packets = [usb_token(choice.choice(['IN', 'OUT']), identifier & 0x7F, identifier >> 7),
+                   usb_data('DATA1', data), usb_handshake('ACK')]
+        frames = case.usb_transaction(3, packets, time, [8, 8], offsets[3], [32, 12, 20])
+        for sample, cycles in gaps_inside(case.waves[3], frames, choice):
+            case.valid_gap(3, sample, cycles)
+        time = frames[-1].end_sample + choice.uniform(20, 60) * USB_BIT
+
+    start = max(8200, math.ceil(max(wave.time for wave in case.waves) / WORD_SAMPLES) + 200)
     assert all(wave.time <= (start - 200) * WORD_SAMPLES for wave in case.waves)
     case.finish(jitter_section(case, plans, start), arm_every=2000, arm_from=start)
     return case
@@ -883,10 +968,36 @@ def jitter_section(case, plans, start):
     return first + cycles
 
 
+def gaps_inside(wave, frames, choice):
+    """Gaps of laneN_valid inside the packets of one transaction, as (first
+    sample of the word after the gap, cycles), in order."""
+    def word(sample):
+        return math.ceil(sample / WORD_SAMPLES) * WORD_SAMPLES
+
+    gaps = {}
+    for frame in frames:
+        first = frame.start_sample
+        last = frame.last_index // WORD_SAMPLES * WORD_SAMPLES
+        gaps[word(first + 5 * USB_BIT)] = choice.randrange(1, 4)
+        gaps[last] = choice.randrange(1, 4)
+        # An edge that lands on a word boundary, jitter included, so the
+        # level changes across the gap
+        for time, _ in wave.edges:
+            boundary = word(time)
+            if first + 20 * USB_BIT < time < frame.last_sample - 12 * USB_BIT \
+                    and boundary - 0.7 < time <= boundary - 0.3:
+                gaps[boundary] = 2
+                break
+        if frame.last_sample - first > 200 * USB_BIT:
+            gaps[word((first + frame.last_sample) / 2)] = 40
+    return sorted(gaps.items())
+
+
 def canfd_rates():
     case = Case('canfd_rates', 4, 'CAN FD at 500 kb/s and 8 Mb/s, sample points '
-                '60 to 87.5 percent, ESI recessive, DLC 15, data-phase error; a '
-                'frame right after an unacknowledged one, at an exact position')
+                '60 to 87.5 percent, ESI recessive, DLC 15, data-phase error, '
+                'laneN_valid low inside a frame; a frame right after an '
+                'unacknowledged one, at an exact position')
     rng = case.rng
     points = [(154, 224), (205, 205), (224, 154), (205, 179)]
     timings = [CanTiming(500e3, 8e6, n, d) for n, d in points]
@@ -948,6 +1059,32 @@ def canfd_rates():
     frame = case.can(3, exact, 0.0, exact=frame.end_sample + follower_pick, **follower)
     frame.tolerance = 0
     assert frame.start_sample == start + length and frame.last_index % WORD_SAMPLES == 6
+
+    # Lane 1: laneN_valid drops inside an FD frame, in the arbitration field,
+    # while the rate switch at BRS is worked out, for 40 cycles (almost three
+    # data bits) in the data field, after the CRC delimiter and just ahead of
+    # the last bit
+    timing = timings[1]
+    choice = random.Random(44)
+    args = dict(identifier=0x0C1, data=bytes(choice.randrange(256) for _ in range(12)),
+                dlc=9, fd=True)
+    frame = case.can(1, timing, case.waves[1].time, **args)
+    bits, _, _ = can_frame(**args)
+    durations = [timing.duration(b.timing) for b in bits]
+    picks = [frame.start_sample + sum(durations[:i]) + timing.pick_offset(b.timing)
+             for i, b in enumerate(bits)]
+    brs = next(i for i, b in enumerate(bits) if b.timing == 'B')
+    delimiter = next(i for i, b in enumerate(bits) if b.timing == 'C')
+
+    def word_after(sample, words=1):
+        return (int(sample) // WORD_SAMPLES + words) * WORD_SAMPLES
+
+    for sample, cycles in ((word_after(picks[5]), 3), (word_after(picks[brs], 2), 2),
+                           (word_after(picks[brs + 40]), 40),
+                           (word_after(picks[delimiter]), 2),
+                           (frame.last_index // WORD_SAMPLES * WORD_SAMPLES, 2)):
+        case.valid_gap(1, sample, cycles)
+    assert case.free(1, case.stream_sample(1, frame.last_index), frame.tolerance)
     case.finish()
     return case
 
@@ -1575,6 +1712,35 @@ def seq_window():
                    usb_data('DATA0', data), usb_handshake('ACK')]
         frames = case.usb_transaction(2, packets, time, [8, 8], bit_samples=slow)
         time = frames[-1].end_sample + 40 * slow
+
+    # Lane 1: a table clear while a host polls an endpoint that answers NAK.
+    # Each IN token loads the bank, and the clear's rows of the pattern table
+    # wait behind every load, so the clear runs far longer than 256 cycles.
+    # The polled identifier has no class, so its events are the same before,
+    # during and after the clear. The writes behind the clear wait for its
+    # acknowledge, so the first pattern of class 15, in rows that the clear
+    # reaches last, must hold what they wrote.
+    polled = 0x0F | 1 << 7
+    target = 0x10 | 1 << 7
+    clear_cycle = 10000
+    time = (clear_cycle - 100) * WORD_SAMPLES
+    while time < (clear_cycle + CLEAR_CYCLES[0] + 1200) * WORD_SAMPLES:
+        packets = [usb_token('IN', polled & 0x7F, polled >> 7), usb_handshake('NAK')]
+        frames = case.usb_transaction(1, packets, time, [8], sync_bits=[12, 12])
+        time = frames[-1].end_sample + 8 * USB_BIT
+    case.lane_write(clear_cycle, 1, TABLE_COMMAND, COMMAND_CLEAR)
+    case.lane_write(clear_cycle + 1, 1, TABLE_INDEX, target >> 3)
+    case.lane_write(clear_cycle + 1, 1, TABLE_DATA, 15 << 4 * (target & 7))
+    case.lane_write(clear_cycle + 1, 1, TABLE_COMMAND, COMMAND_WRITE)
+    case.write_pattern(clear_cycle + 1, 1, 8 * 15, 0x5F5F, 0xFFFF)
+    landed = clear_cycle + CLEAR_CYCLES[1] + 9 * WRITE_CYCLES[1] + 2 * COMMAND_CYCLES[1]
+    time = max(time, (landed + 100) * WORD_SAMPLES)
+    for first in (0x5F, 0xA0):
+        packets = [usb_token('OUT', target & 0x7F, target >> 7),
+                   usb_data('DATA0', bytes([first, 0x5F, 0x00])), usb_handshake('ACK')]
+        frames = case.usb_transaction(1, packets, time, [8, 8])
+        time = frames[-1].end_sample + 40 * USB_BIT
+
     case.control.append((5, ARM, 1))
     case.finish(arm_every=150)
     return case

@@ -52,10 +52,13 @@ def lane_address(lane, offset):
 # The testbench issues later writes one at a time, in file order, each no
 # earlier than its cycle. A plain write holds the port for 14 to 20 sample cycles. A
 # table command may also wait for one bank load (18 cycles) and writes two
-# rows, so it takes 2 to 24 cycles more. A write lands somewhere between the
-# earliest start and the latest end of its own access.
+# rows, so it takes 2 to 24 cycles more. A clear takes 256 cycles and up to
+# 16 more for each bank load it meets, about 1,030 under the densest polling
+# of the cases. A write lands somewhere between the earliest start and the
+# latest end of its own access.
 WRITE_CYCLES = (14, 20)
 COMMAND_CYCLES = (16, 44)
+CLEAR_CYCLES = (256, 1500)
 
 # Cycles around the last bit of a token (or the start of a CAN frame) in which
 # its lookup and bank load read the tables. The lookup starts a few bits
@@ -70,9 +73,11 @@ def write_windows(writes):
     windows = []
     earliest_start = latest_end = 0
     previous_shortest = 0
-    for cycle, address, _ in writes:
+    for cycle, address, value in writes:
         command = address >= LANE_BASE and address & 0xFF == TABLE_COMMAND
         shortest, longest = COMMAND_CYCLES if command else WRITE_CYCLES
+        if command and value & COMMAND_CLEAR:
+            shortest, longest = CLEAR_CYCLES
         earliest_start = max(cycle, earliest_start + previous_shortest)
         latest_end = max(cycle, latest_end) + longest
         previous_shortest = shortest
@@ -545,11 +550,13 @@ class LaneModel:
         point = points >> 8 & 0xFF if self.data_rate else points & 0xFF
         return point << 16
 
-    def run(self, runs, skip=(), changes=()):
-        """runs: (level, count); skip: (first, end) sample ranges not taken;
+    def run(self, runs, skip=(), changes=(), gaps=()):
+        """runs: (level, count); skip: (first, end) sample ranges not taken,
+        after which the lane starts from reset; gaps: (first, end) sample
+        ranges not taken, across which the lane keeps its state;
         changes: (sample, offset, value) register writes."""
         sample = 0
-        skip = sorted(skip)
+        holes = sorted([(a, b, True) for a, b in skip] + [(a, b, False) for a, b in gaps])
         changes = sorted(changes, key=lambda change: change[0])
         self.changing = bool(changes)
         for level, count in runs:
@@ -558,10 +565,11 @@ class LaneModel:
                 while changes and changes[0][0] <= sample:
                     _, offset, value = changes.pop(0)
                     self.write(offset, value)
-                hole = next(((a, b) for a, b in skip if b > sample and a < end), None)
+                hole = next(((a, b, reset) for a, b, reset in holes if b > sample and a < end), None)
                 if hole and hole[0] <= sample:
                     sample = min(hole[1], end)
-                    self.reset()
+                    if hole[2]:
+                        self.reset()
                     continue
                 stop = hole[0] if hole else end
                 if changes and sample < math.ceil(changes[0][0]) < stop:

@@ -74,16 +74,23 @@ def decode_case(name):
         else:
             changes[lane].append((sum(window) / 2 * WORD_SAMPLES, address & 0xFF, value))
     skips = []
+    gaps = [[] for _ in range(4)]
     for word in read_hex(os.path.join(folder, 'control.hex')):
         cycle, action, argument = word >> 32, word >> 24 & 0xFF, word & 0xFFFFFF
         if action == 0x01:
             end = cycle + argument + RESET_RELEASE_CYCLES
             skips.append((cycle * WORD_SAMPLES, end * WORD_SAMPLES))
+        elif action == 0x06:
+            lane = argument >> 8 & 3
+            if argument & 1:
+                gaps[lane][-1] = (gaps[lane][-1][0], cycle * WORD_SAMPLES)
+            else:
+                gaps[lane].append((cycle * WORD_SAMPLES, None))
     found = []
     for lane in range(4):
         runs = lane_runs(read_hex(os.path.join(folder, f'lane{lane}.hex')))
         model = LaneModel(configs[lane])
-        for frame in model.run(runs, skips, changes[lane]):
+        for frame in model.run(runs, skips, changes[lane], gaps[lane]):
             found.append((lane, frame.extras['index'], frame.extras['event']))
     expected = []
     for word in read_hex(os.path.join(folder, 'events.hex')):
@@ -283,6 +290,22 @@ def test_corrupted_waveform_is_caught():
     found += [(lane, f.extras['index'], f.extras['event']) for f in frames]
     found.sort(key=lambda f: (f[0], f[1]))
     assert match_events(found, expected), 'corrupted waveform went unnoticed'
+
+
+def test_valid_gaps_are_not_samples():
+    """Decode a case with laneN_valid gaps as if every word were taken:
+    the match must fail."""
+    original = LaneModel.run
+
+    def without_gaps(self, runs, skip=(), changes=(), gaps=()):
+        return original(self, runs, skip, changes)
+
+    LaneModel.run = without_gaps
+    try:
+        found, expected = decode_case('usb_sync')
+    finally:
+        LaneModel.run = original
+    assert match_events(found, expected), 'words with laneN_valid low went unnoticed'
 
 
 if __name__ == '__main__':

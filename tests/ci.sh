@@ -44,9 +44,9 @@ step lane-placement make ci-layout LAYOUT_THREADS=4
 step lane-floorplan-check make ci-layout-check
 step lane-equivalence make eqcheck-lane-placed
 
-# Mutant survivors that no port shows, proved equal to the design in
-# functional mode
-step mutant-proofs make eqcheck-mutants
+# Mutant survivors that no port shows, proved equal to the design
+step lane-mutant-proofs make prove-lane-mutants
+step top-mutant-proofs make eqcheck-mutants
 
 # Constraints and taps before routing, at both levels
 step early-lane signoff run signoff/sdt_lane.toml -j "$jobs" --early build/lane/3_place.def --out build/signoff/ci/sdt_lane.early
