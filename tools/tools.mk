@@ -64,7 +64,8 @@ $(TOP_NETLIST): $(call stamp,$(TOP_FILES) constraints/sdt_top.sdc tools/synth.tc
 	$(call synthesize,sdt_top,$(TOP_FILES),sdt_lane,,rst_sample_n rst_fabric_n)
 
 # Equivalence of the netlist and the RTL: $(1) top, $(2) files, $(3) black
-# boxes, $(4) clocks, $(5) macros, $(6) job options. eqcheck refuses paths
+# boxes, $(4) clocks, $(5) macros, $(6) job options, $(7) the folder of the
+# netlist and its stages if not the level's own. eqcheck refuses paths
 # through links and inputs in its own folder, so each job runs in the real
 # folder on copies one level below it.
 define equivalence
@@ -74,8 +75,8 @@ define equivalence
 		$(foreach box,$(3),--blackbox $(box)) --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v \
 		$(call snapshot,$(1),$(2)) \
 		> $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
-	cp $(SYNTH_DIR)/$(1)/synth.v $(@D)/in/synth.v
-	cp -r $(SYNTH_DIR)/$(1)/stages $(@D)/in/stages
+	cp $(or $(7),$(SYNTH_DIR)/$(1))/synth.v $(@D)/in/synth.v
+	cp -r $(or $(7),$(SYNTH_DIR)/$(1))/stages $(@D)/in/stages
 	$(PYTHON) tools/eqcheck_job.py --top $(1) $(foreach clock,$(4),--clock $(clock)) \
 		--lib $(STDCELL_SLOW) $(foreach lib,$(call sram_slow,$(5)),--lib $(lib)) \
 		--findings $(@D)/in/ref.findings --threads $(SYNTH_THREADS) $(6) > $(@D)/job.yaml
@@ -104,6 +105,33 @@ $(EQCHECK_DIR)/sdt_top/passed: $(TOP_NETLIST) tools/eqcheck_job.py
 .PHONY: eqcheck-lane eqcheck-top
 eqcheck-lane: $(EQCHECK_DIR)/sdt_lane/passed
 eqcheck-top: $(EQCHECK_DIR)/sdt_top/passed
+
+# Survivors of the lane's mutant check that no port shows in functional
+# mode. Each is a copy of the lane's RTL with the one-line edit of
+# tests/mutants/NAME.sed, synthesized and proved equal to the design's own
+# RTL twice: in functional mode, and with scan_en high, where every clock
+# gate is open whatever its enable.
+LANE_MUTANTS := $(basename $(notdir $(wildcard tests/mutants/*.sed)))
+MUTANT_DIR := build/mutants
+
+.PRECIOUS: $(MUTANT_DIR)/%/netlist/synth.v
+
+$(MUTANT_DIR)/%/netlist/synth.v: tests/mutants/%.sed $(LANE_FILES) constraints/sdt_lane.sdc tools/synth.tcl
+	@rm -rf $(MUTANT_DIR)/$*/rtl && mkdir -p $(MUTANT_DIR)/$*/rtl
+	cp $(LANE_FILES) $(MUTANT_DIR)/$*/rtl/
+	sed -i -f $< $(MUTANT_DIR)/$*/rtl/*.sv
+	@changed=$$(for file in $(LANE_FILES); do diff $$file $(MUTANT_DIR)/$*/rtl/$$(basename $$file); done | grep -c '^>'); \
+		test "$$changed" = 1 || { echo "$<: the edit changes $$changed lines of the RTL, not one"; exit 1; }
+	$(call synthesize,sdt_lane,$(addprefix $(MUTANT_DIR)/$*/rtl/,$(notdir $(LANE_FILES))),,,rst_sample_n)
+
+$(MUTANT_DIR)/%/func/passed: $(MUTANT_DIR)/%/netlist/synth.v $(LANE_NETLIST) tools/eqcheck_job.py
+	$(call equivalence,sdt_lane,$(LANE_FILES),,clk_sample,$(LANE_MACROS),--constant scan_en=0 --constant test_mode=0,$(MUTANT_DIR)/$*/netlist)
+
+$(MUTANT_DIR)/%/shift/passed: $(MUTANT_DIR)/%/netlist/synth.v $(LANE_NETLIST) tools/eqcheck_job.py
+	$(call equivalence,sdt_lane,$(LANE_FILES),,clk_sample,$(LANE_MACROS),--control-rule off --constant scan_en=1,$(MUTANT_DIR)/$*/netlist)
+
+.PHONY: prove-lane-mutants
+prove-lane-mutants: $(foreach name,$(LANE_MUTANTS),$(MUTANT_DIR)/$(name)/func/passed $(MUTANT_DIR)/$(name)/shift/passed)
 
 # Equivalence of the placed lane that CI builds: the scan flops are
 # swapped in and stitched, so the chain outputs are taken off both sides and
