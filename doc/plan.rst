@@ -694,7 +694,7 @@ Changes since the freeze, each with its reason and its directed test:
    * - ``LOOP`` resets to 0, which selects 0xA2 for USB and 0xF1 for CAN
      - the edge jitter now specified (Boucle-SDT interface, Edge jitter),
        which the old reset value 0x62 did not survive on long packets
-     - ``usb_sync`` from cycle 8,200; fails on the frozen RTL (no
+     - ``usb_sync`` from cycle 9,047; fails on the frozen RTL (no
        1,024-byte packet and no CAN FD frame decoded at 0x62)
 
 Known risks
