@@ -419,6 +419,15 @@ width, four partitions and three channels of 39.84 um (83 sites, within the
 specification's 40 um). The channels have no rows and hold routing only, so
 a net that crosses between partitions is buffered in the strip below them.
 
+One more row runs above the partitions, at y 1,632.96 um, outside the core.
+It holds the port buffers of the ``laneN_*`` ports, which lie on the north
+edge right above their partition's pins. Without it those buffers could only
+go to the strip, and each of the 72 nets ran about 1.3 mm down a channel and
+back up. The partition buffers its own boundary, but sign-off wants a buffer
+or pad at every port that switches and counts a partition's pin as neither,
+so the ports keep their buffers. The row keeps the partitions' 4 um halo,
+and its supply is described under Power plan and IR drop.
+
 ========================================= ===================================
 quantity                                  value
 ========================================= ===================================
@@ -502,12 +511,25 @@ is 8 tracks of 0.48 um per pin.
 Figures to be measured
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sizes above follow from the estimates in this table. The flow derives
-die and partition sizes from the measured cell area at every run, so the
-floorplan of the closure run (Runs, lane and top closed to the product's
-rules) replaces the estimates above: lane 785.76 x 1,228.50 um, die
-3,300.48 x 1,650.24 um (5.45 mm\ :sup:`2`, 2:1), partitions in a row at
-y 396.90 um with 39.84 um channels.
+The sizes above follow from the estimates in this table. The floorplan of
+the closure run (Runs, lane and top closed to the product's rules), which
+the flow then derived from the measured cell area, replaced them, and its
+outline was frozen with the RTL. Each level's settings now hold it, and a
+new netlist changes the utilization, not the outline:
+
+============================ ===========================================
+quantity                     frozen value
+============================ ===========================================
+lane partition               785.76 x 1,228.50 um
+die                          3,300.48 x 1,650.24 um (5.45 mm\ :sup:`2`, 2:1)
+strip                        374.22 um high (99 rows)
+channels                     39.84 um
+partitions                   in a row at y 396.90 um
+============================ ===========================================
+
+The floorplan prints the utilization that results, 52.0% in the lane and
+54.0% in the strip for the netlists at freeze, and the outline check
+compares each routed level with its settings.
 
 ====================================== ================== ========================================
 figure                                 estimate           measured (closure run)
@@ -552,11 +574,31 @@ measured 20.7 mW for a lane on the workload's activity (Runs, whole
 sign-off of both levels).
 
 Supply reaches the top through both ends of each TopMetal2 strap, at the
-die's west and east edges. A strap fed from both ends with an evenly spread load drops
+die's west and east edges, and the top's supply pins are exactly those ends
+(2 x 10 um on TopMetal2 at each end of each strap). There are no TopMetal1
+pins at the top. A strap fed from both ends with an evenly spread load drops
 ``I R / 8`` at its middle. A 10 um strap across 3,175 um has
 R = 0.0145 x 3,175 / 10 = 4.6 ohm, and with 170 mA shared by 21 VDD straps
 (8.1 mA each) it drops 4.7 mV. The stock 2.2 um strap would have 20.9 ohm and
 drop 21 mV, more than the whole 18 mV, which is why the straps are wider.
+
+The row above the partitions has a 4 um TopMetal2 strap of each net, VSS
+between the partitions and the row and VDD between the row and the north
+edge, with pins at both ends like the others. At each TopMetal1 position of
+the strip a short TopMetal1 strap joins the strap to a Metal5 pad over the
+rail, and a via stack goes straight down to it, because both rails lie
+inside free Metal5 windows. The row's cells are only the north port
+buffers, so these straps carry little current.
+
+Sign-off's drop analysis feeds each net at its pins, so its figure for the
+top includes the straps' own drop. It still leaves out how a partition's
+current spreads: each partition is a single load whose whole current enters
+the top's grid at one point, where in the chip it is drawn through every
+TopMetal2 crossing of its TopMetal1 pins. The drop right at that point is
+therefore overstated, and how the top's drop differs from one of the
+partition's pins to the next is not seen. The partition's own analysis
+holds its pins at the ideal supply, so the two figures add as described
+above.
 
 The rails are no concern. A 0.44 um Metal1 rail has 0.31 ohm per um, and fed
 every 75.6 um it drops 0.31 x 75.6\ :sup:`2` / 8 = 219 ohm um times its
@@ -647,9 +689,12 @@ simulation through every chain, a short four-state simulation in which no
 control output is unknown after reset, flat timing of the whole hierarchy
 with each level's parasitics, the manufacturability check, the floorplan
 check (utilization, channel widths, halos, pin sides, macro orientation, scan
-chains and routing layers), electromigration, and the trigger latency. The
-review findings and the test or run that covers each one are listed in the
-Boucle-SDT design review.
+chains and routing layers), the outline against the frozen settings,
+electromigration, the clock figures (insertion delay at each clock port,
+skew at the registers and at the port registers, and the SRAM lead, at the
+slow and fast corners from each level's own parasitics), and the trigger
+latency. The review findings and the test or run that covers each one are
+listed in the Boucle-SDT design review.
 
 Each own script has a make target (``make checks`` runs them all after
 sign-off) and a second target that runs it once on a broken input and
@@ -664,7 +709,8 @@ The RTL of both levels is frozen at commit ``a5e947a`` (2026-12-20), the
 last change that the first full layout and sign-off runs called for. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, and is listed with it in the run that follows. CI adds the coverage
-check from this point.
+check from this point. The outline of both levels was frozen at the same
+point (Floorplan, Figures to be measured).
 
 Changes since the freeze, each with its reason and its directed test:
 

@@ -211,11 +211,15 @@ def main():
         check.expect(abs(utilization - args.utilization) <= args.tolerance,
                      f"utilization {utilization:.1f}% against {args.utilization:.1f}% at the floorplan")
     else:
-        # Strip: the core's width times the height under the partitions
+        # Strip: the core's width times the height under the partitions. The
+        # only other row is the one above the partitions, for the north ports.
         lanes = [item for item in fp_components.values() if item["master"].startswith("sdt_")]
         lane_bottom = min(item["y"] for item in lanes) if lanes else core[1]
+        lane_top = max(item["y"] + round(sizes[item["master"]][1] * dbu) for item in lanes) if lanes else core[3]
         strip_height = lane_bottom - core[1]
-        check.expect(all(y + row_height <= lane_bottom for _, y, _, _ in rows), "rows only in the strip")
+        above = [y for _, y, _, _ in rows if y >= lane_top + round(args.halo * dbu)]
+        check.expect(all(y + row_height <= lane_bottom or y in above for _, y, _, _ in rows) and len(set(above)) <= 1,
+                     f"rows only in the strip and in one row above the partitions ({len(set(above))} above)")
         strip_area = (core[2] - core[0]) / dbu * strip_height / dbu
         utilization = 100 * (cell_area + buffer_area) / strip_area if strip_area > 0 else 0
         check.expect(abs(utilization - args.utilization) <= args.tolerance,

@@ -38,8 +38,8 @@ foreach inst [$block getInsts] {
 
 # Outline
 # The memories stand in one column along the west edge, turned R90, with a
-# halo above, below and between them. The height is the column rounded up to
-# the top's partition grid, and the width gives the utilization.
+# halo above, below and between them. The core keeps one row clear at the
+# north and south edges, so that the outer rails stay inside the outline.
 set qualifier [find_instances $qualifier_master]
 set pattern [find_instances $pattern_master]
 if {[llength $qualifier] != 1 || [llength $pattern] != 1} {
@@ -48,13 +48,17 @@ if {[llength $qualifier] != 1 || [llength $pattern] != 1} {
 set qualifier_master [$qualifier getMaster]
 set pattern_master [$pattern getMaster]
 set column [expr {[microns [$qualifier_master getWidth]] + [microns [$pattern_master getWidth]] + 3 * $macro_halo + 2 * $row_height}]
-# The core keeps one row clear at the north and south edges, so that the
-# outer rails stay inside the outline.
-set height [snap $column $grid_step]
-set core_height [expr {$height - 2 * $row_height}]
-set width [snap [expr {($cell_area + $macro_area) / ($utilization * $core_height)}] $site_width]
-initialize_floorplan -die_area [list 0 0 $width $height] \
-    -core_area [list 0 $row_height $width [expr {$height - $row_height}]] -site CoreSite
+if {$die_height < $column} {
+    error "floorplan: the memory column needs $column um, the partition is $die_height um high"
+}
+foreach {size step} [list $die_height $grid_step $die_width $site_width] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "floorplan: $size um is not a whole number of $step um steps"
+    }
+}
+set core_height [expr {$die_height - 2 * $row_height}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site CoreSite
 source [file join $flow_dir tracks.tcl]
 
 # Memories
@@ -87,8 +91,8 @@ set south [lmap port [get_ports *] {
     if {$port in $north} continue
     set port
 }]
-set_io_pin_constraint -pin_names [lmap port $north {get_full_name $port}] -region top:$logic_x-$width
-set_io_pin_constraint -pin_names [lmap port $south {get_full_name $port}] -region bottom:$logic_x-$width
+set_io_pin_constraint -pin_names [lmap port $north {get_full_name $port}] -region top:$logic_x-$die_width
+set_io_pin_constraint -pin_names [lmap port $south {get_full_name $port}] -region bottom:$logic_x-$die_width
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
 source [file join $flow_dir rules clock_ports.tcl]
 
@@ -96,7 +100,7 @@ source [file join $flow_dir rules clock_ports.tcl]
 source [file join $flow_dir rules reserved_tracks.tcl]
 source [file join $flow_dir scan swap.tcl]
 
-set core_area [expr {$width * $core_height}]
+set core_area [expr {$die_width * $core_height}]
 puts [format "floorplan: die %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-    $width $height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+    $die_width $die_height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 save_stage 1_floorplan

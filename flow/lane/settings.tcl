@@ -3,7 +3,10 @@
 set design sdt_lane
 
 # Floorplan
-set utilization 0.52
+# The outline is frozen at RTL freeze, so a new netlist moves the
+# utilization and not the partition, which the top is built around.
+set die_width 785.76
+set die_height 1228.50
 set grid_step 18.9
 set macro_halo 4.0
 set pin_side_halo 10.0

@@ -34,9 +34,8 @@ foreach inst [$block getInsts] {
 # Outline
 # The core is exactly as wide as the partition row, and the partitions' north
 # edge is the core's north edge, so the strip under them is the only place
-# for the top's own cells. The strip's height gives the utilization. The die
-# is then made 2:1 by margins outside the core, and the partitions are put on
-# the grid nearest the middle of the spare height.
+# for the top's own cells. The core is centred in the die's width, and the
+# partitions are put on the grid nearest the middle of the spare height.
 set lanes [find_instances $partition_master]
 if {[llength $lanes] != 4} {
     error "floorplan: expected four partitions, found [llength $lanes]"
@@ -44,25 +43,35 @@ if {[llength $lanes] != 4} {
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
-set channel [expr {floor($channel / $site_width + 1e-9) * $site_width}]
+
+# The partition's abstract must have the outline of its own settings, which
+# are read in an interpreter of their own so that they set nothing here.
+set lane_settings [interp create]
+$lane_settings eval [list source [file join $flow_dir lane settings.tcl]]
+set planned [$lane_settings eval {list $die_width $die_height}]
+interp delete $lane_settings
+if {abs($lane_width - [lindex $planned 0]) > 1e-6 || abs($lane_height - [lindex $planned 1]) > 1e-6} {
+    error "floorplan: the partition's abstract is $lane_width x $lane_height um, its settings give [join $planned { x }] um"
+}
+
+foreach {size step} [list $channel $site_width $strip $row_height $die_width $site_width $die_height $site_width] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "floorplan: $size um is not a whole number of $step um steps"
+    }
+}
 set lane_row [expr {4 * $lane_width + 3 * $channel}]
-set strip [expr {round($own_area / ($utilization * $lane_row) / $row_height) * $row_height}]
 set buffer_master_height [microns [[[lindex [find_instances $buffer_master] 0] getMaster] getHeight]]
 if {$strip < $buffer_master_height + $pin_side_halo + $grid_step} {
     error "floorplan: a strip of $strip um cannot hold the alignment buffers"
 }
-set height [expr {max($strip + $lane_height + 2 * $margin, ($lane_row + 2 * $margin) / $aspect)}]
 set lowest [expr {ceil(($strip + $margin) / $grid_step - 1e-9) * $grid_step}]
-set height [expr {max($height, $lowest + $lane_height + $margin)}]
-set height [expr {ceil($height / $site_width - 1e-9) * $site_width}]
-set width [expr {$aspect * $height}]
-set lane_y [expr {max($lowest, floor(($height + $strip - $lane_height) / 2 / $grid_step + 1e-9) * $grid_step)}]
-set core_x [expr {floor(($width - $lane_row) / 2 / $site_width + 1e-9) * $site_width}]
+set lane_y [expr {max($lowest, floor(($die_height + $strip - $lane_height) / 2 / $grid_step + 1e-9) * $grid_step)}]
+set core_x [expr {floor(($die_width - $lane_row) / 2 / $site_width + 1e-9) * $site_width}]
 set core_y [expr {round(($lane_y - $strip) * 1000) / 1000.0}]
-if {$core_y < $margin - 1e-6 || $height - $lane_y - $lane_height < $margin - 1e-6} {
-    error "floorplan: no room for the margins around a core of [expr {$strip + $lane_height}] um in $height um"
+if {$core_x < 0 || $core_y < $margin - 1e-6 || $die_height - $lane_y - $lane_height < $margin - 1e-6} {
+    error "floorplan: no room for the margins around a core of $lane_row x [expr {$strip + $lane_height}] um in $die_width x $die_height um"
 }
-initialize_floorplan -die_area [list 0 0 $width $height] \
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y [expr {$core_x + $lane_row}] [expr {$lane_y + $lane_height}]] -site CoreSite
 source [file join $flow_dir tracks.tcl]
 
@@ -95,7 +104,7 @@ foreach inst $buffers x $buffer_x {
 
 # Channels carry only routing and repeaters
 foreach box [lrange $lane_boxes 0 end-1] next [lrange $lane_boxes 1 end] {
-    set channel_box [odb::dbBlockage_create $block [dbu [lindex $box 1]] [dbu $lane_y] [dbu [lindex $next 0]] [dbu $height]]
+    set channel_box [odb::dbBlockage_create $block [dbu [lindex $box 1]] [dbu $lane_y] [dbu [lindex $next 0]] [dbu $die_height]]
     $channel_box setSoft
 }
 foreach inst $lanes {
@@ -104,6 +113,19 @@ foreach inst $lanes {
 }
 cut_rows -halo_width_x [expr {$channel / 2}] -halo_width_y $macro_halo -row_min_width 10
 check_macros
+
+# Row above the partitions
+# The laneN_* ports stand on the north edge right over their partition's
+# pins, and their port buffers need a row between the two. Without it they
+# were legalized into the strip, and each net ran 1.3 mm down a channel and
+# back up. The row keeps the partitions' halo and lies outside the core, so
+# the grid stage draws its supply.
+set north_row_y [expr {$core_y + ceil(($lane_y + $lane_height + $macro_halo - $core_y) / $row_height - 1e-9) * $row_height}]
+if {$north_row_y + 3 * $row_height > $die_height} {
+    error "floorplan: no room for a row and its supply above the partitions"
+}
+odb::dbRow_create $block NORTH_ROW $site [dbu $core_x] [dbu $north_row_y] R0 HORIZONTAL \
+    [expr {round($lane_row / $site_width)}] [dbu $site_width]
 
 # Pins
 # laneN_* above partition N, the timebase on the east edge above the buffer,
@@ -130,7 +152,7 @@ source [file join $flow_dir rules clock_ports.tcl]
 source [file join $flow_dir rules reserved_tracks.tcl]
 source [file join $flow_dir scan swap.tcl]
 
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at %.2f %.2f, partitions %.2f x %.2f um at y %.2f, strip %.2f um high, own area %.0f um2, utilization over the strip %.1f%%" \
-    $width $height $lane_row [expr {$strip + $lane_height}] $core_x $core_y $lane_width $lane_height $lane_y $strip \
-    $own_area [expr {100 * $own_area / ($lane_row * $strip)}]]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at %.2f %.2f, partitions %.2f x %.2f um at y %.2f, channels %.2f um, strip %.2f um high, own area %.0f um2, utilization over the strip %.1f%%" \
+    $die_width $die_height $lane_row [expr {$strip + $lane_height}] $core_x $core_y $lane_width $lane_height $lane_y \
+    $channel $strip $own_area [expr {100 * $own_area / ($lane_row * $strip)}]]
 save_stage 1_floorplan

@@ -3,10 +3,12 @@
 set design sdt_top
 
 # Floorplan
-set utilization 0.54
-set aspect 2.0
+# Outline, strip and channels frozen at RTL freeze
+set die_width 3300.48
+set die_height 1650.24
+set strip 374.22
+set channel 39.84
 set grid_step 18.9
-set channel 40.0
 set margin 18.9
 set macro_halo 4.0
 set pin_side_halo 10.0
