@@ -36,10 +36,13 @@ ci:
 # The project's own checks of the routed levels, after sign-off, whose drop
 # analysis and bench logs two of them read
 OWN_CHECKS := scan-flush-lane scan-flush-top reset-x-lane reset-x-top flat-timing \
-	mfg-check-lane mfg-check-top em-check-lane em-check-top outline-check-lane outline-check-top latency-report
+	mfg-check-lane mfg-check-top em-check-lane em-check-top outline-check-lane outline-check-top latency-report \
+	clock-figures-lane clock-figures-top
 BAD_INPUT_CHECKS := checks-bad-scan checks-bad-reset checks-bad-timing checks-bad-mfg checks-bad-em \
-	checks-bad-outline checks-bad-latency checks-bad-handoff-sdc
+	checks-bad-outline checks-bad-latency checks-bad-handoff-sdc checks-bad-clocks
 SIGNOFF_JOBS ?= 12
+# A run of record renews runs/signoff.csv, which is then committed
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: checks checks-bad signoff
 checks: $(OWN_CHECKS)
@@ -50,7 +53,7 @@ checks-bad: $(BAD_INPUT_CHECKS)
 # fails if any did.
 signoff: finish-lane abstract-lane spef-lane finish-top spef-top
 	status=0; \
-	signoff run signoff/sdt_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/sdt_lane || status=1; \
-	signoff run signoff/sdt_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/sdt_top || status=1; \
+	signoff run signoff/sdt_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/sdt_lane || status=1; \
+	signoff run signoff/sdt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/sdt_top || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status

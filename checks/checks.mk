@@ -215,6 +215,8 @@ BAD_EM_DIR := $(CHECKS_DIR)/bad/em
 BAD_OUTLINE_DIR := $(CHECKS_DIR)/bad/outline
 BAD_LATENCY_DIR := $(CHECKS_DIR)/bad/latency
 
+TOP_OUTLINE_SETTINGS = --settings flow/top/settings.tcl --partition-settings flow/lane/settings.tcl
+
 LANE_VIEWS = $(CELL_LEF) $(call sram,lef,256x32,.lef) $(call sram,lef,256x64,.lef)
 TOP_VIEWS = $(CELL_LEF) $(call sram,lef,512x64,.lef) $(LANE_ABSTRACT)
 
@@ -231,11 +233,11 @@ em-check-top:
 
 outline-check-lane:
 	$(PYTHON) checks/outline.py --level lane --def $(LANE_ROUTED_DEF) --floorplan-def $(LANE_FLOORPLAN_DEF) \
-	    --lef $(LANE_VIEWS) --utilization 52 --report $(CHECKS_DIR)/lane/outline.rpt
+	    --lef $(LANE_VIEWS) --settings flow/lane/settings.tcl --report $(CHECKS_DIR)/lane/outline.rpt
 
 outline-check-top:
 	$(PYTHON) checks/outline.py --level top --def $(TOP_ROUTED_DEF) --floorplan-def $(TOP_FLOORPLAN_DEF) \
-	    --lef $(TOP_VIEWS) --utilization 54 --report $(CHECKS_DIR)/top/outline.rpt
+	    --lef $(TOP_VIEWS) $(TOP_OUTLINE_SETTINGS) --report $(CHECKS_DIR)/top/outline.rpt
 
 latency-report:
 	$(PYTHON) checks/latency.py --logs $(BENCH_LOGS) --report $(CHECKS_DIR)/top/latency.rpt
@@ -256,14 +258,19 @@ checks-bad-em:
 	grep 'resistors match no DEF shape or via' $(BAD_EM_DIR)/electromigration.rpt
 
 # The routed top with u_lane1 moved 10 um east, which widens its west
-# channel past the limit
+# channel past the limit, and the routed lane 4.8 um wider than its settings
 checks-bad-outline:
 	rm -rf $(BAD_OUTLINE_DIR) && mkdir -p $(BAD_OUTLINE_DIR)
+	awk '$$1 == "UNITS" { scale = $$4 } $$1 == "DIEAREA" { $$7 += 4.8 * scale } { print }' \
+	    $(LANE_ROUTED_DEF) > $(BAD_OUTLINE_DIR)/lane_wider.def
+	! $(PYTHON) checks/outline.py --level lane --def $(BAD_OUTLINE_DIR)/lane_wider.def --floorplan-def $(LANE_FLOORPLAN_DEF) \
+	    --lef $(LANE_VIEWS) --settings flow/lane/settings.tcl --report $(BAD_OUTLINE_DIR)/lane_outline.rpt > $(BAD_OUTLINE_DIR)/lane_check.log 2>&1
+	grep '^MISS  die width  *790.56  *785.76$$' $(BAD_OUTLINE_DIR)/lane_outline.rpt
 	awk '$$1 == "UNITS" { scale = $$4 } \
 	    $$1 == "-" && $$2 == "u_lane1" && $$3 == "sdt_lane" { for (i = 4; i < NF; i++) if ($$i == "(") { $$(i + 1) += 10 * scale; break } } \
 	    { print }' $(TOP_ROUTED_DEF) > $(BAD_OUTLINE_DIR)/top_lane1_moved.def
 	! $(PYTHON) checks/outline.py --level top --def $(BAD_OUTLINE_DIR)/top_lane1_moved.def --floorplan-def $(TOP_FLOORPLAN_DEF) \
-	    --lef $(TOP_VIEWS) --utilization 54 --report $(BAD_OUTLINE_DIR)/outline.rpt > $(BAD_OUTLINE_DIR)/check.log 2>&1
+	    --lef $(TOP_VIEWS) $(TOP_OUTLINE_SETTINGS) --report $(BAD_OUTLINE_DIR)/outline.rpt > $(BAD_OUTLINE_DIR)/check.log 2>&1
 	grep '^MISS  channel u_lane0 to u_lane1 ' $(BAD_OUTLINE_DIR)/outline.rpt
 
 # The bench logs with the trigger latency at 33 cycles, and without the
@@ -330,3 +337,42 @@ checks-bad-handoff-sdc: $(BAD_HANDOFF_SDC)
 	done
 	grep -E '^sdt_lane +func +slow_1p08V_125C .* MISS .*setup differs by -50\.0 ps' $(BAD_HANDOFF_DIR)/uncertainty/report.txt
 	grep -E '^sdt_lane +func +slow_1p08V_125C .* differ +MISS +the constraints as read differ$$' $(BAD_HANDOFF_DIR)/port_delay/report.txt
+
+# Clock insertion delay, skew and SRAM lead of each level at the slow and
+# fast corners, from the level's own SPEF of each corner. At the top the
+# partitions are their timing views, as in sign-off.
+
+CLOCK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+BAD_CLOCKS_DIR := $(CHECKS_DIR)/bad/clocks
+
+LANE_CLOCK_VIEWS = --macro-libs slow_1p08V_125C $(call sram,lib,256x32,_slow_1p08V_125C.lib) $(call sram,lib,256x64,_slow_1p08V_125C.lib) \
+	--macro-libs fast_1p32V_m40C $(call sram,lib,256x32,_fast_1p32V_m55C.lib) $(call sram,lib,256x64,_fast_1p32V_m55C.lib)
+TOP_CLOCK_VIEWS = --macro-libs slow_1p08V_125C $(call sram,lib,512x64,_slow_1p08V_125C.lib) $(LANE_DIR)/sdt_lane_slow_1p08V_125C.lib \
+	--macro-libs fast_1p32V_m40C $(call sram,lib,512x64,_fast_1p32V_m55C.lib) $(LANE_DIR)/sdt_lane_fast_1p32V_m40C.lib
+
+# $(1) level, $(2) design, $(3) netlist, $(4) SPEF folder, $(5) views, $(6) report folder
+clock_figures = $(PYTHON) checks/clock_figures.py --pnr "$(PNR)" --level $(1) --design $(2) --netlist $(3) \
+	--sdc constraints/$(2).sdc --spef-dir $(4) --cell-lib-dir $(CELL_LIB_DIR) --corners $(CLOCK_CORNERS) $(5) --out $(6)
+
+.PHONY: clock-figures clock-figures-lane clock-figures-top checks-bad-clocks
+clock-figures: clock-figures-lane clock-figures-top
+
+clock-figures-lane:
+	$(call clock_figures,lane,sdt_lane,$(LANE_DIR)/final.v,$(LANE_DIR),$(LANE_CLOCK_VIEWS),$(CHECKS_DIR)/lane)
+
+clock-figures-top:
+	$(call clock_figures,top,sdt_top,$(TOP_DIR)/final.v,$(TOP_DIR),$(TOP_CLOCK_VIEWS),$(CHECKS_DIR)/top)
+
+# The lane with its fast corner's SPEF missing, and with the top's SPEF in
+# place of its slow one
+checks-bad-clocks:
+	rm -rf $(BAD_CLOCKS_DIR) && mkdir -p $(BAD_CLOCKS_DIR)/missing $(BAD_CLOCKS_DIR)/foreign
+	cp $(LANE_DIR)/final_slow_1p08V_125C.spef $(BAD_CLOCKS_DIR)/missing/
+	cp $(TOP_DIR)/final_slow_1p08V_125C.spef $(BAD_CLOCKS_DIR)/foreign/
+	cp $(LANE_DIR)/final_fast_1p32V_m40C.spef $(BAD_CLOCKS_DIR)/foreign/
+	! $(call clock_figures,lane,sdt_lane,$(LANE_DIR)/final.v,$(BAD_CLOCKS_DIR)/missing,$(LANE_CLOCK_VIEWS),$(BAD_CLOCKS_DIR)/missing) \
+	    > $(BAD_CLOCKS_DIR)/missing.log 2>&1
+	grep '^FAIL: no file .*/final_fast_1p32V_m40C.spef$$' $(BAD_CLOCKS_DIR)/missing/clock_figures.rpt
+	! $(call clock_figures,lane,sdt_lane,$(LANE_DIR)/final.v,$(BAD_CLOCKS_DIR)/foreign,$(LANE_CLOCK_VIEWS),$(BAD_CLOCKS_DIR)/foreign) \
+	    > $(BAD_CLOCKS_DIR)/foreign.log 2>&1
+	grep '^FAIL: slow_1p08V_125C: [0-9]* drivers have no parasitics' $(BAD_CLOCKS_DIR)/foreign/clock_figures.rpt

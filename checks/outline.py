@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Outline, areas, utilization and partition channels of a routed level."""
+"""Outline, areas, utilization and partition channels of a routed level, against the level's settings."""
 
 import argparse
 import glob
@@ -56,6 +56,15 @@ def free_length(row, blocks):
     return row[2] - row[0] - covered
 
 
+def read_settings(path):
+    """The numeric settings of a level's settings file, {name: value}."""
+    values = {}
+    with open(path) as text:
+        for found in re.finditer(r"^set (\w+) (-?[0-9]+(?:\.[0-9]*)?)\s*$", text.read(), re.M):
+            values[found.group(1)] = float(found.group(2))
+    return values
+
+
 def plan_core(design, partitions, row_height, level):
     """The floorplan check's core: the die's width over the rows for a partition, and the
     strip under the partitions at the top."""
@@ -74,7 +83,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs or patterns")
-    parser.add_argument("--utilization", type=float, required=True, help="starting target in percent")
+    parser.add_argument("--settings", required=True, help="the level's settings file, with the frozen outline")
+    parser.add_argument("--partition-settings", help="the partition's settings file, at the top")
     parser.add_argument("--partition", default="sdt_lane", help="master of the partitions at the top")
     parser.add_argument("--partitions", type=int, default=4)
     parser.add_argument("--aspect", type=float, default=2.0, help="die width over height at the top")
@@ -103,7 +113,8 @@ def main():
 
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     lefs = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
-    absent = [path for path in (args.def_file, args.floorplan_def) if not os.path.isfile(path)]
+    settings_files = [args.settings] + ([args.partition_settings] if args.partition_settings else [])
+    absent = [path for path in (args.def_file, args.floorplan_def, *settings_files) if not os.path.isfile(path)]
     absent += [pattern for pattern in args.lef if not glob.glob(pattern)]
     if absent:
         for path in absent:
@@ -112,7 +123,19 @@ def main():
 
     say(f"level       {args.level}, routed {args.def_file}")
     say(f"            floorplan {args.floorplan_def}")
+    say(f"            settings {', '.join(settings_files)}")
     say()
+    settings = read_settings(args.settings)
+    wanted = ["die_width", "die_height"] + (["strip", "channel"] if args.level == "top" else [])
+    missing = [name for name in wanted if name not in settings]
+    if args.level == "top" and not args.partition_settings:
+        missing.append("--partition-settings")
+    partition_settings = read_settings(args.partition_settings) if args.partition_settings else {}
+    missing += [f"partition {name}" for name in ("die_width", "die_height")
+                if args.partition_settings and name not in partition_settings]
+    expect(not missing, f"the settings give the outline ({', '.join(missing) or 'none missing'})")
+    if missing:
+        return finish()
     sizes = read_lef_sizes(lefs)
     classes = read_lef_classes(lefs)
     routed = read_def(args.def_file)
@@ -144,6 +167,15 @@ def main():
         say(f"{label:28} {um(box[0]):9.2f} {um(box[1]):9.2f} {um(box[2]):9.2f} {um(box[3]):9.2f} "
             f"{um(box[2] - box[0]):9.2f} {um(box[3] - box[1]):9.2f} {area(box) / 1e6:9.4f}")
     say(f"aspect ratio {width / height:.4f} (width over height), placement site {um(site):.2f} um")
+
+    # Outline against the settings, within half a database unit
+    def same(value, setting):
+        return abs(value - setting) * dbu < 0.5
+
+    say()
+    say(f"      {'outline':30} {'routed um':>9} {'setting':>9}")
+    for label, value, name in (("die width", width, "die_width"), ("die height", height, "die_height")):
+        expect(same(value, settings[name]), f"{label:30} {value:9.2f} {settings[name]:9.2f}")
 
     # Macros and their halos
     say()
@@ -179,10 +211,11 @@ def main():
     # Utilization
     say()
     placeable = sum(free_length(row, hard) * (row[3] - row[1]) for row in rows) / dbu / dbu
-    say("Starting and routed utilization use the floorplan check's definition, standard cells without fill")
-    say("and SRAMs over the core, which is the die's width over the rows in a partition and the strip under")
-    say("the partitions at the top. The placeable figure is standard cells without fill over the rows'")
-    say("area less the hard placement blockages that keep the macros' halos.")
+    say("The outline is fixed, so utilization is a result. Starting and routed utilization use the floorplan")
+    say("check's definition, standard cells without fill and SRAMs over the core, which is the die's width over")
+    say("the rows in a partition and the strip under the partitions at the top. The placeable figure is")
+    say("standard cells without fill over the rows' area less the hard placement blockages that keep the")
+    say("macros' halos.")
     fp_partitions = {name: item for name, item in floorplan["components"].items() if item["master"] == args.partition}
     fp_core = plan_core(floorplan, fp_partitions, row_height, args.level)
     fp_cells = sum(area_of(item, sizes) for item in floorplan["components"].values()
@@ -193,8 +226,7 @@ def main():
     memory_area = sum(area_of(item, sizes) for item in memories.values())
     say(f"{'utilization':34} {'area um2':>12} {'core um2':>12} {'percent':>8}")
     starting = 100 * (fp_cells + fp_memories) / area(fp_core)
-    say(f"{'starting, at the floorplan':34} {fp_cells + fp_memories:12.1f} {area(fp_core):12.1f} {starting:8.1f}"
-        f"  (the specification's {args.utilization:g})")
+    say(f"{'starting, at the floorplan':34} {fp_cells + fp_memories:12.1f} {area(fp_core):12.1f} {starting:8.1f}")
     say(f"{'routed':34} {without_fill + memory_area:12.1f} {area(routed_core):12.1f} "
         f"{100 * (without_fill + memory_area) / area(routed_core):8.1f}")
     say(f"{'routed, placeable':34} {without_fill:12.1f} {placeable:12.1f} {100 * without_fill / placeable:8.1f}")
@@ -218,11 +250,21 @@ def main():
            f"partitions aligned in one row (south edges at {', '.join(sorted({f'{um(box[1]):.2f}' for box in lane_boxes}))} um)")
     expect(len({item["orient"] for _, item in ordered}) <= 1,
            f"partitions in one orientation ({', '.join(sorted({item['orient'] for _, item in ordered}))})")
+    for name, box in zip(names, lane_boxes):
+        size = (um(box[2] - box[0]), um(box[3] - box[1]))
+        expect(same(size[0], partition_settings["die_width"]) and same(size[1], partition_settings["die_height"]),
+               f"{name} is {size[0]:.2f} x {size[1]:.2f} um, its settings' outline "
+               f"{partition_settings['die_width']:.2f} x {partition_settings['die_height']:.2f} um")
     say()
-    say(f"      {'space':30} {'width um':>9} {'limit':>6}")
+    say(f"      {'space':30} {'width um':>9} {'setting':>9} {'limit':>6}")
     for (left, left_box), (right, right_box) in zip(zip(names, lane_boxes), zip(names[1:], lane_boxes[1:])):
         gap = um(right_box[0] - left_box[2])
-        expect(0 <= gap <= args.channel, f"{'channel ' + left + ' to ' + right:30} {gap:9.2f} {args.channel:6g}")
+        expect(0 <= gap <= args.channel and same(gap, settings["channel"]),
+               f"{'channel ' + left + ' to ' + right:30} {gap:9.2f} {settings['channel']:9.2f} {args.channel:6g}")
+    if lane_boxes:
+        below = [row for row in rows if row[3] <= min(box[1] for box in lane_boxes)]
+        strip = um(min(box[1] for box in lane_boxes) - min(row[1] for row in below)) if below else 0.0
+        expect(same(strip, settings["strip"]), f"{'strip under the partitions':30} {strip:9.2f} {settings['strip']:9.2f}")
     if lane_boxes:
         edges = [
             (f"core west to {names[0]}", lane_boxes[0][0] - core[0]),
@@ -231,9 +273,14 @@ def main():
             (f"{names[-1]} to die east", die[2] - lane_boxes[-1][2]),
             ("partitions to core north", core[3] - max(box[3] for box in lane_boxes)),
             ("partitions to die north", die[3] - max(box[3] for box in lane_boxes)),
-            ("rows to partitions", min(box[1] for box in lane_boxes) - max(row[3] for row in rows)),
+            ("rows to partitions", min(box[1] for box in lane_boxes) - max((row[3] for row in below), default=die[1])),
             ("die south to rows", min(row[1] for row in rows) - die[1]),
         ]
+        lane_top = max(box[3] for box in lane_boxes)
+        above = [row for row in rows if row[1] >= lane_top]
+        if above:
+            edges.append(("partitions to the row above", min(row[1] for row in above) - lane_top))
+            edges.append(("row above to die north", die[3] - max(row[3] for row in above)))
         for label, gap in edges:
             say(f"      {label:30} {um(gap):9.2f}")
     return finish()
