@@ -365,10 +365,12 @@ face the top.
 Floorplan
 ---------
 
-All cell-based figures in this section are estimates from the planned cell
-counts (16,000 a lane, 13,000 for the top, about 20 um\ :sup:`2` a cell after
-scan insertion). They will be redone from the first synthesis. Utilization
-here means standard-cell and macro area over core area at the floorplan.
+The planned figures below were estimated from the planned cell counts
+(16,000 a lane, 13,000 for the top, about 20 um\ :sup:`2` a cell after scan
+insertion). The built figures are those of the closing run (Runs, closing
+run after the review of the architecture changes), whose outline is the one
+frozen with the RTL. Utilization here means standard-cell and macro area
+over core area at the floorplan, as the floorplan step prints it.
 
 The outline is a 2:1 rectangle with the four partitions in a row along the
 north edge, lane 0 at the west, and the top's own logic in a strip along the
@@ -391,18 +393,22 @@ The 8.48 um left over is split as 2.12 um at each end and 4.24 um between the
 macros. A partition one grid step lower (1,190.7 um) would need a second
 column.
 
-========================================= ===================================
-quantity                                  value
-========================================= ===================================
-standard cells                            16,000 x 20 = 320,000 um\ :sup:`2`
-macros                                    49,488 + 93,181 = 142,669 um\ :sup:`2`
-core area at 52%                          462,669 / 0.52 = 889,748 um\ :sup:`2`
-height                                    64 x 18.9 = 1,209.6 um (320 rows)
-width                                     889,748 / 1,209.6 = 735.6, rounded to 736.32 um (1,534 sites)
-utilization                               462,669 / 890,653 = 51.9%
-SRAM column with halos                    4.32 + 118.78 + 10.08 = 133.18 um wide
-logic area                                602.9 x 1,209.6 = 729,558 um\ :sup:`2`
-========================================= ===================================
+====================== ============================================ ==========================
+quantity               planned                                      built (closing run)
+====================== ============================================ ==========================
+standard cells         16,000 x 20 = 320,000 um\ :sup:`2`            363,677 um\ :sup:`2` at the floorplan
+macros                 49,488 + 93,181 = 142,669 um\ :sup:`2`        the same
+height                 64 x 18.9 = 1,209.6 um                        65 x 18.9 = 1,228.50 um
+width                  736.32 um (1,534 sites), from 52%             785.76 um (1,637 sites), frozen
+die area               0.890 mm\ :sup:`2`                            0.965 mm\ :sup:`2`
+utilization            51.9%                                         52.8%
+SRAM column with halos 4.32 + 118.78 + 10.08 = 133.18 um wide        the same
+====================== ============================================ ==========================
+
+The built partition is one grid step taller and 49 um wider than planned,
+because the first synthesis came out at 19,600 cells where 16,000 were
+planned, and the closure run derived the outline from the measured area
+before it was frozen.
 
 The halo is 4.32 um on the west side, which has no pins, and 10.08 um on the
 pin side, which is enough to bring the 346 signal pins of the 256x64 macro
@@ -428,41 +434,36 @@ or pad at every port that switches and counts a partition's pin as neither,
 so the ports keep their buffers. The row keeps the partitions' 4 um halo,
 and its supply is described under Power plan and IR drop.
 
-========================================= ===================================
-quantity                                  value
-========================================= ===================================
-standard cells                            13,000 x 20 = 260,000 um\ :sup:`2`
-alignment buffers                         2 x 150,102 = 300,205 um\ :sup:`2`
-strip area at 54%                         560,205 / 0.54 = 1,037,416 um\ :sup:`2`
-strip width                               4 x 736.32 + 3 x 39.84 = 3,064.80 um
-strip height                              1,037,416 / 3,064.80 = 338.5, rounded to 340.2 um (90 rows)
-utilization of the strip                  560,205 / 1,042,645 = 53.7%
-core height                               340.2 + 1,209.6 = 1,549.8 um
-die height, 18.9 um margin north, south   1,587.6 um
-die width, 2:1                            3,175.2 um, leaving 55.2 um at west and east
-die area                                  5.04 mm\ :sup:`2`
-========================================= ===================================
+========================== ====================================== ==========================================
+quantity                   planned                                built (closing run)
+========================== ====================================== ==========================================
+own cells and buffers      260,000 + 300,205 um\ :sup:`2`          660,262 um\ :sup:`2` at the floorplan
+strip width                4 x 736.32 + 3 x 39.84 = 3,064.80 um   4 x 785.76 + 3 x 39.84 = 3,262.56 um
+strip height               340.2 um (90 rows), from 54%           374.22 um (99 rows), frozen
+utilization of the strip   53.7%                                  54.1%
+core                       3,064.80 x 1,549.8 um                  3,262.56 x 1,602.72 um at 18.72, 22.68
+die                        3,175.2 x 1,587.6 um (2:1)             3,300.48 x 1,650.24 um (2:1), frozen
+die area                   5.04 mm\ :sup:`2`                       5.447 mm\ :sup:`2`
+========================== ====================================== ==========================================
 
 The top's utilization is measured over the strip alone, because the channels
-and the margins cannot take its logic. With 18.9 um margins at the north and
-south, the three targets (2:1, 52% and 54%) fix the die at 3,175.2 by
-1,587.6 um, which is 110.4 um wider than the row of partitions. This spare
-width stays in the margins at the west and east edges, where the supply
-enters and the scan and timebase pins are.
+and the margins cannot take its logic. The die is 2:1, with the core centred
+in its width. The spare width stays in the margins at the west and east
+edges, where the supply enters and the scan and timebase pins are.
 
 ================ ====================== =====================================
-instance         lower-left corner (um) size (um)
+instance         lower-left corner (um) size (um), built (closing run)
 ================ ====================== =====================================
-``u_lane0``      55.20, 359.10          736.32 x 1,209.6
-``u_lane1``      831.36, 359.10         736.32 x 1,209.6
-``u_lane2``      1,607.52, 359.10       736.32 x 1,209.6
-``u_lane3``      2,383.68, 359.10       736.32 x 1,209.6
-core             55.20, 18.90           3,064.80 x 1,549.8
+``u_lane0``      18.72, 396.90          785.76 x 1,228.50
+``u_lane1``      844.32, 396.90         785.76 x 1,228.50
+``u_lane2``      1,669.92, 396.90       785.76 x 1,228.50
+``u_lane3``      2,495.52, 396.90       785.76 x 1,228.50
+core             18.72, 22.68           3,262.56 x 1,602.72
 ================ ====================== =====================================
 
-The partitions' y origin, 359.1 um, is 19 x 18.9. The alignment buffers are
+The partitions' y origin, 396.9 um, is 21 x 18.9. The alignment buffers are
 flush with the south edge of the core at its west and east ends, mirrored
-(MX) so that their pins face north into the strip, with 148.9 um of strip
+(MX) so that their pins face north into the strip, with 182.9 um of strip
 above each. The merge and the sequencer are placed mid-strip. The trigger
 output stage goes to the east edge above the east buffer, the AHB slave and
 its pins under lane 1, and the record port under lane 2.
