@@ -108,11 +108,9 @@ Top-level ports
      - both
      - scan chain outputs
 
-In functional mode ``scan_en`` and ``test_mode`` are 0. Scan chains 0 to 15
-belong to the lanes (chains ``4N`` to ``4N+3`` in lane N), chains 16 to 19
-to the top's sample domain and chain 20 to the fabric domain. The RTL carries
-the scan ports; chains are stitched in the layout, so the RTL drives the
-top's own ``scan_out[20:16]`` low and passes the lanes' chains through.
+In functional mode ``scan_en`` and ``test_mode`` are 0.
+
+The scan chains are described in the Boucle-SDT integration notes, Scan.
 
 Lane input
 ~~~~~~~~~~
@@ -181,9 +179,8 @@ wait state.
 
 ``rst_fabric_n`` is the ``HRESETn`` of the AHB-Lite bus that the port sits
 on. The master and the interconnect are reset with it, so a transfer under
-way when it is asserted is abandoned and never completes. Its assertion is
-asynchronous. Its release is synchronous to ``clk_fabric``, as AHB-Lite
-requires, and has the port budget of the other AHB inputs.
+way when it is asserted is abandoned and never completes. How it is
+connected and timed is in the Boucle-SDT integration notes, Resets.
 
 While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp``
 is OKAY, as AHB-Lite requires of every slave. The registers that take the
@@ -204,9 +201,11 @@ below).
 Lane partition ports
 ~~~~~~~~~~~~~~~~~~~~
 
-``sdt_lane`` has ``in_data[15:0]``, ``in_valid`` and ``in_ready`` on its
-north edge, connected straight to ``laneN_data``, ``laneN_valid`` and
-``laneN_ready``. All its other ports face the top on the south edge.
+The ``in_data[15:0]``, ``in_valid`` and ``in_ready`` ports of ``sdt_lane``
+are connected straight to ``laneN_data``, ``laneN_valid`` and
+``laneN_ready``. The table lists its other ports, which face the top.
+
+The pin edges of ``sdt_lane`` are in the Boucle-SDT integration notes, Pins.
 
 .. list-table::
    :header-rows: 1
