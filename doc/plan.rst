@@ -112,6 +112,25 @@ through two-stage synchronizers, so the data is a qualified crossing and
 needs no synchronizer of its own. ``FABRIC_STATUS`` reads a synchronized copy
 of the sample reset.
 
+The clock figures of the closing run, from each level's own parasitics in
+func mode (``make clock-figures-lane clock-figures-top``), are:
+
+======= ============ ========== =========== ======== ========== =============
+level   clock        corner     insertion   skew     port skew  SRAM lead
+======= ============ ========== =========== ======== ========== =============
+lane    clk_sample   slow       1.445 ns    0.110    0.039      0.979-0.988
+lane    clk_sample   fast       0.587 ns    0.059    0.030      0.389-0.398
+top     clk_sample   slow       2.442 ns    0.224    0.124      1.220-1.221
+top     clk_sample   fast       0.973 ns    0.082    0.043      0.459-0.460
+top     clk_fabric   slow       0.669 ns    0.006    0.003      none
+top     clk_fabric   fast       0.284 ns    0.002    0.001      none
+======= ============ ========== =========== ======== ========== =============
+
+Insertion is the mean arrival at the registers from the port, skew their
+spread and port skew the largest distance of a port register from that
+mean, all in ns. The top's tree reaches the partitions' clock pins at 1.057
+to 1.088 ns (slow), and each lane adds its own insertion behind the pin.
+
 Lane pipeline
 -------------
 
@@ -509,6 +528,12 @@ edges on Metal3 (0.42 um pitch). Every edge has far more room than it needs.
 The densest edge is the lane's south edge, with one pin every 4.0 um, which
 is 8 tracks of 0.48 um per pin.
 
+The table gives the planned spans. As built in the closing run, the
+horizontal edges carry their pins on Metal4 and the vertical edges on
+Metal3, and the timebase and scan pins take 13.4 um of the east edge and
+172 um of the west edge. The built pin map is in the Boucle-SDT integration
+notes, Pins.
+
 Figures to be measured
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -529,16 +554,18 @@ partitions                   in a row at y 396.90 um
 ============================ ===========================================
 
 The floorplan prints the utilization that results, 52.0% in the lane and
-54.0% in the strip for the netlists at freeze, and the outline check
-compares each routed level with its settings.
+54.0% in the strip for the netlists at freeze and 52.8% and 54.1% in the
+closing run, and the outline check compares each routed level with its
+settings.
 
 ====================================== ================== ========================================
-figure                                 estimate           measured (closure run)
+figure                                 estimate           measured (closing run)
 ====================================== ================== ========================================
-cells per lane                         16,000             16,874 synthesized, 19,688 placed
-cells in the top                       13,000             14,907 synthesized, 18,353 placed
+cells per lane                         16,000             17,387 synthesized, 21,219 placed
+cells in the top                       13,000             14,967 synthesized
 ``COMPARATORS``                        4                  2
-lane power, typical corner, workload   37 mW              20.7 mW (sign-off, workload activity)
+lane power, typical corner, workload   37 mW              21.1 mW (sign-off, workload activity)
+top power, typical corner, workload    170 mA (204 mW)    113.4 mW, lanes from their own runs
 ====================================== ================== ========================================
 
 Power plan and IR drop
