@@ -186,7 +186,16 @@ Port skew at the port registers is at most 0.124 ns (top ``clk_sample``,
 slow). The top's tree reaches the partitions' clock pins at 1.057 to 1.088
 ns (slow) and 0.429 to 0.439 ns (fast).
 
+After it, ``make handoff`` in the same clone built both levels' hand-off
+(32 files a level, 7.5 minutes), and ``make handoff-sdc-check`` timed both
+levels with the hand-off SDC on sign-off's SPEF: every mode and corner
+equal to sign-off's worst slack (top func slow +1.5720 ns setup, fast
++0.0729 ns hold; lane +1.8349 and +0.0869 ns)::
+
+    sdt_top   func   fast_1p32V_m40C     2.2714   2.2714   2.2714     0.0729   0.0729   0.0729  same        ok
+    PASS
+
 Not run or not checked: DRC density (sign-off notes that density was not
-checked), the typical corner of flat timing, ``signoff run --release``, and
-``make handoff`` on this run. CI on ``13f5117`` (a clean clone, empty HOME)
+checked), the typical corner of flat timing, and ``signoff run
+--release``. CI on ``13f5117`` (a clean clone, empty HOME)
 passed 14 of 14 steps in 15 minutes.
