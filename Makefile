@@ -57,3 +57,14 @@ signoff: finish-lane abstract-lane spef-lane finish-top spef-top
 	signoff run signoff/sdt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/sdt_top || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
+
+# Release: a run of record, the release bars at both levels, the own checks
+# again on the release runs' reports, and the hand-off. Run it from a fresh
+# clone with build/ empty.
+.PHONY: release
+release:
+	$(MAKE) signoff
+	signoff run signoff/sdt_lane.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/sdt_lane
+	signoff run signoff/sdt_top.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/sdt_top
+	$(MAKE) checks
+	$(MAKE) handoff

@@ -51,9 +51,13 @@ $(CHECKS_DIR)/%:
 
 # Records
 # Each step writes what its file is, where it comes from and the commit and
-# run that made it, for the manifest.
+# run that made it, for the manifest. A run of record rewrites
+# runs/signoff.csv before the hand-off, so that file alone does not mark the
+# checkout as modified.
 record_of = $(patsubst $(HANDOFF_DIR)/%,$(HANDOFF_WORK)/records/%,$(1))
-record = commit=$$(git describe --always --dirty) && test -n "$$commit" && mkdir -p $(dir $(call record_of,$(1))) && \
+record = commit=$$(git rev-parse --short HEAD) && test -n "$$commit" && \
+	{ git diff --quiet HEAD -- . ':(exclude)runs/signoff.csv' || commit=$$commit-modified; } && \
+	mkdir -p $(dir $(call record_of,$(1))) && \
 	printf '%s\t%s\t%s\t%s\n' "$(strip $(2))" "$(strip $(3))" "$$commit" "$(HANDOFF_RUN)" > $(call record_of,$(1))
 
 # A copy: $(1) file, $(2) source, $(3) what it is, $(4) more prerequisites
