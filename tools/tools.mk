@@ -232,3 +232,61 @@ unit-sequencer:
 	@poppy sim --top sdt_sequencer_tb --threads 1 --seed 1 rtl/sdt_sequencer.sv tests/unit/sequencer/sdt_sequencer_tb.sv \
 		> $(UNIT_DIR)/sequencer/run.log 2>&1 || { grep -v '^ *Time:' $(UNIT_DIR)/sequencer/run.log | tail -n 20; exit 1; }
 	@tail -n 1 $(UNIT_DIR)/sequencer/run.log
+
+# Unit bench of the lane back end, with a puppet in place of the decoder and
+# a latch model of the clock gate cell, one run a seed
+LANE_UNIT_SEEDS ?= 1 2 3
+LANE_UNIT_FILES = $(filter-out %/sdt_lane_decode.sv,$(LANE_FILES)) \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	tests/unit/lane/sdt_lane_decode_puppet.sv tests/unit/lane/sg13g2_slgcp_1.sv \
+	tests/unit/lane/sdt_lane_tb.sv
+
+.PHONY: unit-lane
+unit-lane:
+	@test -n "$(strip $(LANE_FILES))" || { echo "no RTL files for sdt_lane: check its design description"; exit 1; }
+	@mkdir -p $(UNIT_DIR)/lane
+	@for seed in $(LANE_UNIT_SEEDS); do \
+		log=$(UNIT_DIR)/lane/seed$$seed.log; \
+		poppy sim --top sdt_lane_tb -DFUNCTIONAL --threads 1 --seed $$seed $(LANE_UNIT_FILES) +seed=$$seed > $$log 2>&1 \
+			&& grep -q '^BENCH PASS' $$log \
+			|| { grep -v '^ *Time:' $$log | tail -n 25; echo "seed $$seed: FAIL"; exit 1; }; \
+		echo "seed $$seed: $$(grep '^BENCH' $$log)"; \
+	done
+
+# Unit bench of the decoder alone. The script builds the sample streams and
+# predictions, and runs the simulator once a stream with the plusargs of
+# that stream added to the command below.
+DECODE_UNIT_FILES = $(filter %/sdt_input_register.sv %/sdt_dpll.sv %/sdt_usb_framer.sv \
+	%/sdt_can_framer.sv %/sdt_lane_decode.sv,$(LANE_FILES)) tests/unit/decode/tb_lane_decode.sv
+DECODE_UNIT_FLAGS ?=
+
+.PHONY: unit-decode
+unit-decode:
+	@test -n "$(strip $(LANE_FILES))" || { echo "no RTL files for sdt_lane: check its design description"; exit 1; }
+	@mkdir -p $(UNIT_DIR)/decode
+	@$(PYTHON) tests/unit/decode/run_decode_bench.py --build $(UNIT_DIR)/decode $(DECODE_UNIT_FLAGS) \
+		--simulator "poppy sim --top tb_lane_decode --threads 1 $(DECODE_UNIT_FILES)"
+
+# Unit bench of the top with stand-in lanes: three seeds of the main run,
+# and the time marker after 2^24 quiet cycles, about 20 s, in a run of its
+# own. The bench reports a miss without $error, so a run passes only with
+# exit 0 and BENCH PASS in its log.
+TOP_UNIT_RUNS ?= seed=1 seed=2 seed=3 test=marker
+TOP_UNIT_FILES = $(filter-out $(LANE_FILES),$(TOP_FILES)) \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	tests/unit/top/sdt_lane_stub.sv tests/unit/top/sdt_top_tb.sv
+
+.PHONY: unit-top
+unit-top:
+	@test -n "$(strip $(TOP_FILES))" || { echo "no RTL files for sdt_top: check its design description"; exit 1; }
+	@mkdir -p $(UNIT_DIR)/top
+	@for run in $(TOP_UNIT_RUNS); do \
+		log=$(UNIT_DIR)/top/$$(echo $$run | tr = _).log; \
+		poppy sim --top sdt_top_tb -DFUNCTIONAL --threads 1 --seed 1 $(TOP_UNIT_FILES) +$$run > $$log 2>&1 \
+			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+			|| { grep -v '^ *Time:' $$log | tail -n 25; echo "$$run: FAIL"; exit 1; }; \
+		echo "$$run: BENCH PASS"; \
+	done
