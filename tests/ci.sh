@@ -33,6 +33,12 @@ step cases-current bash -c 'python3 model/generate_cases.py > /dev/null && git d
 step record-queue make unit-record-queue
 step sequencer make unit-sequencer
 
+# Lane back end behind a decoder puppet, the decoder alone on generated
+# streams, and the top with stand-in lanes and its 2^24-cycle marker run
+step lane-unit make unit-lane
+step decode-unit make unit-decode
+step top-unit make unit-top
+
 # Function at both levels: lock, design description, bench, mutants and, since
 # RTL freeze, coverage
 step function-lane signoff run signoff/sdt_lane.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_lane

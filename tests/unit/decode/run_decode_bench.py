@@ -1,24 +1,16 @@
 #!/usr/bin/env python3
-"""Unit bench of sdt_lane_decode: builds USB and CAN sample streams, simulates them in Verilator and checks every output."""
+"""Unit bench of sdt_lane_decode: builds USB and CAN sample streams, simulates them and checks every output."""
 
 import argparse
 import math
 import os
 import random
+import shlex
 import subprocess
 import sys
 
 SAMPLE_RATE = 1.856e9
 LATENCY = 5
-REPOSITORY = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
-SOURCES = [
-    "rtl/sdt_input_register.sv",
-    "rtl/sdt_dpll.sv",
-    "rtl/sdt_usb_framer.sv",
-    "rtl/sdt_can_framer.sv",
-    "rtl/sdt_lane_decode.sv",
-    "tests/unit/decode/tb_lane_decode.sv",
-]
 
 
 # CRCs, bit-serial, most significant bit of the register first
@@ -580,7 +572,11 @@ def parse_log(path):
 
 
 def check_run(name, events, expected, word_cycles, tolerance):
+    """Compares the log with the prediction. With tolerance None the last-bit
+    position is measured only. Returns the failures and the largest distance
+    from the ideal sample."""
     failures = []
+    worst = 0.0
     ends = [(values, index) for index, (kind, values) in enumerate(events) if kind == "end"]
     cycle_word = {cycle: word for word, cycle in enumerate(word_cycles)}
     if len(ends) != len(expected):
@@ -595,7 +591,8 @@ def check_run(name, events, expected, word_cycles, tolerance):
                 label, cycle, LATENCY))
         else:
             sample = 16 * word + position
-            if abs(sample - expectation["sample"]) > tolerance:
+            worst = max(worst, abs(sample - expectation["sample"]))
+            if tolerance is not None and abs(sample - expectation["sample"]) > tolerance:
                 failures.append("{}: last bit at sample {}, expected near {:.1f}".format(
                     label, sample, expectation["sample"]))
         checks = [("protocol", protocol), ("outcome", outcome), ("pid", pid), ("token", token),
@@ -620,23 +617,10 @@ def check_run(name, events, expected, word_cycles, tolerance):
         if expectation["field"] is not None and ids != [expectation["field"]]:
             failures.append("{}: id_valid gave {}, expected [{}]".format(label, ids, expectation["field"]))
         previous_index = index
-    return failures
+    return failures, worst
 
 
-def build_simulator(build):
-    binary = os.path.join(build, "obj", "Vtb_lane_decode")
-    command = ["verilator", "--binary", "-j", "2", "--top-module", "tb_lane_decode", "-Wno-fatal",
-               "--Mdir", os.path.join(build, "obj"), "-o", "Vtb_lane_decode"]
-    command += [os.path.join(REPOSITORY, source) for source in SOURCES]
-    result = subprocess.run(command, capture_output=True, text=True)
-    if result.returncode != 0 or not os.path.exists(binary):
-        print(result.stdout[-4000:])
-        print(result.stderr[-4000:])
-        raise SystemExit("FAIL: the simulator build failed")
-    return binary
-
-
-def run_case(binary, build, name, generated, mode, configuration, rng, gap_rate, tolerance):
+def run_case(simulator, build, name, generated, mode, configuration, rng, gap_rate, tolerance):
     wave, expected, off_windows = generated
     stimulus = os.path.join(build, name + ".hex")
     config_path = os.path.join(build, name + ".config")
@@ -647,23 +631,28 @@ def run_case(binary, build, name, generated, mode, configuration, rng, gap_rate,
     write_configuration(config_path, *configuration)
     if os.path.exists(log_path):
         os.remove(log_path)
-    result = subprocess.run([binary, "+stimulus=" + stimulus, "+configuration=" + config_path,
-                             "+log=" + log_path, "+words={}".format(count)],
+    result = subprocess.run(simulator + ["+stimulus=" + stimulus, "+configuration=" + config_path,
+                                         "+log=" + log_path, "+words={}".format(count)],
                             capture_output=True, text=True)
+    with open(os.path.join(build, name + ".sim.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
     if result.returncode != 0 or not os.path.exists(log_path):
         return ["{}: simulation failed: {}".format(name, result.stderr[-2000:])]
     events, done = parse_log(log_path)
     if done != count:
         return ["{}: log incomplete".format(name)]
-    failures = check_run(name, events, expected, word_cycles, tolerance)
+    failures, worst = check_run(name, events, expected, word_cycles, tolerance)
     frames = sum(1 for kind, _ in events if kind == "end")
-    print("{}: {} words, {} frames, {} failures".format(name, count, frames, len(failures)))
+    print("{}: {} words, {} frames, {} failures, last bit at most {:.1f} samples from ideal".format(
+        name, count, frames, len(failures), worst))
     return failures
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default="/var/cache/boucle-sdt/decode/bench")
+    parser.add_argument("--simulator", required=True,
+                        help="command that compiles and runs the testbench, given the plusargs after it")
+    parser.add_argument("--build", required=True, help="folder for the stimulus and log files")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break-crc", action="store_true",
                         help="expect a CRC error on every good USB data packet, to see the bench fail")
@@ -675,25 +664,26 @@ def main():
     if catalog:
         failures.append("CRC catalog check failed")
 
-    binary = build_simulator(arguments.build)
+    simulator = shlex.split(arguments.simulator)
     rng = random.Random(arguments.seed)
-    usb_configuration = (0x4234F7, 0x011A7C, 0x80, 0x80, 2, 13)
+    # Loop shifts (proportional, integral) that LOOP at its reset value selects
+    usb_configuration = (0x4234F7, 0x011A7C, 0x80, 0x80, 2, 10)
+    can_reset_shifts = (1, 15)
 
     for name, ppm, jitter, gaps in (("usb_nominal", 0, 0.0, 0.0), ("usb_fast", 500, 0.0, 0.02),
-                                     ("usb_slow", -500, 0.0, 0.02)):
+                                     ("usb_slow", -500, 0.0, 0.02), ("usb_jitter_limit", 500, 0.58, 0.0)):
         generated = build_usb(rng, ppm, jitter)
         if arguments.break_crc:
             for expectation in generated[1]:
                 if expectation["has_data"]:
                     expectation["outcome"] = 1
-        failures += run_case(binary, arguments.build, name, generated, 1, usb_configuration,
+        failures += run_case(simulator, arguments.build, name, generated, 1, usb_configuration,
                              rng, gaps, 2.0)
 
-    # Sample jitter is measured, not checked: the pick rule leaves about a quarter bit of margin
-    for name, ppm, jitter in (("usb_jitter_half", 500, 0.5), ("usb_jitter_one", 500, 1.0)):
-        misses = run_case(binary, arguments.build, name, build_usb(rng, ppm, jitter), 1,
-                          usb_configuration, rng, 0.0, 2.0)
-        print("MEASURED {}: {} mismatches".format(name, len(misses)))
+    # Jitter past the limit is measured, not checked
+    misses = run_case(simulator, arguments.build, "usb_jitter_one", build_usb(rng, 500, 1.0), 1,
+                      usb_configuration, rng, 0.0, 2.0)
+    print("MEASURED usb_jitter_one: {} mismatches".format(len(misses)))
 
     nominal_step = round((1 << 24) / 1856)
     data_step = 0x011A7C
@@ -704,8 +694,15 @@ def main():
         data_code = int(round(data_point * 256))
         generated = build_can(rng, nominal_code / 256, data_code / 256, jitter)
         configuration = (nominal_step, data_step, nominal_code, data_code, 2, 15)
-        failures += run_case(binary, arguments.build, name, generated, 2, configuration,
+        failures += run_case(simulator, arguments.build, name, generated, 2, configuration,
                              rng, gaps, 24.0)
+
+        # The same stream at the reset gains, where the stronger proportional
+        # term lets the integral carried over from the data phase move the
+        # sample further. Everything but the position is checked.
+        configuration = (nominal_step, data_step, nominal_code, data_code) + can_reset_shifts
+        failures += run_case(simulator, arguments.build, name + "_reset_loop", generated, 2, configuration,
+                             rng, gaps, None)
 
     for failure in failures:
         print("FAIL", failure)

@@ -4,7 +4,7 @@
 
 module sdt_lane_tb;
 
-    parameter int COMPARATORS = 4;
+    parameter int COMPARATORS = 2;
     localparam int LATENCY = 12;
 
     // Lane ports

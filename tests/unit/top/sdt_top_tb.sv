@@ -10,8 +10,8 @@ module sdt_top_tb;
     // Clocks and resets
     logic clk_sample = 1'b0;
     logic clk_fabric = 1'b0;
-    logic rst_sample_n = 1'b0;
-    logic rst_fabric_n = 1'b0;
+    logic rst_sample_n = 1'b1;
+    logic rst_fabric_n = 1'b1;
 
     always #(SAMPLE_PERIOD / 2.0) clk_sample = !clk_sample;
     always #(FABRIC_PERIOD / 2.0) clk_fabric = !clk_fabric;
@@ -396,7 +396,12 @@ module sdt_top_tb;
             void'($urandom(seed));
         end
 
-        // Reset, then the sample domain alone released first
+        // Reset, then the sample domain alone released first. Both resets
+        // fall after time 0, so that the asynchronous clears see an edge
+        // before the first clock edge.
+        #1;
+        rst_sample_n = 1'b0;
+        rst_fabric_n = 1'b0;
         lane_valid = 4'hF;
         repeat (4) @(negedge clk_fabric);
         rst_sample_n = 1'b1;
@@ -414,8 +419,8 @@ module sdt_top_tb;
         ahb_write(FABRIC_STATUS, 32'd1);
         ahb_expect(FABRIC_STATUS, 32'd0);
 
-        // Time marker after 2^24 quiet cycles, a run of its own because it
-        // takes about two minutes
+        // Time marker after 2^24 quiet cycles, a run of its own because of
+        // its length
         if ($test$plusargs("test=marker")) begin
             quiet((1 << 24) + 100);
             if (received.size() != 1) begin
