@@ -375,9 +375,11 @@ and removal of the 0 bit that follows six 1 bits:
   no transition after the packet's last bit. The next packet's first edge
   must come more than 8 bit times after the centre of the last bit, which is
   15.5 bit times after the EOP's transition. A packet that starts earlier is
-  not decoded. After a good packet the decoder is ready again
-  one bit time after the last bit, well inside the shortest inter-packet
-  gap of 8 bit times.
+  not decoded. After a good packet, and after one that was not decoded, the
+  decoder is ready again 4 bit times after the end of the last bit, inside
+  the shortest inter-packet gap of 8 bit times. A packet that starts
+  earlier may be missed, depending on where its first edge falls in the
+  16-sample word, because the loop arms its hard sync at word boundaries.
 
 ``NCO_NOMINAL`` sets the bit period in USB mode too, and the rules above
 hold at a lower rate as well. At 265 Mb/s (7 samples a bit,

@@ -580,8 +580,9 @@ class Case:
 def usb_too_early(frames):
     """Ids of the USB frames that start before the decoder is ready again.
     After an error the line must have 8 quiet bit times after the last bit.
-    A packet that is not decoded ends with an EOP of seven 1 bits, so the
-    line counts as idle one bit after it."""
+    After a good packet, or one that was not decoded, the decoder is ready 4
+    bit times after its end. A packet that starts between one and 4 bit
+    times after it may or may not be decoded, so no case places one there."""
     early = set()
     previous = None
     for frame in frames:
@@ -594,6 +595,9 @@ def usb_too_early(frames):
             gap = (frame.start_sample - previous.end_sample) / previous.bit_samples
             # Near the boundary the outcome would rest on the loop's phase
             assert abs(gap - ready) >= 0.25, f'USB packet {gap:.2f} bit times after the last'
+            # The loop arms its hard sync at a word boundary only
+            assert ready != 0.5 or not 0.75 <= gap < 4.0, \
+                f'USB packet {gap:.2f} bit times after the last, before the decoder is ready'
             if gap < ready:
                 early.add(id(frame))
         previous = frame
@@ -1299,7 +1303,8 @@ def usb_at(case, lane, packets, cycle, position, gaps=None, syncs=None, group=No
 
 def trigger_arm():
     case = Case('trigger_arm', 8, 'back-to-back requests, arm and holdoff around '
-                'the decision, re-arm, contended requests and the record trigger bit')
+                'the decision, re-arm, contended requests and the record trigger bit, '
+                'then USB packets inside the settling after an error')
     case.write(0, CONTROL, 1)
     case.write(0, RECORD_FILTER, 0xFFFF00FF)
     case.write(0, SEQ_CONTROL, 1)
@@ -1388,6 +1393,9 @@ def trigger_arm():
         request(lane, 9900, group='late4')  # arm low in T + 25 only: fires
     for lane in range(4):
         request(lane, 10300, group='late5')  # not armed again: dropped
+
+    # USB settling after errors, with the arm and holdoff left as they are
+    settle_section(case, max(wave.time for wave in case.waves) + 400 * WORD_SAMPLES)
     case.finish()
     return case
 
@@ -1834,6 +1842,56 @@ def errors():
                          data=bytes([rng.randrange(256) for _ in range(2)]), fd=True)
     case.finish()
     return case
+
+
+def settle_section(case, time):
+    """USB packets inside the settling after an error, and packets right
+    after a packet that was not decoded, on all four lanes from sample time
+    on. Every lane must be in USB mode with no jitter."""
+    rng = case.rng
+
+    # SYNC of three 0 bits, one payload bit, EOP
+    def error_packet():
+        return [1], Frame(USB, STUFF_ERROR, 0, True, 0, None, 'data')
+
+    def early_token():
+        return usb_token('OUT', rng.randrange(1, 128), rng.randrange(16))
+
+    error_bits = len(usb_line_bits([1], 4))
+    for group in range(96):
+        lane = group % 4
+        if group // 4 % 2 == 0:
+            # A token that starts before the line has been quiet for 8 bit
+            # times after the error is not decoded.
+            start = time + rng.uniform(0, WORD_SAMPLES)
+            packets = [error_packet(), early_token()]
+            gaps = [rng.choice([1, 2, 3, 4, 5, 6, 7])]
+        else:
+            # The token that was not decoded restarts the quiet time. Its EOP
+            # transition lies at sample 15 or 0 of a word, so the next token's
+            # first edge, 4 to 4.5 bit times after its end, comes in the same
+            # word as the eighth quiet bit after that transition. The decoder
+            # must then end its settling at that edge.
+            early = early_token()
+            first_gap = rng.choice([2, 3, 4, 5, 6])
+            early_bits = len(usb_line_bits(early[0], 4))
+            transition = (error_bits + first_gap + early_bits - 8) * USB_BIT
+            position = rng.choice([15, 0])
+            word = math.ceil((time + transition - position + 0.5) / WORD_SAMPLES)
+            start = word * WORD_SAMPLES + position - 0.5 - transition
+            sync_word = word + (2 if position == 0 else 3)
+            choices = []
+            for edge in range(WORD_SAMPLES):
+                gap = (sync_word * WORD_SAMPLES + edge - 0.5 - start) / USB_BIT \
+                    - error_bits - first_gap - early_bits
+                if 4.0 <= gap <= 4.5:
+                    choices.append(gap)
+            packets = [error_packet(), early,
+                       usb_token('IN', rng.randrange(1, 128), rng.randrange(16))]
+            gaps = [first_gap, rng.choice(choices)]
+        frames = case.usb_transaction(lane, packets, start, gaps, 0.0, [4] * len(packets))
+        assert abs(frames[0].start_sample - start) < 1e-6, 'group moved'
+        time = frames[-1].end_sample + rng.uniform(30, 40) * USB_BIT
 
 
 CASES_BUILT = [workload, short_fields, usb_sync, canfd_rates, record_stall, ahb,
