@@ -7,6 +7,9 @@ budgets. Every finding below came with a case that failed, and each has been
 fixed in the plan (Boucle-SDT design plan) and, where it shows at a port or
 register, in the Boucle-SDT interface.
 
+Finding 32 came from a probe of the lane decoder while the settling case
+for finding 31 was written. It changed the interface and not the RTL.
+
 Findings 29 to 31 came from a reading of the changes after the first full
 pass, and finding 28's fix was reworked for finding 29. Each has a directed
 case, run on the frozen RTL first.
@@ -337,3 +340,20 @@ covered by now.
      - ``contention`` (20 short error packets on four lanes at the earliest
        start, three too early; fails on the frozen RTL), and the 4-cycle
        spacing check of every run
+   * - 32
+     - USB decoder not ready one bit time after a packet, as the interface
+       said
+     - A token that starts 1 to 3 bit times after the end of a good packet
+       is missed for 5 to 12 of the 16 places its first edge can take in a
+       word, and one up to 3.5 bit times after a token that was not decoded
+       is missed for some places. None is missed from 4 bit times on. The
+       loop arms its hard sync at word boundaries only. The probe was a
+       script outside the bench and was not kept.
+     - minor
+     - The interface now gives the decoder as ready 4 bit times after the
+       end of a packet, inside the 8 bit times that USB 2.0 high speed
+       leaves between packets, and says that an earlier packet may be
+       missed. The case generator refuses a USB packet between 1 and 4 bit
+       times after the one before. No RTL change.
+     - ``trigger_arm``'s settling section (48 tokens 4 to 4.5 bit times
+       after one that was not decoded)
