@@ -17,7 +17,9 @@ def find_module(sources, name):
 
 
 def instance_type(text, instance):
-    match = re.search(r'^\s*(\w+)\s*(?:#\s*\(.*?\)\s*)?' + re.escape(instance) + r'\s*\(',
+    # The parameter list stops at a semicolon, or it could run on from an
+    # earlier instance of the same module.
+    match = re.search(r'^\s*(\w+)\s*(?:#\s*\([^;]*?\)\s*)?' + re.escape(instance) + r'\s*\(',
                       text, re.S | re.M)
     if not match:
         sys.exit(f'mutant_copy: no instance {instance}')
@@ -69,8 +71,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--top', required=True)
     parser.add_argument('--path', required=True, help='instance path below the top, such as u_lane0.u_reset')
-    parser.add_argument('--old', required=True, help='text of the last module on the path')
-    parser.add_argument('--new', required=True, help='what replaces it in the mutant')
+    parser.add_argument('--old', required=True,
+                        help='text of the last module on the path, with \\n for a line break')
+    parser.add_argument('--new', required=True, help='what replaces it in the mutant, likewise')
     parser.add_argument('--golden', required=True, help='folder of the copy as designed')
     parser.add_argument('--mutant', required=True, help='folder of the changed copy')
     parser.add_argument('files', nargs='+')
@@ -82,7 +85,9 @@ def main():
             sources[file] = handle.read()
     path = args.path.split('.')
     write_copy(sources, args.top, path, None, None, args.golden)
-    write_copy(sources, args.top, path, args.old, args.new, args.mutant)
+    # A change can span lines, such as a register moved to a block of its own.
+    write_copy(sources, args.top, path, args.old.replace('\\n', '\n'),
+               args.new.replace('\\n', '\n'), args.mutant)
 
 
 if __name__ == '__main__':
