@@ -15,6 +15,9 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--findings", required=True)
     parser.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE")
+    parser.add_argument("--reset", action="append", default=[], metavar="PORT=VALUE",
+                        help="a reset held at the start, for registers that no reset sets")
+    parser.add_argument("--reset-cycles", type=int, default=1)
     parser.add_argument("--control-rule", choices=["on", "off"], default="on")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600)
@@ -51,6 +54,10 @@ def main():
     if args.constant:
         pairs = [item.split("=", 1) for item in args.constant]
         lines.append("constants: {" + ", ".join(f"{port}: {value}" for port, value in pairs) + "}")
+    if args.reset:
+        pairs = [item.split("=", 1) for item in args.reset]
+        lines.append("reset: {" + ", ".join(f"{port}: {value}" for port, value in pairs) + "}")
+        lines.append(f"reset_cycles: {args.reset_cycles}")
     if args.control_rule == "off":
         lines.append("control_rule: off")
     print("\n".join(lines))

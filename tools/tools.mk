@@ -122,13 +122,21 @@ $(MUTANT_DIR)/%/netlist/synth.v: tests/mutants/%.sed $(LANE_FILES) constraints/s
 	sed -i -f $< $(MUTANT_DIR)/$*/rtl/*.sv
 	@changed=$$(for file in $(LANE_FILES); do diff $$file $(MUTANT_DIR)/$*/rtl/$$(basename $$file); done | grep -c '^>'); \
 		test "$$changed" = 1 || { echo "$<: the edit changes $$changed lines of the RTL, not one"; exit 1; }
-	$(call synthesize,sdt_lane,$(addprefix $(MUTANT_DIR)/$*/rtl/,$(notdir $(LANE_FILES))),,,rst_sample_n)
+	$(call synthesize,sdt_lane,$(addprefix $(MUTANT_DIR)/$*/rtl/,$(notdir $(LANE_FILES))),$(MUTANT_BOXES_$*),,rst_sample_n)
+
+# A register left without its reset can power up in any state, so its
+# proof starts from a reset. The reset then reaches the register's enable,
+# which the pulse guard refuses. The decoder, tables and comparators are
+# compared at their pins, which leaves the checker little more than the
+# registers module.
+MUTANT_JOB_busy_pattern_reset := --reset rst_sample_n=0 --reset-cycles 2 --control-rule off
+MUTANT_BOXES_busy_pattern_reset := sdt_lane_decode sdt_qualifier sdt_class_tracker sdt_pattern_bank sdt_comparator
 
 $(MUTANT_DIR)/%/func/passed: $(MUTANT_DIR)/%/netlist/synth.v $(LANE_NETLIST) tools/eqcheck_job.py
-	$(call equivalence,sdt_lane,$(LANE_FILES),,clk_sample,$(LANE_MACROS),--constant scan_en=0 --constant test_mode=0,$(MUTANT_DIR)/$*/netlist)
+	$(call equivalence,sdt_lane,$(LANE_FILES),$(MUTANT_BOXES_$*),clk_sample,$(LANE_MACROS),--constant scan_en=0 --constant test_mode=0 $(MUTANT_JOB_$*),$(MUTANT_DIR)/$*/netlist)
 
 $(MUTANT_DIR)/%/shift/passed: $(MUTANT_DIR)/%/netlist/synth.v $(LANE_NETLIST) tools/eqcheck_job.py
-	$(call equivalence,sdt_lane,$(LANE_FILES),,clk_sample,$(LANE_MACROS),--control-rule off --constant scan_en=1,$(MUTANT_DIR)/$*/netlist)
+	$(call equivalence,sdt_lane,$(LANE_FILES),$(MUTANT_BOXES_$*),clk_sample,$(LANE_MACROS),--control-rule off --constant scan_en=1 $(MUTANT_JOB_$*),$(MUTANT_DIR)/$*/netlist)
 
 .PHONY: prove-lane-mutants
 prove-lane-mutants: $(foreach name,$(LANE_MUTANTS),$(MUTANT_DIR)/$(name)/func/passed $(MUTANT_DIR)/$(name)/shift/passed)
@@ -159,19 +167,20 @@ eqcheck-lane-placed: $(EQCHECK_DIR)/sdt_lane/placed/passed
 # top is copied with one change in one instance, whose lane gets modules of
 # its own while the other lanes stay boxes. That copy is synthesized and
 # proved equal to its own reference, and then, with the inputs $(4) held, to
-# the design's. $(1) instance path, $(2) text of its module, $(3) the change.
+# the design's. $(1) instance path, $(2) text of its module, $(3) the change,
+# $(4) job options of the second proof, $(5) more modules kept as boxes.
 MUTANT_LIBS := --lib $(STDCELL_SLOW) $(foreach lib,$(call sram_slow,$(LANE_MACROS) $(TOP_MACROS)),--lib $(lib))
 
 define mutant_equivalence
 	@rm -rf $(@D) && mkdir -p $(@D)/copy/in $(@D)/design/in
 	$(PYTHON) checks/mutant_copy.py --top sdt_top --path $(1) --old "$(2)" --new "$(3)" \
 		--golden $(@D)/rtl --mutant $(@D)/mutant $(TOP_FILES)
-	gatesyn ref --top sdt_top $(MUTANT_LIBS) --blackbox sdt_lane --findings $(@D)/design/in/ref.findings \
+	gatesyn ref --top sdt_top $(MUTANT_LIBS) $(foreach box,sdt_lane $(5),--blackbox $(box)) --findings $(@D)/design/in/ref.findings \
 		-o $(@D)/design/in/ref.v $(@D)/rtl/*.sv > $(@D)/design/ref.log 2>&1 || { cat $(@D)/design/ref.log; exit 1; }
-	gatesyn ref --top sdt_top $(MUTANT_LIBS) --blackbox sdt_lane --findings $(@D)/copy/in/ref.findings \
+	gatesyn ref --top sdt_top $(MUTANT_LIBS) $(foreach box,sdt_lane $(5),--blackbox $(box)) --findings $(@D)/copy/in/ref.findings \
 		-o $(@D)/copy/in/ref.v $(@D)/mutant/*.sv > $(@D)/copy/ref.log 2>&1 || { cat $(@D)/copy/ref.log; exit 1; }
 	SYNTH_TOP=sdt_top SYNTH_FILES="$$(ls $(@D)/mutant/*.sv)" SYNTH_SDC=constraints/sdt_top.sdc SYNTH_OUT=$(@D)/synth \
-	SYNTH_BLACKBOX=sdt_lane SYNTH_RESETS="rst_sample_n rst_fabric_n" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_BLACKBOX="sdt_lane $(5)" SYNTH_RESETS="rst_sample_n rst_fabric_n" SYNTH_THREADS=$(SYNTH_THREADS) \
 	gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@! grep '\[SDC-' $(@D)/synth.log || { echo "the constraints were not read cleanly"; exit 1; }
 	for job in copy design; do cp $(@D)/synth/synth.v $(@D)/$$job/in/ && cp -r $(@D)/synth/stages $(@D)/$$job/in/ || exit 1; done
@@ -193,8 +202,26 @@ endef
 $(EQCHECK_DIR)/mutants/lane0_bypass/passed: $(TOP_FILES) checks/mutant_copy.py tools/eqcheck_job.py tools/synth.tcl
 	$(call mutant_equivalence,u_lane0.u_reset,reset_stage | test_mode,reset_stage | 1'b0,--constant test_mode=0)
 
-.PHONY: eqcheck-mutants
+# The second flop of the request synchronizer without its reset, clocked
+# on through the sample reset. Its first flop holds the reset value then,
+# and the top's reset synchronizers keep the sample side in reset for three
+# clk_sample edges or more, so both designs leave reset with the same value.
+# Until that first edge the access start is held off by request_seen_low.
+# The blocks around the handshake are compared at their pins, which leaves
+# the checker the resets, the handshake and the lane bus.
+AROUND_HANDSHAKE := sdt_timestamp sdt_merge sdt_sequencer sdt_trigger sdt_record_queue sdt_ahb_slave sdt_top_registers
+REQUEST_SYNC_OLD := q <= RESET_VALUE;\n        end else begin\n            first_stage <= d;\n            q <= first_stage;\n        end\n    end
+REQUEST_SYNC_NEW := // q has no reset\n        end else begin\n            first_stage <= d;\n        end\n    end\n\n    always_ff @(posedge clk) begin\n        q <= first_stage;\n    end
+
+$(EQCHECK_DIR)/mutants/request_sync_reset/passed: $(TOP_FILES) checks/mutant_copy.py tools/eqcheck_job.py tools/synth.tcl
+	$(call mutant_equivalence,u_handshake.u_request_sync,$(REQUEST_SYNC_OLD),$(REQUEST_SYNC_NEW),--constant test_mode=0 \
+		--reset rst_sample_n=0 --reset rst_fabric_n=0 --reset-cycles 4,$(AROUND_HANDSHAKE))
+
+.PHONY: eqcheck-mutants eqcheck-mutants-open
 eqcheck-mutants: $(EQCHECK_DIR)/mutants/lane0_bypass/passed
+
+# Proofs that end with no answer so far, kept out of CI and listed as open
+eqcheck-mutants-open: $(EQCHECK_DIR)/mutants/request_sync_reset/passed
 
 # Gate-level simulation: the netlist runs from x on the kit's cell models,
 # timing off. $(1) file list, $(2) testbench.
