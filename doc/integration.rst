@@ -15,7 +15,11 @@ Unless a line names another run, every figure here is taken from the closing
 run at commit ``a990fba`` (Runs, closing run): the routed DEF and database
 of both levels, their SPEF at each corner, the flow's logs, the whole
 sign-off of both levels and the own checks. Port slacks come from a partial
-sign-off run of timing on the same layout.
+sign-off run of timing on the same layout. The release run of release 1.0,
+at commit ``9ba61af`` (Runs, release 1.0), built the same layout again. Its
+routed DEF, SPEF and timing views of both levels are identical to the
+closing run's, its GDS differs only in the cells' dates, and its sign-off
+gave the same slack, drop and power, so the figures hold for the release.
 
 Outline
 -------
@@ -114,10 +118,10 @@ Around the block
 ~~~~~~~~~~~~~~~~
 
 The abstract LEF that the flow writes for the top obstructs every layer
-from Metal1 to TopMetal2 over the whole outline. The closing run's build has
-no top abstract, so the one read for these notes was written from its
-database with the flow's own abstract script. The chip therefore places
-nothing over the block and reaches every pin from outside. The flow sets no
+from Metal1 to TopMetal2 over the whole outline. The hand-off of release
+1.0 holds it as ``lef/sdt_top.lef``, the same file that the flow's abstract
+script wrote from the closing run's database for these notes. The chip
+therefore places nothing over the block and reaches every pin from outside. The flow sets no
 halo outside the outline. What the chip places along each edge follows from
 the pins:
 

@@ -33,6 +33,11 @@ record                 commit  level stage          WNS (ns) TNS (ns) hold (ns) 
 11_closing.rst         a990fba lane  sign-off       +1.835   0        +0.087    4        0   399,135
 11_closing.rst         a990fba top   sign-off       +1.572   0        +0.073    255      0   397,882
 11_closing.rst         a990fba both  flat timing    +1.577   0        +0.067    n/a      n/a n/a
+12_release.rst         9ba61af lane  sign-off       +1.835   0        +0.087    4        0   399,135
+12_release.rst         9ba61af top   sign-off       +1.572   0        +0.073    255      0   397,882
+12_release.rst         9ba61af lane  release        +1.835   0        +0.087    4        0   399,135
+12_release.rst         9ba61af top   release        +1.572   0        +0.073    255      0   397,882
+12_release.rst         9ba61af both  flat timing    +1.577   0        +0.067    n/a      n/a n/a
 ====================== ======= ===== ============== ======== ======== ========= ======== === ==========
 
 \* synthesis area without the SRAMs, \*\* placed area with the SRAMs.
@@ -41,3 +46,8 @@ The first lane route of ``9fdcf8c`` stopped on its clock rule (a trunk moved
 544 um onto Metal2 and Metal3); the routing ECO of ``f505e93`` cleared it in
 three rounds. The closing run's top routed with 0 markers although global
 routing ended with 255 overflowing tracks on 217 edges.
+
+The release run of ``9ba61af`` rebuilt the closing run's layout to the
+same DEF and SPEF, so its layout figures repeat those of ``a990fba``. Its
+``release`` rows are the runs with ``--release``, whose DRC leaves out the
+kit's extra rules.
