@@ -26,7 +26,7 @@ TOP_FILES := $(call json_files,design.json)
 endif
 
 SYNTH_DIR := build/synth
-EQCHECK_DIR := build/eqcheck
+EQCHECK_DIR := build/equivalence
 LANE_NETLIST := $(SYNTH_DIR)/sdt_lane/synth.v
 TOP_NETLIST := $(SYNTH_DIR)/sdt_top/synth.v
 
@@ -59,6 +59,11 @@ $(LANE_NETLIST): $(call stamp,$(LANE_FILES) constraints/sdt_lane.sdc tools/synth
 # Sizing trials of the lane, such as build/synth/sdt_lane-c6 for COMPARATORS = 6
 $(SYNTH_DIR)/sdt_lane-c%/synth.v: $(LANE_FILES) constraints/sdt_lane.sdc tools/synth.tcl
 	$(call synthesize,sdt_lane,$(LANE_FILES),,COMPARATORS=$*,rst_sample_n)
+
+# The lane of release 1.1: the copy of the RTL with the ECO's patches
+ECO1_LANE_NETLIST := $(SYNTH_DIR)/sdt_lane-eco1/synth.v
+$(ECO1_LANE_NETLIST): $(call stamp,$(ECO1_SRC)/applied constraints/sdt_lane.sdc tools/synth.tcl)
+	$(call synthesize,sdt_lane,$(addprefix $(ECO1_SRC)/,$(LANE_FILES)),,,rst_sample_n)
 
 $(TOP_NETLIST): $(call stamp,$(TOP_FILES) constraints/sdt_top.sdc tools/synth.tcl)
 	$(call synthesize,sdt_top,$(TOP_FILES),sdt_lane,,rst_sample_n rst_fabric_n)
@@ -102,9 +107,9 @@ $(EQCHECK_DIR)/sdt_lane/passed: $(EQCHECK_DIR)/sdt_lane/modes/passed $(EQCHECK_D
 $(EQCHECK_DIR)/sdt_top/passed: $(TOP_NETLIST) tools/eqcheck_job.py
 	$(call equivalence,sdt_top,$(TOP_FILES),sdt_lane,clk_sample clk_fabric,$(TOP_MACROS),--control-rule off)
 
-.PHONY: eqcheck-lane eqcheck-top
-eqcheck-lane: $(EQCHECK_DIR)/sdt_lane/passed
-eqcheck-top: $(EQCHECK_DIR)/sdt_top/passed
+.PHONY: equivalence-lane equivalence-top
+equivalence-lane: $(EQCHECK_DIR)/sdt_lane/passed
+equivalence-top: $(EQCHECK_DIR)/sdt_top/passed
 
 # Survivors of the lane's mutant check that no port shows in functional
 # mode. Each is a copy of the lane's RTL with the one-line edit of
@@ -160,8 +165,8 @@ $(EQCHECK_DIR)/sdt_lane/placed/passed: $(LANE_PLACED_NETLIST) tools/eqcheck_job.
 		status=$$?; tail -1 run.log; exit $$status
 	@touch $@
 
-.PHONY: eqcheck-lane-placed
-eqcheck-lane-placed: $(EQCHECK_DIR)/sdt_lane/placed/passed
+.PHONY: equivalence-lane-placed
+equivalence-lane-placed: $(EQCHECK_DIR)/sdt_lane/placed/passed
 
 # Survivors of the mutant check that no port shows are proved instead. The
 # top is copied with one change in one instance, whose lane gets modules of
@@ -217,11 +222,11 @@ $(EQCHECK_DIR)/mutants/request_sync_reset/passed: $(TOP_FILES) checks/mutant_cop
 	$(call mutant_equivalence,u_handshake.u_request_sync,$(REQUEST_SYNC_OLD),$(REQUEST_SYNC_NEW),--constant test_mode=0 \
 		--reset rst_sample_n=0 --reset rst_fabric_n=0 --reset-cycles 4,$(AROUND_HANDSHAKE))
 
-.PHONY: eqcheck-mutants eqcheck-mutants-open
-eqcheck-mutants: $(EQCHECK_DIR)/mutants/lane0_bypass/passed
+.PHONY: prove-top-mutants prove-top-mutants-open
+prove-top-mutants: $(EQCHECK_DIR)/mutants/lane0_bypass/passed
 
 # Proofs that end with no answer so far, kept out of CI and listed as open
-eqcheck-mutants-open: $(EQCHECK_DIR)/mutants/request_sync_reset/passed
+prove-top-mutants-open: $(EQCHECK_DIR)/mutants/request_sync_reset/passed
 
 # Gate-level simulation: the netlist runs from x on the kit's cell models,
 # timing off. $(1) file list, $(2) testbench.
