@@ -49,7 +49,7 @@ top       9, CAN rate flag at the CRC delimiter            caught, ``canfd_rates
 top       16, bit 0 of a CAN end position                  caught, ``canfd_rates``, position
                                                            checked with tolerance 0
 top       27, lane reset bypass in test mode               proved equal in functional mode
-                                                           (``make eqcheck-mutants``)
+                                                           (``make prove-top-mutants``)
 top       3, window guard's sign bit                       survives: needs 2\ :sup:`24` idle
                                                            cycles (``make unit-sequencer``
                                                            catches it)

@@ -86,7 +86,7 @@ lane      control 110, USB settling               caught, ``trigger_arm``
 top       1, ``busy_pattern`` never reset         proved equal (``make prove-lane-mutants``),
                                                   still a survivor in the count
 top       102, request synchronizer without       proof ends with no answer (``make
-          reset                                   eqcheck-mutants-open``, exit 2), a listed
+          reset                                   prove-top-mutants-open``, exit 2), a listed
                                                   miss
 top       110, merge push of lane 2               survives: needs two events of one lane 3
                                                   cycles apart

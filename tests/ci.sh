@@ -48,11 +48,11 @@ step function-top signoff run signoff/sdt_top.toml -j "$jobs" --only lock,design
 step synthesis make synth-lane synth-top
 step lane-placement make ci-layout LAYOUT_THREADS=4
 step lane-floorplan-check make ci-layout-check
-step lane-equivalence make eqcheck-lane-placed
+step lane-equivalence make equivalence-lane-placed
 
 # Mutant survivors that no port shows, proved equal to the design
 step lane-mutant-proofs make prove-lane-mutants
-step top-mutant-proofs make eqcheck-mutants
+step top-mutant-proofs make prove-top-mutants
 
 # Constraints and taps before routing, at both levels
 step early-lane signoff run signoff/sdt_lane.toml -j "$jobs" --early build/lane/3_place.def --out build/signoff/ci/sdt_lane.early
