@@ -1,5 +1,5 @@
-# Boucle-SDT build. Tool commands, and the equivalence targets named after
-# their tool, are in tools/tools.mk.
+# Boucle-SDT build. Tool commands, the equivalence targets among them, are
+# in tools/tools.mk.
 
 .PHONY: synth-lane synth-top
 .DEFAULT_GOAL := synth-lane
@@ -20,13 +20,32 @@ $(STAMP_DIR)/%.sha256: % FORCE
 .PHONY: FORCE
 FORCE:
 
+# Release 1.1 is built by the functional ECO of eco/eco.mk from release
+# 1.0's layout, and the patched copy of the sources lies here.
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include flow/handoff.mk
 include checks/checks.mk
 
 synth-lane: $(LANE_NETLIST)
 synth-top: $(TOP_NETLIST)
+
+# CAN FD decoding at the edge-jitter limits in the model, outside CI:
+# release 1.0's model, which loses frames, and release 1.1's in the ECO's
+# copy. Each prints a table a rate pair and fails on any lost frame.
+SWEEP_DRAWS ?= 20
+.PHONY: sweep-canfd sweep-canfd-eco1
+sweep-canfd:
+	@mkdir -p build/sweep
+	$(PYTHON) model/sweep_canfd.py --draws $(SWEEP_DRAWS) --out build/sweep/canfd_release_1.0.txt
+
+sweep-canfd-eco1: $(ECO1_SRC)/applied
+	@mkdir -p build/sweep
+	$(PYTHON) $(ECO1_SRC)/model/sweep_canfd.py --draws $(SWEEP_DRAWS) --out build/sweep/canfd_release_1.1.txt
 
 # The checks of every landing (the README's test command)
 .PHONY: ci

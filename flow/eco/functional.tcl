@@ -1,0 +1,262 @@
+# Functional ECO of a routed level: new cones from the patched netlist, old
+# cells locked, incremental routing. Writes 5_2_route for the marker and
+# finish stages.
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] common.tcl]
+source [file join $flow_dir $::env(LEVEL) settings.tcl]
+read_kit_corners
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+source [file join $flow_dir rules clock_rule.tcl]
+source [file join $flow_dir rules padding.tcl]
+set block [ord::get_db_block]
+set report [file join $::env(REPORTS_DIR) 5_2_route.rpt]
+file delete $report
+report_corners "released" $report
+
+# Released cells stay where they are
+remove_fillers
+set released [dict create]
+foreach inst [$block getInsts] {
+    dict set released [$inst getName] [$inst getPlacementStatus]
+}
+puts "eco: [dict size $released] cells in the released database"
+
+global_route -start_incremental
+source $::env(ECO_PATCH)
+set touched {}
+
+proc eco_net {reference} {
+    global block touched
+    lassign $reference kind name pin
+    switch $kind {
+        new {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+            }
+            return $net
+        }
+        port {
+            set term [$block findBTerm $name]
+            if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+                error "eco: no port $name in the database"
+            }
+            lappend touched [$term getNet]
+            return [$term getNet]
+        }
+        pin {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "eco: no instance $name in the database"
+            }
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco: $name/$pin is not connected in the database"
+            }
+            lappend touched [$iterm getNet]
+            return [$iterm getNet]
+        }
+        const {
+            error "eco: a constant leaf needs a tie cell in the patched netlist"
+        }
+    }
+    error "eco: unknown reference $reference"
+}
+
+# New cones
+set added {}
+foreach cell $eco_cells {
+    lassign $cell name master_name pins
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin reference} $pins {
+        [$inst findITerm $pin] connect [eco_net $reference]
+    }
+    lappend added $inst
+}
+
+# Endpoints move to the new cones; their old nets lose a load
+set endpoints {}
+foreach endpoint $eco_endpoints {
+    lassign $endpoint name pin reference
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no endpoint $name in the database"
+    }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lappend touched $old
+    }
+    $iterm disconnect
+    $iterm connect [eco_net $reference]
+    lappend endpoints $inst
+}
+
+# Dead gates
+# A cell whose outputs reach no load is removed, and so are the drivers that
+# only it read, until none is left. Registers, macros and physical cells
+# never go.
+proc dead {inst} {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$inst isBlock]} {
+        return 0
+    }
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {$cell eq "" || [get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
+        return 0
+    }
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+            return 0
+        }
+    }
+    return [expr {$outputs > 0}]
+}
+
+set removed {}
+set queue {}
+foreach net $touched {
+    if {[$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend queue [[$iterm getInst] getName]
+        }
+    }
+}
+while {[llength $queue]} {
+    set inst [$block findInst [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$inst eq "NULL" || ![dead $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        $iterm disconnect
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                lappend queue [[$other getInst] getName]
+            }
+        }
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            odb::dbNet_destroy $net
+        } else {
+            lappend touched $net
+        }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+}
+puts "eco: [llength $added] cells added, [llength $removed] dead cells removed"
+
+# New cells start on their endpoint or, inside a cone, on the first cell
+# that reads them, and are legalized with every released cell locked.
+set placed {}
+foreach inst [lreverse $added] {
+    set anchor ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set other [$load getInst]
+            if {$other ne $inst && ([dict exists $released [$other getName]] || [$other getName] in $placed)} {
+                set anchor $other
+                break
+            }
+        }
+    }
+    if {$anchor eq ""} {
+        error "eco: [$inst getName] has no placed load"
+    }
+    lassign [$anchor getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend placed [$inst getName]
+}
+
+proc legalize {} {
+    global block released
+    foreach inst [$block getInsts] {
+        if {[dict exists $released [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[dict exists $released [$inst getName]]} {
+            $inst setPlacementStatus [dict get $released [$inst getName]]
+        }
+    }
+}
+legalize
+
+# Repair on the new cones only: released cells are not resized
+proc hold_released {value} {
+    global block released
+    foreach inst [$block getInsts] {
+        if {[dict exists $released [$inst getName]]} {
+            $inst setDoNotTouch $value
+        }
+    }
+}
+hold_released 1
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+hold_released 0
+legalize
+check_placement -verbose
+
+# Nets whose pins changed lose their wires and are routed again
+set rerouted {}
+foreach net [lsort -unique $touched] {
+    if {[catch {$net getName}]} continue
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+}
+global_route -end_incremental
+puts "eco: [llength $rerouted] released nets routed again"
+
+set nets_file [open [file join $::env(REPORTS_DIR) eco_cells.txt] w]
+puts $nets_file "added [llength [lsort -unique [lmap i [$block getInsts] {expr {[dict exists $released [$i getName]] ? [continue] : [$i getName]}}]]]"
+puts $nets_file "removed [llength $removed]"
+puts $nets_file "removed cells: [join $removed { }]"
+close $nets_file
+
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_2_route_drc.rpt] \
+    -droute_end_iter 64 -droute_time_limit $route_time_limit -or_seed $route_seed -verbose 1 \
+    -skip_antennas
+if {[check_antennas] > 0} {
+    repair_antennas sg13g2_antennanp
+    legalize
+    global_connect
+    detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_2_route_drc.rpt] \
+        -droute_end_iter 64 -droute_time_limit $route_time_limit -or_seed [expr {$route_seed + 1}] -verbose 1
+}
+detailed_route -check_only -output_drc [file join $::env(REPORTS_DIR) 5_2_route_drc.rpt]
+set antennas [check_antennas -report_file [file join $::env(REPORTS_DIR) 5_2_antenna.rpt]]
+puts "antenna violations: $antennas"
+check_wiring
+save_stage 5_2_route
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+report_corners "5_2 eco route" $report
+report_checks -path_delay max -group_path_count 5 -digits 3 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
