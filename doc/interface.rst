@@ -387,21 +387,30 @@ hold at a lower rate as well. At 265 Mb/s (7 samples a bit,
 
 CAN and CAN FD (``MODE.protocol`` = 2), sampled at the sample point:
 
-* A start of frame is a dominant bit after at least 11 recessive bits.
+* A start of frame is an edge into dominant after the line has been
+  recessive for at least 10 nominal bit times, counted in whole 16-sample
+  words at ``NCO_NOMINAL`` from the last dominant sample. Eleven recessive
+  bits always give that, even when the edge into the first of them comes
+  40 % of a data bit late. The count starts again at an error, at reset and
+  at a write that changes ``MODE``. The loop takes such an edge as a hard
+  sync whatever the decoder is doing, and a decoder that is still inside a
+  frame goes on with that frame.
 * Base and extended formats are decoded; the identifier is the 11-bit base
   identifier. Remote frames have no data field.
 * Dynamic stuffing from SOF to the end of the CRC (classic) or of the data
   field (FD); six equal bits there are a stuff error. FD frames have the
   stuff count (Gray count modulo 8 and parity) with fixed stuff bits, and a
   fixed stuff bit after every four CRC bits; a fixed stuff bit equal to the
-  bit before it is a stuff error, a wrong stuff count a CRC error.
+  bit before it is a stuff error. A wrong stuff count, or a wrong parity bit,
+  is a CRC error found at the parity bit, which is then the frame's last
+  bit.
 * CRC-15 (classic), CRC-17 (FD, up to 16 bytes) or CRC-21 (FD, more); a
   mismatch is a CRC error.
 * A dominant CRC delimiter, ACK delimiter or EOF bit, or a recessive FD
   reserved bit after FDF, is a form error. The ACK slot is not checked.
 * The last bit of a good frame is the seventh EOF bit. The last bit of a
   frame with an error is the bit at which the error is found, and the decoder
-  then waits for 11 recessive bits.
+  then waits for the next start of frame.
 * With BRS recessive the bit rate changes to the data rate at the sample
   point of BRS, and back at the sample point of the CRC delimiter, on an
   error, or on reset.
@@ -715,11 +724,15 @@ four samples a bit, the first sample after the centre can lie next to the
 following edge once the line has jitter. At each word's first transition
 the phase error is the phase at that sample less half a step; the phase is
 corrected by the error shifted right by the proportional shift, and the
-integral term by the error shifted right by the integral shift. On the first
-edge after an idle line (USB) or at a start of frame (CAN) the phase is set
-as if that edge were a bit boundary halfway between two samples, and the
-integral term is cleared. At the CAN FD rate change the phase is set to the
-new sample point at the bit's sample.
+integral term by the error shifted right by the integral shift. For CAN only
+a first transition into dominant corrects the loop, and a word whose first
+transition is into recessive leaves phase and integral term alone, because
+the transceivers delay edges into recessive (Edge jitter). On the first edge
+after an idle line (USB) or at a start of frame (CAN) the phase is set as if
+that edge were a bit boundary halfway between two samples, and the integral
+term is cleared. At the CAN FD rate change, in both directions, the phase is
+set to the new sample point at the bit's sample and the integral term is
+cleared, since it was learned at the other rate's step.
 
 The pick is exact when a bit spans a power-of-two number of samples and every
 edge lies halfway between two samples. The step is then exact and each phase
