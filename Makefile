@@ -67,23 +67,40 @@ SIGNOFF_FLAGS ?= --record
 checks: $(OWN_CHECKS)
 checks-bad: $(BAD_INPUT_CHECKS)
 
-# Every level from the checkout to GDS, its whole sign-off run, and the own
-# checks. Each part runs even when an earlier one fails, and the target
-# fails if any did.
-signoff: finish-lane abstract-lane spef-lane finish-top spef-top
+# Release 1.1: release 1.0 built from the checkout to GDS, the functional
+# ECO on its layout, the whole sign-off run of both ECO levels, and the own
+# checks on them. Each part runs even when an earlier one fails, and the
+# target fails if any did.
+ECO1_SIGNOFF_DIR := build/signoff-eco1
+ECO1_LEVELS = CHECK_LANE_DIR=$(ECO1_LANE_DIR) CHECK_TOP_DIR=$(ECO1_TOP_DIR) CHECK_SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) \
+	CHECKS_DIR=build/checks-eco1
+
+.PHONY: checks-eco1 signoff-1.0
+checks-eco1:
+	$(MAKE) -k checks $(ECO1_LEVELS)
+
+signoff: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef
 	status=0; \
-	signoff run signoff/sdt_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/sdt_lane || status=1; \
-	signoff run signoff/sdt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/sdt_top || status=1; \
+	signoff run signoff/sdt_lane_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_DIR)/sdt_top || status=1; \
+	$(MAKE) checks-eco1 || status=1; \
+	exit $$status
+
+# Release 1.0's own levels, signed off as released, and their own checks
+signoff-1.0: finish-lane abstract-lane spef-lane finish-top spef-top
+	status=0; \
+	signoff run signoff/sdt_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/sdt_lane || status=1; \
+	signoff run signoff/sdt_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/sdt_top || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-# Release: a run of record, the release bars at both levels, the own checks
-# again on the release runs' reports, and the hand-off. Run it from a fresh
-# clone with build/ empty.
+# Release: a run of record, the release bars at both ECO levels, the own
+# checks again on the release runs' reports, and the hand-off of release
+# 1.1. Run it from a fresh clone with build/ empty.
 .PHONY: release
 release:
 	$(MAKE) signoff
-	signoff run signoff/sdt_lane.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/sdt_lane
-	signoff run signoff/sdt_top.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/sdt_top
-	$(MAKE) checks
+	signoff run signoff/sdt_lane_eco1.toml --release -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR)/sdt_lane
+	signoff run signoff/sdt_top_eco1.toml --release -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR)/sdt_top
+	$(MAKE) checks-eco1
 	$(MAKE) handoff

@@ -4,8 +4,15 @@
 # Gate-level checks of the routed netlists: scan flush and reset from x.
 # The simulator command comes from the tools include as $(sim_gate).
 
-LANE_ROUTED_NETLIST ?= build/lane/final.v
-TOP_ROUTED_NETLIST ?= build/top/final.v
+# The levels judged: release 1.0's by default, the ECO's with the
+# variables that make checks-eco1 passes
+CHECK_LANE_DIR ?= $(LANE_DIR)
+CHECK_TOP_DIR ?= $(TOP_DIR)
+CHECK_SIGNOFF_DIR ?= build/signoff
+CHECK_LANE_SPEFS = $(foreach corner,$(CORNERS),$(CHECK_LANE_DIR)/final_$(corner).spef)
+CHECK_TOP_SPEFS = $(foreach corner,$(CORNERS),$(CHECK_TOP_DIR)/final_$(corner).spef)
+LANE_ROUTED_NETLIST ?= $(CHECK_LANE_DIR)/final.v
+TOP_ROUTED_NETLIST ?= $(CHECK_TOP_DIR)/final.v
 CHECKS_DIR ?= build/checks
 CHECK_TIMEOUT ?= 600
 
@@ -108,24 +115,24 @@ FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 # Every memory of both levels, in one corner's views
 memory_libs = $(foreach size,256x32 256x64 512x64,$(call sram,lib,$(size),_$(1).lib))
 
-FLAT_ENV = TOP_VERILOG=$(TOP_DIR)/final.v LANE_VERILOG=$(LANE_DIR)/final.v SDC_FILE=constraints/sdt_top.sdc \
+FLAT_ENV = TOP_VERILOG=$(CHECK_TOP_DIR)/final.v LANE_VERILOG=$(CHECK_LANE_DIR)/final.v SDC_FILE=constraints/sdt_top.sdc \
 	MACRO_LIBS_SLOW="$(call memory_libs,slow_1p08V_125C)" MACRO_LIBS_FAST="$(call memory_libs,fast_1p32V_m55C)"
 
 # One session: $(1) mode, $(2) corner, $(3) results folder, $(4) log name, $(5) more settings
 flat_session = $(FLAT_ENV) FLAT_DIR=$(3) SIGNOFF_MODE=$(1) CORNER=$(2) \
-	TOP_SPEF=$(TOP_DIR)/final_$(2).spef LANE_SPEF=$(LANE_DIR)/final_$(2).spef $(5) \
+	TOP_SPEF=$(CHECK_TOP_DIR)/final_$(2).spef LANE_SPEF=$(CHECK_LANE_DIR)/final_$(2).spef $(5) \
 	$(PNR) checks/flat_timing.tcl > $(3)/$(4).log 2>&1
 
-FLAT_INPUTS := $(TOP_DIR)/final.v $(LANE_DIR)/final.v $(TOP_SPEFS) $(LANE_SPEFS) constraints/sdt_top.sdc checks/flat_timing.tcl
+FLAT_INPUTS := $(CHECK_TOP_DIR)/final.v $(CHECK_LANE_DIR)/final.v $(CHECK_TOP_SPEFS) $(CHECK_LANE_SPEFS) constraints/sdt_top.sdc checks/flat_timing.tcl
 
 # Each mode and corner is timed in a session of its own, after the top on
 # the lane's Liberty view, whose boundary slacks the flat session compares.
-flat-timing: $(FLAT_INPUTS) $(LANE_DIR)/sdt_lane.lef
+flat-timing: $(FLAT_INPUTS) $(CHECK_LANE_DIR)/sdt_lane.lef
 	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
-	        $(call flat_session,$$mode,$$corner,$(FLAT_DIR),view_$${mode}_$$corner,LANE_VIEW=$(LANE_DIR)/sdt_lane_$$corner.lib) || status=1; \
+	        $(call flat_session,$$mode,$$corner,$(FLAT_DIR),view_$${mode}_$$corner,LANE_VIEW=$(CHECK_LANE_DIR)/sdt_lane_$$corner.lib) || status=1; \
 	        $(call flat_session,$$mode,$$corner,$(FLAT_DIR),$${mode}_$$corner) || status=1; \
 	        grep -q "^$$mode  *$$corner " $(FLAT_DIR)/summary.txt 2>/dev/null || \
 	            echo "$$mode $$corner: no result, see $(FLAT_DIR)/$${mode}_$$corner.log" >> $(FLAT_DIR)/summary.txt; \
@@ -142,7 +149,7 @@ checks-bad-timing: $(FLAT_INPUTS)
 	rm -rf $(BAD_TIMING_DIR) && mkdir -p $(BAD_TIMING_DIR)
 	awk '{ if (substr($$0, 1, 1) == "*") { section = $$1; if (section == "*D_NET") $$3 *= 50 } \
 	    else if (section == "*CAP" && NF >= 3) $$NF *= 50; print }' \
-	    $(LANE_DIR)/final_slow_1p08V_125C.spef > $(BAD_TIMING_DIR)/lane_slow_1p08V_125C.spef
+	    $(CHECK_LANE_DIR)/final_slow_1p08V_125C.spef > $(BAD_TIMING_DIR)/lane_slow_1p08V_125C.spef
 	! $(call flat_session,func,slow_1p08V_125C,$(BAD_TIMING_DIR),func_slow_1p08V_125C, \
 	    LANE_SPEF=$(BAD_TIMING_DIR)/lane_slow_1p08V_125C.spef)
 	grep '^FAIL: setup slack' $(BAD_TIMING_DIR)/func_slow_1p08V_125C.log
@@ -152,9 +159,9 @@ checks-bad-timing: $(FLAT_INPUTS)
 # constraints and the pin access allowance from its settings, so that the
 # check follows the figure the router was given.
 
-LANE_ROUTED_DEF ?= $(LANE_DIR)/final.def
-TOP_ROUTED_DEF ?= $(TOP_DIR)/final.def
-LANE_ABSTRACT ?= $(LANE_DIR)/sdt_lane.lef
+LANE_ROUTED_DEF ?= $(CHECK_LANE_DIR)/final.def
+TOP_ROUTED_DEF ?= $(CHECK_TOP_DIR)/final.def
+LANE_ABSTRACT ?= $(CHECK_LANE_DIR)/sdt_lane.lef
 MFG_LIBERTY ?= $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 # Pin access: the stubs into a pin, up to the access length, may keep the
 # pin's own width and spacing.
@@ -206,11 +213,11 @@ checks-bad-mfg:
 # the sign-off drop analysis' own, so the routed DEF must be the one that
 # sign-off read.
 
-EM_LANE_CURRENTS ?= build/signoff/sdt_lane/ir
-EM_TOP_CURRENTS ?= build/signoff/sdt_top/ir
+EM_LANE_CURRENTS ?= $(CHECK_SIGNOFF_DIR)/sdt_lane/ir
+EM_TOP_CURRENTS ?= $(CHECK_SIGNOFF_DIR)/sdt_top/ir
 LANE_FLOORPLAN_DEF ?= $(LANE_DIR)/1_floorplan.def
 TOP_FLOORPLAN_DEF ?= $(TOP_DIR)/1_floorplan.def
-BENCH_LOGS ?= build/signoff/sdt_lane/bench build/signoff/sdt_top/bench
+BENCH_LOGS ?= $(CHECK_SIGNOFF_DIR)/sdt_lane/bench $(CHECK_SIGNOFF_DIR)/sdt_top/bench
 BAD_EM_DIR := $(CHECKS_DIR)/bad/em
 BAD_OUTLINE_DIR := $(CHECKS_DIR)/bad/outline
 BAD_LATENCY_DIR := $(CHECKS_DIR)/bad/latency
@@ -347,8 +354,8 @@ BAD_CLOCKS_DIR := $(CHECKS_DIR)/bad/clocks
 
 LANE_CLOCK_VIEWS = --macro-libs slow_1p08V_125C $(call sram,lib,256x32,_slow_1p08V_125C.lib) $(call sram,lib,256x64,_slow_1p08V_125C.lib) \
 	--macro-libs fast_1p32V_m40C $(call sram,lib,256x32,_fast_1p32V_m55C.lib) $(call sram,lib,256x64,_fast_1p32V_m55C.lib)
-TOP_CLOCK_VIEWS = --macro-libs slow_1p08V_125C $(call sram,lib,512x64,_slow_1p08V_125C.lib) $(LANE_DIR)/sdt_lane_slow_1p08V_125C.lib \
-	--macro-libs fast_1p32V_m40C $(call sram,lib,512x64,_fast_1p32V_m55C.lib) $(LANE_DIR)/sdt_lane_fast_1p32V_m40C.lib
+TOP_CLOCK_VIEWS = --macro-libs slow_1p08V_125C $(call sram,lib,512x64,_slow_1p08V_125C.lib) $(CHECK_LANE_DIR)/sdt_lane_slow_1p08V_125C.lib \
+	--macro-libs fast_1p32V_m40C $(call sram,lib,512x64,_fast_1p32V_m55C.lib) $(CHECK_LANE_DIR)/sdt_lane_fast_1p32V_m40C.lib
 
 # $(1) level, $(2) design, $(3) netlist, $(4) SPEF folder, $(5) views, $(6) report folder
 clock_figures = $(PYTHON) checks/clock_figures.py --pnr "$(PNR)" --level $(1) --design $(2) --netlist $(3) \
@@ -358,21 +365,21 @@ clock_figures = $(PYTHON) checks/clock_figures.py --pnr "$(PNR)" --level $(1) --
 clock-figures: clock-figures-lane clock-figures-top
 
 clock-figures-lane:
-	$(call clock_figures,lane,sdt_lane,$(LANE_DIR)/final.v,$(LANE_DIR),$(LANE_CLOCK_VIEWS),$(CHECKS_DIR)/lane)
+	$(call clock_figures,lane,sdt_lane,$(CHECK_LANE_DIR)/final.v,$(CHECK_LANE_DIR),$(LANE_CLOCK_VIEWS),$(CHECKS_DIR)/lane)
 
 clock-figures-top:
-	$(call clock_figures,top,sdt_top,$(TOP_DIR)/final.v,$(TOP_DIR),$(TOP_CLOCK_VIEWS),$(CHECKS_DIR)/top)
+	$(call clock_figures,top,sdt_top,$(CHECK_TOP_DIR)/final.v,$(CHECK_TOP_DIR),$(TOP_CLOCK_VIEWS),$(CHECKS_DIR)/top)
 
 # The lane with its fast corner's SPEF missing, and with the top's SPEF in
 # place of its slow one
 checks-bad-clocks:
 	rm -rf $(BAD_CLOCKS_DIR) && mkdir -p $(BAD_CLOCKS_DIR)/missing $(BAD_CLOCKS_DIR)/foreign
-	cp $(LANE_DIR)/final_slow_1p08V_125C.spef $(BAD_CLOCKS_DIR)/missing/
-	cp $(TOP_DIR)/final_slow_1p08V_125C.spef $(BAD_CLOCKS_DIR)/foreign/
-	cp $(LANE_DIR)/final_fast_1p32V_m40C.spef $(BAD_CLOCKS_DIR)/foreign/
-	! $(call clock_figures,lane,sdt_lane,$(LANE_DIR)/final.v,$(BAD_CLOCKS_DIR)/missing,$(LANE_CLOCK_VIEWS),$(BAD_CLOCKS_DIR)/missing) \
+	cp $(CHECK_LANE_DIR)/final_slow_1p08V_125C.spef $(BAD_CLOCKS_DIR)/missing/
+	cp $(CHECK_TOP_DIR)/final_slow_1p08V_125C.spef $(BAD_CLOCKS_DIR)/foreign/
+	cp $(CHECK_LANE_DIR)/final_fast_1p32V_m40C.spef $(BAD_CLOCKS_DIR)/foreign/
+	! $(call clock_figures,lane,sdt_lane,$(CHECK_LANE_DIR)/final.v,$(BAD_CLOCKS_DIR)/missing,$(LANE_CLOCK_VIEWS),$(BAD_CLOCKS_DIR)/missing) \
 	    > $(BAD_CLOCKS_DIR)/missing.log 2>&1
 	grep '^FAIL: no file .*/final_fast_1p32V_m40C.spef$$' $(BAD_CLOCKS_DIR)/missing/clock_figures.rpt
-	! $(call clock_figures,lane,sdt_lane,$(LANE_DIR)/final.v,$(BAD_CLOCKS_DIR)/foreign,$(LANE_CLOCK_VIEWS),$(BAD_CLOCKS_DIR)/foreign) \
+	! $(call clock_figures,lane,sdt_lane,$(CHECK_LANE_DIR)/final.v,$(BAD_CLOCKS_DIR)/foreign,$(LANE_CLOCK_VIEWS),$(BAD_CLOCKS_DIR)/foreign) \
 	    > $(BAD_CLOCKS_DIR)/foreign.log 2>&1
 	grep '^FAIL: slow_1p08V_125C: [0-9]* drivers have no parasitics' $(BAD_CLOCKS_DIR)/foreign/clock_figures.rpt
