@@ -301,6 +301,13 @@ unit-decode:
 	@$(PYTHON) tests/unit/decode/run_decode_bench.py --build $(UNIT_DIR)/decode $(DECODE_UNIT_FLAGS) \
 		--simulator "poppy sim --top tb_lane_decode --threads 1 $(DECODE_UNIT_FILES)"
 
+# The same bench and RTL of release 1.1, from the ECO's patched copy
+.PHONY: unit-decode-eco1
+unit-decode-eco1: $(ECO1_SRC)/applied
+	@mkdir -p $(UNIT_DIR)/decode-eco1
+	@$(PYTHON) $(ECO1_SRC)/tests/unit/decode/run_decode_bench.py --build $(UNIT_DIR)/decode-eco1 $(DECODE_UNIT_FLAGS) \
+		--simulator "poppy sim --top tb_lane_decode --threads 1 $(addprefix $(ECO1_SRC)/,$(DECODE_UNIT_FILES))"
+
 # Unit bench of the top with stand-in lanes: three seeds of the main run,
 # and the time marker after 2^24 quiet cycles, about 20 s, in a run of its
 # own. The bench reports a miss without $error, so a run passes only with
