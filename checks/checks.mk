@@ -383,3 +383,69 @@ checks-bad-clocks:
 	! $(call clock_figures,lane,sdt_lane,$(CHECK_LANE_DIR)/final.v,$(BAD_CLOCKS_DIR)/foreign,$(LANE_CLOCK_VIEWS),$(BAD_CLOCKS_DIR)/foreign) \
 	    > $(BAD_CLOCKS_DIR)/foreign.log 2>&1
 	grep '^FAIL: slow_1p08V_125C: [0-9]* drivers have no parasitics' $(BAD_CLOCKS_DIR)/foreign/clock_figures.rpt
+
+# Hand-off abstracts against the routed DEFs: every reserved Metal5 track
+# open in the level's hand-off LEF, every Metal5 shape of the layout under
+# its obstruction, and the rest of the LEF as the flow wrote it. At the top
+# the lanes' shapes come from the lane's routed DEF. OpenROAD then reads
+# each abstract as the chip would.
+
+LANE_HANDOFF_LEF ?= $(HANDOFF_DIR)/sdt_lane/lef/sdt_lane.lef
+TOP_HANDOFF_LEF ?= $(HANDOFF_DIR)/sdt_top/lef/sdt_top.lef
+BAD_ABSTRACT_DIR := $(CHECKS_DIR)/bad/abstract
+
+LANE_TRACK_VIEWS = --lef $(ABSTRACT_VIEWS_sdt_lane)
+TOP_TRACK_VIEWS = --lef $(CELL_LEF) $(foreach size,256x32 256x64 512x64,$(call sram,lef,$(size),.lef)) \
+	--block sdt_lane $(ABSTRACT_DIR_sdt_lane)/final.def
+
+# $(1) level, $(2) hand-off abstract, $(3) routed DEF, $(4) views, $(5) report folder
+abstract_tracks = $(PYTHON) checks/abstract_tracks.py --level $(1) --abstract $(2) --def $(3) \
+	--plain $(ABSTRACT_DIR_$(1))/$(1).lef --tech-lef $(TECH_LEF) $(4) --report $(5)/abstract_tracks.rpt
+
+# $(1) level, $(2) abstract, $(3) log
+abstract_read = TECH_LEF=$(TECH_LEF) ABSTRACT=$(2) DESIGN=$(1) LAYER=Metal5 \
+	$(OPENROAD) -no_init -no_splash -exit checks/abstract_lef.tcl > $(3) 2>&1
+
+.PHONY: abstract-tracks-check checks-bad-abstract-tracks
+
+abstract-tracks-check: $(LANE_HANDOFF_LEF) $(TOP_HANDOFF_LEF)
+	mkdir -p $(CHECKS_DIR)/lane $(CHECKS_DIR)/top
+	status=0; \
+	$(call abstract_tracks,sdt_lane,$(LANE_HANDOFF_LEF),$(ABSTRACT_DIR_sdt_lane)/final.def,$(LANE_TRACK_VIEWS),$(CHECKS_DIR)/lane) \
+	    || status=1; \
+	$(call abstract_tracks,sdt_top,$(TOP_HANDOFF_LEF),$(ABSTRACT_DIR_sdt_top)/final.def,$(TOP_TRACK_VIEWS),$(CHECKS_DIR)/top) \
+	    || status=1; \
+	$(call abstract_read,sdt_lane,$(LANE_HANDOFF_LEF),$(CHECKS_DIR)/lane/abstract_lef.log) || status=1; \
+	$(call abstract_read,sdt_top,$(TOP_HANDOFF_LEF),$(CHECKS_DIR)/top/abstract_lef.log) || status=1; \
+	grep -h -E '^(sdt_|  Metal5|FAIL|Error)' $(CHECKS_DIR)/lane/abstract_lef.log $(CHECKS_DIR)/top/abstract_lef.log; \
+	exit $$status
+
+# The check on copies of the lane's hand-off abstract: one with the opening
+# of track 100 (y 210 um) obstructed again, one cut short, which OpenROAD
+# must refuse too, and a missing one. Then on the routed lane with a Metal5
+# wire added on a reserved track, where the abstract script must stop and
+# write nothing.
+checks-bad-abstract-tracks: $(LANE_HANDOFF_LEF)
+	rm -rf $(BAD_ABSTRACT_DIR) && mkdir -p $(BAD_ABSTRACT_DIR)
+	$(PYTHON) checks/close_track.py --abstract $(LANE_HANDOFF_LEF) --track 100 -o $(BAD_ABSTRACT_DIR)/closed.lef
+	! $(call abstract_tracks,sdt_lane,$(BAD_ABSTRACT_DIR)/closed.lef,$(ABSTRACT_DIR_sdt_lane)/final.def,\
+	    $(LANE_TRACK_VIEWS),$(BAD_ABSTRACT_DIR)/closed) > $(BAD_ABSTRACT_DIR)/closed.log 2>&1
+	grep -E '^sdt_lane +reserved +586 +open +585 +shapes covered ([0-9]+)/\1 +FAIL$$' $(BAD_ABSTRACT_DIR)/closed/abstract_tracks.rpt
+	grep '^miss: the track at y 210.000 is closed: obstruction (0.000, 209.660)' $(BAD_ABSTRACT_DIR)/closed/abstract_tracks.rpt
+	head -c $$(( $$(stat -c %s $(LANE_HANDOFF_LEF)) / 2 )) $(LANE_HANDOFF_LEF) > $(BAD_ABSTRACT_DIR)/truncated.lef
+	for copy in truncated missing; do \
+	    ! $(call abstract_tracks,sdt_lane,$(BAD_ABSTRACT_DIR)/$$copy.lef,$(ABSTRACT_DIR_sdt_lane)/final.def,\
+	        $(LANE_TRACK_VIEWS),$(BAD_ABSTRACT_DIR)/$$copy) > $(BAD_ABSTRACT_DIR)/$$copy.log 2>&1 || exit 1; \
+	done
+	grep -E '^sdt_lane +FAIL +error: .*cut short' $(BAD_ABSTRACT_DIR)/truncated/abstract_tracks.rpt
+	grep -E '^sdt_lane +FAIL +error: no file .*missing.lef' $(BAD_ABSTRACT_DIR)/missing/abstract_tracks.rpt
+	! $(call abstract_read,sdt_lane,$(BAD_ABSTRACT_DIR)/truncated.lef,$(BAD_ABSTRACT_DIR)/truncated_read.log)
+	$(PYTHON) checks/break_def.py --def $(ABSTRACT_DIR_sdt_lane)/final.def --lef $(CELL_LEF) \
+	    -o $(BAD_ABSTRACT_DIR)/lane_broken.def --expect $(BAD_ABSTRACT_DIR)/lane_broken.expect > $(BAD_ABSTRACT_DIR)/break_def.log
+	! $(PYTHON) flow/handoff/open_tracks.py --abstract $(ABSTRACT_DIR_sdt_lane)/sdt_lane.lef --def $(BAD_ABSTRACT_DIR)/lane_broken.def \
+	    --tech-lef $(TECH_LEF) --lef $(ABSTRACT_VIEWS_sdt_lane) -o $(BAD_ABSTRACT_DIR)/broken.lef > $(BAD_ABSTRACT_DIR)/open_tracks.log 2>&1
+	test ! -e $(BAD_ABSTRACT_DIR)/broken.lef
+	grep -E '^  signal wire of .* lies on the reserved track at y [0-9.]+$$' $(BAD_ABSTRACT_DIR)/open_tracks.log
+	! $(call abstract_tracks,sdt_lane,$(LANE_HANDOFF_LEF),$(BAD_ABSTRACT_DIR)/lane_broken.def,$(LANE_TRACK_VIEWS),\
+	    $(BAD_ABSTRACT_DIR)/broken) > $(BAD_ABSTRACT_DIR)/broken.log 2>&1
+	grep -E '^miss: signal wire of .* is not under the abstract.s obstruction' $(BAD_ABSTRACT_DIR)/broken/abstract_tracks.rpt

@@ -118,12 +118,14 @@ Around the block
 ~~~~~~~~~~~~~~~~
 
 The abstract LEF that the flow writes for the top obstructs every layer
-from Metal1 to TopMetal2 over the whole outline. The hand-off of release
-1.0 holds it as ``lef/sdt_top.lef``, the same file that the flow's abstract
-script wrote from the closing run's database for these notes. The chip
-therefore places nothing over the block and reaches every pin from outside. The flow sets no
-halo outside the outline. What the chip places along each edge follows from
-the pins:
+from Metal1 to TopMetal2 over the whole outline. The hand-off holds it as
+``lef/sdt_top.lef`` with Metal5 opened along the reserved tracks, as
+described under Reserved Metal5 tracks, and is otherwise the file that the
+flow's abstract script wrote from the closing run's database for these
+notes. Release 1.0 held the flow's file unchanged. The chip therefore places
+nothing over the block but the buses on those tracks, and reaches every pin
+from outside. The flow sets no halo outside the outline. What the chip
+places along each edge follows from the pins:
 
 * the drivers of the four probe lanes along the north edge, each group over
   its partition
@@ -563,14 +565,62 @@ too close to one at either level. The block's Metal5 straps lie in the 1.42 um
 windows between the tracks.
 
 The chip finds the tracks in the DEF, as the 786 Metal5 rectangles of its
-``BLOCKAGES`` section (the nine others there are placement blockages). The
-abstract LEF does not show them. It obstructs all of Metal5 over the
-outline, the reserved tracks included, so a chip router that reads the
-abstract cannot route a bus on them until a LEF that leaves them open is
-written. For the block's tracks to continue the chip's, the block placed R0
-or MY must have its lower edge on a multiple of 2.1 um in y from the chip's
-own track origin. Placed MX or R180 it must sit 0.36 um above such a
-multiple, because the die height is 785 x 2.1 + 1.74 um.
+``BLOCKAGES`` section (the nine others there are placement blockages), and
+open in the hand-off abstract. For the block's tracks to continue the
+chip's, the block placed R0 or MY must have its lower edge on a multiple of
+2.1 um in y from the chip's own track origin. Placed MX or R180 it must sit
+0.36 um above such a multiple, because the die height is 785 x 2.1 +
+1.74 um.
+
+Tracks in the abstract
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's abstract obstructs all of Metal5 over the outline, the reserved
+tracks included. The abstract in the hand-off is the same file with the
+Metal5 obstruction cut along every reserved track, so that a minimum-width
+bus wire on the track keeps the technology LEF's spacing to what is left.
+Metal5 has a parallel-run spacing table there: 0.21 um to a shape narrower
+than 0.39 um, 0.24 um to a wider one over a run of 1 um or more, and
+0.60 um to one of 10 um or more over 10 um. The obstruction left between
+two tracks is a strip 1.42 um high across the whole outline, so a router
+that reads it as drawn needs 0.24 um from the bus wire to it. The block's
+signal wires on the next Metal5 track come to 0.32 um from the centre line
+and some of their via landings to 0.31 um, which is legal for narrow shapes
+but inside a cut of 0.34 um (2,114 shapes in the lane alone). We therefore
+cut in two steps, measured from the centre line of each track:
+
+================= ================================= ============================
+y (um)            Metal5 in the hand-off abstract   stands for
+================= ================================= ============================
+0 to 0.31         open                              the bus wire (0.10 half
+                                                    width) and 0.21 spacing
+0.31 to 0.34      obstruction with                  the block's narrow wires
+                  ``DESIGNRULEWIDTH 0.2``           and via landings
+0.34 and beyond   obstruction                       the straps and all else
+================= ================================= ============================
+
+A router takes a shape with a design rule width as that wide when it
+applies the spacing table, so 0.21 um to the thin rectangles is enough, and
+the wide rule holds from 0.34 um on. At the die edge on y = 0, and at the
+lane's top edge, which also lies on the grid, the opening runs to the edge.
+Nothing else in the LEF changes.
+
+The hand-off rule writes this copy from the level's abstract and routed DEF
+and stops, writing nothing, if any Metal5 shape of the layout (supply
+straps and vias, signal wires and vias, pins, and at the top the lanes'
+shapes) lies on a reserved track or nearer to it than its own width needs,
+or would not stay under the obstruction. The own check
+``abstract-tracks-check`` compares each copy with its routed DEF again,
+taking the lanes' shapes at the top from the lane's routed DEF, and then
+reads both copies in OpenROAD.
+
+============ =============== ====== ===============================
+level        reserved tracks open   Metal5 shapes under obstruction
+============ =============== ====== ===============================
+``sdt_lane`` 586             586    10,020
+``sdt_top``  786             786    67,343 (27,263 of its own and
+                                    40,080 of the four lanes)
+============ =============== ====== ===============================
 
 Keep-outs and halos
 -------------------
@@ -626,4 +676,5 @@ These notes rest on no measurement of the following:
   a mode of the constraints, and the fault coverage of the chains
 * metal fill and density, which the flow has not tried (Metal5 needs 35% in
   every 200 um window, and fill must stay off the reserved tracks)
-* an abstract with the reserved tracks open, and which bus takes which track
+* a bus routed by the chip's router on the opened tracks, and which bus
+  takes which track

@@ -13,8 +13,8 @@ HANDOFF_WORK := build/handoff-work
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
 HANDOFF_LEVELS := sdt_lane sdt_top
-SIGNOFF_DIR ?= build/signoff
-CHECKS_DIR ?= build/checks
+SIGNOFF_DIR ?= build/signoff-eco1
+HANDOFF_CHECKS_DIR ?= build/checks-eco1
 HANDOFF_RUN := $(shell date -u +%Y%m%dT%H%M%SZ)
 
 # Constraints and timing are read in OpenROAD, whose timer sign-off uses.
@@ -23,17 +23,28 @@ HANDOFF_RUN := $(shell date -u +%Y%m%dT%H%M%SZ)
 HANDOFF_STA = $(OPENROAD) -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 
 # Levels
-LEVEL_DIR_sdt_lane := $(LANE_DIR)
-LEVEL_DIR_sdt_top := $(TOP_DIR)
-LEVEL_ENV_sdt_lane = $(LANE_ENV)
-LEVEL_ENV_sdt_top = $(TOP_ENV)
-LEVEL_CHECKS_sdt_lane := $(CHECKS_DIR)/lane
-LEVEL_CHECKS_sdt_top := $(CHECKS_DIR)/top
+# The hand-off is release 1.1's: both levels as the functional ECO left them
+LEVEL_DIR_sdt_lane := $(ECO1_LANE_DIR)
+LEVEL_DIR_sdt_top := $(ECO1_TOP_DIR)
+LEVEL_ENV_sdt_lane = $(ECO1_LANE_ENV)
+LEVEL_ENV_sdt_top = $(ECO1_TOP_ENV)
+LEVEL_CHECKS_sdt_lane := $(HANDOFF_CHECKS_DIR)/lane
+LEVEL_CHECKS_sdt_top := $(HANDOFF_CHECKS_DIR)/top
 LEVEL_NAME_sdt_lane := lane partition
 LEVEL_NAME_sdt_top := top level
 # The top is timed on the lane's views, as sign-off times it.
 LEVEL_READS_sdt_lane :=
-LEVEL_READS_sdt_top := $(LANE_DIR)/sdt_lane.lef $(LANE_LIBS)
+LEVEL_READS_sdt_top := $(ECO1_LANE_DIR)/sdt_lane.lef $(ECO1_LANE_LIBS)
+
+# Abstracts
+# The level folders are parameters, so that the abstract rules and their
+# check can serve another build of the levels with the same file names.
+# The masters a level places bring their own Metal5 shapes. At the top the
+# lanes are the lane's hand-off abstract, whose tracks are already open.
+ABSTRACT_DIR_sdt_lane ?= $(LEVEL_DIR_sdt_lane)
+ABSTRACT_DIR_sdt_top ?= $(LEVEL_DIR_sdt_top)
+ABSTRACT_VIEWS_sdt_lane = $(CELL_LEF) $(call sram,lef,256x32,.lef) $(call sram,lef,256x64,.lef)
+ABSTRACT_VIEWS_sdt_top = $(CELL_LEF) $(call sram,lef,512x64,.lef) $(HANDOFF_DIR)/sdt_lane/lef/sdt_lane.lef
 
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,gds/$(1).gds lef/$(1).lef verilog/$(1).v verilog/$(1)_supply.v \
 	$(foreach corner,$(CORNERS),lib/$(1)_$(corner).lib spef/$(1)_$(corner).spef) \
@@ -46,8 +57,8 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,gds/$(1).gds lef/$(1).lef veril
 $(SIGNOFF_DIR)/%:
 	@echo "handoff: no $@, which sign-off writes (make signoff)"; exit 1
 
-$(CHECKS_DIR)/%:
-	@echo "handoff: no $@, which the own checks write (make checks, after sign-off)"; exit 1
+$(HANDOFF_CHECKS_DIR)/%:
+	@echo "handoff: no $@, which the own checks write (make checks-eco1, after sign-off)"; exit 1
 
 # Records
 # Each step writes what its file is, where it comes from and the commit and
@@ -78,6 +89,20 @@ $(1): $$(call stamp,$(2) $(4))
 	done
 	cp $(2) $$@
 	@$$(call record,$$@,$(3),$(2))
+endef
+
+# The flow's abstract with the reserved Metal5 tracks open: $(1) level.
+# The flow's own LEF stays as it is, since the top's floorplan reads the
+# lane's.
+define handoff_abstract
+$(HANDOFF_DIR)/$(1)/lef/$(1).lef: $$(call stamp,$(ABSTRACT_DIR_$(1))/$(1).lef $(ABSTRACT_DIR_$(1))/final.def \
+	    $(filter $(HANDOFF_DIR)/%,$(ABSTRACT_VIEWS_$(1))) flow/handoff/open_tracks.py)
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)/logs
+	$$(PYTHON) flow/handoff/open_tracks.py --abstract $(ABSTRACT_DIR_$(1))/$(1).lef --def $(ABSTRACT_DIR_$(1))/final.def \
+	    --tech-lef $$(TECH_LEF) --lef $(ABSTRACT_VIEWS_$(1)) -o $$@ > $(HANDOFF_WORK)/$(1)/logs/open_tracks.log 2>&1 || \
+	    { tail -n 25 $(HANDOFF_WORK)/$(1)/logs/open_tracks.log; exit 1; }
+	@cat $(HANDOFF_WORK)/$(1)/logs/open_tracks.log
+	@$$(call record,$$@,Abstract LEF of pins and obstructions with the reserved Metal5 tracks open,$(ABSTRACT_DIR_$(1))/$(1).lef)
 endef
 
 # Sign-off's run must have read this layout and these constraints, and
@@ -132,8 +157,7 @@ endef
 define handoff_level
 $$(eval $$(call handoff_copy,$(HANDOFF_DIR)/$(1)/gds/$(1).gds,$(LEVEL_DIR_$(1))/final.gds,\
 	GDS of the routed $(LEVEL_NAME_$(1)) with the layouts of its macros merged in))
-$$(eval $$(call handoff_copy,$(HANDOFF_DIR)/$(1)/lef/$(1).lef,$(LEVEL_DIR_$(1))/$(1).lef,\
-	Abstract LEF with the signal pins and the VDD and VSS pins on the top supply layer and obstructions))
+$$(eval $$(call handoff_abstract,$(1)))
 $$(eval $$(call handoff_copy,$(HANDOFF_DIR)/$(1)/verilog/$(1).v,$(LEVEL_DIR_$(1))/final.v,\
 	Gate-level netlist of the routed $(LEVEL_NAME_$(1))))
 $$(foreach corner,$(CORNERS),$$(eval $$(call handoff_copy,$(HANDOFF_DIR)/$(1)/lib/$(1)_$$(corner).lib,\
@@ -147,7 +171,7 @@ $$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/manufacturability.rpt
 	Manufacturability check of the routed DEF,$(LEVEL_DIR_$(1))/final.def))
 $$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/electromigration.rpt,$(LEVEL_CHECKS_$(1))/electromigration.rpt,\
 	Electromigration of VDD and VSS from the drop analysis currents,$(LEVEL_DIR_$(1))/final.def $(SIGNOFF_DIR)/$(1)/report.json))
-$$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/latency.rpt,$(CHECKS_DIR)/top/latency.rpt,\
+$$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/latency.rpt,$(HANDOFF_CHECKS_DIR)/top/latency.rpt,\
 	Lane and trigger latency as the bench measured them at both levels,$(SIGNOFF_DIR)/sdt_lane/report.json $(SIGNOFF_DIR)/sdt_top/report.json))
 $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(CORNERS),$$(eval $$(call handoff_timing,$(1),$$(mode),$$(corner)))))
 
@@ -171,7 +195,8 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-.PHONY: handoff handoff-lane handoff-top
+.PHONY: handoff handoff-lane handoff-top handoff-abstracts
 handoff: handoff-lane handoff-top
+handoff-abstracts: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/lef/$(level).lef)
 handoff-lane: $(HANDOFF_DIR)/sdt_lane/manifest.csv
 handoff-top: $(HANDOFF_DIR)/sdt_top/manifest.csv
