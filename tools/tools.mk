@@ -329,3 +329,34 @@ unit-top:
 			|| { grep -v '^ *Time:' $$log | tail -n 25; echo "$$run: FAIL"; exit 1; }; \
 		echo "$$run: BENCH PASS"; \
 	done
+
+# The top-level bench on a case outside sign-off, by default canfd_long
+# (about a million cycles of CAN FD at the edge jitter limits, under half a
+# minute), with the bench and cases of release 1.1 from the ECO's patched
+# copy. BENCH_RTL names the folder that holds the design's RTL files, so
+# that release 1.0's RTL (BENCH_RTL=rtl) runs with the same bench and case.
+BENCH_DIR ?= build/bench
+BENCH_SOURCES ?= $(ECO1_SRC)
+BENCH_RTL ?= $(BENCH_SOURCES)/rtl
+BENCH_CASE ?= canfd_long
+BENCH_PLUSARGS ?=
+BENCH_FILES = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(foreach macro,$(LANE_MACROS) $(TOP_MACROS),$(SRAM_MODELS)/$(macro).v) \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(patsubst rtl/%,$(BENCH_RTL)/%,$(TOP_FILES)) $(BENCH_SOURCES)/tb/sdt_tb_pkg.sv $(BENCH_SOURCES)/tb/sdt_tb.sv
+
+.PHONY: bench-case bench-canfd-long
+bench-canfd-long: BENCH_CASE = canfd_long
+bench-canfd-long: bench-case
+
+bench-case: $(ECO1_SRC)/applied
+	@test -n "$(strip $(TOP_FILES))" || { echo "no RTL files for sdt_top: check its design description"; exit 1; }
+	@mkdir -p $(BENCH_DIR)
+	@log=$(BENCH_DIR)/$(BENCH_CASE)-$(subst /,_,$(BENCH_RTL)).log; \
+	echo "$(BENCH_CASE) on $(BENCH_RTL), log in $$log"; \
+	poppy sim --top sdt_tb -DFUNCTIONAL --timescale 1ns/1ps --threads 1 --build-threads 2 --seed 1 \
+		$(BENCH_FILES) +test=$(BENCH_CASE) +cases=$(BENCH_SOURCES)/tests/cases $(BENCH_PLUSARGS) +period_ns=8.62 > $$log 2>&1 \
+		&& tail -n 1 $$log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $$log \
+		|| { grep -v '^ *Time:' $$log | tail -n 40; echo "$(BENCH_CASE): FAIL"; exit 1; }; \
+	grep '^summary' $$log; echo "$(BENCH_CASE): BENCH PASS"
