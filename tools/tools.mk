@@ -360,3 +360,20 @@ bench-case: $(ECO1_SRC)/applied
 		&& tail -n 1 $$log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $$log \
 		|| { grep -v '^ *Time:' $$log | tail -n 40; echo "$(BENCH_CASE): FAIL"; exit 1; }; \
 	grep '^summary' $$log; echo "$(BENCH_CASE): BENCH PASS"
+
+# Probes of the CAN start-of-frame count in release 1.1: the lane decoder's
+# RTL and the model on the same sampled lines (valid gaps, reset and MODE
+# writes, the restart after an error), which must give the same frames.
+# PROBE_SRC names another copy of the sources.
+PROBE_SRC ?= $(ECO1_SRC)
+PROBE_DIR ?= build/probes
+CAN_PROBES := reset_and_mode error_restart valid_gaps
+
+.PHONY: probe-can-quiet
+probe-can-quiet: $(ECO1_SRC)/applied
+	@mkdir -p $(PROBE_DIR)
+	@status=0; for probe in $(CAN_PROBES); do \
+		PROBE_SRC=$(PROBE_SRC) PROBE_BUILD=$(PROBE_DIR)/$$probe PROBE_SIMULATOR="poppy sim --top tb_probe --threads 1" \
+			$(PYTHON) tests/probes/$$probe.py 1e6 8e6 > $(PROBE_DIR)/$$probe.log 2>&1 || status=1; \
+		echo "$$probe: $$(tail -n 1 $(PROBE_DIR)/$$probe.log)"; \
+	done; exit $$status
