@@ -40,9 +40,13 @@ PAIRS = [(500e3, 2e6), (500e3, 5e6), (500e3, 8e6),
          (1e6, 2e6), (1e6, 5e6), (1e6, 8e6)]
 
 
-def draw(timing, frames, jitter, rng):
-    """Send one draw; return the frames sent (Frame truths, in order) and
-    the lane model's decoded frames."""
+def draw_rng(seed, nominal, data, number):
+    return random.Random(f'{seed}:{nominal:g}:{data:g}:{number}')
+
+
+def send(timing, frames, jitter, rng):
+    """The waveform of one draw and the frames sent (Frame truths, in order).
+    The testbench cases take their draws from here as well."""
     wave = Waveform(level=1)
     wave.idle(12 * timing.nominal_samples)
     sent = []
@@ -61,6 +65,13 @@ def draw(timing, frames, jitter, rng):
     wave.edges = [
         (edge + jitter * rng.uniform(-RECESSIVE_EARLY, RECESSIVE_LATE) * bit
          if level and edge > first else edge, level) for edge, level in wave.edges]
+    return wave, sent
+
+
+def draw(timing, frames, jitter, rng):
+    """Send one draw; return the frames sent (Frame truths, in order) and
+    the lane model's decoded frames."""
+    wave, sent = send(timing, frames, jitter, rng)
     total = int(wave.time + 2 * timing.nominal_samples)
     runs = wave.runs(total)
 
@@ -126,7 +137,7 @@ def main():
         lossy = stuck = 0
         per_draw = []
         for n in range(args.draws):
-            rng = random.Random(f'{args.seed}:{nominal:g}:{data:g}:{n}')
+            rng = draw_rng(args.seed, nominal, data, n)
             sent, decoded = draw(timing, args.frames, args.jitter, rng)
             right, lost, wrong, resumed = judge(sent, decoded)
             if right + lost != len(sent):

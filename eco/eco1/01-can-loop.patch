@@ -1,5 +1,5 @@
 diff --git a/model/lane.py b/model/lane.py
-index 102d332..45c9461 100644
+index 102d332..bc4f4fa 100644
 --- a/model/lane.py
 +++ b/model/lane.py
 @@ -337,12 +337,11 @@ class CanReceiver:
@@ -74,25 +74,43 @@ index 102d332..45c9461 100644
                  raise FrameEnd(CRC_ERROR)
  
          delimiter = yield from self.raw()
-@@ -514,6 +508,9 @@ class LaneModel:
+@@ -514,6 +508,11 @@ class LaneModel:
          self.data_rate = False
          self.corrected_word = -1
          self.level = None
 +        self.quiet_from = 0
 +        self.last_word = -1
 +        self.gap_before = False
++        self.change_word = 0
++        self.gap_words = []
          self.bank = None
          self.builder.reset()
  
-@@ -533,6 +530,7 @@ class LaneModel:
+@@ -533,6 +532,7 @@ class LaneModel:
              self.level = None
          self.new_receiver()
          self.data_rate = False
-+        self.quiet_from = self.last_word + 1
++        self.quiet_from = max(self.quiet_from, self.change_word + 1)
  
      def loop_shifts(self):
          setting = self.config.registers[LOOP] & 0xFF
-@@ -570,6 +568,7 @@ class LaneModel:
+@@ -557,19 +557,22 @@ class LaneModel:
+         changes: (sample, offset, value) register writes."""
+         sample = 0
+         holes = sorted([(a, b, True) for a, b in skip] + [(a, b, False) for a, b in gaps])
++        self.gap_words = sorted((a // WORD_SAMPLES, -(-b // WORD_SAMPLES)) for a, b in gaps)
+         changes = sorted(changes, key=lambda change: change[0])
+         self.changing = bool(changes)
+         for level, count in runs:
+             end = sample + count
+             while sample < end:
+                 while changes and changes[0][0] <= sample:
+-                    _, offset, value = changes.pop(0)
++                    at, offset, value = changes.pop(0)
++                    self.change_word = int(at) // WORD_SAMPLES
+                     self.write(offset, value)
+                 hole = next(((a, b, reset) for a, b, reset in holes if b > sample and a < end), None)
+                 if hole and hole[0] <= sample:
                      sample = min(hole[1], end)
                      if hole[2]:
                          self.reset()
@@ -100,15 +118,20 @@ index 102d332..45c9461 100644
                      continue
                  stop = hole[0] if hole else end
                  if changes and sample < math.ceil(changes[0][0]) < stop:
-@@ -581,8 +580,27 @@ class LaneModel:
+@@ -579,10 +582,30 @@ class LaneModel:
+         return self.frames
+ 
      def take(self, level, first, stop):
-         if self.receiver is None:
-             return
+-        if self.receiver is None:
+-            return
+-        self.sample(level, first)
+-        self.constant(level, first, stop - 1)
 +        word = first // WORD_SAMPLES
 +        if word != self.last_word:
 +            self.gap_before = word > self.last_word + 1 and self.last_word >= 0
-         self.sample(level, first)
-         self.constant(level, first, stop - 1)
++        if self.receiver is not None:
++            self.sample(level, first)
++            self.constant(level, first, stop - 1)
 +        self.last_word = (stop - 1) // WORD_SAMPLES
 +        if level == 0:
 +            self.quiet_from = max(self.quiet_from, self.last_word + 1)
@@ -118,8 +141,10 @@ index 102d332..45c9461 100644
 +        frame in this word. As in the lane, the recessive time is counted in
 +        whole words at the nominal step, from the line and not from picked
 +        bits, and the count seen at a word lags it by one word unless a
-+        valid gap came between."""
-+        whole = word - self.quiet_from - (0 if self.gap_before else 1)
++        valid gap came between. Words not taken do not count."""
++        skipped = sum(max(0, min(end, word) - max(first, self.quiet_from))
++                      for first, end in self.gap_words)
++        whole = word - self.quiet_from - skipped - (0 if self.gap_before else 1)
 +        if self.quiet_from > word - 1 or whole <= 0:
 +            return False
 +        threshold = 10 * PHASE_ONE
@@ -128,7 +153,7 @@ index 102d332..45c9461 100644
  
      def sample(self, level, index):
          if self.receiver is None:
-@@ -591,18 +609,28 @@ class LaneModel:
+@@ -591,18 +614,28 @@ class LaneModel:
          step = self.step()
          self.phase = (self.phase + step + self.integral) % PHASE_ONE
          edge = self.level is not None and level != self.level
@@ -165,7 +190,7 @@ index 102d332..45c9461 100644
          self.level = level
          delta = signed_phase(self.phase - previous)
          if delta > 0:
-@@ -629,12 +657,17 @@ class LaneModel:
+@@ -629,12 +662,19 @@ class LaneModel:
          result = self.receiver.bit(level, index)
          if isinstance(self.receiver, CanReceiver):
              action, frame = result
@@ -178,8 +203,10 @@ index 102d332..45c9461 100644
                  self.data_rate = False
                  self.phase = self.sample_point()
 +                self.integral = 0
++            # The lane restarts its count once the error has passed its
++            # framer, five words after the word of the error bit.
 +            if frame is not None and frame.outcome != GOOD:
-+                self.quiet_from = max(self.quiet_from, index // WORD_SAMPLES + 1)
++                self.quiet_from = max(self.quiet_from, index // WORD_SAMPLES + 6)
          else:
              frame = result
          if frame is not None:
