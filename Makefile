@@ -58,7 +58,8 @@ OWN_CHECKS := scan-flush-lane scan-flush-top reset-x-lane reset-x-top flat-timin
 	mfg-check-lane mfg-check-top em-check-lane em-check-top outline-check-lane outline-check-top latency-report \
 	clock-figures-lane clock-figures-top
 BAD_INPUT_CHECKS := checks-bad-scan checks-bad-reset checks-bad-timing checks-bad-mfg checks-bad-em \
-	checks-bad-outline checks-bad-latency checks-bad-handoff-sdc checks-bad-clocks checks-bad-abstract-tracks
+	checks-bad-outline checks-bad-latency checks-bad-handoff-sdc checks-bad-clocks checks-bad-abstract-tracks \
+	checks-bad-unchanged-top
 SIGNOFF_JOBS ?= 12
 # A run of record renews runs/signoff.csv, which is then committed
 SIGNOFF_FLAGS ?= --record
@@ -77,7 +78,7 @@ ECO1_LEVELS = CHECK_LANE_DIR=$(ECO1_LANE_DIR) CHECK_TOP_DIR=$(ECO1_TOP_DIR) CHEC
 
 .PHONY: checks-eco1 signoff-1.0
 checks-eco1:
-	$(MAKE) -k checks abstract-tracks-check $(ECO1_LEVELS)
+	$(MAKE) -k checks abstract-tracks-check unchanged-top $(ECO1_LEVELS)
 
 signoff: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef
 	status=0; \

@@ -449,3 +449,23 @@ checks-bad-abstract-tracks: $(LANE_HANDOFF_LEF)
 	! $(call abstract_tracks,sdt_lane,$(LANE_HANDOFF_LEF),$(BAD_ABSTRACT_DIR)/lane_broken.def,$(LANE_TRACK_VIEWS),\
 	    $(BAD_ABSTRACT_DIR)/broken) > $(BAD_ABSTRACT_DIR)/broken.log 2>&1
 	grep -E '^miss: signal wire of .* is not under the abstract.s obstruction' $(BAD_ABSTRACT_DIR)/broken/abstract_tracks.rpt
+
+# The top of release 1.1 keeps release 1.0's cells, wires and fill. Sign-off's
+# frozen check refuses a start equal to the final layout, so the DEF and the
+# netlist are compared with the released ones here, byte for byte. The bad
+# input is a copy of the DEF with one component moved by a site.
+RELEASED_TOP_DIR ?= $(TOP_DIR)
+UNCHANGED_TOP = $(PYTHON) checks/unchanged.py --pair $(RELEASED_TOP_DIR)/final.def $(1) \
+	--pair $(RELEASED_TOP_DIR)/final.v $(ECO1_TOP_DIR)/final.v --report $(2)
+
+.PHONY: unchanged-top checks-bad-unchanged-top
+unchanged-top: $(ECO1_TOP_DIR)/final.def $(ECO1_TOP_DIR)/final.v
+	$(call UNCHANGED_TOP,$(ECO1_TOP_DIR)/final.def,$(CHECKS_DIR)/top/unchanged.rpt)
+
+checks-bad-unchanged-top: $(ECO1_TOP_DIR)/final.def $(ECO1_TOP_DIR)/final.v
+	rm -rf $(CHECKS_DIR)/bad/unchanged && mkdir -p $(CHECKS_DIR)/bad/unchanged
+	awk '!done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) = $$(NF-4) + 480; done = 1 } { print }' \
+	    $(ECO1_TOP_DIR)/final.def > $(CHECKS_DIR)/bad/unchanged/moved.def
+	! $(call UNCHANGED_TOP,$(CHECKS_DIR)/bad/unchanged/moved.def,$(CHECKS_DIR)/bad/unchanged/unchanged.rpt) \
+	    > $(CHECKS_DIR)/bad/unchanged/check.log 2>&1
+	grep -q '^FAIL  .*moved.def differs from' $(CHECKS_DIR)/bad/unchanged/unchanged.rpt
