@@ -6,7 +6,7 @@
 # and takes the new lane's GDS and views.
 
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_COPIED := $(shell git ls-files rtl model tb tests designs design.json 2>/dev/null)
+ECO1_COPIED := $(shell git ls-files rtl model tb tests/cases tests/unit designs design.json 2>/dev/null)
 ECO1_LANE_DIR := $(ECO1_DIR)/lane
 ECO1_TOP_DIR := $(ECO1_DIR)/top
 ECO1_LANE_SPEFS := $(foreach corner,$(CORNERS),$(ECO1_LANE_DIR)/final_$(corner).spef)

@@ -262,6 +262,19 @@ def main():
           f"{len(new_points)} in the patched one, {len(changed)} changed on "
           f"{len(report['changed_instances'])} instances, {len(report['removed_instances'])} "
           f"registers removed, {len(report['added_instances'])} added")
+    # Released cells that only the changed endpoints read, which the layout
+    # stage will find dead
+    def cone_cells(view, points):
+        cells = set()
+        for net in points:
+            cells.update(cone(view, functions, net)[0])
+        return cells
+    changed_nets = [old_points[key] for key in changed]
+    kept_nets = [net for key, net in old_points.items() if key not in changed]
+    exclusive = cone_cells(released, changed_nets) - cone_cells(released, kept_nets)
+    report["released_exclusive_cells"] = len(exclusive)
+    print(f"released cells read only by the changed endpoints: {len(exclusive)}")
+
     if arguments.patch:
         if report["removed_instances"] or report["added_instances"]:
             raise NetlistError("registers were added or removed, which the layout stage does not handle")
