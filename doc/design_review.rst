@@ -7,6 +7,12 @@ budgets. Every finding below came with a case that failed, and each has been
 fixed in the plan (Boucle-SDT design plan) and, where it shows at a port or
 register, in the Boucle-SDT interface.
 
+Findings 33 to 40 came from a reading of functional ECO 1 (release 1.1)
+against the interface, with probes that run one sampled line through the
+lane decoder's RTL and through the model. The RTL change held. Three
+findings were differences of the model, which was fixed, and the rest
+changed only the interface.
+
 Finding 32 came from a probe of the lane decoder while the settling case
 for finding 31 was written. It changed the interface and not the RTL.
 
@@ -357,3 +363,89 @@ covered by now.
        times after the one before. No RTL change.
      - ``trigger_arm``'s settling section (48 tokens 4 to 4.5 bit times
        after one that was not decoded)
+   * - 33
+     - The model counted ``laneN_valid`` gaps as quiet time before a CAN
+       start of frame
+     - The model took the quiet time as a difference of word numbers, the
+       lane counts only the words taken. With ``in_valid`` low for 150 to
+       240 cycles in a frame's EOF and the next frame 11.2 bits after the
+       ACK slot (1 Mb/s and 8 Mb/s), the lane missed the next frame and the
+       model decoded it.
+     - moderate
+     - The model leaves words not taken out of the count. No RTL change.
+     - ``make probe-can-quiet`` (``valid_gaps``, RTL and model equal; fails
+       on the model before the fix)
+   * - 34
+     - After ``MODE`` 2, 0, 2 the model restarted its quiet count from a
+       stale word
+     - With the lane off, the model stopped tracking words, so the count
+       restarted before the off period. Switched back on one bit after the
+       ACK slot, the model decoded a frame 3 bits of intermission later
+       that the lane, as the interface says, did not.
+     - moderate
+     - The count starts again with the word after the ``MODE`` write, and
+       the model follows words while the lane is off. No RTL change.
+     - ``make probe-can-quiet`` (``reset_and_mode``: resets and ``MODE``
+       writes in arbitration, in the data phase and after the ACK slot)
+   * - 35
+     - After an error the model restarted its quiet count five words
+       earlier than the lane
+     - The lane clears its count when the error has passed its framer. A
+       start of frame 10 bits and 3 to 7 words after an error found on a
+       recessive bit was decoded by the model and missed by the lane.
+     - minor
+     - The model restarts five words after the word of the error's bit,
+       and the interface says so.
+     - ``make probe-can-quiet`` (``error_restart``, a start of frame from 4
+       words before to 13 after)
+   * - 36
+     - The loop corrects nothing for about 13 words after a rate switch
+     - The switch blocks measurements until it ends. With the edges in
+       place as the interface requires, RTL and model agree to the sample.
+       With the BRS bit 40 to 60 samples too long, beyond the limits, the
+       last bit of a data-phase error came 12 to 17 samples apart.
+     - minor
+     - The interface states the blind time. The model keeps its behaviour,
+       since only stimulus outside the limits shows it.
+     - none kept (out of the interface's limits)
+   * - 37
+     - ``NCO_*`` or ``SAMPLE_POINT`` written in the middle of a frame
+     - The lane loads its step only at a hard sync, a rate change or a
+       ``MODE`` change, the model at once. A doubled ``NCO_NOMINAL`` in
+       arbitration gave a form error in the lane and a stuff error in the
+       model for the frame under way. Later frames agreed.
+     - minor
+     - The interface says when the step is loaded and that these registers
+       are written with ``MODE`` at 0 or on an idle line, and that a frame
+       under way may then be decoded wrongly.
+     - none kept (the frame under way is left open)
+   * - 38
+     - A start of frame in the third bit of intermission is not decoded
+     - ISO 11898-1 lets a node take it. The decoder needs 10 bit times of
+       recessive line, which leaves about half a nominal bit of margin when
+       the data rate equals the nominal rate and edges into recessive come
+       40 % late (2.38 bits of intermission missed, 2.45 decoded at
+       1 Mb/s).
+     - minor
+     - Stated in the interface, with the margin.
+     - the shortest intermission in ``canfd_long`` and ``usb_sync``, with
+       the edge after the ACK slot 40 % late (decoded); the probe below
+       3 bits was not kept
+   * - 39
+     - The interface still gave 11 recessive bits for CAN after reset
+     - Resets kept the old rule while CAN and CAN FD gave 10 bit times, and
+       the one-word lag of the count was not stated.
+     - minor
+     - The rule stands once, under CAN and CAN FD, with the lag, and
+       Resets refers to it.
+     - text only
+   * - 40
+     - The decoder unit bench still described the 1.0 loop
+     - Its README explained the last-bit window by the integral carried
+       across the rate switch and left the position unchecked at
+       ``LOOP``'s reset gains.
+     - minor
+     - The bench checks every CAN last bit at the reset gains against a
+       bound derived from the sampling, and its README gives the bound.
+     - ``make unit-decode-eco1`` (41 misses on release 1.0's loop)
+

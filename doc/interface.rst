@@ -289,8 +289,8 @@ AHB-Lite slave).
        is taken and served after two wait states or more
 
 The lane decoders wait for an idle line after reset and after every write
-that changes ``MODE`` (11 recessive bits for CAN, 8 bit times with no
-transition for USB), so a frame already under way when reset ends or the
+that changes ``MODE`` (10 nominal bit times of recessive line for CAN, see
+CAN and CAN FD, and 8 bit times with no transition for USB), so a frame already under way when reset ends or the
 lane is switched on is not decoded. The handshake's holding registers have no
 reset, and a new request is raised only when the synchronized acknowledge is
 low, so an access after a fabric reset never pairs with an old acknowledge.
@@ -388,13 +388,18 @@ hold at a lower rate as well. At 265 Mb/s (7 samples a bit,
 CAN and CAN FD (``MODE.protocol`` = 2), sampled at the sample point:
 
 * A start of frame is an edge into dominant after the line has been
-  recessive for at least 10 nominal bit times, counted in whole 16-sample
-  words at ``NCO_NOMINAL`` from the last dominant sample. Eleven recessive
-  bits always give that, even when the edge into the first of them comes
-  40 % of a data bit late. The count starts again at an error, at reset and
-  at a write that changes ``MODE``. The loop takes such an edge as a hard
-  sync whatever the decoder is doing, and a decoder that is still inside a
-  frame goes on with that frame.
+  recessive for at least 10 nominal bit times, counted at ``NCO_NOMINAL`` in
+  the whole 16-sample words taken since the last dominant sample. The count
+  that an edge sees lags by one word, except across a ``laneN_valid`` gap.
+  Eleven recessive bits always give the 10 bit times, even when the edge
+  into the first of them comes 40 % of a data bit late, with about half a
+  nominal bit to spare when the data rate equals the nominal rate. A start
+  of frame in the third bit of intermission, which ISO 11898-1 allows, is
+  therefore never decoded. The count starts again at reset, at a write that
+  changes ``MODE`` (with the word after the write), and at an error (five
+  words after the word that holds the error's bit). The loop takes such an
+  edge as a hard sync whatever the decoder is doing, and a decoder that is
+  still inside a frame goes on with that frame.
 * Base and extended formats are decoded; the identifier is the 11-bit base
   identifier. Remote frames have no data field.
 * Dynamic stuffing from SOF to the end of the CRC (classic) or of the data
@@ -732,7 +737,15 @@ after an idle line (USB) or at a start of frame (CAN) the phase is set as if
 that edge were a bit boundary halfway between two samples, and the integral
 term is cleared. At the CAN FD rate change, in both directions, the phase is
 set to the new sample point at the bit's sample and the integral term is
-cleared, since it was learned at the other rate's step.
+cleared, since it was learned at the other rate's step. The switch takes the
+loop about 13 words, and edges in that time correct nothing.
+
+The step is loaded from ``NCO_NOMINAL`` or ``NCO_DATA`` only at a hard sync,
+a rate change and a write that changes ``MODE``. ``NCO_NOMINAL``,
+``NCO_DATA``, ``SAMPLE_POINT`` and ``LOOP`` should be written with ``MODE``
+at 0 or while the line is idle. A frame under way when one of them is
+written may be decoded wrongly, and the next frame is decoded with the new
+values.
 
 The pick is exact when a bit spans a power-of-two number of samples and every
 edge lies halfway between two samples. The step is then exact and each phase
