@@ -1,0 +1,40 @@
+Functional ECOs
+===============
+
+A functional change after a release is made on a copy of the sources and on
+the released layout, so that the checkout keeps building the release as it
+was signed off. Each ECO has a folder of patches, applied in the order of
+their names with ``patch -p1`` to a copy of ``rtl/``, ``model/``, ``tb/``,
+``tests/cases/``, ``tests/unit/`` and the design descriptions.
+
+ECO 1 (release 1.1) is in ``eco1/``:
+
+=============================== ==============================================
+patch                           change
+=============================== ==============================================
+``01-can-loop.patch``           ``sdt_dpll.sv``: the CAN loop corrects on
+                                edges into dominant only, the integral term is
+                                cleared at the rate switch, and a start of
+                                frame follows 10 nominal bit times of
+                                recessive line; the model likewise, with its
+                                quiet time counted from the line
+``02-decode-position.patch``    the decoder unit bench checks the CAN last-bit
+                                position at ``LOOP``'s reset gains
+``03-jitter-cases.patch``       CAN FD traffic at the jitter limits checked
+                                against what was sent (``usb_sync``,
+                                ``canfd_long``), wrong FD stuff counts
+                                (``errors``), and the regenerated cases
+=============================== ==============================================
+
+``make eco1-source`` applies them to ``build/eco1/src``. ``eco.mk`` then
+synthesizes the patched lane, finds the registers whose logic changed
+(``flow/eco/changed_registers.py``), copies their cones from the new netlist
+into release 1.0's routed lane with every released cell locked
+(``flow/eco/functional.tcl``), and finishes the lane with the flow's own
+marker, fill, GDS, parasitics and view stages. The top keeps its released
+database and takes the new lane's GDS and views. The run record is
+``runs/13_eco1.rst``.
+
+To change a patch, apply the folder to a clean copy, edit, and write the
+difference back with ``diff -ruN`` or ``git diff`` against the copy before
+the edit; the cases in a patch are regenerated with the patched generator.
