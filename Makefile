@@ -98,10 +98,14 @@ signoff-1.0: finish-lane abstract-lane spef-lane finish-top spef-top
 # Release: a run of record, the release bars at both ECO levels, the own
 # checks again on the release runs' reports, and the hand-off of release
 # 1.1. Run it from a fresh clone with build/ empty.
+# Each step runs even when an earlier one fails, and the target fails if
+# any did.
 .PHONY: release
 release:
-	$(MAKE) signoff
-	signoff run signoff/sdt_lane_eco1.toml --release -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR)/sdt_lane
-	signoff run signoff/sdt_top_eco1.toml --release -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR)/sdt_top
-	$(MAKE) checks-eco1
-	$(MAKE) handoff
+	status=0; \
+	$(MAKE) signoff || status=1; \
+	signoff run signoff/sdt_lane_eco1.toml --release -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_eco1.toml --release -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR)/sdt_top || status=1; \
+	$(MAKE) checks-eco1 || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
