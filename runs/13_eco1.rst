@@ -49,48 +49,77 @@ Model sweep
 jitter, seed 1. Frames lost, draws that lost a frame, and draws where
 decoding did not resume after the first lost frame:
 
-============ ============== ============== ============== ==============
-nominal /    release 1.0    1.0 with the   1.0 with the   release 1.1
-data rate                   integral       loop on edges
-                            cleared only   into dominant
-                                           only
-============ ============== ============== ============== ==============
-500k / 2M    285, 20, 9     55, 7, 3       0              0
-500k / 5M    157, 19, 4     0              0              0
-500k / 8M    124, 17, 5     0              0              0
-1M / 2M      41, 20, 0      4, 3, 0        0              0
-1M / 5M      24, 2, 1       0              0              0
-1M / 8M      11, 1, 1       0              0              0
-============ ============== ============== ============== ==============
+.. list-table::
+   :header-rows: 1
 
-The two middle columns change one rule of the 1.0 model at a time and keep
-its idle count from picked bits. A sweep of 100 draws with seed 7 lost no
+   * - nominal / data rate
+     - release 1.0
+     - 1.0 with the integral cleared only
+     - 1.0 with the loop on edges into dominant only
+     - release 1.1
+   * - 500k / 2M
+     - 285, 20, 9
+     - 55, 7, 3
+     - 0
+     - 0
+   * - 500k / 5M
+     - 157, 19, 4
+     - 0
+     - 0
+     - 0
+   * - 500k / 8M
+     - 124, 17, 5
+     - 0
+     - 0
+     - 0
+   * - 1M / 2M
+     - 41, 20, 0
+     - 4, 3, 0
+     - 0
+     - 0
+   * - 1M / 5M
+     - 24, 2, 1
+     - 0
+     - 0
+     - 0
+   * - 1M / 8M
+     - 11, 1, 1
+     - 0
+     - 0
+     - 0
+
+The two middle columns come from a scratch copy of the 1.0 model, not kept,
+that changes one rule at a time and keeps its idle count from picked bits. A sweep of 100 draws with seed 7 lost no
 frame on 1.1 either. No rate pair got worse.
 
 Cases
 -----
 
-====================================== ===================== ===============
-test                                   release 1.0 RTL       release 1.1
-====================================== ===================== ===============
-``usb_sync``'s new CAN FD section,     FAIL: 11 errors (3    PASS
-4 lanes at the limits, in sign-off     frames lost or
-                                       misreported, one last
-                                       bit 558 samples off)
-``canfd_long`` (``make                 FAIL: 25 errors, run  PASS, 150 of
-bench-canfd-long``), 24 frames of 64   stopped (stuff and    150 records
-bytes a rate pair, 1,009,975 cycles    CRC errors, last bits
-                                       out of tolerance, 5
-                                       frames after the
-                                       shortest space lost)
-``errors``' wrong stuff counts and     PASS (the RTL already PASS
-parities, error flag at once           reported there)
-``make unit-decode-eco1``, last bit    FAIL: 41 misses, all  PASS, margin
-at the reset gains against its bound   after a data phase    2.0 samples
-``make probe-can-quiet``               (model before the     PASS
-                                       fix: 9 of the probes
-                                       differ)
-====================================== ===================== ===============
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - release 1.0 RTL
+     - release 1.1
+   * - ``usb_sync``'s new CAN FD section, 4 lanes at the limits, in sign-off
+     - FAIL: 11 errors (4 frames lost or misreported, one last bit 558
+       samples off)
+     - PASS
+   * - ``canfd_long`` (``make bench-canfd-long``), 24 frames of 64 bytes a
+       rate pair, 1,009,975 cycles
+     - FAIL: 25 errors, run stopped (stuff and CRC errors, last bits out of
+       tolerance, 5 frames after the shortest space lost)
+     - PASS, 150 of 150 records
+   * - ``errors``' wrong stuff counts and parities, error flag at once
+     - PASS (the RTL already reported there)
+     - PASS
+   * - ``make unit-decode-eco1``, last bit at the reset gains against its
+       bound
+     - FAIL: 41 misses, all after a data phase
+     - PASS, margin 2.0 samples
+   * - ``make probe-can-quiet``
+     - (the model before the fix: 9 of the probes differ)
+     - PASS
 
 The generator decodes every new frame with the model and stops unless each
 matches what was sent, so the expected events are the frames sent. The
@@ -130,35 +159,87 @@ are unchanged, so no top change was needed.
 Figures
 -------
 
-================== ============ ============ ==================================
-figure             release 1.0  release 1.1  run
-================== ============ ============ ==================================
-lane setup slack   +1.835 ns    +1.520 ns    sign-off of ``sdt_lane_eco1``
-lane hold slack    +0.087 ns    +0.088 ns    same
-lane power         21.11 mW     21.16 mW     same
-lane cell area     399,135 um2  397,890 um2  same
-lane wire length   1.258 m      1.286 m      same
-cells added        --           250          ``frozen``, goal at most 300
-cells removed      --           330          ``frozen``, goal at most 400
-cells resized      --           0            ``frozen``, goal 0
-cells moved        --           0            ``frozen``, goal 0
-nets rerouted      --           869          ``frozen``, goal at most 1,100
-================== ============ ============ ==================================
+Sign-off figures of the runs of record (``--record``) of both ECO levels in
+the working build at ``21f9e9d``; the release run's are the same, since its
+netlists, DEF, SPEF and views have the same checksums.
+
+================== ============ ============ =======================
+figure             release 1.0  release 1.1  from
+================== ============ ============ =======================
+lane setup slack   +1.835 ns    +1.520 ns    ``sdt_lane_eco1``
+lane hold slack    +0.087 ns    +0.088 ns    ``sdt_lane_eco1``
+top setup slack    +1.572 ns    +1.572 ns    ``sdt_top_eco1``
+top hold slack     +0.073 ns    +0.073 ns    ``sdt_top_eco1``
+flat timing        +1.577 ns,   +1.395 ns,   ``make checks-eco1``
+                   +0.067 ns    +0.067 ns
+drop, lane / top   0.106% /     0.106% /     ``ir``
+                   0.313%       0.313%
+power, lane / top  21.11 /      21.16 /      ``power``
+                   113.38 mW    113.57 mW
+lane cell area     399,135 um2  397,892 um2  ``placement``
+lane wire length   1.258 m      1.286 m      ``routing``
+coverage, lane     99.0 / 98.4% 99.2 / 98.6% ``coverage``
+coverage, top      98.7 / 98.0% 98.9 / 98.1% ``coverage``
+mutants, lane      29 and 20    29 and 20    ``mutants``
+mutants, top       27 and 17    27 and 17    ``mutants``
+cells added        --           250          ``frozen``, at most 300
+cells removed      --           330          ``frozen``, at most 400
+cells resized      --           0            ``frozen``, 0
+cells moved        --           0            ``frozen``, 0
+nets rerouted      --           869          ``frozen``, at most 1,100
+================== ============ ============ =======================
 
 The worst setup path of the lane is now the copied ``a_measure`` cone, from
 ``u_input_register.word[14]`` through the first-edge select to
-``a_measure`` (+1.520 ns at the slow corner). The goals are derived, not
-fitted: the new cones of the 1.1 netlist (243 cells) and the released cells
-that only the changed endpoints read (330, counted by the changed-register
-script) each with a fifth more for repair buffers, rounded up, and a
-twentieth of the lane's 21,131 nets as the most that an ECO may reroute and
-still count as local.
+``a_measure`` (+1.520 ns at the slow corner), and it is also the flat
+timing's worst path. The top's own paths are those of release 1.0 with the
+new lane views. The goals are derived, not fitted: the new cones of the 1.1
+netlist (243 cells) and the released cells that only the changed endpoints
+read (330, counted by the changed-register script) each with a fifth more
+for repair buffers, rounded up, and a twentieth of the lane's 21,131 nets as
+the most that an ECO may reroute and still count as local.
 
 The lane's frozen items (ports, pins, pin order, outline, placement) pass,
 with the 330 removed cells listed under ``except`` in
 ``signoff/sdt_lane_eco1.frozen.toml``, which ``flow/eco/frozen_except.py``
 writes from the ECO's report. Equivalence compares the ECO netlist with the
-1.1 synthesis and passes.
+1.1 synthesis and passes. The own checks on both ECO levels
+(``make checks-eco1``: scan flush, reset from x, flat timing,
+manufacturability, electromigration, outline, clock figures, latency, the
+opened abstracts and the unchanged top) all pass, and ``make handoff``
+built 31 files a level.
+
+Verdicts::
+
+    SIGNOFF PASS sdt_lane_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN sdt_top_eco1 (not signed off): 30 passed; open: frozen; not applicable: rebuilt, faults, record
+
+Release run
+-----------
+
+We ran ``make release`` from a fresh clone of commit ``21f9e9d`` with
+``build/`` empty and 10 sign-off jobs: release 1.0 from the checkout to GDS,
+the ECO, sign-off of both ECO levels with ``--record``, the own checks, the
+runs with ``--release``, the own checks again and ``make handoff``. It took
+109 minutes. Release 1.0's synthesized netlists, DEF, netlists and SPEF came
+out with the same checksums as in release 1.0's own release run, and the
+ECO's patch, DEF, netlist, SPEF and views the same as in the working build.
+The clone's only changed file at the end was ``runs/signoff.csv``, equal to
+the one committed at ``61e1b37``.
+
+============ =================================== ===================================== ========
+level        run of record                       ``--release``                         hand-off
+============ =================================== ===================================== ========
+``sdt_lane`` ``SIGNOFF PASS``, 30 checks         ``SIGNOFF PASS``, 31 checks           31 files
+``sdt_top``  ``SIGNOFF OPEN``, 30 checks, open:  ``SIGNOFF FAIL``, 31 checks, failed:  31 files
+             ``frozen`` (pending, ``tool:``)     ``frozen`` (a release allows no
+                                                 pending row)
+============ =================================== ===================================== ========
+
+The own checks passed after both pairs of runs. DRC took 50 minutes at the
+top in the run of record, with the kit's extra rules, and 13 in the release
+run, which leaves them out above 10,000 cells. ``make release`` ended with
+exit status 2, for the top's release run alone.
 
 Open and unchecked
 ------------------
@@ -169,8 +250,9 @@ Open and unchecked
   ``tool:`` reason, so the top's verdict is ``SIGNOFF OPEN``; ``make
   unchanged-top`` compares the DEF and netlist with the released ones and
   passes (and fails on a DEF with one cell moved).
-- Release 1.1 has not yet been built and signed off from a fresh clone, nor
-  with ``--release``, and ``make handoff`` of the 1.1 views has not run.
+- Release 1.1 is therefore not signed off at the top: only the ``frozen``
+  check stands between it and ``SIGNOFF PASS``, and it stays open until the
+  check can compare a level that an ECO left unchanged.
 - The random-vector comparison of the changed-register script can miss a
   change behind a rare enable; the equivalence check of the finished
   layout would then fail.

@@ -38,6 +38,10 @@ record                 commit  level stage          WNS (ns) TNS (ns) hold (ns) 
 12_release.rst         9ba61af lane  release        +1.835   0        +0.087    4        0   399,135
 12_release.rst         9ba61af top   release        +1.572   0        +0.073    255      0   397,882
 12_release.rst         9ba61af both  flat timing    +1.577   0        +0.067    n/a      n/a n/a
+13_eco1.rst            2f7f5b4 lane  ECO route      +1.818   0        +0.085    n/r      0   n/r
+13_eco1.rst            21f9e9d lane  ECO sign-off   +1.520   0        +0.088    n/r      0   397,892
+13_eco1.rst            21f9e9d top   ECO sign-off   +1.572   0        +0.073    255      0   397,882
+13_eco1.rst            21f9e9d both  flat timing    +1.395   0        +0.067    n/a      n/a n/a
 ====================== ======= ===== ============== ======== ======== ========= ======== === ==========
 
 \* synthesis area without the SRAMs, \*\* placed area with the SRAMs.
@@ -51,3 +55,9 @@ The release run of ``9ba61af`` rebuilt the closing run's layout to the
 same DEF and SPEF, so its layout figures repeat those of ``a990fba``. Its
 ``release`` rows are the runs with ``--release``, whose DRC leaves out the
 kit's extra rules.
+
+The ECO rows of ``13_eco1.rst`` are runs of the functional ECO on release
+1.0's routed lane: the layout stage's own extracted timing (``ECO route``),
+and sign-off of the ECO levels. The top of release 1.1 keeps release 1.0's
+DEF, so its overflow is that of the closing run's global route.
+
