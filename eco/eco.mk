@@ -29,12 +29,25 @@ $(ECO1_SRC)/applied: $(call stamp,$(ECO1_PATCHES) $(ECO1_COPIED))
 eco1-source: $(ECO1_SRC)/applied
 
 # Changed registers and their new cones
-$(ECO1_LANE_DIR)/patch.tcl: $(call stamp,$(LANE_NETLIST) $(ECO1_LANE_NETLIST) flow/eco/changed_registers.py)
+ECO1_CHANGED = $(PYTHON) flow/eco/changed_registers.py --top sdt_lane --released $(LANE_NETLIST) \
+	--patched $(ECO1_LANE_NETLIST) --cells $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	--liberty $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(LANE_MACROS),--macro $(KIT_LIBS)/sg13g2_sram/verilog/$(macro).v)
+
+# The changed registers alone, from the two syntheses, with no routed lane
+.PHONY: eco1-changed-registers
+eco1-changed-registers: $(call stamp,$(LANE_NETLIST) $(ECO1_LANE_NETLIST) flow/eco/changed_registers.py)
+	mkdir -p $(ECO1_DIR)
+	$(ECO1_CHANGED) --out $(ECO1_DIR)/changed_registers.json
+
+# The new cones read the released layout's nets where those give the same
+# logic, so that only what the patch changes is copied.
+$(ECO1_LANE_DIR)/patch.tcl: $(call stamp,$(LANE_NETLIST) $(ECO1_LANE_NETLIST) $(LANE_DIR)/final.v flow/eco/changed_registers.py)
 	mkdir -p $(ECO1_LANE_DIR)/logs $(ECO1_LANE_DIR)/reports
-	$(PYTHON) flow/eco/changed_registers.py --top sdt_lane --released $(LANE_NETLIST) --patched $(ECO1_LANE_NETLIST) \
-	    --cells $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v --liberty $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
-	    $(foreach macro,$(LANE_MACROS),--macro $(KIT_LIBS)/sg13g2_sram/verilog/$(macro).v) \
-	    --out $(ECO1_LANE_DIR)/changed.json --patch $@ | tee $(ECO1_LANE_DIR)/logs/changed_registers.log
+	$(ECO1_CHANGED) --layout $(LANE_DIR)/final.v --out $(ECO1_LANE_DIR)/changed.json --patch $@ \
+	    > $(ECO1_LANE_DIR)/logs/changed_registers.log 2>&1 || \
+	    { cat $(ECO1_LANE_DIR)/logs/changed_registers.log; rm -f $@; exit 1; }
+	head -n 3 $(ECO1_LANE_DIR)/logs/changed_registers.log
 
 # Lane: new cones on the released routed database, then the markers,
 # fill, GDS, parasitics and views as in the flow
@@ -114,3 +127,27 @@ eco1: eco1-lane eco1-top
 
 .PHONY: eco1-pictures
 eco1-pictures: $(ECO1_LANE_DIR)/sdt_lane_routed.png $(ECO1_TOP_DIR)/sdt_top_routed.png
+
+# The patch script on small netlists, and the same tests on copies of the
+# script that match a nearly constant net or tap a net with six loads,
+# which must fail
+ECO_PATCH_ENV = ECO_CELLS=$(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	ECO_LIBERTY=$(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_PATCH_BAD := $(ECO1_DIR)/bad_patch
+
+.PHONY: unit-eco-patch unit-eco-patch-bad
+unit-eco-patch:
+	$(ECO_PATCH_ENV) $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/eco
+
+unit-eco-patch-bad:
+	for mutant in 's/^LEAST_SPLIT = .*/LEAST_SPLIT = 0/' 's/^MOST_LOADS = .*/MOST_LOADS = 99/'; do \
+	    rm -rf $(ECO_PATCH_BAD) && mkdir -p $(ECO_PATCH_BAD) || exit 1; \
+	    cp --parents flow/eco/changed_registers.py checks/netlist.py tests/unit/eco/test_changed_registers.py \
+	        tests/cases/eco_patch/*.v $(ECO_PATCH_BAD)/ || exit 1; \
+	    sed -i "$$mutant" $(ECO_PATCH_BAD)/flow/eco/changed_registers.py; \
+	    if cmp -s flow/eco/changed_registers.py $(ECO_PATCH_BAD)/flow/eco/changed_registers.py; then \
+	        echo "unit-eco-patch-bad: $$mutant changed nothing"; exit 1; fi; \
+	    if $(ECO_PATCH_ENV) $(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_PATCH_BAD)/tests/unit/eco > $(ECO_PATCH_BAD).log 2>&1; then \
+	        echo "unit-eco-patch-bad: the tests pass with $$mutant"; exit 1; fi; \
+	    echo "unit-eco-patch-bad: the tests fail with $$mutant, as they should: $$(tail -n 1 $(ECO_PATCH_BAD).log)"; \
+	done

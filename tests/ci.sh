@@ -59,15 +59,18 @@ step early-lane signoff run signoff/sdt_lane.toml -j "$jobs" --early build/lane/
 step early-top signoff run signoff/sdt_top.toml -j "$jobs" --early build/synth/sdt_top/synth.v --out build/signoff/ci/sdt_top.early
 
 # Release 1.1: the ECO's patches on a copy of the sources, its model,
-# cases, decoder bench and function at both levels, and the changed
-# registers that the layout ECO takes from its synthesis
+# cases, decoder bench and function at both levels, the changed
+# registers that the layout ECO takes from its synthesis, and its patch
+# script on small netlists, also with two faults put in
 step eco1-source make eco1-source
 step eco1-model bash -c 'cd build/eco1/src && python3 -m pytest -q model/test_model.py'
 step eco1-cases-current bash -c 'cd build/eco1/src && python3 model/generate_cases.py > /dev/null && sha256sum --quiet -c applied'
 step eco1-decode-unit make unit-decode-eco1
 step eco1-function-lane signoff run signoff/sdt_lane_eco1.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_lane_eco1
 step eco1-function-top signoff run signoff/sdt_top_eco1.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_top_eco1
-step eco1-changed-registers make build/eco1/lane/patch.tcl
+step eco1-changed-registers make eco1-changed-registers
+step eco1-patch-unit make unit-eco-patch
+step eco1-patch-unit-bad make unit-eco-patch-bad
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

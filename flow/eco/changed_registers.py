@@ -6,6 +6,13 @@ endpoint's input cone is evaluated on random words at the cone's leaves
 (register and macro outputs, input ports and constants) in both netlists, and
 an endpoint whose values differ in any bit is changed. Equal values are
 taken as equal logic: the equivalence check of the finished layout decides.
+
+With --layout, the new cones reuse the released layout's logic: a net of a
+new cone whose values equal those of a net in the routed netlist, on the
+same leaves, is read from that net through a new tap buffer, and only the
+logic above it is copied. Nets that are nearly constant on the random words
+are never matched, and a released net with more than a few loads is not
+tapped, since its driver is not resized.
 """
 
 import argparse
@@ -21,6 +28,13 @@ from netlist import Design, NetlistError, read_cell_ports, read_netlist  # noqa:
 
 WORDS = 64
 MASK = (1 << 64) - 1
+# A matched net has at least this many ones and as many zeros in its
+# 4096 values, so that a wide AND or OR, which random words seldom open,
+# is copied rather than matched.
+LEAST_SPLIT = 256
+# Loads that a released net may have after the new ones
+MOST_LOADS = 6
+TAP_CELL = "sg13g2_buf_1"
 
 
 def read_liberty(path):
@@ -115,8 +129,9 @@ def endpoints(view, sequential, macros):
     return result
 
 
-def cone(view, functions, endpoint_net):
-    """Combinational cells behind a net, leaves first, and the leaves."""
+def cone(view, functions, endpoint_net, stop=None):
+    """Combinational cells behind a net, leaves first, and the leaves. A net
+    for which stop() is true is taken as a leaf."""
     cells, leaves, seen = [], set(), set()
 
     def visit(net):
@@ -124,7 +139,7 @@ def cone(view, functions, endpoint_net):
             return
         seen.add(net)
         driver = view.drivers.get(net)
-        if net.startswith("1'b") or driver is None or driver[0] == "port":
+        if net.startswith("1'b") or driver is None or driver[0] == "port" or (stop and stop(net)):
             leaves.add(net)
             return
         instance = view.module.instances[driver[0]]
@@ -143,6 +158,101 @@ def cone(view, functions, endpoint_net):
     return cells, leaves
 
 
+def leaf_key(view, functions, net):
+    """A leaf net as the evaluator names its random values."""
+    if net.startswith("1'b"):
+        return ("const", net)
+    driver = view.drivers.get(net)
+    if driver is None:
+        return ("undriven", net)
+    if driver[0] == "port":
+        return ("port", driver[1])
+    instance = view.module.instances[driver[0]]
+    if instance.cell not in functions or driver[1] not in functions[instance.cell]:
+        return ("pin", driver[0], driver[1])
+    return None
+
+
+class Support:
+    """The leaves behind each net of a view, by the evaluator's names."""
+
+    def __init__(self, view, functions):
+        self.view = view
+        self.functions = functions
+        self.memo = {}
+
+    def __call__(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        key = leaf_key(self.view, self.functions, net)
+        if key is not None:
+            result = frozenset([key])
+        else:
+            self.memo[net] = frozenset()
+            driver = self.view.drivers[net]
+            instance = self.view.module.instances[driver[0]]
+            result = set()
+            for pin, bits in instance.pins.items():
+                if pin in self.functions[instance.cell]:
+                    continue
+                for bit in bits:
+                    result |= self(self.view.net(bit))
+            result = frozenset(result)
+        self.memo[net] = result
+        return result
+
+
+class Reuse:
+    """Nets of the released layout that new cones may read."""
+
+    def __init__(self, layout, patched, functions, seed):
+        self.layout = layout
+        self.patched = patched
+        self.functions = functions
+        self.values = Evaluator(layout, functions, seed)
+        self.patched_values = Evaluator(patched, functions, seed)
+        self.layout_support = Support(layout, functions)
+        self.patched_support = Support(patched, functions)
+        self.by_values = {}
+        self.added_loads = {}
+        self.matches = {}
+        for net, driver in layout.drivers.items():
+            if driver[0] == "port":
+                continue
+            instance = layout.module.instances[driver[0]]
+            if instance.cell not in functions or driver[1] not in functions[instance.cell]:
+                continue
+            if any(load[0] == "port" for load in layout.loads.get(net, [])):
+                continue
+            values = tuple(self.values.net(net))
+            ones = sum(bin(word).count("1") for word in values)
+            if min(ones, 64 * WORDS - ones) < LEAST_SPLIT:
+                continue
+            self.by_values.setdefault(values, []).append(net)
+
+    def loads(self, net):
+        return len(self.layout.loads.get(net, [])) + self.added_loads.get(net, 0)
+
+    def match(self, net):
+        """A layout net equal to the patched net, or None. A matched net gets
+        one new load, the tap buffer that drives the new cones from it."""
+        if net in self.matches:
+            return self.matches[net]
+        found = None
+        candidates = self.by_values.get(tuple(self.patched_values.net(net)), [])
+        if candidates:
+            support = self.patched_support(net)
+            fitting = [other for other in candidates
+                       if (other in self.added_loads or self.loads(other) + 1 <= MOST_LOADS)
+                       and self.layout_support(other) == support]
+            if fitting:
+                found = min(fitting, key=lambda other: (other not in self.added_loads,
+                                                        self.loads(other), other))
+                self.added_loads[found] = 1
+        self.matches[net] = found
+        return found
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -159,16 +269,31 @@ def leaf_reference(view, net):
     return f"pin {tcl_word(driver[0].lstrip(chr(92)))} {driver[1]}"
 
 
-def write_patch(path, view, functions, changed, prefix):
+def write_patch(path, view, functions, changed, prefix, reuse=None):
     """Tcl lists for the layout stage: new cells with their connections, and
     the endpoint pins that move to the new cones."""
     order, leaves = [], set()
+    reused = {}
+
+    def stop(net):
+        if reuse is None:
+            return False
+        if net not in reused:
+            reused[net] = reuse.match(net)
+        return reused[net] is not None
+
     for key in changed:
         if key[0] != "pin":
             raise NetlistError(f"changed output port {key[1]} is not handled")
-        cells, cone_leaves = cone(view, functions, view.pin_bits[key[1], key[2]])
+        cells, cone_leaves = cone(view, functions, view.pin_bits[key[1], key[2]], stop)
         order += [cell for cell in cells if cell not in order]
         leaves |= cone_leaves
+    # A tap buffer beside the driver of each reused net, so that the new
+    # loads and their wire do not slow the released paths through it
+    taps = {}
+    for net in reused.values():
+        if net and net not in taps:
+            taps[net] = len(taps)
     internal = {}
     for name in order:
         instance = view.module.instances[name]
@@ -180,11 +305,16 @@ def write_patch(path, view, functions, changed, prefix):
         net = view.net(net)
         if net in internal:
             return f"new {internal[net]}"
+        if reused.get(net):
+            return f"new {prefix}tap_net_{taps[reused[net]]}"
         return leaf_reference(view, net)
 
     with open(path, "w") as handle:
         handle.write("# written by flow/eco/changed_registers.py from the patched netlist\n")
         handle.write("set eco_cells {\n")
+        for net, number in taps.items():
+            source = tcl_word(leaf_reference(reuse.layout, net))
+            handle.write(f"    {{{prefix}tap_{number} {TAP_CELL} {{A {source} X {{new {prefix}tap_net_{number}}}}}}}\n")
         for number, name in enumerate(order):
             instance = view.module.instances[name]
             pins = " ".join(f"{pin} {tcl_word(reference(bits[0]))}"
@@ -196,7 +326,8 @@ def write_patch(path, view, functions, changed, prefix):
             net = view.pin_bits[key[1], key[2]]
             handle.write(f"    {{{tcl_word(key[1].lstrip(chr(92)))} {key[2]} {tcl_word(reference(net))}}}\n")
         handle.write("}\n")
-    return len(order), len(leaves)
+        handle.write("set eco_taps {" + " ".join(f"{prefix}tap_{n}" for n in taps.values()) + "}\n")
+    return len(order) + len(taps), len(leaves), len(taps)
 
 
 def main():
@@ -210,6 +341,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--patch", help="Tcl lists of the new cones for the layout")
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--layout", help="the released routed netlist, whose nets the new cones may read")
     arguments = parser.parse_args()
 
     functions, sequential = read_liberty(arguments.liberty)
@@ -278,8 +410,20 @@ def main():
     if arguments.patch:
         if report["removed_instances"] or report["added_instances"]:
             raise NetlistError("registers were added or removed, which the layout stage does not handle")
-        cells, leaves = write_patch(arguments.patch, patched, functions, changed, arguments.prefix)
-        print(f"patch: {cells} cells in the new cones, {leaves} leaf nets")
+        reuse = None
+        if arguments.layout:
+            modules = read_netlist(arguments.layout)
+            if arguments.top not in modules:
+                raise NetlistError(f"{arguments.layout}: no module {arguments.top}")
+            reuse = Reuse(Design(modules, cells).view(arguments.top), patched, functions, seed)
+        count, leaves, matched = write_patch(arguments.patch, patched, functions, changed,
+                                             arguments.prefix, reuse)
+        report["patch_cells"] = count
+        report["reused_nets"] = matched
+        with open(arguments.out, "w") as handle:
+            json.dump(report, handle, indent=1)
+        print(f"patch: {count} cells in the new cones, {leaves} leaf nets, "
+              f"{matched} of them nets of the released layout, each read through a tap buffer")
     for name in report["changed_instances"]:
         print(f"  changed {name}")
     for name in report["removed_instances"]:
@@ -289,6 +433,7 @@ def main():
 
 
 if __name__ == "__main__":
+    sys.setrecursionlimit(100000)
     try:
         main()
     except NetlistError as error:

@@ -165,9 +165,28 @@ puts "eco: [llength $added] cells added, [llength $removed] dead cells removed"
 # New cells start on their endpoint or, inside a cone, on the first cell
 # that reads them, and are legalized with every released cell locked.
 set placed {}
+if {![info exists eco_taps]} {
+    set eco_taps {}
+}
 foreach inst [lreverse $added] {
     set anchor ""
+    # A tap buffer starts on the released cell that drives it, so that the
+    # released net gains a short wire only
+    if {[$inst getName] in $eco_taps} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach source [[$iterm getNet] getITerms] {
+                if {[$source isOutputSignal] && [dict exists $released [[$source getInst] getName]]} {
+                    set anchor [$source getInst]
+                }
+            }
+        }
+        if {$anchor eq ""} {
+            error "eco: tap [$inst getName] has no released driver"
+        }
+    }
     foreach iterm [$inst getITerms] {
+        if {$anchor ne ""} break
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach load [[$iterm getNet] getITerms] {
             set other [$load getInst]
@@ -200,6 +219,59 @@ proc legalize {} {
         }
     }
 }
+legalize
+
+# A released net that new cells read from afar gets a buffer beside its
+# driver, which takes those loads: the released driver is not resized, so
+# the new wire would otherwise slow every released path through it.
+set far_distance [expr {40 * [$block getDefUnits]}]
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set far_nets [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        foreach source [$net getITerms] {
+            if {[$source isOutputSignal] && [dict exists $released [[$source getInst] getName]]
+                && [distance [$source getInst] $inst] > $far_distance} {
+                dict lappend far_nets [$net getName] $iterm
+            }
+        }
+    }
+}
+set far_buffers 0
+foreach name [lsort [dict keys $far_nets]] {
+    set net [$block findNet $name]
+    set driver ""
+    foreach source [$net getITerms] {
+        if {[$source isOutputSignal]} {
+            set driver [$source getInst]
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] eco_far_$far_buffers]
+    set output [odb::dbNet_create $block eco_far_net_$far_buffers]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    # Every new load of the net moves to the buffer, near or far
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![dict exists $released [[$load getInst] getName]] && [$load getInst] ne $buffer} {
+            $load disconnect
+            $load connect $output
+        }
+    }
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    lappend touched $net
+    incr far_buffers
+}
+puts "eco: $far_buffers released nets read from over 40 um get a buffer beside their driver"
 legalize
 
 # Repair on the new cones only: released cells are not resized
