@@ -74,7 +74,8 @@ def main():
     legend = (f'<text x="0" y="{text_y:.0f}" font-family="sans-serif" font-size="12">'
               f'{arguments.title} {len(added)} cells added (red), {len(removed)} removed (blue)</text>')
     svg = (f'<svg xmlns="http://www.w3.org/2000/svg" width="{width * scale:.0f}" '
-           f'height="{text_y + 8:.0f}">\n' + "\n".join(shapes) + "\n" + legend + "\n</svg>\n")
+           f'height="{text_y + 8:.0f}">\n<!-- drawn by flow/eco/eco_picture.py from the released and the ECO\'s routed DEF -->\n'
+           + "\n".join(shapes) + "\n" + legend + "\n</svg>\n")
     with open(arguments.out, "w") as handle:
         handle.write(svg)
     print(f"eco picture: {len(added)} cells added, {len(removed)} removed")
