@@ -8,11 +8,13 @@ an endpoint whose values differ in any bit is changed. Equal values are
 taken as equal logic: the equivalence check of the finished layout decides.
 
 With --layout, the new cones reuse the released layout's logic: a net of a
-new cone whose values equal those of a net in the routed netlist, on the
-same leaves, is read from that net through a new tap buffer, and only the
-logic above it is copied. Nets that are nearly constant on the random words
-are never matched, and a released net with more than a few loads is not
-tapped, since its driver is not resized.
+new cone whose random values equal those of a net in the routed netlist, on
+the same leaves, and which is then proved equal on every value of those
+leaves, is read from that net, and only the logic above it is copied.
+Nearly constant nets and nets of more than 20 leaves are not matched, and
+a released net is not given more than a few loads, since its driver is not
+resized. The layout stage buffers a released net that new cells read from
+afar.
 """
 
 import argparse
@@ -28,13 +30,15 @@ from netlist import Design, NetlistError, read_cell_ports, read_netlist  # noqa:
 
 WORDS = 64
 MASK = (1 << 64) - 1
-# A matched net has at least this many ones and as many zeros in its
-# 4096 values, so that a wide AND or OR, which random words seldom open,
-# is copied rather than matched.
+# A candidate net has at least this many ones and as many zeros in its
+# 4096 random values: nearly constant nets, such as a wide AND, share their
+# values with too many others to prove each pair.
 LEAST_SPLIT = 256
 # Loads that a released net may have after the new ones
 MOST_LOADS = 6
-TAP_CELL = "sg13g2_buf_1"
+# A match is proved on every value of its leaves, so a net with more
+# leaves than this is copied
+MOST_PROVED_LEAVES = 20
 
 
 def read_liberty(path):
@@ -70,7 +74,8 @@ def compile_function(text):
 
 
 class Evaluator:
-    def __init__(self, view, functions, seed):
+    def __init__(self, view, functions, seed, words=WORDS):
+        self.words = words
         self.view = view
         self.functions = functions
         self.seed = seed
@@ -81,18 +86,18 @@ class Evaluator:
     def leaf(self, key):
         self.leaves.add(key)
         rng = random.Random(f"{self.seed}:{key}")
-        return [rng.getrandbits(64) for _ in range(WORDS)]
+        return [rng.getrandbits(64) for _ in range(self.words)]
 
     def net(self, net):
         if net in self.values:
             return self.values[net]
         if net == "1'b0":
-            return [0] * WORDS
+            return [0] * self.words
         if net == "1'b1":
-            return [MASK] * WORDS
+            return [MASK] * self.words
         driver = self.view.drivers.get(net)
         if driver is None:
-            value = [0] * WORDS
+            value = [0] * self.words
         elif driver[0] == "port":
             value = self.leaf(("port", driver[1]))
         else:
@@ -109,9 +114,28 @@ class Evaluator:
                           for pin in instance.pins if (driver[0], pin) in self.view.pin_bits
                           and pin not in functions}
                 value = [self.compiled[key]({pin: bits[w] for pin, bits in inputs.items()})
-                         for w in range(WORDS)]
+                         for w in range(self.words)]
         self.values[net] = value
         return value
+
+
+class Exhaustive(Evaluator):
+    """Every assignment of the given leaves, one bit each: leaf i of the
+    order is bit i of the assignment's number."""
+
+    def __init__(self, view, functions, order):
+        words = 1 << max(0, len(order) - 6)
+        super().__init__(view, functions, None, words)
+        self.order = {key: index for index, key in enumerate(order)}
+
+    def leaf(self, key):
+        if key not in self.order:
+            raise NetlistError(f"leaf {key} is outside the support being proved")
+        index = self.order[key]
+        if index < 6:
+            pattern = sum(1 << bit for bit in range(64) if (bit >> index) & 1)
+            return [pattern] * self.words
+        return [MASK if (word >> (index - 6)) & 1 else 0 for word in range(self.words)]
 
 
 def endpoints(view, sequential, macros):
@@ -216,6 +240,8 @@ class Reuse:
         self.by_values = {}
         self.added_loads = {}
         self.matches = {}
+        self.unproved = 0
+        self.disproved = 0
         for net, driver in layout.drivers.items():
             if driver[0] == "port":
                 continue
@@ -233,9 +259,21 @@ class Reuse:
     def loads(self, net):
         return len(self.layout.loads.get(net, [])) + self.added_loads.get(net, 0)
 
-    def match(self, net):
-        """A layout net equal to the patched net, or None. A matched net gets
-        one new load, the tap buffer that drives the new cones from it."""
+    def proved(self, net, other, support):
+        """The patched net and the layout net are equal on every value of
+        their leaves."""
+        if len(support) > MOST_PROVED_LEAVES:
+            self.unproved += 1
+            return False
+        order = sorted(support, key=str)
+        equal = (Exhaustive(self.patched, self.functions, order).net(net)
+                 == Exhaustive(self.layout, self.functions, order).net(other))
+        if not equal:
+            self.disproved += 1
+        return equal
+
+    def match(self, net, new_loads):
+        """A layout net equal to the patched net, or None."""
         if net in self.matches:
             return self.matches[net]
         found = None
@@ -243,12 +281,14 @@ class Reuse:
         if candidates:
             support = self.patched_support(net)
             fitting = [other for other in candidates
-                       if (other in self.added_loads or self.loads(other) + 1 <= MOST_LOADS)
+                       if self.loads(other) + new_loads <= MOST_LOADS
                        and self.layout_support(other) == support]
-            if fitting:
-                found = min(fitting, key=lambda other: (other not in self.added_loads,
-                                                        self.loads(other), other))
-                self.added_loads[found] = 1
+            fitting.sort(key=lambda other: (self.loads(other), other))
+            for other in fitting:
+                if self.proved(net, other, support):
+                    found = other
+                    self.added_loads[found] = self.added_loads.get(found, 0) + new_loads
+                    break
         self.matches[net] = found
         return found
 
@@ -279,7 +319,10 @@ def write_patch(path, view, functions, changed, prefix, reuse=None):
         if reuse is None:
             return False
         if net not in reused:
-            reused[net] = reuse.match(net)
+            # Every cell that reads the net in the patched netlist may become
+            # a new load
+            readers = {load[0] for load in view.loads.get(net, [])}
+            reused[net] = reuse.match(net, max(1, len(readers)))
         return reused[net] is not None
 
     for key in changed:
@@ -288,12 +331,6 @@ def write_patch(path, view, functions, changed, prefix, reuse=None):
         cells, cone_leaves = cone(view, functions, view.pin_bits[key[1], key[2]], stop)
         order += [cell for cell in cells if cell not in order]
         leaves |= cone_leaves
-    # A tap buffer beside the driver of each reused net, so that the new
-    # loads and their wire do not slow the released paths through it
-    taps = {}
-    for net in reused.values():
-        if net and net not in taps:
-            taps[net] = len(taps)
     internal = {}
     for name in order:
         instance = view.module.instances[name]
@@ -306,15 +343,12 @@ def write_patch(path, view, functions, changed, prefix, reuse=None):
         if net in internal:
             return f"new {internal[net]}"
         if reused.get(net):
-            return f"new {prefix}tap_net_{taps[reused[net]]}"
+            return leaf_reference(reuse.layout, reused[net])
         return leaf_reference(view, net)
 
     with open(path, "w") as handle:
         handle.write("# written by flow/eco/changed_registers.py from the patched netlist\n")
         handle.write("set eco_cells {\n")
-        for net, number in taps.items():
-            source = tcl_word(leaf_reference(reuse.layout, net))
-            handle.write(f"    {{{prefix}tap_{number} {TAP_CELL} {{A {source} X {{new {prefix}tap_net_{number}}}}}}}\n")
         for number, name in enumerate(order):
             instance = view.module.instances[name]
             pins = " ".join(f"{pin} {tcl_word(reference(bits[0]))}"
@@ -326,8 +360,7 @@ def write_patch(path, view, functions, changed, prefix, reuse=None):
             net = view.pin_bits[key[1], key[2]]
             handle.write(f"    {{{tcl_word(key[1].lstrip(chr(92)))} {key[2]} {tcl_word(reference(net))}}}\n")
         handle.write("}\n")
-        handle.write("set eco_taps {" + " ".join(f"{prefix}tap_{n}" for n in taps.values()) + "}\n")
-    return len(order) + len(taps), len(leaves), len(taps)
+    return len(order), len(leaves), len({net for net in reused.values() if net})
 
 
 def main():
@@ -420,10 +453,16 @@ def main():
                                              arguments.prefix, reuse)
         report["patch_cells"] = count
         report["reused_nets"] = matched
+        if reuse:
+            report["matches_disproved"] = reuse.disproved
+            report["matches_too_wide"] = reuse.unproved
         with open(arguments.out, "w") as handle:
             json.dump(report, handle, indent=1)
         print(f"patch: {count} cells in the new cones, {leaves} leaf nets, "
-              f"{matched} of them nets of the released layout, each read through a tap buffer")
+              f"{matched} of them nets of the released layout")
+        if reuse:
+            print(f"patch: {reuse.disproved} matches on random values disproved, "
+                  f"{reuse.unproved} not tried for over {MOST_PROVED_LEAVES} leaves")
     for name in report["changed_instances"]:
         print(f"  changed {name}")
     for name in report["removed_instances"]:

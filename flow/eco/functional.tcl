@@ -22,8 +22,10 @@ report_corners "released" $report
 # Released cells stay where they are
 remove_fillers
 set released [dict create]
+set released_at [dict create]
 foreach inst [$block getInsts] {
     dict set released [$inst getName] [$inst getPlacementStatus]
+    dict set released_at [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 puts "eco: [dict size $released] cells in the released database"
 
@@ -165,28 +167,9 @@ puts "eco: [llength $added] cells added, [llength $removed] dead cells removed"
 # New cells start on their endpoint or, inside a cone, on the first cell
 # that reads them, and are legalized with every released cell locked.
 set placed {}
-if {![info exists eco_taps]} {
-    set eco_taps {}
-}
 foreach inst [lreverse $added] {
     set anchor ""
-    # A tap buffer starts on the released cell that drives it, so that the
-    # released net gains a short wire only
-    if {[$inst getName] in $eco_taps} {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            foreach source [[$iterm getNet] getITerms] {
-                if {[$source isOutputSignal] && [dict exists $released [[$source getInst] getName]]} {
-                    set anchor [$source getInst]
-                }
-            }
-        }
-        if {$anchor eq ""} {
-            error "eco: tap [$inst getName] has no released driver"
-        }
-    }
     foreach iterm [$inst getITerms] {
-        if {$anchor ne ""} break
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach load [[$iterm getNet] getITerms] {
             set other [$load getInst]
@@ -203,6 +186,33 @@ foreach inst [lreverse $added] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend placed [$inst getName]
+}
+
+# Then each new cell moves, a few rounds over, to the mean place of the
+# cells it connects to, so that a cone spreads between its leaves and its
+# endpoint instead of piling on the endpoint. Clock nets and supplies do
+# not pull.
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $added {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst} continue
+                lassign [$cell getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count} {
+            $inst setLocation [expr {round($sum_x / double($count))}] [expr {round($sum_y / double($count))}]
+        }
+    }
 }
 
 proc legalize {} {
@@ -274,12 +284,18 @@ foreach name [lsort [dict keys $far_nets]] {
 puts "eco: $far_buffers released nets read from over 40 um get a buffer beside their driver"
 legalize
 
-# Repair on the new cones only: released cells are not resized
+# Repair on the new cones only: released cells are neither resized nor
+# moved, since repair legalizes the buffers it inserts
 proc hold_released {value} {
     global block released
     foreach inst [$block getInsts] {
         if {[dict exists $released [$inst getName]]} {
             $inst setDoNotTouch $value
+            if {$value} {
+                $inst setPlacementStatus LOCKED
+            } else {
+                $inst setPlacementStatus [dict get $released [$inst getName]]
+            }
         }
     }
 }
@@ -291,6 +307,16 @@ repair_timing -hold -hold_margin $hold_margin
 hold_released 0
 legalize
 check_placement -verbose
+set moved {}
+dict for {name place} $released_at {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+        lappend moved $name
+    }
+}
+if {[llength $moved]} {
+    error "eco: [llength $moved] released cells moved, first [lindex $moved 0]"
+}
 
 # Nets whose pins changed lose their wires and are routed again
 set rerouted {}

@@ -1,6 +1,7 @@
-module top (clk, rst_n, a, b, c, d, e, f, g, h, q_and, q_wide, q_busy, q_keep);
+module top (clk, rst_n, a, b, c, d, e, f, g, h, x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15, q_and, q_wide, q_busy, q_keep, q_proof);
   input clk, rst_n, a, b, c, d, e, f, g, h;
-  output q_and, q_wide, q_busy, q_keep;
+  input x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15;
+  output q_and, q_wide, q_busy, q_keep, q_proof;
   wire l_and, l_wide0, l_wide1, l_wide, l_or, l_a;
   sg13g2_buf_1 input1 (.X(l_a), .A(a));
   sg13g2_and2_1 _10_ (.X(l_and), .A(l_a), .B(b));
@@ -16,4 +17,13 @@ module top (clk, rst_n, a, b, c, d, e, f, g, h, q_and, q_wide, q_busy, q_keep);
   sg13g2_dfrbpq_1 r_or3 (.Q(), .CLK(clk), .D(l_or), .RESET_B(rst_n));
   sg13g2_dfrbpq_1 r_or4 (.Q(), .CLK(clk), .D(l_or), .RESET_B(rst_n));
   sg13g2_dfrbpq_1 r_or5 (.Q(), .CLK(clk), .D(l_or), .RESET_B(rst_n));
+  wire lp_q0, lp_q1, lp_q2, lp_q3, lp_all, lp_m, lp_n15;
+  sg13g2_inv_1 lp_inv (.Y(lp_n15), .A(i15));
+  sg13g2_and4_1 lp_a0 (.X(lp_q0), .A(i0), .B(i1), .C(i2), .D(i3));
+  sg13g2_and4_1 lp_a1 (.X(lp_q1), .A(i4), .B(i5), .C(i6), .D(i7));
+  sg13g2_and4_1 lp_a2 (.X(lp_q2), .A(i8), .B(i9), .C(i10), .D(i11));
+  sg13g2_and4_1 lp_a3 (.X(lp_q3), .A(i12), .B(i13), .C(i14), .D(lp_n15));
+  sg13g2_and4_1 lp_top (.X(lp_all), .A(lp_q0), .B(lp_q1), .C(lp_q2), .D(lp_q3));
+  sg13g2_xor2_1 lp_x (.X(lp_m), .A(lp_all), .B(x));
+  sg13g2_dfrbpq_1 r_proof (.Q(q_proof), .CLK(clk), .D(lp_m), .RESET_B(rst_n));
 endmodule

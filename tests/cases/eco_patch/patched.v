@@ -1,6 +1,7 @@
-module top (clk, rst_n, a, b, c, d, e, f, g, h, q_and, q_wide, q_busy, q_keep);
+module top (clk, rst_n, a, b, c, d, e, f, g, h, x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15, q_and, q_wide, q_busy, q_keep, q_proof);
   input clk, rst_n, a, b, c, d, e, f, g, h;
-  output q_and, q_wide, q_busy, q_keep;
+  input x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15;
+  output q_and, q_wide, q_busy, q_keep, q_proof;
   wire p_and, p_and_x, p_wide0, p_wide1, p_wide, p_wide_x, p_or, p_or_x;
   sg13g2_and2_1 _20_ (.X(p_and), .A(a), .B(b));
   sg13g2_xor2_1 _21_ (.X(p_and_x), .A(p_and), .B(c));
@@ -14,4 +15,13 @@ module top (clk, rst_n, a, b, c, d, e, f, g, h, q_and, q_wide, q_busy, q_keep);
   sg13g2_dfrbpq_1 r_wide (.Q(q_wide), .CLK(clk), .D(p_wide_x), .RESET_B(rst_n));
   sg13g2_dfrbpq_1 r_busy (.Q(q_busy), .CLK(clk), .D(p_or_x), .RESET_B(rst_n));
   sg13g2_dfrbpq_1 r_keep (.Q(q_keep), .CLK(clk), .D(p_or), .RESET_B(rst_n));
+  wire pp_q0, pp_q1, pp_q2, pp_q3, pp_all, pp_m, pp_d;
+  sg13g2_and4_1 pp_a0 (.X(pp_q0), .A(i0), .B(i1), .C(i2), .D(i3));
+  sg13g2_and4_1 pp_a1 (.X(pp_q1), .A(i4), .B(i5), .C(i6), .D(i7));
+  sg13g2_and4_1 pp_a2 (.X(pp_q2), .A(i8), .B(i9), .C(i10), .D(i11));
+  sg13g2_and4_1 pp_a3 (.X(pp_q3), .A(i12), .B(i13), .C(i14), .D(i15));
+  sg13g2_and4_1 pp_top (.X(pp_all), .A(pp_q0), .B(pp_q1), .C(pp_q2), .D(pp_q3));
+  sg13g2_xor2_1 pp_x (.X(pp_m), .A(pp_all), .B(x));
+  sg13g2_xor2_1 pp_y (.X(pp_d), .A(pp_m), .B(y));
+  sg13g2_dfrbpq_1 r_proof (.Q(q_proof), .CLK(clk), .D(pp_d), .RESET_B(rst_n));
 endmodule

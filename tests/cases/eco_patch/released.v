@@ -1,6 +1,7 @@
-module top (clk, rst_n, a, b, c, d, e, f, g, h, q_and, q_wide, q_busy, q_keep);
+module top (clk, rst_n, a, b, c, d, e, f, g, h, x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15, q_and, q_wide, q_busy, q_keep, q_proof);
   input clk, rst_n, a, b, c, d, e, f, g, h;
-  output q_and, q_wide, q_busy, q_keep;
+  input x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15;
+  output q_and, q_wide, q_busy, q_keep, q_proof;
   wire n_and, n_wide0, n_wide1, n_wide, n_or;
   sg13g2_and2_1 g1 (.X(n_and), .A(a), .B(b));
   sg13g2_and3_1 g2 (.X(n_wide0), .A(a), .B(b), .C(c));
@@ -11,4 +12,13 @@ module top (clk, rst_n, a, b, c, d, e, f, g, h, q_and, q_wide, q_busy, q_keep);
   sg13g2_dfrbpq_1 r_wide (.Q(q_wide), .CLK(clk), .D(n_wide), .RESET_B(rst_n));
   sg13g2_dfrbpq_1 r_busy (.Q(q_busy), .CLK(clk), .D(n_or), .RESET_B(rst_n));
   sg13g2_dfrbpq_1 r_keep (.Q(q_keep), .CLK(clk), .D(n_or), .RESET_B(rst_n));
+  wire rp_q0, rp_q1, rp_q2, rp_q3, rp_all, rp_m, rp_n15;
+  sg13g2_inv_1 rp_inv (.Y(rp_n15), .A(i15));
+  sg13g2_and4_1 rp_a0 (.X(rp_q0), .A(i0), .B(i1), .C(i2), .D(i3));
+  sg13g2_and4_1 rp_a1 (.X(rp_q1), .A(i4), .B(i5), .C(i6), .D(i7));
+  sg13g2_and4_1 rp_a2 (.X(rp_q2), .A(i8), .B(i9), .C(i10), .D(i11));
+  sg13g2_and4_1 rp_a3 (.X(rp_q3), .A(i12), .B(i13), .C(i14), .D(rp_n15));
+  sg13g2_and4_1 rp_top (.X(rp_all), .A(rp_q0), .B(rp_q1), .C(rp_q2), .D(rp_q3));
+  sg13g2_xor2_1 rp_x (.X(rp_m), .A(rp_all), .B(x));
+  sg13g2_dfrbpq_1 r_proof (.Q(q_proof), .CLK(clk), .D(rp_m), .RESET_B(rst_n));
 endmodule

@@ -77,34 +77,53 @@ def cells(patch):
     return result
 
 
+def references(patch):
+    """Every leaf that the new cells and endpoints read, as flat text."""
+    found = set()
+    for _, pins in cells(patch).values():
+        found.update(reference for pin, reference in pins.items()
+                     if not reference.startswith("new"))
+    return found
+
+
 def test_changed_endpoints(tmp_path):
     report, _ = run(tmp_path, layout=False)
-    assert report["changed_instances"] == ["r_and", "r_busy", "r_wide"]
+    assert report["changed_instances"] == ["r_and", "r_busy", "r_proof", "r_wide"]
 
 
 def test_without_layout_copies_every_cone(tmp_path):
     _, patch = run(tmp_path, layout=False)
     new = cells(patch)
-    kinds = sorted(cell for cell, _ in new.values())
-    assert kinds == sorted(["sg13g2_and2_1", "sg13g2_xor2_1", "sg13g2_and3_1", "sg13g2_and3_1",
-                            "sg13g2_and2_1", "sg13g2_xor2_1", "sg13g2_or2_1", "sg13g2_xor2_1"])
-    assert "set eco_taps {}" in patch
+    # r_and 2, r_wide 4, r_busy 2, r_proof 7
+    assert len(new) == 15
+    assert all(not reference.startswith("pin") for reference in references(patch))
 
 
-def test_layout_nets_are_read_through_taps(tmp_path):
+def test_layout_nets_are_read(tmp_path):
     report, patch = run(tmp_path, layout=True)
-    new = cells(patch)
-    taps = {name: pins for name, (cell, pins) in new.items() if "tap_" in name}
-    assert sorted(pins["A"] for pins in taps.values()) == ["pin _10_ X", "pin _11_ X", "pin _12_ X"]
-    assert all(new[name][0] == "sg13g2_buf_1" for name in taps)
-    assert report["reused_nets"] == 3
-    copied = sorted(cell for name, (cell, _) in new.items() if name not in taps)
-    # The six-input AND and the OR are copied; the three-input ANDs and the
-    # AND of a and b are not
-    assert copied == sorted(["sg13g2_xor2_1", "sg13g2_and2_1", "sg13g2_xor2_1",
-                             "sg13g2_or2_1", "sg13g2_xor2_1"])
-    line = re.search(r"set eco_taps \{(.*)\}", patch).group(1)
-    assert sorted(line.split()) == sorted(taps)
+    read = references(patch)
+    # The AND of a and b (through the layout's input buffer) and both
+    # three-input ANDs are read from the layout
+    assert {"pin _10_ X", "pin _11_ X", "pin _12_ X"} <= read
+    # The OR has six loads already, so it is copied
+    assert "pin _14_ X" not in read
+    kinds = [cell for cell, _ in cells(patch).values()]
+    assert kinds.count("sg13g2_or2_1") == 1
+    # The six-input AND is nearly constant on random values and is copied
+    assert kinds.count("sg13g2_and2_1") == 1
+    assert report["reused_nets"] >= 3
+
+
+def test_matches_are_proved(tmp_path):
+    # The layout's x ^ AND(i0..i14, !i15) equals the patched x ^ AND(i0..i15)
+    # on the random values, on the same leaves, and differs when i0 to i14
+    # are all 1: the proof must refuse it, and the AND tree is copied
+    report, patch = run(tmp_path, layout=True)
+    read = references(patch)
+    assert "pin lp_x X" not in read and "pin lp_top X" not in read
+    assert report["matches_disproved"] >= 1
+    kinds = [cell for cell, _ in cells(patch).values()]
+    assert kinds.count("sg13g2_xor2_1") >= 5
 
 
 def test_endpoints_read_the_new_cones(tmp_path):
@@ -112,7 +131,7 @@ def test_endpoints_read_the_new_cones(tmp_path):
     block = re.search(r"set eco_endpoints \{\n(.*?)\n\}", patch, re.S).group(1)
     endpoints = [words(words(line)[0]) for line in block.splitlines()]
     endpoints = [(name, pin, flat(reference)) for name, pin, reference in endpoints]
-    assert sorted(name for name, _, _ in endpoints) == ["r_and", "r_busy", "r_wide"]
+    assert sorted(name for name, _, _ in endpoints) == ["r_and", "r_busy", "r_proof", "r_wide"]
     new = cells(patch)
     outputs = {pins["X"] for _, pins in new.values() if "X" in pins}
     assert all(reference in outputs for _, _, reference in endpoints)
