@@ -59,7 +59,7 @@ OWN_CHECKS := scan-flush-lane scan-flush-top reset-x-lane reset-x-top flat-timin
 	clock-figures-lane clock-figures-top
 BAD_INPUT_CHECKS := checks-bad-scan checks-bad-reset checks-bad-timing checks-bad-mfg checks-bad-em \
 	checks-bad-outline checks-bad-latency checks-bad-handoff-sdc checks-bad-clocks checks-bad-abstract-tracks \
-	checks-bad-unchanged-top
+	checks-bad-unchanged-top checks-bad-antenna-strict
 SIGNOFF_JOBS ?= 12
 # A run of record renews runs/signoff.csv, which is then committed
 SIGNOFF_FLAGS ?= --record
@@ -76,9 +76,14 @@ ECO1_SIGNOFF_DIR := build/signoff-eco1
 ECO1_LEVELS = CHECK_LANE_DIR=$(ECO1_LANE_DIR) CHECK_TOP_DIR=$(ECO1_TOP_DIR) CHECK_SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) \
 	CHECKS_DIR=build/checks-eco1
 
-.PHONY: checks-eco1 signoff-1.0
+.PHONY: checks-eco1 signoff-1.0 antenna-strict-eco1
 checks-eco1:
 	$(MAKE) -k checks abstract-tracks-check unchanged-top $(ECO1_LEVELS)
+
+# The strict antenna check of both ECO levels' GDS, apart from the rest
+# since the top takes about half an hour
+antenna-strict-eco1:
+	$(MAKE) -k antenna-strict $(ECO1_LEVELS)
 
 signoff: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef
 	status=0; \

@@ -469,3 +469,48 @@ checks-bad-unchanged-top: $(ECO1_TOP_DIR)/final.def $(ECO1_TOP_DIR)/final.v
 	! $(call UNCHANGED_TOP,$(CHECKS_DIR)/bad/unchanged/moved.def,$(CHECKS_DIR)/bad/unchanged/unchanged.rpt) \
 	    > $(CHECKS_DIR)/bad/unchanged/check.log 2>&1
 	grep -q '^FAIL  .*moved.def differs from' $(CHECKS_DIR)/bad/unchanged/unchanged.rpt
+
+# Strict antenna check of each level's GDS: the kit's antenna deck, with a
+# diode counted only where the layers up to the one judged join it to the
+# gate (checks/antenna_strict.py writes the copy into the build folder).
+# The kit's deck takes any diode on the net, and the router's check cannot
+# see into a partition, so both pass gates at a partition's edge that the
+# etch of the lower metals leaves unprotected. The top's run is long, so
+# these are not among the checks that every sign-off run repeats.
+ANTENNA_TIMEOUT ?= 5400
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+# $(1) report folder, $(2) GDS, $(3) top cell, $(4) title
+define antenna_strict
+work=$(1); \
+$(call start_check,$$work,$(2) $(KIT_ANTENNA_DECK)); \
+$(PYTHON) checks/antenna_strict.py deck --kit-deck $(KIT_ANTENNA_DECK) --out $$work/strict.drc || exit 1; \
+timeout $(ANTENNA_TIMEOUT) $(KLAYOUT) -b -r $$work/strict.drc -rd input=$(abspath $(2)) -rd topcell=$(3) \
+    -rd report=$$(realpath $$work)/antenna.lyrdb > $$work/antenna.log 2>&1; \
+status=$$?; \
+$(PYTHON) checks/antenna_strict.py report --database $$work/antenna.lyrdb --status $$status \
+    --title "$(4)" --report $$work/antenna_strict.txt
+endef
+
+.PHONY: antenna-strict antenna-strict-lane antenna-strict-top checks-bad-antenna-strict
+antenna-strict: antenna-strict-lane antenna-strict-top
+antenna-strict-lane:
+	$(call antenna_strict,$(CHECKS_DIR)/lane/antenna,$(CHECK_LANE_DIR)/final.gds,sdt_lane,sdt_lane $(CHECK_LANE_DIR)/final.gds)
+antenna-strict-top:
+	$(call antenna_strict,$(CHECKS_DIR)/top/antenna,$(CHECK_TOP_DIR)/final.gds,sdt_top,sdt_top $(CHECK_TOP_DIR)/final.gds)
+
+# A gate with 100 um2 of Metal1 and a diode that only Metal2 joins: the
+# check must fail on it, where the kit's own deck passes it
+BAD_ANTENNA_DIR := $(CHECKS_DIR)/bad/antenna
+checks-bad-antenna-strict:
+	rm -rf $(BAD_ANTENNA_DIR) && mkdir -p $(BAD_ANTENNA_DIR)
+	$(KLAYOUT_PYTHON) tests/cases/antenna/bad_antenna.py $(CELL_GDS) $(BAD_ANTENNA_DIR)/bad_antenna.gds
+	! ( $(call antenna_strict,$(BAD_ANTENNA_DIR)/run,$(BAD_ANTENNA_DIR)/bad_antenna.gds,bad_antenna,bad input) ) \
+	    > $(BAD_ANTENNA_DIR)/run.log 2>&1 || { cat $(BAD_ANTENNA_DIR)/run.log; exit 1; }
+	grep -q "^FAIL: Ant.b_Metal1: " $(BAD_ANTENNA_DIR)/run/antenna_strict.txt
+	timeout $(ANTENNA_TIMEOUT) $(KLAYOUT) -b -r $(KIT_ANTENNA_DECK) -rd input=$(abspath $(BAD_ANTENNA_DIR))/bad_antenna.gds \
+	    -rd topcell=bad_antenna -rd report=$(abspath $(BAD_ANTENNA_DIR))/kit.lyrdb > $(BAD_ANTENNA_DIR)/kit.log 2>&1
+	$(PYTHON) checks/antenna_strict.py report --database $(BAD_ANTENNA_DIR)/kit.lyrdb --status 0 \
+	    --title "bad input, the kit's deck" --report $(BAD_ANTENNA_DIR)/kit.txt
+	@echo "checks-bad-antenna-strict: the strict check fails on the bad input, which the kit's deck passes"
