@@ -367,7 +367,7 @@ bench-case: $(ECO1_SRC)/applied
 # PROBE_SRC names another copy of the sources.
 PROBE_SRC ?= $(ECO1_SRC)
 PROBE_DIR ?= build/probes
-CAN_PROBES := reset_and_mode error_restart valid_gaps
+CAN_PROBES := reset_and_mode error_restart valid_gaps later_frames
 
 .PHONY: probe-can-quiet
 probe-can-quiet: $(ECO1_SRC)/applied
