@@ -407,7 +407,9 @@ covered by now.
      - minor
      - The interface states the blind time. The model keeps its behaviour,
        since only stimulus outside the limits shows it.
-     - none kept (out of the interface's limits)
+     - ``make probe-can-quiet`` (``later_frames``: after a BRS bit 50
+       samples long, every later frame decoded as sent by RTL and model;
+       the frame under way is not judged)
    * - 37
      - ``NCO_*`` or ``SAMPLE_POINT`` written in the middle of a frame
      - The lane loads its step only at a hard sync, a rate change or a
@@ -418,7 +420,11 @@ covered by now.
      - The interface says when the step is loaded and that these registers
        are written with ``MODE`` at 0 or on an idle line, and that a frame
        under way may then be decoded wrongly.
-     - none kept (the frame under way is left open)
+     - ``make probe-can-quiet`` (``later_frames``: ``NCO_NOMINAL``,
+       ``NCO_DATA`` or ``SAMPLE_POINT`` written in the middle of a frame and
+       restored on the idle line; every later frame decoded as sent by RTL
+       and model, the frame under way not judged; release 1.0's RTL and
+       model, which lose frames at the jitter limits in any case, fail it)
    * - 38
      - A start of frame in the third bit of intermission is not decoded
      - ISO 11898-1 lets a node take it. The decoder needs 10 bit times of
