@@ -31,7 +31,14 @@ synthesizes the patched lane, finds the registers whose logic changed
 (``flow/eco/changed_registers.py``), copies their cones from the new netlist
 into release 1.0's routed lane with every released cell locked
 (``flow/eco/functional.tcl``), and finishes the lane with the flow's own
-marker, fill, GDS, parasitics and view stages. The top keeps its released
+marker, fill, GDS, parasitics and view stages. A net of a new cone that a
+released net already gives, on the same leaves and proved equal on every
+value of them, is read from the released net rather than copied; the new
+cells are spread between their leaves and endpoints, and a released net
+that they read from afar gets a buffer beside its driver, which repair
+takes out again where timing allows. ``make unit-eco-patch`` tests the
+patch script on small netlists, and ``make unit-eco-patch-bad`` checks that
+those tests fail on three faulty copies of it. The top keeps its released
 database and takes the new lane's GDS and views. The run record is
 ``runs/13_eco1.rst``.
 
