@@ -505,7 +505,7 @@ antenna-strict-top:
 BAD_ANTENNA_DIR := $(CHECKS_DIR)/bad/antenna
 checks-bad-antenna-strict:
 	rm -rf $(BAD_ANTENNA_DIR) && mkdir -p $(BAD_ANTENNA_DIR)
-	$(KLAYOUT_PYTHON) tests/cases/antenna/bad_antenna.py $(CELL_GDS) $(BAD_ANTENNA_DIR)/bad_antenna.gds
+	$(KLAYOUT_PYTHON) checks/break_antenna.py $(CELL_GDS) $(BAD_ANTENNA_DIR)/bad_antenna.gds
 	! ( $(call antenna_strict,$(BAD_ANTENNA_DIR)/run,$(BAD_ANTENNA_DIR)/bad_antenna.gds,bad_antenna,bad input) ) \
 	    > $(BAD_ANTENNA_DIR)/run.log 2>&1 || { cat $(BAD_ANTENNA_DIR)/run.log; exit 1; }
 	grep -q "^FAIL: Ant.b_Metal1: " $(BAD_ANTENNA_DIR)/run/antenna_strict.txt

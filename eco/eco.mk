@@ -144,7 +144,7 @@ unit-eco-patch-bad:
 	        's/if self.proved(net, other, support):/if True:/'; do \
 	    rm -rf $(ECO_PATCH_BAD) && mkdir -p $(ECO_PATCH_BAD) || exit 1; \
 	    cp --parents flow/eco/changed_registers.py checks/netlist.py tests/unit/eco/test_changed_registers.py \
-	        tests/cases/eco_patch/*.v $(ECO_PATCH_BAD)/ || exit 1; \
+	        tests/cases/eco_patch_*.v $(ECO_PATCH_BAD)/ || exit 1; \
 	    sed -i "$$mutant" $(ECO_PATCH_BAD)/flow/eco/changed_registers.py; \
 	    if cmp -s flow/eco/changed_registers.py $(ECO_PATCH_BAD)/flow/eco/changed_registers.py; then \
 	        echo "unit-eco-patch-bad: $$mutant changed nothing"; exit 1; fi; \

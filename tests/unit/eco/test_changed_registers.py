@@ -1,7 +1,27 @@
-"""The functional ECO's patch script on small netlists (tests/cases/eco_patch).
+"""The functional ECO's patch script on small netlists.
 
 Run by make unit-eco-patch, which passes the kit's cell models and Liberty in
-ECO_CELLS and ECO_LIBERTY.
+ECO_CELLS and ECO_LIBERTY. The netlists are hand-written in the kit's cells,
+in tests/cases:
+
+eco_patch_released.v
+    The synthesized netlist before the change.
+eco_patch_layout.v
+    The released logic as a routed netlist would hold it: other net and
+    gate names, an input buffer on a, and the OR of c and d read by six
+    registers.
+eco_patch_patched.v
+    The changed netlist: r_and takes (a & b) ^ c, r_wide the AND of six
+    inputs XOR c, r_busy (c | d) ^ a, r_proof x ^ AND(i0..i15) ^ y; r_keep is
+    unchanged. In the released netlist and the layout, r_proof takes
+    x ^ AND(i0..i14, !i15).
+
+The patch should read the layout's AND of a and b and both three-input
+ANDs, and copy the six-input AND (one in 64 of the random values is 1, too
+few to match), the OR (its net already has six loads) and the AND of
+sixteen inputs with its XOR: the layout's x ^ AND(i0..i14, !i15) has the
+same random values and leaves, and only the proof on every value of the
+leaves tells it apart.
 """
 
 import json
@@ -13,7 +33,7 @@ import sys
 import pytest
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
-CASES = os.path.join(ROOT, "tests", "cases", "eco_patch")
+CASES = os.path.join(ROOT, "tests", "cases")
 SCRIPT = os.path.join(ROOT, "flow", "eco", "changed_registers.py")
 
 
@@ -28,12 +48,12 @@ def run(tmp_path, layout):
     out = tmp_path / "changed.json"
     patch = tmp_path / "patch.tcl"
     command = [sys.executable, SCRIPT, "--top", "top",
-               "--released", os.path.join(CASES, "released.v"),
-               "--patched", os.path.join(CASES, "patched.v"),
+               "--released", os.path.join(CASES, "eco_patch_released.v"),
+               "--patched", os.path.join(CASES, "eco_patch_patched.v"),
                "--cells", kit("ECO_CELLS"), "--liberty", kit("ECO_LIBERTY"),
                "--out", str(out), "--patch", str(patch)]
     if layout:
-        command += ["--layout", os.path.join(CASES, "layout.v")]
+        command += ["--layout", os.path.join(CASES, "eco_patch_layout.v")]
     result = subprocess.run(command, capture_output=True, text=True)
     assert result.returncode == 0, result.stdout + result.stderr
     return json.loads(out.read_text()), patch.read_text()

@@ -5,7 +5,7 @@ sg13g2_antennanp 10 um away that only a Metal2 bridge joins to the net. The
 Metal1 is etched before the bridge exists, so the diode does not protect
 the gate then; the kit's own deck counts it all the same.
 
-    python3 bad_antenna.py CELL_GDS OUT_GDS   (a Python with the klayout module)
+    python3 checks/break_antenna.py CELL_GDS OUT_GDS   (a Python with the klayout module)
 """
 
 import sys
