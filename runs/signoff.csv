@@ -17,18 +17,18 @@ sdt_lane,wire_length_um,1.25837e+06
 sdt_lane_eco1,bench_lane_latency_cycles,18
 sdt_lane_eco1,bench_lane_words_per_cycle,1
 sdt_lane_eco1,bench_trigger_latency_cycles,28
-sdt_lane_eco1,cell_area_um2,397892
+sdt_lane_eco1,cell_area_um2,397323
 sdt_lane_eco1,core_area_um2,804062
 sdt_lane_eco1,die_area_um2,965306
 sdt_lane_eco1,excepted_endpoints,0
 sdt_lane_eco1,exceptions,2
-sdt_lane_eco1,hold_slack_ns,0.087519
+sdt_lane_eco1,hold_slack_ns,0.086834
 sdt_lane_eco1,period_ns,8.62
-sdt_lane_eco1,power_mw,21.1581
-sdt_lane_eco1,setup_slack_ns,1.51945
+sdt_lane_eco1,power_mw,21.1013
+sdt_lane_eco1,setup_slack_ns,1.80541
 sdt_lane_eco1,synth_cells,17198
 sdt_lane_eco1,timed_endpoints,17192
-sdt_lane_eco1,wire_length_um,1.28551e+06
+sdt_lane_eco1,wire_length_um,1.273e+06
 sdt_top,bench_lane_latency_cycles,18
 sdt_top,bench_lane_words_per_cycle,1
 sdt_top,bench_trigger_latency_cycles,28
@@ -56,7 +56,7 @@ sdt_top_eco1,exceptions,8
 sdt_top_eco1,hold_slack_ns,0.072879
 sdt_top_eco1,max_delays_ns,18.62
 sdt_top_eco1,period_ns,8.62
-sdt_top_eco1,power_mw,113.566
+sdt_top_eco1,power_mw,113.339
 sdt_top_eco1,setup_slack_ns,1.57195
 sdt_top_eco1,synth_cells,14967
 sdt_top_eco1,timed_endpoints,18491
