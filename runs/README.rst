@@ -42,9 +42,14 @@ record                 commit  level stage          WNS (ns) TNS (ns) hold (ns) 
 13_eco1.rst            21f9e9d lane  ECO sign-off   +1.520   0        +0.088    n/r      0   397,892
 13_eco1.rst            21f9e9d top   ECO sign-off   +1.572   0        +0.073    255      0   397,882
 13_eco1.rst            21f9e9d both  flat timing    +1.395   0        +0.067    n/a      n/a n/a
+13_eco1.rst            98afd72 lane  ECO sign-off   +1.849   0        +0.088    n/r      0   397,520 †
+13_eco1.rst            07a8177 lane  ECO route      +1.834   0        +0.083    n/r      0   n/r
+13_eco1.rst            c88bafa lane  ECO sign-off   +1.805   0        +0.087    n/r      0   397,323
+13_eco1.rst            c88bafa top   ECO sign-off   +1.572   0        +0.073    255      0   397,882
+13_eco1.rst            c88bafa both  flat timing    +1.577   0        +0.067    n/a      n/a n/a
 ====================== ======= ===== ============== ======== ======== ========= ======== === ==========
 
-\* synthesis area without the SRAMs, \*\* placed area with the SRAMs.
+\* synthesis area without the SRAMs, \*\* placed area with the SRAMs, † failed.
 
 The first lane route of ``9fdcf8c`` stopped on its clock rule (a trunk moved
 544 um onto Metal2 and Metal3); the routing ECO of ``f505e93`` cleared it in
@@ -59,5 +64,10 @@ kit's extra rules.
 The ECO rows of ``13_eco1.rst`` are runs of the functional ECO on release
 1.0's routed lane: the layout stage's own extracted timing (``ECO route``),
 and sign-off of the ECO levels. The top of release 1.1 keeps release 1.0's
-DEF, so its overflow is that of the closing run's global route.
+DEF, so its overflow is that of the closing run's global route. The rows of
+``21f9e9d`` are the first version of the ECO, which copied the changed
+cones whole. The sign-off run of ``98afd72``, the first that read released
+nets, failed ``equiv`` and ``rtl`` (a net matched on random values only)
+and ``frozen`` with the ``cells_moved`` goal (one flop moved by repair);
+the rows of ``c88bafa`` are release 1.1's release run.
 
