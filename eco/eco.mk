@@ -130,7 +130,8 @@ eco1-pictures: $(ECO1_LANE_DIR)/sdt_lane_routed.png $(ECO1_TOP_DIR)/sdt_top_rout
 
 # The patch script on small netlists, and the same tests on copies of the
 # script that match a nearly constant net, load a net that has six loads
-# already, or take a match on random values unproved, which must fail
+# already, take a match on random values unproved, or take an endpoint
+# equal on random values as unchanged unproved, which must fail
 ECO_PATCH_ENV = ECO_CELLS=$(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	ECO_LIBERTY=$(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_PATCH_BAD := $(ECO1_DIR)/bad_patch
@@ -141,7 +142,7 @@ unit-eco-patch:
 
 unit-eco-patch-bad:
 	for mutant in 's/^LEAST_SPLIT = .*/LEAST_SPLIT = 0/' 's/^MOST_LOADS = .*/MOST_LOADS = 99/' \
-	        's/if self.proved(net, other, support):/if True:/'; do \
+	        's/if self.proved(net, other, support):/if True:/' 's/if len(leaves) > MOST_PROVED_LEAVES:/if True:/'; do \
 	    rm -rf $(ECO_PATCH_BAD) && mkdir -p $(ECO_PATCH_BAD) || exit 1; \
 	    cp --parents flow/eco/changed_registers.py checks/netlist.py tests/unit/eco/test_changed_registers.py \
 	        tests/cases/eco_patch_*.v $(ECO_PATCH_BAD)/ || exit 1; \

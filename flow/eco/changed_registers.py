@@ -4,8 +4,10 @@
 Registers, clock gates and macros match by instance name, ports by name. Each
 endpoint's input cone is evaluated on random words at the cone's leaves
 (register and macro outputs, input ports and constants) in both netlists, and
-an endpoint whose values differ in any bit is changed. Equal values are
-taken as equal logic: the equivalence check of the finished layout decides.
+an endpoint whose values differ in any bit is changed. An endpoint with equal
+values and at most 20 leaves is then evaluated on every value of its leaves;
+one with more is taken as unchanged on the random values alone, and the
+equivalence check of the finished layout decides.
 
 With --layout, the new cones reuse the released layout's logic: a net of a
 new cone whose random values equal those of a net in the routed netlist, on
@@ -67,15 +69,18 @@ def read_liberty(path):
 
 
 def compile_function(text):
+    """A Liberty function as a Python function of the pins' words and of the
+    mask of a word's width."""
     expression = text.replace("!", " ~").replace("*", " & ").replace("+", " | ")
     expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: f"v['{m.group(1)}']", expression)
-    expression = re.sub(r"\b1\b", str(MASK), expression)
-    return eval(f"lambda v: ({expression}) & {MASK}")  # noqa: S307
+    expression = re.sub(r"\b1\b", "m", expression)
+    return eval(f"lambda v, m: ({expression}) & m")  # noqa: S307
 
 
 class Evaluator:
-    def __init__(self, view, functions, seed, words=WORDS):
+    def __init__(self, view, functions, seed, words=WORDS, mask=MASK):
         self.words = words
+        self.mask = mask
         self.view = view
         self.functions = functions
         self.seed = seed
@@ -94,7 +99,7 @@ class Evaluator:
         if net == "1'b0":
             return [0] * self.words
         if net == "1'b1":
-            return [MASK] * self.words
+            return [self.mask] * self.words
         driver = self.view.drivers.get(net)
         if driver is None:
             value = [0] * self.words
@@ -113,29 +118,31 @@ class Evaluator:
                 inputs = {pin: self.net(self.view.pin_bits[driver[0], pin])
                           for pin in instance.pins if (driver[0], pin) in self.view.pin_bits
                           and pin not in functions}
-                value = [self.compiled[key]({pin: bits[w] for pin, bits in inputs.items()})
+                value = [self.compiled[key]({pin: bits[w] for pin, bits in inputs.items()}, self.mask)
                          for w in range(self.words)]
         self.values[net] = value
         return value
 
 
 class Exhaustive(Evaluator):
-    """Every assignment of the given leaves, one bit each: leaf i of the
-    order is bit i of the assignment's number."""
+    """Every assignment of the given leaves, one bit each, in a single word of
+    2**n bits: leaf i of the order is bit i of the assignment's number."""
 
     def __init__(self, view, functions, order):
-        words = 1 << max(0, len(order) - 6)
-        super().__init__(view, functions, None, words)
+        self.width = 1 << len(order)
+        super().__init__(view, functions, None, 1, (1 << self.width) - 1)
         self.order = {key: index for index, key in enumerate(order)}
 
     def leaf(self, key):
         if key not in self.order:
             raise NetlistError(f"leaf {key} is outside the support being proved")
-        index = self.order[key]
-        if index < 6:
-            pattern = sum(1 << bit for bit in range(64) if (bit >> index) & 1)
-            return [pattern] * self.words
-        return [MASK if (word >> (index - 6)) & 1 else 0 for word in range(self.words)]
+        # Runs of 2**i zeros and 2**i ones, doubled up to the word's width
+        run = 1 << self.order[key]
+        pattern, width = ((1 << run) - 1) << run, 2 * run
+        while width < self.width:
+            pattern |= pattern << width
+            width *= 2
+        return [pattern & self.mask]
 
 
 def endpoints(view, sequential, macros):
@@ -398,7 +405,10 @@ def main():
     new_points = endpoints(patched, sequential, macros)
     old_eval = Evaluator(released, functions, seed)
     new_eval = Evaluator(patched, functions, seed)
+    old_support = Support(released, functions)
+    new_support = Support(patched, functions)
     changed, removed, added = [], [], []
+    proved = unproved = caught = 0
     for key in sorted(set(old_points) | set(new_points), key=str):
         if key not in new_points:
             removed.append(key)
@@ -406,6 +416,20 @@ def main():
             added.append(key)
         elif old_eval.net(old_points[key]) != new_eval.net(new_points[key]):
             changed.append(key)
+        else:
+            # Equal on the random values: proved on every value of the
+            # leaves where they are few enough
+            leaves = old_support(old_points[key]) | new_support(new_points[key])
+            if len(leaves) > MOST_PROVED_LEAVES:
+                unproved += 1
+                continue
+            order = sorted(leaves, key=str)
+            if (Exhaustive(released, functions, order).net(old_points[key])
+                    == Exhaustive(patched, functions, order).net(new_points[key])):
+                proved += 1
+            else:
+                caught += 1
+                changed.append(key)
 
     def instances(keys):
         return sorted({key[1] for key in keys if key[0] == "pin"})
@@ -420,6 +444,9 @@ def main():
         "removed_pins": [list(key) for key in removed],
         "added_pins": [list(key) for key in added],
         "endpoints": len(new_points),
+        "unchanged_proved": proved,
+        "unchanged_on_random_values_only": unproved,
+        "changed_found_by_proof": caught,
     }
     with open(arguments.out, "w") as handle:
         json.dump(report, handle, indent=1)
@@ -427,6 +454,9 @@ def main():
           f"{len(new_points)} in the patched one, {len(changed)} changed on "
           f"{len(report['changed_instances'])} instances, {len(report['removed_instances'])} "
           f"registers removed, {len(report['added_instances'])} added")
+    print(f"changed registers: {proved} unchanged endpoints proved on every value of their leaves, "
+          f"{unproved} with over {MOST_PROVED_LEAVES} leaves equal on the random values only, "
+          f"{caught} changes that only the proof found")
     # Released cells that only the changed endpoints read, which the layout
     # stage will find dead
     def cone_cells(view, points):

@@ -1,7 +1,7 @@
-module top (clk, rst_n, a, b, c, d, e, f, g, h, x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15, q_and, q_wide, q_busy, q_keep, q_proof);
+module top (clk, rst_n, a, b, c, d, e, f, g, h, x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15, q_and, q_wide, q_busy, q_keep, q_proof, q_rare);
   input clk, rst_n, a, b, c, d, e, f, g, h;
   input x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15;
-  output q_and, q_wide, q_busy, q_keep, q_proof;
+  output q_and, q_wide, q_busy, q_keep, q_proof, q_rare;
   wire l_and, l_wide0, l_wide1, l_wide, l_or, l_a;
   sg13g2_buf_1 input1 (.X(l_a), .A(a));
   sg13g2_and2_1 _10_ (.X(l_and), .A(l_a), .B(b));
@@ -26,4 +26,5 @@ module top (clk, rst_n, a, b, c, d, e, f, g, h, x, y, i0, i1, i2, i3, i4, i5, i6
   sg13g2_and4_1 lp_top (.X(lp_all), .A(lp_q0), .B(lp_q1), .C(lp_q2), .D(lp_q3));
   sg13g2_xor2_1 lp_x (.X(lp_m), .A(lp_all), .B(x));
   sg13g2_dfrbpq_1 r_proof (.Q(q_proof), .CLK(clk), .D(lp_m), .RESET_B(rst_n));
+  sg13g2_dfrbpq_1 r_rare (.Q(q_rare), .CLK(clk), .D(lp_m), .RESET_B(rst_n));
 endmodule

@@ -1,7 +1,7 @@
-module top (clk, rst_n, a, b, c, d, e, f, g, h, x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15, q_and, q_wide, q_busy, q_keep, q_proof);
+module top (clk, rst_n, a, b, c, d, e, f, g, h, x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15, q_and, q_wide, q_busy, q_keep, q_proof, q_rare);
   input clk, rst_n, a, b, c, d, e, f, g, h;
   input x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15;
-  output q_and, q_wide, q_busy, q_keep, q_proof;
+  output q_and, q_wide, q_busy, q_keep, q_proof, q_rare;
   wire p_and, p_and_x, p_wide0, p_wide1, p_wide, p_wide_x, p_or, p_or_x;
   sg13g2_and2_1 _20_ (.X(p_and), .A(a), .B(b));
   sg13g2_xor2_1 _21_ (.X(p_and_x), .A(p_and), .B(c));
@@ -24,4 +24,5 @@ module top (clk, rst_n, a, b, c, d, e, f, g, h, x, y, i0, i1, i2, i3, i4, i5, i6
   sg13g2_xor2_1 pp_x (.X(pp_m), .A(pp_all), .B(x));
   sg13g2_xor2_1 pp_y (.X(pp_d), .A(pp_m), .B(y));
   sg13g2_dfrbpq_1 r_proof (.Q(q_proof), .CLK(clk), .D(pp_d), .RESET_B(rst_n));
+  sg13g2_dfrbpq_1 r_rare (.Q(q_rare), .CLK(clk), .D(pp_m), .RESET_B(rst_n));
 endmodule

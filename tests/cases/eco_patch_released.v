@@ -1,7 +1,7 @@
-module top (clk, rst_n, a, b, c, d, e, f, g, h, x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15, q_and, q_wide, q_busy, q_keep, q_proof);
+module top (clk, rst_n, a, b, c, d, e, f, g, h, x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15, q_and, q_wide, q_busy, q_keep, q_proof, q_rare);
   input clk, rst_n, a, b, c, d, e, f, g, h;
   input x, y, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15;
-  output q_and, q_wide, q_busy, q_keep, q_proof;
+  output q_and, q_wide, q_busy, q_keep, q_proof, q_rare;
   wire n_and, n_wide0, n_wide1, n_wide, n_or;
   sg13g2_and2_1 g1 (.X(n_and), .A(a), .B(b));
   sg13g2_and3_1 g2 (.X(n_wide0), .A(a), .B(b), .C(c));
@@ -21,4 +21,5 @@ module top (clk, rst_n, a, b, c, d, e, f, g, h, x, y, i0, i1, i2, i3, i4, i5, i6
   sg13g2_and4_1 rp_top (.X(rp_all), .A(rp_q0), .B(rp_q1), .C(rp_q2), .D(rp_q3));
   sg13g2_xor2_1 rp_x (.X(rp_m), .A(rp_all), .B(x));
   sg13g2_dfrbpq_1 r_proof (.Q(q_proof), .CLK(clk), .D(rp_m), .RESET_B(rst_n));
+  sg13g2_dfrbpq_1 r_rare (.Q(q_rare), .CLK(clk), .D(rp_m), .RESET_B(rst_n));
 endmodule

@@ -14,7 +14,9 @@ eco_patch_patched.v
     The changed netlist: r_and takes (a & b) ^ c, r_wide the AND of six
     inputs XOR c, r_busy (c | d) ^ a, r_proof x ^ AND(i0..i15) ^ y; r_keep is
     unchanged. In the released netlist and the layout, r_proof takes
-    x ^ AND(i0..i14, !i15).
+    x ^ AND(i0..i14, !i15). r_rare takes x ^ AND(i0..i15), and x ^ AND(i0..i14,
+    !i15) in the released netlist: the two differ only when i0 to i14 are all
+    1, which the random values miss and the proof finds.
 
 The patch should read the layout's AND of a and b and both three-input
 ANDs, and copy the six-input AND (one in 64 of the random values is 1, too
@@ -108,7 +110,9 @@ def references(patch):
 
 def test_changed_endpoints(tmp_path):
     report, _ = run(tmp_path, layout=False)
-    assert report["changed_instances"] == ["r_and", "r_busy", "r_proof", "r_wide"]
+    assert report["changed_instances"] == ["r_and", "r_busy", "r_proof", "r_rare", "r_wide"]
+    assert report["changed_found_by_proof"] == 1
+    assert report["unchanged_proved"] >= 1 and report["unchanged_on_random_values_only"] == 0
 
 
 def test_without_layout_copies_every_cone(tmp_path):
@@ -151,7 +155,7 @@ def test_endpoints_read_the_new_cones(tmp_path):
     block = re.search(r"set eco_endpoints \{\n(.*?)\n\}", patch, re.S).group(1)
     endpoints = [words(words(line)[0]) for line in block.splitlines()]
     endpoints = [(name, pin, flat(reference)) for name, pin, reference in endpoints]
-    assert sorted(name for name, _, _ in endpoints) == ["r_and", "r_busy", "r_proof", "r_wide"]
+    assert sorted(name for name, _, _ in endpoints) == ["r_and", "r_busy", "r_proof", "r_rare", "r_wide"]
     new = cells(patch)
     outputs = {pins["X"] for _, pins in new.values() if "X" in pins}
     assert all(reference in outputs for _, _, reference in endpoints)
