@@ -324,9 +324,12 @@ Open and unchecked
 - Release 1.1 is therefore not signed off at the top: only the ``frozen``
   check stands between it and ``SIGNOFF PASS``, and it stays open until the
   check can compare a level that an ECO left unchanged.
-- The random-vector comparison of the changed-register script can miss a
-  change behind a rare enable; the equivalence check of the finished
-  layout would then fail. The nets that the new cones reuse are proved.
+- The changed-register script proves unchanged endpoints of at most 20
+  leaves on every value of them (10,201 in the lane, none found changed);
+  the 842 with more rest on 4,096 random vectors and could hide a change
+  behind a rare enable, which the equivalence check of the finished layout
+  would then show. This proof came after the release run, at ``0b83398``, and
+  gives the same patch. The nets that the new cones reuse are proved.
 - A reused net has at most 20 leaves, and nearly constant nets are not
   matched, so some logic that the layout already has is still copied.
 - Design review findings 36 and 37 leave the frame under way undefined; the
