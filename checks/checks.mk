@@ -450,9 +450,10 @@ checks-bad-abstract-tracks: $(LANE_HANDOFF_LEF)
 	    $(BAD_ABSTRACT_DIR)/broken) > $(BAD_ABSTRACT_DIR)/broken.log 2>&1
 	grep -E '^miss: signal wire of .* is not under the abstract.s obstruction' $(BAD_ABSTRACT_DIR)/broken/abstract_tracks.rpt
 
-# The top of release 1.1 keeps release 1.0's cells, wires and fill. Sign-off's
-# frozen check refuses a start equal to the final layout, so the DEF and the
-# netlist are compared with the released ones here, byte for byte. The bad
+# The top of release 1.1 keeps release 1.0's cells, wires and fill, so its
+# sign-off configuration freezes nothing and the frozen check has no change
+# to judge. The DEF and the netlist are compared with the released ones
+# here, byte for byte. The bad
 # input is a copy of the DEF with one component moved by a site.
 RELEASED_TOP_DIR ?= $(TOP_DIR)
 UNCHANGED_TOP = $(PYTHON) checks/unchanged.py --pair $(RELEASED_TOP_DIR)/final.def $(1) \

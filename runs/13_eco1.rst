@@ -174,8 +174,9 @@ new ``a_measure`` cone equalled a released one on all 4,096 values and
 differed when many leaves were 1 at once, and sign-off's ``equiv`` and
 ``rtl`` found ``a_measure`` different from the synthesis. The proof on
 every value of the leaves now refuses such a match (2 of them in this
-ECO), and ``make unit-eco-patch`` has a case that only the proof tells
-apart. It also left the released cells free while repair legalized its
+ECO), and ``make unit-eco-patch`` had a case that only the proof tells
+apart (those unit tests of the build script were later dropped; sign-off's
+``equiv`` and ``frozen`` judge what the script makes). It also left the released cells free while repair legalized its
 buffers, and one flop moved by a site, which ``frozen`` and the
 ``cells_moved`` goal failed; the released cells now stay locked, and the
 stage stops if any has moved. That version read each reused net through a
@@ -315,15 +316,18 @@ Metal2 joins, which the kit's own antenna deck passes
 Open and unchecked
 ------------------
 
-- The top's ``frozen`` check refuses a start equal to the final layout
-  (``frozen.start is the final layout itself``), and the top's DEF is
-  release 1.0's byte for byte. It stays open in ``signoff/pending`` with a
-  ``tool:`` reason, so the top's verdict is ``SIGNOFF OPEN``; ``make
-  unchanged-top`` compares the DEF and netlist with the released ones and
-  passes (and fails on a DEF with one cell moved).
-- Release 1.1 is therefore not signed off at the top: only the ``frozen``
-  check stands between it and ``SIGNOFF PASS``, and it stays open until the
-  check can compare a level that an ECO left unchanged.
+- The top's configuration in this run had a ``[frozen]`` table with
+  release 1.0's DEF as its start, though ECO 1 leaves the top's database
+  as released. The check refuses a start equal to the final layout
+  (``frozen.start is the final layout itself``), which guards against a
+  configuration that compares a layout with itself, and the row stood in
+  ``signoff/pending`` with a ``tool:`` reason that blamed the command. The
+  fault was the configuration's: with no change to judge there is nothing
+  to freeze. The table and the row were then removed, so that the check
+  is not applicable at the top (see Release run of 1.1 again, below), and
+  ``make unchanged-top`` still compares the top's DEF and netlist with
+  release 1.0's.
+- Release 1.1 was therefore not signed off at the top in this run.
 - The changed-register script proves unchanged endpoints of at most 20
   leaves on every value of them (10,201 in the lane, none found changed);
   the 842 with more rest on 4,096 random vectors and could hide a change

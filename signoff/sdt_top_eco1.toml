@@ -73,7 +73,8 @@ scheme = "reset"
 from = ["u_handshake.sample_in_reset"]
 reason = "the sample reset seen from the fabric side, asserted at once and released through a synchronizer in clk_fabric"
 
-# The top's own cells, wires and fill are those of release 1.0
-[frozen]
-start = "build/top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "netlist", "placement", "base_layers"]
+# No [frozen] table: functional ECO 1 leaves the top's database as released
+# (release 1.0's DEF, netlist and parasitics, copied unchanged), so there is
+# no change for the frozen check to judge, and it is not applicable. The own
+# check unchanged-top, run with the own checks of make signoff, compares the
+# top's DEF and netlist with release 1.0's byte for byte.
