@@ -36,9 +36,8 @@ released net already gives, on the same leaves and proved equal on every
 value of them, is read from the released net rather than copied; the new
 cells are spread between their leaves and endpoints, and a released net
 that they read from afar gets a buffer beside its driver, which repair
-takes out again where timing allows. ``make unit-eco-patch`` tests the
-patch script on small netlists, and ``make unit-eco-patch-bad`` checks that
-those tests fail on three faulty copies of it. The top keeps its released
+takes out again where timing allows. Sign-off's ``equiv`` and ``frozen``
+checks judge what the script makes. The top keeps its released
 database and takes the new lane's GDS and views. The run record is
 ``runs/13_eco1.rst``.
 

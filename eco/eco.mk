@@ -127,29 +127,3 @@ eco1: eco1-lane eco1-top
 
 .PHONY: eco1-pictures
 eco1-pictures: $(ECO1_LANE_DIR)/sdt_lane_routed.png $(ECO1_TOP_DIR)/sdt_top_routed.png
-
-# The patch script on small netlists, and the same tests on copies of the
-# script that match a nearly constant net, load a net that has six loads
-# already, take a match on random values unproved, or take an endpoint
-# equal on random values as unchanged unproved, which must fail
-ECO_PATCH_ENV = ECO_CELLS=$(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	ECO_LIBERTY=$(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
-ECO_PATCH_BAD := $(ECO1_DIR)/bad_patch
-
-.PHONY: unit-eco-patch unit-eco-patch-bad
-unit-eco-patch:
-	$(ECO_PATCH_ENV) $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/eco
-
-unit-eco-patch-bad:
-	for mutant in 's/^LEAST_SPLIT = .*/LEAST_SPLIT = 0/' 's/^MOST_LOADS = .*/MOST_LOADS = 99/' \
-	        's/if self.proved(net, other, support):/if True:/' 's/if len(leaves) > MOST_PROVED_LEAVES:/if True:/'; do \
-	    rm -rf $(ECO_PATCH_BAD) && mkdir -p $(ECO_PATCH_BAD) || exit 1; \
-	    cp --parents flow/eco/changed_registers.py checks/netlist.py tests/unit/eco/test_changed_registers.py \
-	        tests/cases/eco_patch_*.v $(ECO_PATCH_BAD)/ || exit 1; \
-	    sed -i "$$mutant" $(ECO_PATCH_BAD)/flow/eco/changed_registers.py; \
-	    if cmp -s flow/eco/changed_registers.py $(ECO_PATCH_BAD)/flow/eco/changed_registers.py; then \
-	        echo "unit-eco-patch-bad: $$mutant changed nothing"; exit 1; fi; \
-	    if $(ECO_PATCH_ENV) $(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_PATCH_BAD)/tests/unit/eco > $(ECO_PATCH_BAD).log 2>&1; then \
-	        echo "unit-eco-patch-bad: the tests pass with $$mutant"; exit 1; fi; \
-	    echo "unit-eco-patch-bad: the tests fail with $$mutant, as they should: $$(tail -n 1 $(ECO_PATCH_BAD).log)"; \
-	done

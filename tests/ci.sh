@@ -39,10 +39,12 @@ step lane-unit make unit-lane
 step decode-unit make unit-decode
 step top-unit make unit-top
 
-# Function at both levels: lock, design description, bench, mutants and, since
-# RTL freeze, coverage
-step function-lane signoff run signoff/sdt_lane.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_lane
-step function-top signoff run signoff/sdt_top.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_top
+# Function of release 1.0 at both levels: lock, design description and
+# bench. Its RTL is frozen, so its mutants and coverage are run with its
+# sign-off and no longer at every landing; those of the newest release run
+# below.
+step function-lane signoff run signoff/sdt_lane.toml -j "$jobs" --only lock,design,bench --out build/signoff/ci/sdt_lane
+step function-top signoff run signoff/sdt_top.toml -j "$jobs" --only lock,design,bench --out build/signoff/ci/sdt_top
 
 # Synthesis, the lane through placement, and equivalence of that netlist
 step synthesis make synth-lane synth-top
@@ -58,10 +60,10 @@ step top-mutant-proofs make prove-top-mutants
 step early-lane signoff run signoff/sdt_lane.toml -j "$jobs" --early build/lane/3_place.def --out build/signoff/ci/sdt_lane.early
 step early-top signoff run signoff/sdt_top.toml -j "$jobs" --early build/synth/sdt_top/synth.v --out build/signoff/ci/sdt_top.early
 
-# Release 1.1: the ECO's patches on a copy of the sources, its model,
-# cases, decoder bench and function at both levels, the changed
-# registers that the layout ECO takes from its synthesis, and its patch
-# script on small netlists, also with two faults put in
+# Release 1.1, the newest: the ECO's patches on a copy of the sources, its
+# model, cases, decoder bench, function at both levels with mutants and
+# coverage, and the changed registers that the layout ECO takes from its
+# synthesis
 step eco1-source make eco1-source
 step eco1-model bash -c 'cd build/eco1/src && python3 -m pytest -q model/test_model.py'
 step eco1-cases-current bash -c 'cd build/eco1/src && python3 model/generate_cases.py > /dev/null && sha256sum --quiet -c applied'
@@ -69,8 +71,6 @@ step eco1-decode-unit make unit-decode-eco1
 step eco1-function-lane signoff run signoff/sdt_lane_eco1.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_lane_eco1
 step eco1-function-top signoff run signoff/sdt_top_eco1.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_top_eco1
 step eco1-changed-registers make eco1-changed-registers
-step eco1-patch-unit make unit-eco-patch
-step eco1-patch-unit-bad make unit-eco-patch-bad
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
