@@ -515,3 +515,64 @@ checks-bad-antenna-strict:
 	$(PYTHON) checks/antenna_strict.py report --database $(BAD_ANTENNA_DIR)/kit.lyrdb --status 0 \
 	    --title "bad input, the kit's deck" --report $(BAD_ANTENNA_DIR)/kit.txt
 	@echo "checks-bad-antenna-strict: the strict check fails on the bad input, which the kit's deck passes"
+
+# Spare cells of release 1.2 against the plan (checks/spares.py), which also
+# writes the spare list of the hand-off and the spares' leakage. The bad
+# input is the lane's DEF with the group taken out that alone serves the
+# most registers, which the check must fail.
+SPARE_CHECK = $(PYTHON) checks/spares.py --lef $(CELL_LEF) --liberty $(MFG_LIBERTY) --group $(SPARE_GROUP) \
+	--typical $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
+BAD_SPARES_DIR := $(CHECKS_DIR)/bad/spares
+
+.PHONY: spares-check spares-check-lane spares-check-top checks-bad-spares
+spares-check: spares-check-lane spares-check-top
+
+spares-check-lane:
+	@mkdir -p $(CHECKS_DIR)/lane
+	$(SPARE_CHECK) --def $(CHECK_LANE_DIR)/final.def --report $(CHECKS_DIR)/lane/spares.rpt \
+	    --list $(CHECKS_DIR)/lane/spares.txt --signoff-report $(CHECK_SIGNOFF_DIR)/sdt_lane/report.json
+
+spares-check-top:
+	@mkdir -p $(CHECKS_DIR)/top
+	$(SPARE_CHECK) --def $(CHECK_TOP_DIR)/final.def --report $(CHECKS_DIR)/top/spares.rpt \
+	    --list $(CHECKS_DIR)/top/spares.txt --signoff-report $(CHECK_SIGNOFF_DIR)/sdt_top/report.json
+
+checks-bad-spares:
+	rm -rf $(BAD_SPARES_DIR) && mkdir -p $(BAD_SPARES_DIR)
+	$(SPARE_CHECK) --def $(CHECK_LANE_DIR)/final.def --report $(BAD_SPARES_DIR)/good.rpt > $(BAD_SPARES_DIR)/good.log
+	group=$$(sed -n 's/^groups that alone serve some register: .*(group \([0-9]*\) alone serves .*/\1/p' $(BAD_SPARES_DIR)/good.rpt); \
+	test -n "$$group" || { echo "checks-bad-spares: no group serves a register alone"; exit 1; }; \
+	$(PYTHON) checks/break_spares.py --def $(CHECK_LANE_DIR)/final.def --group $$group -o $(BAD_SPARES_DIR)/one_group_less.def
+	! $(SPARE_CHECK) --def $(BAD_SPARES_DIR)/one_group_less.def --report $(BAD_SPARES_DIR)/bad.rpt > $(BAD_SPARES_DIR)/bad.log 2>&1
+	grep -q '^miss: register .* lies .* um from the farthest cell of its nearest complete group' $(BAD_SPARES_DIR)/bad.rpt
+
+# Release 1.2 against release 1.1: clock figures and scan chains as
+# before, flat timing within 2% of the period. The bad inputs are copies of
+# the new reports with one chain a flop shorter and the flat setup slack
+# 0.2 ns worse.
+RELEASE_BEFORE_DIR ?= build/checks-eco1
+RELEASE_PERIOD := $(shell sed -n 's/^period_ns = //p' signoff/sdt_top.limits.toml | head -n 1)
+BAD_COMPARE_DIR := $(CHECKS_DIR)/bad/compare
+
+.PHONY: release-compare checks-bad-compare
+release-compare:
+	$(PYTHON) checks/release_compare.py --before $(RELEASE_BEFORE_DIR) --after $(CHECKS_DIR) \
+	    --period $(RELEASE_PERIOD) --report $(CHECKS_DIR)/release_compare.rpt
+
+checks-bad-compare:
+	rm -rf $(BAD_COMPARE_DIR) && mkdir -p $(BAD_COMPARE_DIR)/chain/lane/scan_flush $(BAD_COMPARE_DIR)/chain/top/scan_flush \
+	    $(BAD_COMPARE_DIR)/flat/lane/scan_flush $(BAD_COMPARE_DIR)/flat/top/scan_flush
+	for case in chain flat; do for level in lane top; do \
+	    cp $(CHECKS_DIR)/$$level/clock_figures.rpt $(BAD_COMPARE_DIR)/$$case/$$level/ && \
+	    cp $(CHECKS_DIR)/$$level/scan_flush/chains.txt $(BAD_COMPARE_DIR)/$$case/$$level/scan_flush/ || exit 1; \
+	done; cp $(CHECKS_DIR)/top/flat_timing.rpt $(BAD_COMPARE_DIR)/$$case/top/ || exit 1; done
+	awk '!done && $$1 == "0" && NF == 6 { $$3 = $$3 - 1; done = 1 } { print }' $(CHECKS_DIR)/lane/scan_flush/chains.txt \
+	    > $(BAD_COMPARE_DIR)/chain/lane/scan_flush/chains.txt
+	awk '!done && $$1 == "func" && NF == 11 { $$3 = sprintf("%.3f", $$3 - 0.2); done = 1 } { print }' \
+	    $(CHECKS_DIR)/top/flat_timing.rpt > $(BAD_COMPARE_DIR)/flat/top/flat_timing.rpt
+	! $(PYTHON) checks/release_compare.py --before $(CHECKS_DIR) --after $(BAD_COMPARE_DIR)/chain \
+	    --period $(RELEASE_PERIOD) --report $(BAD_COMPARE_DIR)/chain.rpt > $(BAD_COMPARE_DIR)/chain.log 2>&1
+	grep -q '^miss: lane scan chain 0:' $(BAD_COMPARE_DIR)/chain.rpt
+	! $(PYTHON) checks/release_compare.py --before $(CHECKS_DIR) --after $(BAD_COMPARE_DIR)/flat \
+	    --period $(RELEASE_PERIOD) --report $(BAD_COMPARE_DIR)/flat.rpt > $(BAD_COMPARE_DIR)/flat.log 2>&1
+	grep -q '^miss: flat setup func .* more than 0.172 ns' $(BAD_COMPARE_DIR)/flat.rpt

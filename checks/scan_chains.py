@@ -260,8 +260,22 @@ def main():
                     notes.append(f"chain {index} ends on {path}, whose data comes from "
                                  f"{source_path} on {source_port}")
 
-    # Every register on a chain, with scan_en at its enable
-    scan_flops = [entry for entry in registers if entry[3] == "scan flop"]
+    # Every register on a chain, with scan_en at its enable. A scan flop
+    # whose clock is tied to a constant is a spare: it is no clock sink, and
+    # joins no chain, with its scan enable tied too.
+    def tied(frames, instance, pin):
+        what, detail, _ = tracer.buffered_source(frames, instance, pin)
+        return what == "constant" or (what == "cell" and tracer.kind(detail[1].cell) == "tie")
+
+    spare_flops = [entry for entry in registers
+                   if entry[3] == "scan flop" and tied(entry[1], entry[2], "CLK")]
+    spare_paths = {entry[0] for entry in spare_flops}
+    for path, frames, instance, _ in spare_flops:
+        if path in owner:
+            misses.append(f"spare flop {path}, whose clock is tied, is on chain {owner[path]}")
+        if not tied(frames, instance, "SCE"):
+            misses.append(f"spare flop {path}, whose clock is tied, has its scan enable untied")
+    scan_flops = [entry for entry in registers if entry[3] == "scan flop" and entry[0] not in spare_paths]
     off_chain = [path for path, _, _, _ in scan_flops if path not in owner]
     for path in off_chain[:5]:
         misses.append(f"{path} is on no chain")
@@ -307,6 +321,8 @@ def main():
     lines.append(f"scan flops: {len(scan_flops)}, on chains: {len(scan_flops) - len(off_chain)}, "
                  f"on no chain: {len(off_chain)}")
     lines.append(f"scan_en reaches {enabled} of {len(scan_flops)} scan flops")
+    if spare_flops:
+        lines.append(f"spare flops (clock and scan enable tied, on no chain): {len(spare_flops)}")
     lines.append("clock gates: " + (", ".join(f"{number} open from {source}"
                                                for source, number in sorted(gates.items())) or "none"))
     for note in notes:
