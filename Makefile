@@ -28,6 +28,7 @@ ECO1_SRC := $(ECO1_DIR)/src
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include eco/spares.mk
 include flow/handoff.mk
 include checks/checks.mk
 
@@ -59,7 +60,7 @@ OWN_CHECKS := scan-flush-lane scan-flush-top reset-x-lane reset-x-top flat-timin
 	clock-figures-lane clock-figures-top
 BAD_INPUT_CHECKS := checks-bad-scan checks-bad-reset checks-bad-timing checks-bad-mfg checks-bad-em \
 	checks-bad-outline checks-bad-latency checks-bad-handoff-sdc checks-bad-clocks checks-bad-abstract-tracks \
-	checks-bad-unchanged-top checks-bad-antenna-strict
+	checks-bad-unchanged-top checks-bad-antenna-strict checks-bad-spares checks-bad-compare
 SIGNOFF_JOBS ?= 12
 # A run of record renews runs/signoff.csv, which is then committed
 SIGNOFF_FLAGS ?= --record
@@ -70,26 +71,56 @@ checks-bad: $(BAD_INPUT_CHECKS)
 
 # Release 1.1: release 1.0 built from the checkout to GDS, the functional
 # ECO on its layout, the whole sign-off run of both ECO levels, and the own
-# checks on them. Each part runs even when an earlier one fails, and the
-# target fails if any did.
+# checks on them (make signoff-1.1). Each part runs even when an earlier one
+# fails, and the target fails if any did.
 ECO1_SIGNOFF_DIR := build/signoff-eco1
 ECO1_LEVELS = CHECK_LANE_DIR=$(ECO1_LANE_DIR) CHECK_TOP_DIR=$(ECO1_TOP_DIR) CHECK_SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) \
 	CHECKS_DIR=build/checks-eco1
 
-.PHONY: checks-eco1 signoff-1.0 antenna-strict-eco1
+.PHONY: checks-eco1 signoff-1.0 signoff-1.1 antenna-strict-eco1 checks-eco1-reference
 checks-eco1:
 	$(MAKE) -k checks abstract-tracks-check unchanged-top $(ECO1_LEVELS)
+
+# The own checks of release 1.1 that release 1.2 is compared with, which
+# need its layouts alone and no sign-off run
+checks-eco1-reference: eco1 $(ECO1_TOP_DIR)/sdt_top.lef
+	$(MAKE) -k clock-figures scan-flush-lane scan-flush-top flat-timing $(ECO1_LEVELS)
 
 # The strict antenna check of both ECO levels' GDS, apart from the rest
 # since the top takes about half an hour
 antenna-strict-eco1:
 	$(MAKE) -k antenna-strict $(ECO1_LEVELS)
 
-signoff: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef
+signoff-1.1: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef
 	status=0; \
-	signoff run signoff/sdt_lane_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_DIR)/sdt_lane || status=1; \
-	signoff run signoff/sdt_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_DIR)/sdt_top || status=1; \
+	signoff run signoff/sdt_lane_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR)/sdt_top || status=1; \
 	$(MAKE) checks-eco1 || status=1; \
+	exit $$status
+
+# Release 1.2: release 1.0 built from the checkout to GDS, functional ECO 1
+# on its layout, the spare cells on both ECO levels, the whole sign-off run
+# of both spare levels, their own checks with the spare check, and their
+# comparison with release 1.1's. Each part runs even when an earlier one
+# fails, and the target fails if any did.
+SPARES_SIGNOFF_DIR := build/signoff-spares
+SPARES_CHECKS_DIR := build/checks-spares
+SPARES_LEVELS = CHECK_LANE_DIR=$(SPARES_LANE_DIR) CHECK_TOP_DIR=$(SPARES_TOP_DIR) CHECK_SIGNOFF_DIR=$(SPARES_SIGNOFF_DIR) \
+	CHECKS_DIR=$(SPARES_CHECKS_DIR)
+
+.PHONY: checks-spares
+checks-spares:
+	status=0; \
+	$(MAKE) -k checks abstract-tracks-check spares-check $(SPARES_LEVELS) || status=1; \
+	$(MAKE) checks-eco1-reference || status=1; \
+	$(MAKE) release-compare $(SPARES_LEVELS) || status=1; \
+	exit $$status
+
+signoff: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef spares
+	status=0; \
+	signoff run signoff/sdt_lane_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SPARES_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SPARES_SIGNOFF_DIR)/sdt_top || status=1; \
+	$(MAKE) checks-spares || status=1; \
 	exit $$status
 
 # Release 1.0's own levels, signed off as released, and their own checks
@@ -100,17 +131,17 @@ signoff-1.0: finish-lane abstract-lane spef-lane finish-top spef-top
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-# Release: a run of record, the release bars at both ECO levels, the own
-# checks again on the release runs' reports, and the hand-off of release
-# 1.1. Run it from a fresh clone with build/ empty.
-# Each step runs even when an earlier one fails, and the target fails if
-# any did.
+# Release: a run of record, the release bars at both levels of release 1.2,
+# the own checks again on the release runs' reports, and the hand-off of
+# release 1.2 with its spare lists. Run it from a fresh clone with build/
+# empty. Each step runs even when an earlier one fails, and the target
+# fails if any did.
 .PHONY: release
 release:
 	status=0; \
 	$(MAKE) signoff || status=1; \
-	signoff run signoff/sdt_lane_eco1.toml --release -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR)/sdt_lane || status=1; \
-	signoff run signoff/sdt_top_eco1.toml --release -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR)/sdt_top || status=1; \
-	$(MAKE) checks-eco1 || status=1; \
+	signoff run signoff/sdt_lane_spares.toml --release -j $(SIGNOFF_JOBS) --out $(SPARES_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_spares.toml --release -j $(SIGNOFF_JOBS) --out $(SPARES_SIGNOFF_DIR)/sdt_top || status=1; \
+	$(MAKE) checks-spares || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -708,6 +708,110 @@ its via stack cannot land on Metal5. The stack of such a rail jogs on a short
 Metal4 segment, under 1 um, into the nearest free window and rises from
 there to TopMetal1.
 
+Spare cells
+-----------
+
+Release 1.2 adds groups of unused gates and flip-flops to both levels, so
+that a later logic fix can be made by a change of the metal layers alone,
+with the base layers as ordered. They are added to release 1.1's routed
+databases in the gaps that fill cells held, and no released cell moves or
+changes size (``flow/spares/plan.py`` places them, ``flow/spares/spares.tcl``
+builds and routes them). ``flow/spares/group.txt`` holds the figures below
+for the layout stage and the own check (``checks/spares.py``).
+
+**The group.** A late fix most likely touches the lane's loop (the digital
+PLL's NCO and phase detector), its decoder and classifier, or the top's
+sequencer, merge and registers. Those are enables, compares, small counts
+and selects, built here from the cells that synthesis chose most: inverters,
+two-input NAND and NOR, AND-OR-invert gates, XOR for compares and counts,
+multiplexers for selects, and scan flip-flops with reset. One group holds:
+
+====== ==================== ===== ============================================
+kind   cell                 count use in a fix
+====== ==================== ===== ============================================
+inv    ``sg13g2_inv_1``     2     polarity, a second level of a gate
+nand2  ``sg13g2_nand2_1``   2     enables, AND and OR with an inverter
+nor2   ``sg13g2_nor2_1``    2     enables and clears
+and2   ``sg13g2_and2_1``    1     a gated enable in one cell
+or2    ``sg13g2_or2_1``     1     a merged condition in one cell
+xor2   ``sg13g2_xor2_1``    1     compares and counter bits (XNOR with an inverter)
+mux2   ``sg13g2_mux2_1``    1     a select or a hold
+a21oi  ``sg13g2_a21oi_1``   1     AND-OR-invert, next-state logic
+o21ai  ``sg13g2_o21ai_1``   1     OR-AND-invert, next-state logic
+buf    ``sg13g2_buf_2``     1     a long wire to the fix, or a hold delay
+dff    ``sg13g2_sdfrbpq_1`` 2     a new register bit, with scan and reset as
+                                  every register of the design has
+====== ==================== ===== ============================================
+
+That is 15 cells with 36 inputs, and the ties that hold them (below).
+
+**Distance.** Every register of a level lies within 150 um, Manhattan,
+of every cell of one complete group. The distance follows from setup at the
+slow corner (1.08 V, 125 C). A routed wire has 0.173 fF/um and 2.07 ohm/um
+(the kit's extraction figures). A fix that takes one spare gate into a
+register's path adds at most two wires of 150 um: about 26 fF each and
+4 ps of wire delay. An ``sg13g2_nand2_1`` driving 26 fF and a pin takes
+0.20 ns at the slow corner against 0.07 ns for a local load, and the
+driver that feeds the spare gate is slowed by about the same 0.13 ns, so
+one spare gate adds about 0.35 ns and two about 0.5 ns. The worst setup
+slack of release 1.1 is +1.805 ns in the lane and +1.572 ns at the top
+(Runs, functional ECO 1), so such a fix meets setup even on the worst path.
+100 um would be shorter, but it cannot be met without moving released
+cells: a spare flip-flop needs 37 free sites in a row (its 35 and one of
+padding on each side), and in release 1.1 the farthest register lies
+94.8 um from such a gap in the lane and 113.5 um at the top.
+
+**Count.** Each group has a place on a lattice of 110 um pitch whose points
+with an even sum of indices lie within 110 um of every place of the core;
+each register takes its nearest point, and only points that some register
+takes get a group. The 40 um left of the distance is room for a group's
+cells, which go to the free places nearest their point, widest first, and
+spread where the gaps are narrow. A point on a macro takes its registers'
+mean place instead, and a register still beyond 150 um of every group gets a
+group of its own. The counts follow from the registers' spread, since the
+lattice needs a point for every 2 x 110\ :sup:`2` um\ :sup:`2` that holds
+registers:
+
+========== ========= ====== ============ ============ ========== =====================
+level      registers groups cells        of them ties placed     share of placed cells
+========== ========= ====== ============ ============ ========== =====================
+``lane``   3,635     47     984          279          21,068     4.7%
+``top``    4,153     73     1,529        434          19,286     7.9%
+========== ========= ====== ============ ============ ========== =====================
+
+The top's share is higher because its registers lie along a strip of
+3,264 x 363 um below the lanes, which needs more lattice points for its
+area than the lane's block. Spare cells serve no function until a fix uses
+them, so they stay out of the size target: the cell counts of the README
+are the logic's, and the spares have a line of their own. The floorplan's
+utilization is unchanged; the placed density with the spares is given
+beside the one without in the run record of release 1.2.
+
+**Ties.** Every spare input is tied low by an ``sg13g2_tielo`` of its own
+group. One tie feeds at most 8 inputs, the kit's default fanout limit, all
+within 50 um of it (at most 9 fF of wire): the inputs of the cells within
+17 um of the first cell that a tie serves share that tie, and the tie
+stands at their mean place. A spare flip-flop's clock, reset, scan
+enable, scan input and data are all tied low: no clock reaches it, so it is
+no sink of the clock tree and takes no clock power; it is held in reset, so
+its output is 0 from power-up and no gate-level simulation sees an unknown
+there; and its scan enable and scan input are constant, so it joins no
+chain. Every spare output stays open. A fix disconnects the inputs it needs
+from their tie, which then feeds fewer loads.
+
+**Names.** A spare is ``spare_<group>_<kind>_<n>``, with the kind of the
+table above, a tie ``spare_<group>_tie_<n>`` and its net
+``spare_<group>_tie_<n>_net``, so that an ECO script finds the spares of a
+group by a query on the name, and their places in the hand-off's spare list.
+
+**Rules.** The manufacturability rules hold for spares as for any cell:
+the flip-flops and the cells with five pins or more keep their site of
+padding, no spare stands on a clock wire of Metal1 or Metal2 (within
+1 um), so that the clock nets keep their released wires, and the tie nets
+are routed under the same reserved Metal5 blockages as everything else.
+Where no gap near a group's place is free of other Metal1 wires, a spare
+may stand on one, and the router moves that wire.
+
 Verification and checks
 -----------------------
 
