@@ -516,25 +516,29 @@ checks-bad-antenna-strict:
 	    --title "bad input, the kit's deck" --report $(BAD_ANTENNA_DIR)/kit.txt
 	@echo "checks-bad-antenna-strict: the strict check fails on the bad input, which the kit's deck passes"
 
-# Spare cells of release 1.2 against the plan (checks/spares.py), which also
-# writes the spare list of the hand-off and the spares' leakage. The bad
-# input is the lane's DEF with the group taken out that alone serves the
-# most registers, which the check must fail.
+# Spare cells of release 1.2 against the plan (checks/spares.py), with the
+# clock nets against release 1.1's routed DEF; it also writes the spare list
+# of the hand-off and the spares' leakage. The bad inputs are the lane's DEF
+# with the group taken out that alone serves the most registers, and a copy
+# of release 1.1's DEF with one clock wire a site longer, against which the
+# check must fail.
 SPARE_CHECK = $(PYTHON) checks/spares.py --lef $(CELL_LEF) --liberty $(MFG_LIBERTY) --group $(SPARE_GROUP) \
 	--typical $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
 BAD_SPARES_DIR := $(CHECKS_DIR)/bad/spares
+SPARES_RELEASED_LANE ?= $(ECO1_LANE_DIR)/final.def
+SPARES_RELEASED_TOP ?= $(ECO1_TOP_DIR)/final.def
 
 .PHONY: spares-check spares-check-lane spares-check-top checks-bad-spares
 spares-check: spares-check-lane spares-check-top
 
 spares-check-lane:
 	@mkdir -p $(CHECKS_DIR)/lane
-	$(SPARE_CHECK) --def $(CHECK_LANE_DIR)/final.def --report $(CHECKS_DIR)/lane/spares.rpt \
+	$(SPARE_CHECK) --def $(CHECK_LANE_DIR)/final.def --released $(SPARES_RELEASED_LANE) --report $(CHECKS_DIR)/lane/spares.rpt \
 	    --list $(CHECKS_DIR)/lane/spares.txt --signoff-report $(CHECK_SIGNOFF_DIR)/sdt_lane/report.json
 
 spares-check-top:
 	@mkdir -p $(CHECKS_DIR)/top
-	$(SPARE_CHECK) --def $(CHECK_TOP_DIR)/final.def --report $(CHECKS_DIR)/top/spares.rpt \
+	$(SPARE_CHECK) --def $(CHECK_TOP_DIR)/final.def --released $(SPARES_RELEASED_TOP) --report $(CHECKS_DIR)/top/spares.rpt \
 	    --list $(CHECKS_DIR)/top/spares.txt --signoff-report $(CHECK_SIGNOFF_DIR)/sdt_top/report.json
 
 checks-bad-spares:
@@ -545,6 +549,15 @@ checks-bad-spares:
 	$(PYTHON) checks/break_spares.py --def $(CHECK_LANE_DIR)/final.def --group $$group -o $(BAD_SPARES_DIR)/one_group_less.def
 	! $(SPARE_CHECK) --def $(BAD_SPARES_DIR)/one_group_less.def --report $(BAD_SPARES_DIR)/bad.rpt > $(BAD_SPARES_DIR)/bad.log 2>&1
 	grep -q '^miss: register .* lies .* um from the farthest cell of its nearest complete group' $(BAD_SPARES_DIR)/bad.rpt
+	awk '/^ *- / { clock = /\+ USE CLOCK/ } \
+	    clock && !done && /\+ ROUTED / && match($$0, /\( [0-9]+ /) { \
+	        x = substr($$0, RSTART + 2, RLENGTH - 3); $$0 = substr($$0, 1, RSTART + 1) (x + 480) substr($$0, RSTART + RLENGTH - 1); done = 1 } \
+	    { print }' \
+	    $(SPARES_RELEASED_LANE) > $(BAD_SPARES_DIR)/clock_moved.def
+	! cmp -s $(SPARES_RELEASED_LANE) $(BAD_SPARES_DIR)/clock_moved.def
+	! $(SPARE_CHECK) --def $(CHECK_LANE_DIR)/final.def --released $(BAD_SPARES_DIR)/clock_moved.def \
+	    --report $(BAD_SPARES_DIR)/clock.rpt > $(BAD_SPARES_DIR)/clock.log 2>&1
+	grep -q '^miss: clock net .* differs from the released one' $(BAD_SPARES_DIR)/clock.rpt
 
 # Release 1.2 against release 1.1: clock figures and scan chains as
 # before, flat timing within 2% of the period. The bad inputs are copies of

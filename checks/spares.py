@@ -85,6 +85,34 @@ def read_flops(path):
     return flops
 
 
+def clock_wires(path):
+    """The routing statements of every clock net of a DEF, by net."""
+    wires = {}
+    section = None
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if re.match(r"NETS \d+", stripped):
+                section = "NETS"
+            elif stripped.startswith("END NETS"):
+                break
+            elif section == "NETS":
+                if stripped.startswith("- "):
+                    net = stripped.split()[1]
+                    statements = [stripped]
+                else:
+                    statements.append(stripped)
+                if stripped.endswith(";"):
+                    text = " ".join(statements)
+                    if "+ USE CLOCK" in text:
+                        wires[net] = text
+                    net = None
+    if not wires:
+        raise SystemExit(f"spares: no clock net in {path}")
+    return wires
+
+
 def read_def(path):
     """Units, components (master, x, y, orientation) and, for each net, its
     pins as (instance, pin) pairs."""
@@ -130,6 +158,7 @@ def main():
     parser.add_argument("--group", required=True, help="the plan's group (flow/spares/group.txt)")
     parser.add_argument("--report", required=True)
     parser.add_argument("--list", help="spare list to write for the hand-off")
+    parser.add_argument("--released", help="the released DEF, whose clock nets must keep their pins and wires")
     parser.add_argument("--typical", help="the cells' typical Liberty, for the spares' leakage")
     parser.add_argument("--signoff-report", help="the level's sign-off report.json, for the share of its power")
     arguments = parser.parse_args()
@@ -262,6 +291,18 @@ def main():
                     if (name, pin) in pins and components[name][0] != tie_master)
     lines.append(f"spare inputs {inputs}, each on a tie of its group, at most {tie_loads} a tie, "
                  f"farthest {farthest_tie:.1f} um; spare outputs connected: {connected}")
+
+    # Clock nets as released: pins and wires, statement for statement
+    if arguments.released:
+        before = clock_wires(arguments.released)
+        after = clock_wires(arguments.def_path)
+        changed = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
+        for name in changed[:10]:
+            misses.append(f"clock net {name} differs from the released one"
+                          + ("" if name in before and name in after else " (in one layout only)"))
+        if len(changed) > 10:
+            misses.append(f"and {len(changed) - 10} more clock nets differ")
+        lines.append(f"clock nets: {len(after)}, {len(changed)} differ from the released DEF")
 
     # Power: every spare input is static and no spare is clocked, so the
     # spares draw leakage alone
