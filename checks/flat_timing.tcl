@@ -248,16 +248,37 @@ if {!$loaded} {
 # Constraints
 # An input that the top leaves unread has no path at all, so check_setup's
 # listing of it as an unconstrained endpoint is only noted.
+# A spare flip-flop's clock pin is tied to a constant, so check_setup lists
+# it as unclocked; any other unclocked pin is a fault.
 set unread {}
+set spare_clocks 0
+proc tied {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+        if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
 if {!$loaded} {
     set log [captured constraints {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops} {
         {^Warning: There are [0-9]+ unconstrained endpoints\.$}
+        {^Warning: There are [0-9]+ unclocked register/latch pins\.$}
     }]
     set listing ""
     foreach line [split $log \n] {
         if {[string trim $line] eq ""} continue
         if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $line]} {
             set listing endpoints
+        } elseif {[regexp {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $line]} {
+            set listing unclocked
+        } elseif {$listing eq "unclocked" && [regexp {^\s+(\S+)$} $line -> name]} {
+            set pin [get_pins -quiet [escaped $name]]
+            if {[llength $pin] && [tied $pin]} {
+                incr spare_clocks
+            } else {
+                fault "constraints: register pin $name is not clocked"
+            }
         } elseif {[regexp {WARNING|ERROR|Warning|Error} $line]} {
             set listing other
         } elseif {$listing eq "endpoints" && [regexp {^\s+(\S+)$} $line -> name]} {
@@ -450,6 +471,9 @@ if {[llength $dangling]} {
 }
 if {[llength $unread]} {
     lappend notes "[llength $unread] inputs are unread: [join $unread {, }]"
+}
+if {$spare_clocks} {
+    lappend notes "$spare_clocks register clock pins are tied to a constant (spare flip-flops) and not clocked"
 }
 if {[llength $notes] || [llength $faults]} {
     puts $file ""

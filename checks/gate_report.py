@@ -61,7 +61,7 @@ def status_miss(status, misses):
 
 
 TRACE_ROW = re.compile(r" *(\d+)  (\S+) +(\d+) +(\d+)  (yes|no) +(\S+)( +\(.*\))?$")
-TRACE_LINE = re.compile(r"(netlist: |scan flops: |scan_en reaches |clock gates: |note: |miss: |"
+TRACE_LINE = re.compile(r"(netlist: |scan flops: |scan_en reaches |clock gates: |spare flops |note: |miss: |"
                         r"scan chains: |chain +clock )|$")
 
 
@@ -83,7 +83,7 @@ def scan_flush(args, misses, lines):
             traced[int(row.group(1))] = row
         elif not TRACE_LINE.match(line):
             misses.append(f"unparsed line of the chain trace: {line.strip()}")
-        elif line.startswith(("scan flops", "scan_en", "clock gates", "note", "miss")):
+        elif line.startswith(("scan flops", "scan_en", "clock gates", "spare flops", "note", "miss")):
             summary.append(line)
     if args.trace_status == 0 and (not traced or len(traced) != len(lengths)):
         misses.append("the chain trace gave no table")

@@ -33,7 +33,7 @@ def clock_figures(path):
         words = line.split()
         if len(words) == 10 and re.match(r"(slow|typ|fast)_", words[0]):
             registers[(words[0], words[1])] = [float(w) for w in words[2:]]
-        elif len(words) == 5 and re.match(r"(slow|typ|fast)_", words[0]):
+        elif len(words) in (4, 5) and re.match(r"(slow|typ|fast)_", words[0]):
             leads[(words[0], words[1], words[2])] = [float(w) for w in words[3:]]
     if not registers:
         raise Unread(f"no register table in {path}")
@@ -99,14 +99,16 @@ def main():
                         worst = max(worst, abs(a - b))
             for key in sorted(set(before_leads) | set(after_leads)):
                 if key not in before_leads or key not in after_leads:
-                    misses.append(f"{level} SRAM lead: {' '.join(key)} is in one release only")
+                    misses.append(f"{level} clock pins: {' '.join(key)} is in one release only")
                     continue
+                if len(before_leads[key]) != len(after_leads[key]):
+                    misses.append(f"{level} {key[2]} at {key[0]}: the rows differ in form")
                 for name, a, b in zip(("arrival", "lead"), before_leads[key], after_leads[key]):
                     if abs(a - b) > arguments.clock_tolerance + 1e-9:
                         misses.append(f"{level} {key[2]} at {key[0]}: {name} {a:.3f} before, {b:.3f} now")
                     else:
                         worst = max(worst, abs(a - b))
-            lines.append(f"{level} clock figures: {len(after)} register rows and {len(after_leads)} SRAM rows, "
+            lines.append(f"{level} clock figures: {len(after)} register rows and {len(after_leads)} clock pin rows, "
                          f"largest change {worst:.3f} ns")
 
             before_rows, before_totals = chains(os.path.join(arguments.before, level, "scan_flush", "chains.txt"))
