@@ -809,8 +809,10 @@ the flip-flops and the cells with five pins or more keep their site of
 padding, no spare stands on a clock wire of Metal1 or Metal2 (within
 1 um), so that the clock nets keep their released wires, and the tie nets
 are routed under the same reserved Metal5 blockages as everything else.
-Where no gap near a group's place is free of other Metal1 wires, a spare
-may stand on one, and the router moves that wire.
+A spare takes a gap that no other Metal1 wire crosses if one lies within
+40 um of its group's place (25 um of its loads' mean place for a tie);
+otherwise it takes the nearest gap, and the router moves the Metal1 wire
+there. The signal nets so routed again are counted in the run record.
 
 Verification and checks
 -----------------------

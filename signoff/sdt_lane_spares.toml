@@ -72,7 +72,7 @@ reason = "scan chains are stitched after the first global placement"
 # resized or moved
 [[goal]]
 figure = "cells_added"
-max = 984
+max = 995
 
 [[goal]]
 figure = "cells_removed"

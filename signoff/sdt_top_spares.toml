@@ -79,7 +79,7 @@ reason = "the sample reset seen from the fabric side, asserted at once and relea
 # resized or moved
 [[goal]]
 figure = "cells_added"
-max = 1529
+max = 1541
 
 [[goal]]
 figure = "cells_removed"

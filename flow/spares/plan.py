@@ -231,8 +231,10 @@ def main():
     parser.add_argument("--wire-margin", type=float, default=0.2, help="um kept from a released Metal1 wire")
     parser.add_argument("--clock-margin", type=float, default=1.0, help="um kept from a clock wire")
     parser.add_argument("--rows", type=int, default=40, help="rows searched on each side of a group's place")
-    parser.add_argument("--clear-reach", type=float, default=20.0,
+    parser.add_argument("--clear-reach", type=float, default=40.0,
                         help="um from a group's place within which a place clear of Metal1 wires is preferred")
+    parser.add_argument("--tie-clear-reach", type=float, default=25.0,
+                        help="the same for a tie, from the mean place of its loads")
     arguments = parser.parse_args()
 
     plan = read_group(arguments.group)
@@ -348,10 +350,10 @@ def main():
     tie_reach *= units
     order = sorted(range(len(group_cells)), key=lambda k: -masters[group_cells[k][1]]["size"][0])
 
-    def place_cell(master, tx, ty):
+    def place_cell(master, tx, ty, reach):
         """The free place nearest (tx, ty): clear of Metal1 wires if there is
-        one within the preferred reach, else the nearest of all."""
-        spot = nearest(master, tx, ty, True, arguments.clear_reach * units)
+        one within the reach, else the nearest of all."""
+        spot = nearest(master, tx, ty, True, reach * units)
         if spot is None:
             spot = nearest(master, tx, ty, False, None)
             if spot is not None:
@@ -402,7 +404,7 @@ def main():
         cells = [None] * len(group_cells)
         for k in order:
             label, master = group_cells[k]
-            cells[k] = (f"spare_{g}_{label}", master, place_cell(master, tx, ty))
+            cells[k] = (f"spare_{g}_{label}", master, place_cell(master, tx, ty, arguments.clear_reach))
         chunks = []
         for name, master, spot in sorted(cells, key=lambda c: (c[2][4], c[2][3])):
             for pin in masters[master]["inputs"]:
@@ -419,7 +421,8 @@ def main():
         for t, chunk in enumerate(chunks):
             mx = sum(p[0] for p in chunk["places"]) / len(chunk["places"])
             my = sum(p[1] for p in chunk["places"]) / len(chunk["places"])
-            ties.append((f"spare_{g}_tie_{t}", tie_master, place_cell(tie_master, mx, my), chunk))
+            ties.append((f"spare_{g}_tie_{t}", tie_master, place_cell(tie_master, mx, my, arguments.tie_clear_reach),
+                         chunk))
         groups.append({"cells": cells, "ties": ties})
 
     for tx, ty in targets:
