@@ -758,8 +758,10 @@ slack of release 1.1 is +1.805 ns in the lane and +1.572 ns at the top
 (Runs, functional ECO 1), so such a fix meets setup even on the worst path.
 100 um would be shorter, but it cannot be met without moving released
 cells: a spare flip-flop needs 37 free sites in a row (its 35 and one of
-padding on each side), and in release 1.1 the farthest register lies
-94.8 um from such a gap in the lane and 113.5 um at the top.
+padding on each side) clear of clock wires, and in release 1.1 the
+farthest register lies 90.9 um from the nearest place for one in the lane
+and 113.3 um at the top, so a group's two flip-flops alone can lie farther
+than 100 um from a register.
 
 **Count.** Each group has a place on a lattice of 110 um pitch whose points
 with an even sum of indices lie within 110 um of every place of the core;
@@ -775,8 +777,8 @@ registers:
 ========== ========= ====== ============ ============ ========== =====================
 level      registers groups cells        of them ties placed     share of placed cells
 ========== ========= ====== ============ ============ ========== =====================
-``lane``   3,635     47     984          279          21,068     4.7%
-``top``    4,153     73     1,529        434          19,286     7.9%
+``lane``   3,635     47     995          290          21,068     4.7%
+``top``    4,153     73     1,541        446          19,286     8.0%
 ========== ========= ====== ============ ============ ========== =====================
 
 The top's share is higher because its registers lie along a strip of

@@ -113,3 +113,17 @@ $(SPARES_TOP_LIBS): $(SPARES_TOP_DIR)/sdt_top.lef
 
 spares-top: $(SPARES_TOP_DIR)/final.gds $(SPARES_TOP_DIR)/sdt_top.lef $(SPARES_TOP_SPEFS)
 spares: spares-lane spares-top
+
+# Pictures of each level's spares, drawn from its routed DEF
+SPARE_PICTURE = $(PYTHON) flow/spares/spare_picture.py --lef $(CELL_LEF) \
+	--liberty $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(SPARES_LANE_DIR)/sdt_lane_spares.svg: $(call stamp,$(SPARES_LANE_DIR)/final.def flow/spares/spare_picture.py)
+	$(SPARE_PICTURE) --def $(SPARES_LANE_DIR)/final.def --lef $(call sram,lef,256x32,.lef) --lef $(call sram,lef,256x64,.lef) \
+	    --title "sdt_lane, release 1.2:" -o $@
+
+$(SPARES_TOP_DIR)/sdt_top_spares.svg: $(call stamp,$(SPARES_TOP_DIR)/final.def flow/spares/spare_picture.py)
+	$(SPARE_PICTURE) --def $(SPARES_TOP_DIR)/final.def --lef $(call sram,lef,512x64,.lef) --lef $(SPARES_LANE_DIR)/sdt_lane.lef \
+	    --height 400 --title "sdt_top, release 1.2:" -o $@
+
+spares-pictures: $(SPARES_LANE_DIR)/sdt_lane_spares.svg $(SPARES_TOP_DIR)/sdt_top_spares.svg

@@ -55,7 +55,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True, help="LEF of the cells and macros")
-    parser.add_argument("--flops", required=True, help="comma-separated masters of the level's registers")
+    parser.add_argument("--liberty", required=True, help="the cells' Liberty, for the registers")
     parser.add_argument("--title", default="")
     parser.add_argument("--height", type=float, default=600.0, help="picture height in pixels")
     parser.add_argument("-o", "--out", required=True)
@@ -63,7 +63,17 @@ def main():
 
     sizes = read_sizes(arguments.lef)
     units, die, components = read_def(arguments.def_path)
-    flops = set(arguments.flops.split(","))
+    flops = set()
+    cell = None
+    with open(arguments.liberty) as handle:
+        for line in handle:
+            match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+            if match:
+                cell = match.group(1)
+            elif cell and re.match(r"\s*ff\s*\(", line):
+                flops.add(cell)
+    if not flops:
+        raise SystemExit(f"spare picture: no flip-flop in {arguments.liberty}")
     width, height = die[2] - die[0], die[3] - die[1]
     scale = arguments.height / height
     dot = 2.0
