@@ -133,7 +133,8 @@ signoff-1.0: finish-lane abstract-lane spef-lane finish-top spef-top
 
 # Release: a run of record, the release bars at both levels of release 1.2,
 # the own checks again on the release runs' reports, and the hand-off of
-# release 1.2 with its spare lists. Run it from a fresh clone with build/
+# release 1.2 with its spare lists, and the spare pictures. Run it from a
+# fresh clone with build/
 # empty. Each step runs even when an earlier one fails, and the target
 # fails if any did.
 .PHONY: release
@@ -144,4 +145,5 @@ release:
 	signoff run signoff/sdt_top_spares.toml --release -j $(SIGNOFF_JOBS) --out $(SPARES_SIGNOFF_DIR)/sdt_top || status=1; \
 	$(MAKE) checks-spares || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) spares-pictures || status=1; \
 	exit $$status
