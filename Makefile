@@ -134,9 +134,8 @@ signoff-1.0: finish-lane abstract-lane spef-lane finish-top spef-top
 # Release: a run of record, the release bars at both levels of release 1.2,
 # the own checks again on the release runs' reports, and the hand-off of
 # release 1.2 with its spare lists, and the spare pictures. Run it from a
-# fresh clone with build/
-# empty. Each step runs even when an earlier one fails, and the target
-# fails if any did.
+# fresh clone with build/ empty. Each step runs even when an earlier one
+# fails, and the target fails if any did.
 .PHONY: release
 release:
 	status=0; \

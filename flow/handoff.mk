@@ -173,9 +173,9 @@ $$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/manufacturability.rpt
 $$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/electromigration.rpt,$(LEVEL_CHECKS_$(1))/electromigration.rpt,\
 	Electromigration of VDD and VSS from the drop analysis currents,$(LEVEL_DIR_$(1))/final.def $(SIGNOFF_DIR)/$(1)/report.json))
 $$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/spares.txt,$(LEVEL_CHECKS_$(1))/spares.txt,\
-	Spare cells for metal-only fixes: instance, cell, place in um, orientation and the tie cell of each input,$(LEVEL_DIR_$(1))/final.def))
+	Spare cells for metal-only fixes (instance; cell; place in um; orientation; the tie cell of each input),$(LEVEL_DIR_$(1))/final.def))
 $$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/spares.rpt,$(LEVEL_CHECKS_$(1))/spares.rpt,\
-	Spare check: complete groups, every register within the planned distance of one, inputs tied and outputs open,$(LEVEL_DIR_$(1))/final.def))
+	Spare check (complete groups; every register within the planned distance of one; inputs tied; outputs open),$(LEVEL_DIR_$(1))/final.def))
 $$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/latency.rpt,$(HANDOFF_CHECKS_DIR)/top/latency.rpt,\
 	Lane and trigger latency as the bench measured them at both levels,$(SIGNOFF_DIR)/sdt_lane/report.json $(SIGNOFF_DIR)/sdt_top/report.json))
 $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(CORNERS),$$(eval $$(call handoff_timing,$(1),$$(mode),$$(corner)))))
