@@ -91,6 +91,11 @@ checks-eco1-reference: eco1 $(ECO1_TOP_DIR)/sdt_top.lef
 antenna-strict-eco1:
 	$(MAKE) -k antenna-strict $(ECO1_LEVELS)
 
+# The strict antenna check of both levels of release 1.2, apart from the
+# rest as for the ECO levels
+antenna-strict-spares:
+	$(MAKE) -k antenna-strict $(SPARES_LEVELS)
+
 signoff-1.1: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef
 	status=0; \
 	signoff run signoff/sdt_lane_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR)/sdt_lane || status=1; \
@@ -108,7 +113,7 @@ SPARES_CHECKS_DIR := build/checks-spares
 SPARES_LEVELS = CHECK_LANE_DIR=$(SPARES_LANE_DIR) CHECK_TOP_DIR=$(SPARES_TOP_DIR) CHECK_SIGNOFF_DIR=$(SPARES_SIGNOFF_DIR) \
 	CHECKS_DIR=$(SPARES_CHECKS_DIR)
 
-.PHONY: checks-spares
+.PHONY: checks-spares antenna-strict-spares
 checks-spares:
 	status=0; \
 	$(MAKE) -k checks abstract-tracks-check spares-check $(SPARES_LEVELS) || status=1; \
