@@ -12,7 +12,9 @@ from the working build at ``187ac8f`` to ``3c56825`` (the RTL, model and
 bench cases have not changed since), and the later-frames probe's from
 ``3275888``; the layout ECO's figures and the sign-off
 figures from the release run of ``c88bafa``, whose ECO stage reworked the
-first version's (see Layout ECO).
+first version's (see Layout ECO). Release 1.1 is commit ``9e2a74e``, whose
+release run gave the same figures and signed off both levels (see Release
+run of 1.1 again).
 
 Causes
 ------
@@ -313,6 +315,44 @@ fails on a gate with 100 um\ :sup:`2` of Metal1 and a diode that only
 Metal2 joins, which the kit's own antenna deck passes
 (``make checks-bad-antenna-strict``).
 
+Release run of 1.1 again
+------------------------
+
+Release 1.1 was made again at commit ``9e2a74e``, with the top's
+``[frozen]`` table removed (ECO 1 leaves the top's database as released,
+so the check has nothing to judge) and CI cut to the newest release's
+mutants and coverage. We ran ``make release`` from a fresh clone of it
+with ``build/`` empty and 8 sign-off jobs: 60 minutes, with release 1.2's
+release run on the machine at the same time. The clone's checkout was
+unchanged at the end: the figures of its runs of record equal the rows of
+``runs/signoff.csv``. ``make release`` ended with exit status 0.
+
+============ =================================== =================================== ========
+level        run of record                       ``--release``                       hand-off
+============ =================================== =================================== ========
+``sdt_lane`` ``SIGNOFF PASS``, 30 checks         ``SIGNOFF PASS``, 31 checks         31 files
+``sdt_top``  ``SIGNOFF PASS``, 30 checks;        ``SIGNOFF PASS``, 31 checks;        31 files
+             ``frozen`` not applicable           ``frozen`` not applicable
+============ =================================== =================================== ========
+
+Verdicts of the runs with ``--release``::
+
+    PASS  frozen       6 of 6 items passed, 57 s
+    SIGNOFF PASS sdt_lane_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    N/A   frozen       the configuration freezes nothing
+    SIGNOFF PASS sdt_top_eco1: 31 passed; not applicable: frozen, rebuilt, faults
+
+The figures are those of ``c88bafa`` in the table above: setup +1.805 and
++1.572 ns, hold +0.087 and +0.073 ns, drop 0.106% and 0.313%, power 21.10
+and 113.34 mW, coverage 99.2/98.6% and 98.9/98.1%, mutants 29 of 30 and 20
+of 20 in the lane and 27 of 30 and 17 of 20 at the top, and the ECO's 178
+cells added, 329 removed, 0 resized or moved and 809 nets rerouted. The own
+checks passed after both pairs of runs: flat timing +1.577 and +0.067 ns,
+0 manufacturability exceptions at both levels, and the top's DEF
+(28,809,945 bytes) and netlist equal to release 1.0's (``make
+unchanged-top``). DRC took 9 and 24 minutes in the runs of record and 6 and
+8 in the runs with ``--release``.
+
 Open and unchecked
 ------------------
 
@@ -327,7 +367,8 @@ Open and unchecked
   is not applicable at the top (see Release run of 1.1 again, below), and
   ``make unchanged-top`` still compares the top's DEF and netlist with
   release 1.0's.
-- Release 1.1 was therefore not signed off at the top in this run.
+- Release 1.1 was therefore not signed off at the top in that run; the
+  run of ``9e2a74e`` signed it off.
 - The changed-register script proves unchanged endpoints of at most 20
   leaves on every value of them (10,201 in the lane, none found changed);
   the 842 with more rest on 4,096 random vectors and could hide a change
