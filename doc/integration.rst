@@ -665,6 +665,47 @@ All of these lie inside the outline. The flow sets none outside it.
      - 0.20 high, every 2.1
      - routing and fill blockage
 
+Spare cells
+-----------
+
+Release 1.2 carries groups of unused gates and flip-flops at both levels, so
+that a logic fix after the base layers are ordered can be made in the metal
+layers alone (Boucle-SDT design plan, Spare cells). Each group holds two
+``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each
+of ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
+``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` and
+``sg13g2_buf_2``, and two ``sg13g2_sdfrbpq_1``, with the ``sg13g2_tielo``
+cells that hold their inputs. Every register of a level lies within 150 um
+(Manhattan) of every cell of one complete group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - of them ties
+   * - ``sdt_lane`` (in each of the four partitions)
+     - 47
+     - 995
+     - 290
+   * - ``sdt_top``, its own strip
+     - 73
+     - 1,541
+     - 446
+
+A spare is named ``spare_<group>_<kind>_<n>``, a tie
+``spare_<group>_tie_<n>`` and its net ``spare_<group>_tie_<n>_net``. Every
+input is tied low, a flip-flop's clock, reset, scan enable, scan input and
+data too, so it is no clock sink, holds 0 from power-up and is on no scan
+chain; every output is open. A fix disconnects the inputs it uses from
+their tie. The hand-off gives each level's list in
+``reports/spares.txt`` (instance, cell, place in um, orientation and the
+tie cell of each input) with the spare check's report in
+``reports/spares.rpt``. A fix inside a lane is made once in
+the partition and reaches all four copies; the top's spares serve the
+top's own logic.
+
 Not measured
 ------------
 

@@ -47,6 +47,14 @@ record                 commit  level stage          WNS (ns) TNS (ns) hold (ns) 
 13_eco1.rst            c88bafa lane  ECO sign-off   +1.805   0        +0.087    n/r      0   397,323
 13_eco1.rst            c88bafa top   ECO sign-off   +1.572   0        +0.073    255      0   397,882
 13_eco1.rst            c88bafa both  flat timing    +1.577   0        +0.067    n/a      n/a n/a
+13_eco1.rst            9e2a74e lane  ECO sign-off   +1.805   0        +0.087    n/r      0   397,323
+13_eco1.rst            9e2a74e top   ECO sign-off   +1.572   0        +0.073    255      0   397,882
+13_eco1.rst            9e2a74e both  flat timing    +1.577   0        +0.067    n/a      n/a n/a
+14_spares.rst          559b33c lane  spare sign-off +1.801   0        +0.087    n/r      0   410,940
+14_spares.rst          559b33c top   spare sign-off +1.559   0        +0.073    n/r      0   418,999
+14_spares.rst          a18a519 lane  spare sign-off +1.801   0        +0.087    n/r      0   410,940
+14_spares.rst          a18a519 top   spare sign-off +1.559   0        +0.073    n/r      0   418,999
+14_spares.rst          a18a519 both  flat timing    +1.574   0        +0.067    n/a      n/a n/a
 ====================== ======= ===== ============== ======== ======== ========= ======== === ==========
 
 \* synthesis area without the SRAMs, \*\* placed area with the SRAMs, † failed.
@@ -71,3 +79,9 @@ nets, failed ``equiv`` and ``rtl`` (a net matched on random values only)
 and ``frozen`` with the ``cells_moved`` goal (one flop moved by repair);
 the rows of ``c88bafa`` are release 1.1's release run.
 
+The rows of ``9e2a74e`` are release 1.1's release run again, with the
+top's ``[frozen]`` table removed. The ``14_spares.rst`` rows are release
+1.2, the spare cells on release 1.1's layouts: the release run of
+``559b33c`` signed off both levels and stopped in the hand-off, and that of
+``a18a519`` is the release. The spare stage routes the tie nets
+incrementally, so it has no overflow figure of its own.
