@@ -20,6 +20,14 @@ at commit ``9ba61af`` (Runs, release 1.0), built the same layout again. Its
 routed DEF, SPEF and timing views of both levels are identical to the
 closing run's, its GDS differs only in the cells' dates, and its sign-off
 gave the same slack, drop and power, so the figures hold for the release.
+Releases 1.1 (functional ECO 1 in the lane) and 1.2 (spare cells at both
+levels) keep the outline, pins, pin order, floorplan and clock trees of
+release 1.0 and move no released cell. In release 1.2's release run
+(commit ``a18a519``) setup slack is +1.801 ns in the lane and +1.559 ns at
+the top (release 1.0: +1.835 and +1.572), hold slack is release 1.0's
+(+0.087 and +0.073 ns), and drop is 0.107% and 0.311% (0.106% and 0.313%)
+(Runs, functional ECO 1 and release 1.2). The section Spare cells gives
+release 1.2's spares from the same run.
 
 Outline
 -------
