@@ -184,6 +184,14 @@ outline, each with 0 changes, and ``listed`` (no ``except`` entry that
 matches nothing). The goals hold 995 and 1,541 cells added (at most the
 plan's counts) and 0 removed, resized and moved.
 
+Releases 1.0 and 1.1 still sign off from their targets on the same
+checkout: on that clone's layouts, ``make signoff-1.0`` and ``make
+signoff-1.1`` ran side by side with 7 sign-off jobs each (39 minutes) and
+gave ``SIGNOFF PASS`` at all four levels (``sdt_lane`` 30 checks,
+``sdt_top`` 31, ``sdt_lane_eco1`` 31, ``sdt_top_eco1`` 31, each with its
+recorded figures compared), and their own checks passed (``make checks``,
+``make checks-eco1``); both targets ended with exit status 0.
+
 Figures
 -------
 
