@@ -69,7 +69,7 @@ the cells added by the plan's count (995 and 1,541, the counts that
 ``plan.py`` prints for the released DEF, ties included) and the cells
 removed, resized and moved by 0.
 
-Two findings shaped the ``except`` list, which the issue had meant to hold
+Two findings shaped the ``except`` list, which was to hold
 the fill cells alone:
 
 - The check counts every added flip-flop as a change of the clock tree
