@@ -25,10 +25,16 @@ FORCE:
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 
+# Release 1.3 is built by the metal-only ECO of eco/eco2.mk from release
+# 1.2's layout, with its own patched copy of the sources.
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
 include eco/spares.mk
+include eco/eco2.mk
 include flow/handoff.mk
 include checks/checks.mk
 
