@@ -65,6 +65,11 @@ ECO1_LANE_NETLIST := $(SYNTH_DIR)/sdt_lane-eco1/synth.v
 $(ECO1_LANE_NETLIST): $(call stamp,$(ECO1_SRC)/applied constraints/sdt_lane.sdc tools/synth.tcl)
 	$(call synthesize,sdt_lane,$(addprefix $(ECO1_SRC)/,$(LANE_FILES)),,,rst_sample_n)
 
+# The lane of release 1.3: the copy with the patches of both ECOs
+ECO2_LANE_NETLIST := $(SYNTH_DIR)/sdt_lane-eco2/synth.v
+$(ECO2_LANE_NETLIST): $(call stamp,$(ECO2_SRC)/applied constraints/sdt_lane.sdc tools/synth.tcl)
+	$(call synthesize,sdt_lane,$(addprefix $(ECO2_SRC)/,$(LANE_FILES)),,,rst_sample_n)
+
 $(TOP_NETLIST): $(call stamp,$(TOP_FILES) constraints/sdt_top.sdc tools/synth.tcl)
 	$(call synthesize,sdt_top,$(TOP_FILES),sdt_lane,,rst_sample_n rst_fabric_n)
 
@@ -307,6 +312,13 @@ unit-decode-eco1: $(ECO1_SRC)/applied
 	@mkdir -p $(UNIT_DIR)/decode-eco1
 	@$(PYTHON) $(ECO1_SRC)/tests/unit/decode/run_decode_bench.py --build $(UNIT_DIR)/decode-eco1 $(DECODE_UNIT_FLAGS) \
 		--simulator "poppy sim --top tb_lane_decode --threads 1 $(addprefix $(ECO1_SRC)/,$(DECODE_UNIT_FILES))"
+
+# The same bench and RTL of release 1.3
+.PHONY: unit-decode-eco2
+unit-decode-eco2: $(ECO2_SRC)/applied
+	@mkdir -p $(UNIT_DIR)/decode-eco2
+	@$(PYTHON) $(ECO2_SRC)/tests/unit/decode/run_decode_bench.py --build $(UNIT_DIR)/decode-eco2 $(DECODE_UNIT_FLAGS) \
+		--simulator "poppy sim --top tb_lane_decode --threads 1 $(addprefix $(ECO2_SRC)/,$(DECODE_UNIT_FILES))"
 
 # Unit bench of the top with stand-in lanes: three seeds of the main run,
 # and the time marker after 2^24 quiet cycles, about 20 s, in a run of its
