@@ -289,8 +289,9 @@ AHB-Lite slave).
        is taken and served after two wait states or more
 
 The lane decoders wait for an idle line after reset and after every write
-that changes ``MODE`` (10 nominal bit times of recessive line for CAN, see
-CAN and CAN FD, and 8 bit times with no transition for USB), so a frame already under way when reset ends or the
+that changes ``MODE`` (9 21/64 nominal bit times of recessive line for CAN,
+see CAN and CAN FD, and 8 bit times with no transition for USB), so a frame
+already under way when reset ends or the
 lane is switched on is not decoded. The handshake's holding registers have no
 reset, and a new request is raised only when the synchronized acknowledge is
 low, so an access after a fabric reset never pairs with an old acknowledge.
@@ -388,18 +389,19 @@ hold at a lower rate as well. At 265 Mb/s (7 samples a bit,
 CAN and CAN FD (``MODE.protocol`` = 2), sampled at the sample point:
 
 * A start of frame is an edge into dominant after the line has been
-  recessive for at least 10 nominal bit times, counted at ``NCO_NOMINAL`` in
-  the whole 16-sample words taken since the last dominant sample. The count
-  that an edge sees lags by one word, except across a ``laneN_valid`` gap.
-  Eleven recessive bits always give the 10 bit times, even when the edge
-  into the first of them comes 40 % of a data bit late, with about half a
-  nominal bit to spare when the data rate equals the nominal rate. A start
-  of frame in the third bit of intermission, which ISO 11898-1 allows, is
-  therefore never decoded. The count starts again at reset, at a write that
-  changes ``MODE`` (with the word after the write), and at an error (five
-  words after the word that holds the error's bit). The loop takes such an
-  edge as a hard sync whatever the decoder is doing, and a decoder that is
-  still inside a frame goes on with that frame.
+  recessive for at least 9 21/64 nominal bit times (``Q`` = 9.328), counted
+  at ``NCO_NOMINAL`` in the whole 16-sample words taken since the last
+  dominant sample. The count that an edge sees lags by one word, except
+  across a ``laneN_valid`` gap. With a word of ``w`` nominal bits (0.0086
+  at 1 Mb/s), an edge is therefore taken after a recessive run of
+  ``Q + 3w`` or more and never after one shorter than ``Q + w``. This takes
+  a start of frame in the third bit of intermission and leaves an overload
+  flag in the first or second bit (see Start of frame and intermission).
+  The count starts again at reset, at a write that changes ``MODE`` (with
+  the word after the write), and at an error (five words after the word
+  that holds the error's bit). The loop takes such an edge as a hard sync
+  whatever the decoder is doing, and a decoder that is still inside a frame
+  goes on with that frame.
 * Base and extended formats are decoded; the identifier is the 11-bit base
   identifier. Remote frames have no data field.
 * Dynamic stuffing from SOF to the end of the CRC (classic) or of the data
@@ -419,6 +421,87 @@ CAN and CAN FD (``MODE.protocol`` = 2), sampled at the sample point:
 * With BRS recessive the bit rate changes to the data rate at the sample
   point of BRS, and back at the sample point of the CRC delimiter, on an
   error, or on reset.
+
+Start of frame and intermission
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+ISO 11898-1, Road vehicles — Controller area network (CAN) — Part 1: Data
+link layer and physical signalling, has a node take a dominant bit sampled
+in the third bit of intermission as a start of frame, and a dominant bit
+sampled in the first or second bit as an overload condition. A node with a
+frame pending and a fast oscillator starts it at the beginning of the third
+bit by its own count, so on a loaded bus frames often follow each other
+with two bits of intermission. The decoder has no bit grid of its own
+between frames, so we turn the rule into a window for the edge into
+dominant, counted from the edge into recessive that starts the ACK
+delimiter. The nodes last resynchronized at the edge into the ACK slot.
+
+The window takes the worst of three effects:
+
+* Oscillator tolerance. The bit timing of ISO 11898-1 allows at most
+  ``df`` = 1.58 % (phase buffers of 4 of 10 time quanta, sample point at
+  60 %), and CAN FD bit timing allows less. A node's third bit of
+  intermission starts 11 of its bits after the edge into the ACK slot, so
+  up to 11 ``df`` early.
+* Edge jitter. The edge into recessive that starts the ACK delimiter comes
+  from 10 % early to 40 % late (Edge jitter, with the data rate equal to
+  the nominal rate as the worst case). Edges into dominant are in place.
+* The sample point. A node that samples dominant in its second bit of
+  intermission sends an overload flag, whatever its sample point. The
+  tolerance conditions of ISO 11898-1 tie ``df`` to the phase buffers, so
+  the earliest start of frame still comes after every node's sample point
+  in the second bit (10.83 bits after the edge into the ACK slot, against
+  10.77 at a 60 % sample point and the largest ``df``).
+
+.. list-table:: Recessive run before the edge into dominant, in nominal bit times
+   :header-rows: 1
+
+   * - edge
+     - ideal
+     - shortest
+     - longest
+   * - overload flag in the first bit of intermission
+     - 8
+     - 7.44
+     - 8.26
+   * - overload flag in the second bit of intermission
+     - 9
+     - 8.43
+     - 9.27
+   * - start of frame in the third bit of intermission
+     - 10
+     - 9.41
+     - 11.31
+   * - start of frame on an idle line
+     - 11 or more
+     - 10.39
+     - any
+
+The shortest run before a start of frame is 11 (1 - ``df``) - 1 - 0.4 -
+``df`` = 9.41, and the longest before an overload flag is 10 (1 + ``df``) -
+1 + 0.1 + ``df`` = 9.27. ``Q`` = 9.328 lies between them. At 1 Mb/s a
+start of frame is taken with 0.056 bit to spare (9.41 against ``Q + 3w`` =
+9.354), and an overload flag left with 0.063 (9.27 against ``Q + w`` =
+9.337). The slicer's one
+sample is under 0.001 bit at the nominal rates.
+
+An overload flag in the first or second bit of intermission is not a start
+of frame. The decoder stays idle and writes no event for it, and the flag's
+dominant bits start the count again. The overload delimiter's 8 recessive
+bits and two bits of intermission then give the same 10 bits as after a
+frame, and a start of frame in the third bit is decoded. Error frames are
+handled the same way. The frame under way ends with the error that the
+decoder finds (at the latest a stuff error at the sixth bit of the error
+flag), and the error delimiter and intermission are followed by the next
+start of frame, in the third bit of intermission or later.
+
+After an error or overload flag the nodes have seen no edge into dominant
+for up to 22 bits (6 bits of flag, 8 of delimiter and 2 of intermission),
+or 34 where flags from several nodes follow each other, so the windows are
+wider there. At the largest tolerance a start of frame after a delimiter
+whose edge into recessive came 40 % late can fall below ``Q + 3w`` and be
+missed. For a flag of 6 bits this needs a node more than 1.1 % fast, and
+for 12 bits of flags more than 0.7 %.
 
 Edge jitter
 ^^^^^^^^^^^
