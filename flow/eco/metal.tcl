@@ -1,0 +1,380 @@
+# Metal-only ECO of a routed level: spare outputs take the changed pins, the
+# nets that lose them keep every wire but the branches to those pins, and
+# only the new nets are routed, on the layer plan's layers. No cell is
+# added, removed, moved or resized, and fill stays. Writes the final stage.
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] common.tcl]
+source [file join $flow_dir $::env(LEVEL) settings.tcl]
+read_kit_corners
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set report [file join $::env(REPORTS_DIR) 6_metal_eco.rpt]
+file delete $report
+report_corners "released" $report
+source $::env(METAL_PLAN)
+set plan_layers [split $::env(METAL_LAYERS) ,]
+set plan_metals [lsearch -all -inline -glob $plan_layers *Metal*]
+
+# Cells and wires as released
+proc wire_print {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return "none"
+    }
+    set box [$wire getBBox]
+    return [list [$wire getLength] [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] \
+        [$inst getPlacementStatus]]
+}
+set prints [dict create]
+foreach net [$block getNets] {
+    dict set prints [$net getName] [wire_print $net]
+}
+puts "metal eco: [dict size $places] cells and [dict size $prints] nets in the released database"
+
+# Nets that lose pins keep the plan's wire pieces
+proc encode {net pieces} {
+    global block tech
+    odb::dbWire_destroy [$net getWire]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach piece $pieces {
+        lassign $piece kind layer_name x y a b c d
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "metal eco: no layer $layer_name"
+        }
+        $encoder newPath $layer ROUTED
+        $encoder addPoint $x $y
+        switch $kind {
+            segment {
+                $encoder addPoint $a $b
+            }
+            via {
+                set via [$tech findVia $a]
+                if {$via ne "NULL"} {
+                    $encoder addTechVia $via
+                } elseif {[set via [$block findVia $a]] ne "NULL"} {
+                    $encoder addVia $via
+                } else {
+                    error "metal eco: no via $a"
+                }
+            }
+            rect {
+                $encoder addRect $a $b $c $d
+            }
+            default {
+                error "metal eco: unknown wire piece $piece"
+            }
+        }
+    }
+    $encoder end
+}
+
+set old_nets {}
+foreach move $metal_moves {
+    lassign $move inst_name pin old_name spare_name spare_pin net_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "metal eco: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $old_name} {
+        error "metal eco: $inst_name/$pin is not on net $old_name"
+    }
+    $iterm disconnect
+    lappend old_nets $old_name
+}
+foreach {name pieces} $metal_kept {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "metal eco: no net $name"
+    }
+    encode $net $pieces
+    puts "metal eco: $name keeps [llength $pieces] wire pieces"
+}
+set old_nets [lsort -unique $old_nets]
+
+# New nets from the spares' open outputs. Each pin takes the nearest spare
+# that is not excluded, or one that already serves a pin of the same value
+# if that is no more than the share reach farther.
+set share_reach 25.0
+set most_loads 4
+set excluded {}
+set serving [dict create]
+
+proc assign {key} {
+    global metal_candidates excluded serving share_reach most_loads
+    set options [dict get $metal_candidates $key]
+    set free {}
+    set shared {}
+    foreach option $options {
+        lassign $option spare output value length
+        if {$spare in $excluded} continue
+        if {[dict exists $serving $spare]} {
+            if {[llength [dict get $serving $spare]] < $most_loads} {
+                lappend shared $option
+            }
+        } else {
+            lappend free $option
+        }
+    }
+    set free [lsort -real -index 3 $free]
+    set shared [lsort -real -index 3 $shared]
+    if {![llength $free] && ![llength $shared]} {
+        error "metal eco: no spare left for [join $key /]"
+    }
+    set pick [lindex $free 0]
+    if {[llength $shared] && (![llength $free] || [lindex $shared 0 3] <= [lindex $free 0 3] + $share_reach)} {
+        set pick [lindex $shared 0]
+    }
+    dict lappend serving [lindex $pick 0] $key
+    return $pick
+}
+
+proc connect_pin {key} {
+    global block new_nets used prefix
+    lassign [assign $key] spare_name spare_pin
+    set spare [$block findInst $spare_name]
+    if {$spare eq "NULL"} {
+        error "metal eco: no spare $spare_name"
+    }
+    set output [$spare findITerm $spare_pin]
+    set net_name $::env(METAL_PREFIX)$spare_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        if {[$output getNet] ne "NULL"} {
+            error "metal eco: spare $spare_name/$spare_pin is already in use on [[$output getNet] getName]"
+        }
+        set net [odb::dbNet_create $block $net_name]
+        $net setSigType SIGNAL
+        $output connect $net
+        lappend new_nets $net_name
+        lappend used $spare_name
+    }
+    lassign $key inst_name pin
+    [[$block findInst $inst_name] findITerm $pin] connect $net
+}
+
+# A spare whose new net can't be routed without moving released wires is
+# given up: its pins go to their next spares
+proc give_up {net_name} {
+    global block new_nets used excluded serving
+    set net [$block findNet $net_name]
+    set spare_name [string range $net_name [string length $::env(METAL_PREFIX)] end]
+    set keys [dict get $serving $spare_name]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set new_nets [lsearch -all -inline -not -exact $new_nets $net_name]
+    set used [lsearch -all -inline -not -exact $used $spare_name]
+    dict unset serving $spare_name
+    lappend excluded $spare_name
+    puts "metal eco: spare $spare_name given up, its pins go to their next spares"
+    return $keys
+}
+
+set_routing_layers -signal [lindex $plan_metals 0]-[lindex $plan_metals end]
+global_route -start_incremental
+set new_nets {}
+set used {}
+foreach {key options} $metal_candidates {
+    connect_pin $key
+}
+global_route -end_incremental
+puts "metal eco: [llength $new_nets] new nets from spares [join $used {, }]"
+
+# Nothing else moved
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient] \
+            [[$inst getMaster] getName] [$inst getPlacementStatus]]} {
+        lappend moved $name
+    }
+}
+if {[llength $moved] || [llength [$block getInsts]] != [dict size $places]} {
+    error "metal eco: [llength $moved] cells added, moved or resized, first [lindex $moved 0]"
+}
+
+# Released nets that the router moved to make way, or mended where the
+# released wire had a loop, get their released wires back, and the result
+# is checked again
+proc released_pieces {def_path names} {
+    set found [dict create]
+    set file [open $def_path]
+    set in_nets 0
+    set name ""
+    while {[gets $file line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [regexp {^NETS } $line]
+            continue
+        }
+        if {[regexp {^END NETS} $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> net]} {
+            set name $net
+            continue
+        }
+        if {$name ni $names} continue
+        set line [string trim [regsub {;$} [regsub {^\+ ROUTED} [string trim $line] NEW] {}]]
+        if {![regexp {^NEW (\S+)(?: TAPER)? (.*)$} $line -> layer rest]} continue
+        if {[regexp {^\( (\d+) (\d+) \) \( (\S+) (\S+) \)$} $rest -> x y a b]} {
+            if {$a eq "*"} {set a $x}
+            if {$b eq "*"} {set b $y}
+            dict lappend found $name [list segment $layer $x $y $a $b]
+        } elseif {[regexp {^\( (\d+) (\d+) \) (\S+)$} $rest -> x y via]} {
+            dict lappend found $name [list via $layer $x $y $via]
+        } elseif {[regexp {^\( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)$} $rest -> x y a b c d]} {
+            dict lappend found $name [list rect $layer $x $y $a $b $c $d]
+        } else {
+            error "metal eco: unread wire of $name in $def_path: $line"
+        }
+    }
+    close $file
+    return $found
+}
+
+proc moved_nets {} {
+    global block prints new_nets old_nets
+    set moved {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {$name in $new_nets || $name in $old_nets} continue
+        if {![dict exists $prints $name] || [wire_print $net] ne [dict get $prints $name]} {
+            lappend moved $name
+        }
+    }
+    return $moved
+}
+
+proc count_markers {} {
+    detailed_route -check_only -output_drc [file join $::env(REPORTS_DIR) 6_metal_eco_drc.rpt]
+    set file [open [file join $::env(REPORTS_DIR) 6_metal_eco_drc.rpt]]
+    set count [llength [regexp -all -inline -line {^violation type:} [read $file]]]
+    close $file
+    return $count
+}
+
+# The new nets are routed first, on the plan's layers. Released nets that
+# the router moved get their wires back, and while that leaves markers the
+# new nets are routed again around them with the next seed.
+set restored {}
+for {set round 0} {$round < 8} {incr round} {
+    if {$round > 0} {
+        set_routing_layers -signal [lindex $plan_metals 0]-[lindex $plan_metals end]
+        global_route -start_incremental
+        foreach name $new_nets {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+    }
+    detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_metal_eco_drc.rpt] \
+        -droute_end_iter 64 -droute_time_limit $route_time_limit -or_seed [expr {$route_seed + $round}] -verbose 1 \
+        -first_nets $new_nets -no_timing -skip_antennas
+    set_routing_layers -signal $signal_layers
+    set moved [moved_nets]
+    if {[llength $moved]} {
+        set pieces [released_pieces $::env(ECO_START_DEF) $moved]
+        foreach name $moved {
+            if {![dict exists $pieces $name]} {
+                error "metal eco: no released wire of $name"
+            }
+            encode [$block findNet $name] [dict get $pieces $name]
+        }
+        lappend restored {*}$moved
+        puts "metal eco: round $round, released wires given back to [join $moved {, }]"
+    }
+    set markers [count_markers]
+    puts "metal eco: round $round, $markers markers"
+    if {$markers == 0} break
+    # From the second round, a new net that still meets released wire
+    # gives up its spare
+    if {$round >= 1} {
+        set file [open [file join $::env(REPORTS_DIR) 6_metal_eco_drc.rpt]]
+        set blocked [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+            expr {$name in $new_nets ? $name : [continue]}
+        }]]
+        close $file
+        if {[llength $blocked]} {
+            set_routing_layers -signal [lindex $plan_metals 0]-[lindex $plan_metals end]
+            global_route -start_incremental
+            set keys {}
+            foreach name $blocked {
+                lappend keys {*}[give_up $name]
+            }
+            foreach key $keys {
+                connect_pin $key
+            }
+            global_route -end_incremental
+            set_routing_layers -signal $signal_layers
+        }
+    }
+}
+set restored [lsort -unique $restored]
+set antennas [check_antennas -report_file [file join $::env(REPORTS_DIR) 6_metal_eco_antenna.rpt]]
+check_wiring
+set rerouted [moved_nets]
+save_stage final
+write_verilog $results/final.v
+
+# New wires on the plan's layers alone
+set off_plan {}
+set file [open $results/final.def]
+set in_nets 0
+set name ""
+while {[gets $file line] >= 0} {
+    if {!$in_nets} {
+        set in_nets [regexp {^NETS } $line]
+        continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> net]} {
+        set name $net
+    }
+    if {$name in $new_nets} {
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+            if {$layer ni $plan_layers} {
+                lappend off_plan "$name on $layer"
+            }
+        }
+        foreach {match via} [regexp -all -inline {\) (Via\d|TopVia\d)\S*} $line] {
+            if {$via ni $plan_layers} {
+                lappend off_plan "$name through $via"
+            }
+        }
+    }
+}
+close $file
+
+set file [open $report a]
+puts $file "metal eco: spares used [join $used {, }]"
+puts $file "metal eco: nets given pieces of their wires back [join $old_nets {, }]"
+puts $file "metal eco: new nets [join $new_nets {, }]"
+puts $file "metal eco: released wires given back to [llength $restored] nets the router had moved: [join $restored {, }]"
+puts $file "metal eco: other nets routed again [llength $rerouted] [join [lrange $rerouted 0 19] {, }]"
+puts $file "metal eco: markers $markers, antenna nets $antennas, new wire off the layer plan [llength $off_plan]"
+close $file
+puts "metal eco: [llength $rerouted] other nets routed again, $markers markers, $antennas antenna nets, \
+[llength $off_plan] new wires off the layer plan"
+if {[llength $rerouted] || $markers > 0 || $antennas > 0 || [llength $off_plan]} {
+    error "metal eco: [llength $rerouted] other nets routed again ([join [lrange $rerouted 0 4] {, }]),\
+ $markers markers, $antennas antenna nets, off plan: [join [lrange $off_plan 0 4] {, }]"
+}
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+report_corners "6_metal_eco" $report
+report_design_area >> $report
