@@ -23,10 +23,13 @@ $(ECO2_SRC)/applied: $(call stamp,$(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO1_COPIED)
 
 eco2-source: $(ECO2_SRC)/applied
 
-# The layer plan: the fix may change these layers and no others. The
-# supply straps run on Metal4, Metal5 and TopMetal1, and Metal1 takes only
-# the ways into pins.
-ECO2_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
+# The layer plan. New wire runs on Metal1 to Metal3, Metal1 for the ways
+# into pins. Released wire changes on Via3 and Metal4 too, where a branch
+# to a pin that leaves its net came down from Metal4 and where the router
+# moves a released wire there to make way. Metal5, TopMetal1, TopMetal2
+# and their vias stay.
+ECO2_ROUTE_LAYERS := Metal1-Metal3
+ECO2_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
 ECO2_LANE_SPEFS := $(foreach corner,$(CORNERS),$(ECO2_LANE_DIR)/final_$(corner).spef)
 ECO2_TOP_SPEFS := $(foreach corner,$(CORNERS),$(ECO2_TOP_DIR)/final_$(corner).spef)
 ECO2_LANE_LIBS := $(foreach corner,$(CORNERS),$(ECO2_LANE_DIR)/sdt_lane_$(corner).lib)
@@ -52,6 +55,7 @@ $(ECO2_LANE_DIR)/changed.json: $(call stamp,$(SPARES_LANE_DIR)/final.v $(ECO2_LA
 $(ECO2_LANE_DIR)/plan.tcl: $(call stamp,$(ECO2_LANE_DIR)/changed.json $(ECO2_LANE_NETLIST) $(SPARES_LANE_DIR)/final.def \
 	flow/eco/metal_plan.py flow/eco/changed_registers.py)
 	$(PYTHON) flow/eco/metal_plan.py --changed $(ECO2_LANE_DIR)/changed.json --patched $(ECO2_LANE_NETLIST) \
+	    --released $(SPARES_LANE_DIR)/final.v \
 	    --top sdt_lane --def $(SPARES_LANE_DIR)/final.def --lef $(TECH_LEF) --lef $(CELL_LEF) \
 	    --cells $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	    $(foreach macro,$(LANE_MACROS),--macro $(KIT_LIBS)/sg13g2_sram/verilog/$(macro).v) \
@@ -65,7 +69,7 @@ ECO2_LANE_ENV = $(LANE_ENV) RESULTS_DIR=$(ECO2_LANE_DIR) REPORTS_DIR=$(ECO2_LANE
 
 $(ECO2_LANE_DIR)/final.odb: $(call stamp,$(SPARES_LANE_DIR)/final.odb $(SPARES_LANE_DIR)/final.def $(ECO2_LANE_DIR)/plan.tcl flow/eco/metal.tcl)
 	$(ECO2_LANE_ENV) ECO_START=$(SPARES_LANE_DIR)/final.odb ECO_START_DEF=$(SPARES_LANE_DIR)/final.def METAL_PLAN=$(ECO2_LANE_DIR)/plan.tcl \
-	    METAL_LAYERS=$(ECO2_LAYERS) METAL_PREFIX=eco2_ $(PNR) flow/eco/metal.tcl > $(ECO2_LANE_DIR)/logs/6_metal_eco.log 2>&1 || \
+	    METAL_LAYERS=$(ECO2_LAYERS) METAL_ROUTE_LAYERS=$(ECO2_ROUTE_LAYERS) METAL_PREFIX=eco2_ $(PNR) flow/eco/metal.tcl > $(ECO2_LANE_DIR)/logs/6_metal_eco.log 2>&1 || \
 	    { tail -n 20 $(ECO2_LANE_DIR)/logs/6_metal_eco.log; exit 1; }
 
 $(ECO2_LANE_DIR)/final.def $(ECO2_LANE_DIR)/final.v: $(ECO2_LANE_DIR)/final.odb

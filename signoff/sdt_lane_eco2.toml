@@ -67,7 +67,9 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-# Targets of the metal-only ECO (Runs, ECO 2, for the bound on rerouted nets)
+# Targets of the metal-only ECO. Its five changed pins each leave a
+# released net and join a new net from a spare, so at most ten nets change,
+# and nets that the router moves to make way count in the same bound.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -86,12 +88,12 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 10
 
 # Release 1.2's routed lane: every base-layer shape, the placement, clock
-# tree, pins and outline stay, and the layers of the layer plan keep their
-# wires
+# tree, pins and outline stay, and so does every layer above Metal4, which
+# the layer plan leaves alone (Metal1 to Metal4 and Via1 to Via3 change)
 [frozen]
 start = "build/spares/lane/final.def"
 keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]

@@ -17,8 +17,9 @@ set report [file join $::env(REPORTS_DIR) 6_metal_eco.rpt]
 file delete $report
 report_corners "released" $report
 source $::env(METAL_PLAN)
+# Layers the change may touch, and the routing layers of the new nets
 set plan_layers [split $::env(METAL_LAYERS) ,]
-set plan_metals [lsearch -all -inline -glob $plan_layers *Metal*]
+set plan_metals [split $::env(METAL_ROUTE_LAYERS) -]
 
 # Cells and wires as released
 proc wire_print {net} {
@@ -83,7 +84,7 @@ proc encode {net pieces} {
 
 set old_nets {}
 foreach move $metal_moves {
-    lassign $move inst_name pin old_name spare_name spare_pin net_name
+    lassign $move inst_name pin old_name
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
         error "metal eco: no instance $inst_name"
@@ -95,12 +96,15 @@ foreach move $metal_moves {
     $iterm disconnect
     lappend old_nets $old_name
 }
+set kept [dict create]
 foreach {name pieces} $metal_kept {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "metal eco: no net $name"
     }
     encode $net $pieces
+    dict set prints $name [wire_print $net]
+    dict set kept $name $pieces
     puts "metal eco: $name keeps [llength $pieces] wire pieces"
 }
 set old_nets [lsort -unique $old_nets]
@@ -185,6 +189,21 @@ proc give_up {net_name} {
     return $keys
 }
 
+# Released nets that take a pin are joined to it outside the incremental
+# session, which would take their wires off, and the router goes on from
+# their wires
+set reused_nets {}
+foreach {key name} $metal_reuse {
+    lassign $key inst_name pin
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "metal eco: no net $name"
+    }
+    [[$block findInst $inst_name] findITerm $pin] connect $net
+    lappend reused_nets $name
+}
+set reused_nets [lsort -unique $reused_nets]
+
 set_routing_layers -signal [lindex $plan_metals 0]-[lindex $plan_metals end]
 global_route -start_incremental
 set new_nets {}
@@ -250,7 +269,7 @@ proc moved_nets {} {
     set moved {}
     foreach net [$block getNets] {
         set name [$net getName]
-        if {$name in $new_nets || $name in $old_nets} continue
+        if {$name in $new_nets || $name in $::reused_nets} continue
         if {![dict exists $prints $name] || [wire_print $net] ne [dict get $prints $name]} {
             lappend moved $name
         }
@@ -266,12 +285,73 @@ proc count_markers {} {
     return $count
 }
 
-# The new nets are routed first, on the plan's layers. Released nets that
-# the router moved get their wires back, and while that leaves markers the
-# new nets are routed again around them with the next seed.
-set restored {}
-for {set round 0} {$round < 8} {incr round} {
+proc give_back {names} {
+    global block kept
+    set pieces [released_pieces $::env(ECO_START_DEF) $names]
+    dict for {name planned} $kept {
+        dict set pieces $name $planned
+    }
+    foreach name $names {
+        if {![dict exists $pieces $name]} {
+            error "metal eco: no released wire of $name"
+        }
+        encode [$block findNet $name] [dict get $pieces $name]
+    }
+}
+
+# Wire pieces of nets in a DEF, for comparing with the released ones
+proc piece_layers {piece} {
+    lassign $piece kind layer x y name
+    if {$kind ne "via"} {
+        return [list $layer]
+    }
+    set order {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+    set index [lsearch -exact $order $layer]
+    return [lrange $order $index [expr {$index + 2}]]
+}
+
+# Changes of released nets off the plan's layers, against the pieces the
+# plan keeps or the released ones
+proc off_plan_changes {names} {
+    global block kept plan_layers results
+    if {![llength $names]} {
+        return {}
+    }
+    set scratch [file join $results 6_metal_eco_round.def]
+    write_def $scratch
+    set now [released_pieces $scratch $names]
+    file delete $scratch
+    set before [released_pieces $::env(ECO_START_DEF) $names]
+    dict for {name planned} $kept {
+        dict set before $name $planned
+    }
+    set found {}
+    foreach name $names {
+        set old [dict get $before $name]
+        set new [dict get $now $name]
+        foreach piece [concat [lmap p $old {expr {$p in $new ? [continue] : $p}}] \
+                [lmap p $new {expr {$p in $old ? [continue] : $p}}]] {
+            foreach layer [piece_layers $piece] {
+                if {$layer ni $plan_layers} {
+                    lappend found "$name on $layer"
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# The new nets and the released nets that take a pin are routed, on the
+# plan's layers. The router may move released wires to make way. A round
+# whose changes reach a layer outside the plan is undone and routed again
+# with the next seed, since with the same one the router tends to take the
+# same way, and a new net that still leaves markers gives up its spare.
+proc route_round {round} {
+    global block new_nets reused_nets kept plan_metals signal_layers route_time_limit route_seed
     if {$round > 0} {
+        foreach name $reused_nets {
+            encode [$block findNet $name] [dict get $kept $name]
+        }
         set_routing_layers -signal [lindex $plan_metals 0]-[lindex $plan_metals end]
         global_route -start_incremental
         foreach name $new_nets {
@@ -284,55 +364,74 @@ for {set round 0} {$round < 8} {incr round} {
     }
     detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_metal_eco_drc.rpt] \
         -droute_end_iter 64 -droute_time_limit $route_time_limit -or_seed [expr {$route_seed + $round}] -verbose 1 \
-        -first_nets $new_nets -no_timing -skip_antennas
+        -first_nets [concat $new_nets $reused_nets] -no_timing -skip_antennas
     set_routing_layers -signal $signal_layers
-    set moved [moved_nets]
-    if {[llength $moved]} {
-        set pieces [released_pieces $::env(ECO_START_DEF) $moved]
-        foreach name $moved {
-            if {![dict exists $pieces $name]} {
-                error "metal eco: no released wire of $name"
-            }
-            encode [$block findNet $name] [dict get $pieces $name]
+}
+
+for {set round 0} {$round <= 8} {incr round} {
+    if {$round > 0} {
+        set moved [moved_nets]
+        if {[llength $moved]} {
+            give_back $moved
         }
-        lappend restored {*}$moved
-        puts "metal eco: round $round, released wires given back to [join $moved {, }]"
     }
+    route_round $round
     set markers [count_markers]
-    puts "metal eco: round $round, $markers markers"
-    if {$markers == 0} break
-    # From the second round, a new net that still meets released wire
-    # gives up its spare
-    if {$round >= 1} {
-        set file [open [file join $::env(REPORTS_DIR) 6_metal_eco_drc.rpt]]
-        set blocked [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
-            expr {$name in $new_nets ? $name : [continue]}
-        }]]
-        close $file
-        if {[llength $blocked]} {
-            set_routing_layers -signal [lindex $plan_metals 0]-[lindex $plan_metals end]
-            global_route -start_incremental
-            set keys {}
-            foreach name $blocked {
-                lappend keys {*}[give_up $name]
-            }
-            foreach key $keys {
-                connect_pin $key
-            }
-            global_route -end_incremental
-            set_routing_layers -signal $signal_layers
+    set moved [moved_nets]
+    set off [off_plan_changes [concat $reused_nets $moved]]
+    puts "metal eco: round $round, $markers markers, [llength $moved] released nets moved to make way,\
+ [llength $off] changes off the plan"
+    if {$markers == 0 && ![llength $off]} break
+    if {$markers == 0} continue
+    set file [open [file join $::env(REPORTS_DIR) 6_metal_eco_drc.rpt]]
+    set blocked [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+        expr {$name in $new_nets ? $name : [continue]}
+    }]]
+    close $file
+    if {[llength $blocked] && $round >= 1} {
+        set_routing_layers -signal [lindex $plan_metals 0]-[lindex $plan_metals end]
+        global_route -start_incremental
+        set keys {}
+        foreach name $blocked {
+            lappend keys {*}[give_up $name]
         }
+        foreach key $keys {
+            connect_pin $key
+        }
+        global_route -end_incremental
+        set_routing_layers -signal $signal_layers
     }
 }
-set restored [lsort -unique $restored]
+# Each released net that the router moved gets its released wire back
+# where that leaves no marker, such as a net far from the change whose
+# released wire had a loop that the router mended
+set moved [moved_nets]
+if {$markers == 0 && [llength $moved]} {
+    set scratch [file join $results 6_metal_eco_round.def]
+    write_def $scratch
+    set routed [released_pieces $scratch $moved]
+    file delete $scratch
+    foreach name $moved {
+        give_back [list $name]
+        if {[count_markers] > 0} {
+            encode [$block findNet $name] [dict get $routed $name]
+        } else {
+            puts "metal eco: $name has its released wire back"
+        }
+    }
+    set markers [count_markers]
+}
 set antennas [check_antennas -report_file [file join $::env(REPORTS_DIR) 6_metal_eco_antenna.rpt]]
 check_wiring
 set rerouted [moved_nets]
 save_stage final
 write_verilog $results/final.v
 
+# Released nets that took a pin or made way: every piece added or taken
+# off lies on the plan's layers
+set off_plan [off_plan_changes [concat $reused_nets $rerouted]]
+
 # New wires on the plan's layers alone
-set off_plan {}
 set file [open $results/final.def]
 set in_nets 0
 set name ""
@@ -364,15 +463,14 @@ set file [open $report a]
 puts $file "metal eco: spares used [join $used {, }]"
 puts $file "metal eco: nets given pieces of their wires back [join $old_nets {, }]"
 puts $file "metal eco: new nets [join $new_nets {, }]"
-puts $file "metal eco: released wires given back to [llength $restored] nets the router had moved: [join $restored {, }]"
-puts $file "metal eco: other nets routed again [llength $rerouted] [join [lrange $rerouted 0 19] {, }]"
+puts $file "metal eco: released nets that took a pin [join $reused_nets {, }]"
+puts $file "metal eco: released nets the router moved to make way [llength $rerouted]: [join $rerouted {, }]"
 puts $file "metal eco: markers $markers, antenna nets $antennas, new wire off the layer plan [llength $off_plan]"
 close $file
-puts "metal eco: [llength $rerouted] other nets routed again, $markers markers, $antennas antenna nets, \
-[llength $off_plan] new wires off the layer plan"
-if {[llength $rerouted] || $markers > 0 || $antennas > 0 || [llength $off_plan]} {
-    error "metal eco: [llength $rerouted] other nets routed again ([join [lrange $rerouted 0 4] {, }]),\
- $markers markers, $antennas antenna nets, off plan: [join [lrange $off_plan 0 4] {, }]"
+puts "metal eco: [llength $rerouted] released nets moved to make way, $markers markers, $antennas antenna nets,\
+ [llength $off_plan] changes off the layer plan"
+if {$markers > 0 || $antennas > 0 || [llength $off_plan]} {
+    error "metal eco: $markers markers, $antennas antenna nets, off plan: [join [lrange $off_plan 0 4] {, }]"
 }
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules

@@ -38,6 +38,11 @@ from netlist import Design, NetlistError, read_cell_ports, read_netlist  # noqa:
 SHARE_REACH = 25.0
 # Loads a spare output may take
 MOST_LOADS = 4
+# A released constant net takes a pin if its wire passes within the reach
+# given, in um, and keeps within the kit's fanout limit. The reach is 0 by
+# default: the router routes such a net anew to join the pin, and on the
+# lane of release 1.2 that moved Metal4 and Metal5 wires of net110.
+MOST_RELEASED_LOADS = 8
 # Spares offered to the layout stage for each changed pin, nearest first,
 # for when the nearest can't be reached without moving released wires
 CANDIDATES = 6
@@ -231,9 +236,10 @@ def touch(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
-def prune(net, pieces, kept_pins, lost_pins, widths, units, layers):
+def prune(net, pieces, kept_pins, lost_pins, widths, units, stub=False):
     """Indices of the pieces that stay once the lost pins are gone. Pieces
-    on layers outside the plan stay whatever they lead to."""
+    on a lost pin go, then whatever dangles behind them, unless the net takes
+    a new pin close by (stub), when the router goes on from what is left."""
     boxes = [shapes(piece, widths, units) for piece in pieces]
     neighbours = [set() for _ in pieces]
     for i in range(len(pieces)):
@@ -241,18 +247,52 @@ def prune(net, pieces, kept_pins, lost_pins, widths, units, layers):
             if any(la == lb and touch(ba, bb) for la, ba in boxes[i] for lb, bb in boxes[j]):
                 neighbours[i].add(j)
                 neighbours[j].add(i)
+    patches = {i for i, piece in enumerate(pieces) if piece["kind"] == "rect"}
 
     def on(pins, i):
         return any(la == lp and touch(ba, bp) for la, ba in boxes[i] for pin in pins for lp, bp in pin)
 
-    # Pieces on a lost pin go first, then whatever dangles behind them
+    def bare(i, alive):
+        """A via with wire on one side only, or none."""
+        if pieces[i]["kind"] != "via":
+            return False
+        sides = set()
+        for j in (neighbours[i] & alive) - patches:
+            sides |= {layer for layer, box in boxes[j]} & set(via_layers(pieces[i]))
+        return len(sides) < 2 and not on(kept_pins, i)
+
+    def reaches(point, layer, i, alive):
+        """Whether wire other than piece i, or a kept pin, touches a point."""
+        spot = (point[0], point[1], point[0], point[1])
+        for j in (neighbours[i] & alive) - patches:
+            if any(lj == layer and touch(bj, spot) for lj, bj in boxes[j]):
+                return True
+        return any(lp == layer and touch(bp, spot) for pin in kept_pins for lp, bp in pin)
+
+    def dangles(i, alive):
+        """A segment with an end that joins nothing, or a via with wire on
+        one side only."""
+        piece = pieces[i]
+        if piece["kind"] == "segment":
+            return not all(reaches(end, piece["layer"], i, alive) for end in (piece["from"], piece["to"]))
+        return bare(i, alive)
+
     alive = {i for i in range(len(pieces)) if not on(lost_pins, i)}
-    anchored = {i for i in alive if on(kept_pins, i) or not piece_layers(pieces[i]) <= layers}
+    anchored = {i for i in alive if on(kept_pins, i)}
     changed = True
     while changed:
         changed = False
-        for i in sorted(alive):
-            if i not in anchored and len(neighbours[i] & alive) <= 1:
+        if not stub:
+            for i in sorted(alive - patches):
+                if i not in anchored and dangles(i, alive):
+                    alive.discard(i)
+                    changed = True
+        # A patch goes with the wire at its point
+        for i in sorted(alive & patches):
+            at = pieces[i]["at"]
+            spot = (at[0], at[1], at[0], at[1])
+            if not any(any(layer == pieces[i]["layer"] and touch(box, spot) for layer, box in boxes[j])
+                       for j in alive - patches):
                 alive.discard(i)
                 changed = True
 
@@ -274,10 +314,47 @@ def prune(net, pieces, kept_pins, lost_pins, widths, units, layers):
         if not found:
             raise PlanError(f"net {net}: a kept pin has no wire left on it")
         groups |= found
-    if len(groups) > 1 and len(kept_pins) > 1:
+    if len(groups) > 1 and len(kept_pins) > 1 and not stub:
         raise PlanError(f"net {net}: the kept pins fall apart into {len(groups)} parts once the lost pins' "
                         "wires are taken off")
-    return sorted(alive)
+    return sorted(alive), boxes
+
+
+# Direction of each routing layer, for the patches that keep a via's
+# landing at the layer's minimum area, drawn as the router draws its own
+VERTICAL = {"Metal2", "Metal4", "TopMetal1"}
+
+
+def landing_patches(pieces, stay, boxes):
+    """Patches for via landings whose wire on a layer was taken off."""
+    added = []
+    alive = set(stay)
+    for i in alive:
+        piece = pieces[i]
+        if piece["kind"] != "via":
+            continue
+        x, y = piece["at"]
+        spot = (x, y, x, y)
+        for layer in via_layers(piece):
+            def at_spot(j):
+                return any(lj == layer and touch(bj, spot) for lj, bj in boxes[j])
+            lost = [j for j in range(len(pieces)) if j not in alive and pieces[j]["kind"] == "segment"
+                    and pieces[j]["layer"] == layer and at_spot(j)]
+            still = [j for j in alive if j != i and pieces[j]["kind"] in ("segment", "rect")
+                     and pieces[j]["layer"] == layer and (at_spot(j) or pieces[j].get("at") == (x, y))]
+            if lost and not still:
+                # Along the wire that was taken off, where the track is free
+                segment = pieces[lost[0]]
+                other = segment["to"] if segment["from"] == (x, y) else segment["from"]
+                if layer in VERTICAL:
+                    rect = (-100, 45, 100, 565) if other[1] > y else (-100, -565, 100, -45)
+                else:
+                    rect = (45, -100, 565, 100) if other[0] > x else (-565, -100, -45, 100)
+                patch = {"kind": "rect", "layer": layer, "at": (x, y), "rect": rect,
+                         "text": f"{layer} ( {x} {y} ) RECT ( {' '.join(map(str, rect))} )"}
+                if patch not in added:
+                    added.append(patch)
+    return added
 
 
 # Constants of the patched netlist, and spare outputs
@@ -296,6 +373,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--changed", required=True)
     parser.add_argument("--patched", required=True)
+    parser.add_argument("--released", required=True, help="the released routed netlist")
     parser.add_argument("--top", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
@@ -303,6 +381,7 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="macro model (Verilog)")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--layers", required=True, help="layers that the fix may change, comma-separated")
+    parser.add_argument("--reuse-reach", type=float, default=0.0)
     parser.add_argument("--prefix", default="eco2_")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
@@ -355,6 +434,72 @@ def main():
                             "are mapped onto spares here")
         wanted[(plain(instance), pin)] = 1 if words[0] else 0
 
+    def centre(name, pin):
+        cell, x, y, orient = components[name]
+        boxes = [place_rect(box, lef_cells[cell]["size"], x, y, orient, units)
+                 for layer, box in lef_cells[cell]["pins"][pin]]
+        return (sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)) / units,
+                sum(b[1] + b[3] for b in boxes) / (2 * len(boxes)) / units)
+
+    # Released nets that lose pins, and what they keep
+    owner = {}
+    for name, net in nets.items():
+        for pin in net["pins"]:
+            owner[pin] = name
+    for key in wanted:
+        if key not in owner:
+            raise PlanError(f"{key[0]}/{key[1]} is on no net of the released DEF")
+
+    def pin_shapes(name, pin):
+        cell, x, y, orient = components[name]
+        return [(layer, place_rect(box, lef_cells[cell]["size"], x, y, orient, units))
+                for layer, box in lef_cells[cell]["pins"][pin]]
+
+    # A released net that carries the wanted constant, proved on the
+    # released netlist, and whose wire passes within reach of the pin takes
+    # it: the router goes on from that wire, beside the pin
+    modules = read_netlist(arguments.released)
+    released = Design(modules, cells).view(arguments.top)
+    released_support = Support(released, functions)
+    released_values = Evaluator(released, functions, 1)
+    constants = {}
+    for net in released.drivers:
+        if plain(net) in nets and not released_support(net):
+            words = released_values.net(net)
+            if len(set(words)) == 1 and words[0] in (0, released_values.mask):
+                constants[plain(net)] = 1 if words[0] else 0
+    lines.append(f"released nets proved constant: {len(constants)}")
+    losing_pins = {}
+    for key in wanted:
+        losing_pins.setdefault(owner[key], []).append(key)
+    reuse = {}
+    gains = {}
+    for key, value in sorted(wanted.items()):
+        at = centre(*key)
+        best = None
+        for name, constant in constants.items():
+            if constant != value or name == owner[key]:
+                continue
+            net = nets[name]
+            load_count = len(net["pins"]) - 1 - len(losing_pins.get(name, [])) + len(gains.get(name, [])) + 1
+            if load_count > MOST_RELEASED_LOADS:
+                continue
+            gone = [pin_shapes(*pin) for pin in losing_pins.get(name, [])]
+            for piece in net_pieces(name, net):
+                boxes = shapes(piece, widths, units)
+                if any(layer == lp and touch(box, bp) for layer, box in boxes for pin in gone for lp, bp in pin):
+                    continue
+                for layer, box in boxes:
+                    gap = (max(0, box[0] / units - at[0], at[0] - box[2] / units)
+                           + max(0, box[1] / units - at[1], at[1] - box[3] / units))
+                    if gap <= arguments.reuse_reach and (best is None or gap < best[0]):
+                        best = (gap, name)
+        if best:
+            reuse[key] = best[1]
+            gains.setdefault(best[1], []).append(key)
+            lines.append(f"pin {key[0]}/{key[1]} takes {value} from released net {best[1]}, whose wire passes "
+                         f"{best[0]:.1f} um away")
+
     # Spare outputs that give each value, nearest first
     candidates = []
     for name, spare in spares.items():
@@ -374,19 +519,14 @@ def main():
             continue
         candidates.append((name, spare["cell"], outputs[0], value))
 
-    def centre(name, pin):
-        cell, x, y, orient = components[name]
-        boxes = [place_rect(box, lef_cells[cell]["size"], x, y, orient, units)
-                 for layer, box in lef_cells[cell]["pins"][pin]]
-        return (sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)) / units,
-                sum(b[1] + b[3] for b in boxes) / (2 * len(boxes)) / units)
-
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
     chosen = {}
     loads = {}
     for (instance, pin), value in sorted(wanted.items()):
+        if (instance, pin) in reuse:
+            continue
         at = centre(instance, pin)
         free = sorted((distance(centre(c[0], c[2]), at), c) for c in candidates
                       if c[3] == value and c[0] not in loads)
@@ -400,34 +540,25 @@ def main():
         chosen[(instance, pin)] = (pick[1], pick[0])
         loads.setdefault(pick[1][0], []).append((instance, pin))
 
-    # Released nets that lose pins
-    owner = {}
-    for name, net in nets.items():
-        for pin in net["pins"]:
-            owner[pin] = name
-    losing = {}
-    for key in wanted:
-        if key not in owner:
-            raise PlanError(f"{key[0]}/{key[1]} is on no net of the released DEF")
-        losing.setdefault(owner[key], []).append(key)
-
-    def pin_shapes(name, pin):
-        cell, x, y, orient = components[name]
-        return [(layer, place_rect(box, lef_cells[cell]["size"], x, y, orient, units))
-                for layer, box in lef_cells[cell]["pins"][pin]]
-
     kept_pieces = {}
-    for name, lost in sorted(losing.items()):
+    failed = False
+    for name, lost in sorted(losing_pins.items()):
         net = nets[name]
         kept = [pin_shapes(*pin) for pin in net["pins"] if pin not in lost and pin[0] in components]
         gone = [pin_shapes(*pin) for pin in lost]
-        stay = prune(name, net_pieces(name, net), kept, gone, widths, units, plan_layers)
-        kept_pieces[name] = stay
+        stay, boxes = prune(name, net_pieces(name, net), kept, gone, widths, units, stub=name in gains)
+        kept_pieces[name] = [net["pieces"][i] for i in stay] + landing_patches(net["pieces"], stay, boxes)
         left_loads = [pin for pin in net["pins"] if pin not in lost]
         taken = [net["pieces"][i] for i in range(len(net["pieces"])) if i not in stay]
+        taken += [piece for piece in kept_pieces[name] if piece not in net["pieces"]]
         layers = sorted(set().union(*[piece_layers(p) for p in taken]), key=LAYER_ORDER.index)
-        lines.append(f"net {name}: {len(lost)} of {len(net['pins'])} pins leave, {len(taken)} of "
-                     f"{len(net['pieces'])} wire pieces taken off ({', '.join(layers) or 'none'})")
+        lines.append(f"net {name}: {len(lost)} of {len(net['pins'])} pins leave, {len(gains.get(name, []))} come, "
+                     f"{len(taken)} of {len(net['pieces'])} wire pieces taken off ({', '.join(layers) or 'none'})")
+        outside = [layer for layer in layers if layer not in plan_layers]
+        if outside:
+            lines.append(f"net {name}: cutting it back takes wire off {', '.join(outside)}, outside the "
+                         "layer plan")
+            failed = True
         if len(left_loads) <= 1:
             lines.append(f"net {name}: only its driver is left, which joins the spares as a freed cell")
 
@@ -435,13 +566,17 @@ def main():
     with open(arguments.out, "w") as handle:
         handle.write("# written by flow/eco/metal_plan.py\n")
         handle.write("set metal_moves {\n")
-        for (instance, pin), (spare, length) in sorted(chosen.items()):
-            name, cell, output, value = spare
-            handle.write(f"    {{{{{instance}}} {pin} {{{owner[(instance, pin)]}}} {name} {output} "
-                         f"{arguments.prefix}{name}}}\n")
+        for (instance, pin) in sorted(wanted):
+            handle.write(f"    {{{{{instance}}} {pin} {{{owner[(instance, pin)]}}}}}\n")
+        handle.write("}\n")
+        handle.write("set metal_reuse {\n")
+        for (instance, pin), name in sorted(reuse.items()):
+            handle.write(f"    {{{{{instance}}} {pin}}} {{{name}}}\n")
         handle.write("}\n")
         handle.write("set metal_candidates {\n")
         for (instance, pin), value in sorted(wanted.items()):
+            if (instance, pin) in reuse:
+                continue
             at = centre(instance, pin)
             ranked = sorted((distance(centre(c[0], c[2]), at), c) for c in candidates if c[3] == value)
             handle.write(f"    {{{{{instance}}} {pin}}} {{\n")
@@ -452,8 +587,7 @@ def main():
         handle.write("set metal_kept {\n")
         for name, stay in sorted(kept_pieces.items()):
             handle.write(f"    {{{name}}} {{\n")
-            for i in stay:
-                piece = nets[name]["pieces"][i]
+            for piece in stay:
                 if piece["kind"] == "segment":
                     handle.write(f"        {{segment {piece['layer']} {' '.join(map(str, piece['from'] + piece['to']))}}}\n")
                 elif piece["kind"] == "via":
@@ -471,6 +605,8 @@ def main():
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if failed:
+        raise PlanError("the plan leaves the layer plan")
 
 
 if __name__ == "__main__":
