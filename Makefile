@@ -66,7 +66,7 @@ OWN_CHECKS := scan-flush-lane scan-flush-top reset-x-lane reset-x-top flat-timin
 	clock-figures-lane clock-figures-top
 BAD_INPUT_CHECKS := checks-bad-scan checks-bad-reset checks-bad-timing checks-bad-mfg checks-bad-em \
 	checks-bad-outline checks-bad-latency checks-bad-handoff-sdc checks-bad-clocks checks-bad-abstract-tracks \
-	checks-bad-unchanged-top checks-bad-antenna-strict checks-bad-spares checks-bad-compare
+	checks-bad-unchanged-top checks-bad-antenna-strict checks-bad-spares checks-bad-compare checks-bad-masks
 SIGNOFF_JOBS ?= 12
 # A run of record renews runs/signoff.csv, which is then committed
 SIGNOFF_FLAGS ?= --record

@@ -589,3 +589,48 @@ checks-bad-compare:
 	! $(PYTHON) checks/release_compare.py --before $(CHECKS_DIR) --after $(BAD_COMPARE_DIR)/flat \
 	    --period $(RELEASE_PERIOD) --report $(BAD_COMPARE_DIR)/flat.rpt > $(BAD_COMPARE_DIR)/flat.log 2>&1
 	grep -q '^miss: flat setup func .* more than 0.172 ns' $(BAD_COMPARE_DIR)/flat.rpt
+
+# Mask list of release 1.3 against release 1.2: the layers in which each
+# level's GDS differs from the released one, and the masks to make again.
+# The ECO is metal-only, so the check fails when any base layer differs,
+# and stops (status 2) when it cannot compare.
+MASK_NEW_LANE ?= $(ECO2_LANE_DIR)/final.gds
+MASK_OLD_LANE ?= $(SPARES_LANE_DIR)/final.gds
+MASK_NEW_TOP ?= $(ECO2_TOP_DIR)/final.gds
+MASK_OLD_TOP ?= $(SPARES_TOP_DIR)/final.gds
+MASK_KIT_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+MASK_LIST = $(KLAYOUT_PYTHON) checks/mask_list.py --kit-tech $(MASK_KIT_TECH)
+BAD_MASK_LAYER ?= Activ
+BAD_MASKS_DIR := $(CHECKS_DIR)/bad/masks
+
+# $(1) report folder and name, $(2) new GDS, $(3) released GDS
+mask_list = $(MASK_LIST) --new $(2) --old $(3) --report $(1).rpt --list $(1).txt
+
+.PHONY: mask-list checks-bad-masks
+mask-list:
+	mkdir -p $(CHECKS_DIR)/lane $(CHECKS_DIR)/top
+	status=0; \
+	$(call mask_list,$(CHECKS_DIR)/lane/masks,$(MASK_NEW_LANE),$(MASK_OLD_LANE)) || status=1; \
+	$(call mask_list,$(CHECKS_DIR)/top/masks,$(MASK_NEW_TOP),$(MASK_OLD_TOP)) || status=1; \
+	exit $$status
+
+# The new lane with one Metal2 shape of its own moved must pass with
+# Metal2 alone on the list. With one $(BAD_MASK_LAYER) shape moved it must
+# fail and name that layer. The lane's own cell has no Activ shape, so the
+# copy moves one in the cell placed the fewest times, a standard cell placed
+# once in release 1.2 (the script prints which). A copy cut short must stop
+# the check.
+checks-bad-masks:
+	rm -rf $(BAD_MASKS_DIR) && mkdir -p $(BAD_MASKS_DIR)
+	$(KLAYOUT_PYTHON) checks/break_gds.py --kit-tech $(MASK_KIT_TECH) --layer Metal2 -o $(BAD_MASKS_DIR)/metal.gds $(MASK_NEW_LANE)
+	$(call mask_list,$(BAD_MASKS_DIR)/metal,$(BAD_MASKS_DIR)/metal.gds,$(MASK_NEW_LANE)) > $(BAD_MASKS_DIR)/metal.log 2>&1
+	test "$$(cat $(BAD_MASKS_DIR)/metal.txt)" = Metal2
+	grep '^mask list: 1 layers differ, base layers unchanged$$' $(BAD_MASKS_DIR)/metal.rpt
+	$(KLAYOUT_PYTHON) checks/break_gds.py --kit-tech $(MASK_KIT_TECH) --layer $(BAD_MASK_LAYER) -o $(BAD_MASKS_DIR)/base.gds $(MASK_NEW_LANE)
+	status=0; $(call mask_list,$(BAD_MASKS_DIR)/base,$(BAD_MASKS_DIR)/base.gds,$(MASK_NEW_LANE)) > $(BAD_MASKS_DIR)/base.log 2>&1 || status=$$?; \
+	test $$status -eq 1 || { echo "checks-bad-masks: status $$status on a moved $(BAD_MASK_LAYER) shape, not 1"; exit 1; }
+	grep -E '^mask list: [0-9]+ layers differ, base layers changed: (.*, )?$(BAD_MASK_LAYER)(,|$$)' $(BAD_MASKS_DIR)/base.rpt
+	head -c $$(( $$(stat -c %s $(MASK_NEW_LANE)) / 2 )) $(MASK_NEW_LANE) > $(BAD_MASKS_DIR)/truncated.gds
+	status=0; $(call mask_list,$(BAD_MASKS_DIR)/truncated,$(BAD_MASKS_DIR)/truncated.gds,$(MASK_NEW_LANE)) > $(BAD_MASKS_DIR)/truncated.log 2>&1 || status=$$?; \
+	test $$status -eq 2 || { echo "checks-bad-masks: status $$status on a GDS cut short, not 2"; exit 1; }
+	grep '^mask list: error: cannot read' $(BAD_MASKS_DIR)/truncated.rpt
