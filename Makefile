@@ -66,7 +66,8 @@ OWN_CHECKS := scan-flush-lane scan-flush-top reset-x-lane reset-x-top flat-timin
 	clock-figures-lane clock-figures-top
 BAD_INPUT_CHECKS := checks-bad-scan checks-bad-reset checks-bad-timing checks-bad-mfg checks-bad-em \
 	checks-bad-outline checks-bad-latency checks-bad-handoff-sdc checks-bad-clocks checks-bad-abstract-tracks \
-	checks-bad-unchanged-top checks-bad-antenna-strict checks-bad-spares checks-bad-compare checks-bad-masks
+	checks-bad-unchanged-top checks-bad-antenna-strict checks-bad-spares checks-bad-compare checks-bad-masks \
+	checks-bad-spares-used
 SIGNOFF_JOBS ?= 12
 # A run of record renews runs/signoff.csv, which is then committed
 SIGNOFF_FLAGS ?= --record
@@ -112,14 +113,14 @@ signoff-1.1: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1
 # Release 1.2: release 1.0 built from the checkout to GDS, functional ECO 1
 # on its layout, the spare cells on both ECO levels, the whole sign-off run
 # of both spare levels, their own checks with the spare check, and their
-# comparison with release 1.1's. Each part runs even when an earlier one
-# fails, and the target fails if any did.
+# comparison with release 1.1's (make signoff-1.2). Each part runs even when
+# an earlier one fails, and the target fails if any did.
 SPARES_SIGNOFF_DIR := build/signoff-spares
 SPARES_CHECKS_DIR := build/checks-spares
 SPARES_LEVELS = CHECK_LANE_DIR=$(SPARES_LANE_DIR) CHECK_TOP_DIR=$(SPARES_TOP_DIR) CHECK_SIGNOFF_DIR=$(SPARES_SIGNOFF_DIR) \
 	CHECKS_DIR=$(SPARES_CHECKS_DIR)
 
-.PHONY: checks-spares antenna-strict-spares
+.PHONY: checks-spares antenna-strict-spares signoff-1.2 checks-spares-reference
 checks-spares:
 	status=0; \
 	$(MAKE) -k checks abstract-tracks-check spares-check $(SPARES_LEVELS) || status=1; \
@@ -127,11 +128,51 @@ checks-spares:
 	$(MAKE) release-compare $(SPARES_LEVELS) || status=1; \
 	exit $$status
 
-signoff: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef spares
+signoff-1.2: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef spares
 	status=0; \
-	signoff run signoff/sdt_lane_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SPARES_SIGNOFF_DIR)/sdt_lane || status=1; \
-	signoff run signoff/sdt_top_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SPARES_SIGNOFF_DIR)/sdt_top || status=1; \
+	signoff run signoff/sdt_lane_spares.toml -j $(SIGNOFF_JOBS) --out $(SPARES_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_spares.toml -j $(SIGNOFF_JOBS) --out $(SPARES_SIGNOFF_DIR)/sdt_top || status=1; \
 	$(MAKE) checks-spares || status=1; \
+	exit $$status
+
+# The own checks of release 1.2 that release 1.3 is compared with, which
+# need its layouts alone and no sign-off run
+checks-spares-reference: spares $(SPARES_TOP_DIR)/sdt_top.lef
+	$(MAKE) -k clock-figures scan-flush-lane scan-flush-top flat-timing $(SPARES_LEVELS)
+
+# Release 1.3: release 1.0 built from the checkout to GDS, functional ECO 1
+# on its layout, the spare cells, the metal-only ECO 2 on release 1.2's
+# lane, the whole sign-off run of both 1.3 levels, their own checks with
+# the spare check, the mask list, the top held to release 1.2's, and their
+# comparison with release 1.2's. Each part runs even when an earlier one
+# fails, and the target fails if any did.
+ECO2_SIGNOFF_DIR := build/signoff-eco2
+ECO2_CHECKS_DIR := build/checks-eco2
+ECO2_LEVELS = CHECK_LANE_DIR=$(ECO2_LANE_DIR) CHECK_TOP_DIR=$(ECO2_TOP_DIR) CHECK_SIGNOFF_DIR=$(ECO2_SIGNOFF_DIR) \
+	CHECKS_DIR=$(ECO2_CHECKS_DIR) SPARES_RELEASED_LANE=$(SPARES_LANE_DIR)/final.def \
+	SPARES_RELEASED_TOP=$(SPARES_TOP_DIR)/final.def RELEASED_TOP_DIR=$(SPARES_TOP_DIR) UNCHANGED_TOP_DIR=$(ECO2_TOP_DIR)
+eco2_report_list = $$(sed -n 's/^metal eco: $(1) //p' $(ECO2_LANE_DIR)/reports/6_metal_eco.rpt | tr -d ' ')
+
+.PHONY: checks-eco2 antenna-strict-eco2
+checks-eco2:
+	status=0; \
+	$(MAKE) -k checks abstract-tracks-check spares-check mask-list unchanged-top $(ECO2_LEVELS) \
+	    SPARES_USED_LANE=$(call eco2_report_list,spares used) SPARES_FREED_LANE=$(call eco2_report_list,freed cells) \
+	    || status=1; \
+	$(MAKE) checks-spares-reference || status=1; \
+	$(MAKE) release-compare $(ECO2_LEVELS) RELEASE_BEFORE_DIR=$(SPARES_CHECKS_DIR) || status=1; \
+	exit $$status
+
+# The strict antenna check of both levels of release 1.3
+antenna-strict-eco2:
+	$(MAKE) -k antenna-strict $(ECO2_LEVELS)
+
+signoff: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef spares eco2 \
+	$(ECO2_TOP_DIR)/sdt_top.lef
+	status=0; \
+	signoff run signoff/sdt_lane_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_DIR)/sdt_top || status=1; \
+	$(MAKE) checks-eco2 || status=1; \
 	exit $$status
 
 # Release 1.0's own levels, signed off as released, and their own checks
@@ -142,18 +183,18 @@ signoff-1.0: finish-lane abstract-lane spef-lane finish-top spef-top
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-# Release: a run of record, the release bars at both levels of release 1.2,
+# Release: a run of record, the release bars at both levels of release 1.3,
 # the own checks again on the release runs' reports, and the hand-off of
-# release 1.2 with its spare lists, and the spare pictures. Run it from a
-# fresh clone with build/ empty. Each step runs even when an earlier one
-# fails, and the target fails if any did.
+# release 1.3 with its spare lists and mask list, and the pictures of the
+# change. Run it from a fresh clone with build/ empty. Each step runs even
+# when an earlier one fails, and the target fails if any did.
 .PHONY: release
 release:
 	status=0; \
 	$(MAKE) signoff || status=1; \
-	signoff run signoff/sdt_lane_spares.toml --release -j $(SIGNOFF_JOBS) --out $(SPARES_SIGNOFF_DIR)/sdt_lane || status=1; \
-	signoff run signoff/sdt_top_spares.toml --release -j $(SIGNOFF_JOBS) --out $(SPARES_SIGNOFF_DIR)/sdt_top || status=1; \
-	$(MAKE) checks-spares || status=1; \
+	signoff run signoff/sdt_lane_eco2.toml --release -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_eco2.toml --release -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_DIR)/sdt_top || status=1; \
+	$(MAKE) checks-eco2 || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) spares-pictures || status=1; \
+	$(MAKE) eco2-pictures || status=1; \
 	exit $$status

@@ -455,18 +455,21 @@ checks-bad-abstract-tracks: $(LANE_HANDOFF_LEF)
 # to judge. The DEF and the netlist are compared with the released ones
 # here, byte for byte. The bad
 # input is a copy of the DEF with one component moved by a site.
+# Release 1.3's top is release 1.2's in the same way (RELEASED_TOP_DIR and
+# UNCHANGED_TOP_DIR name the pair).
 RELEASED_TOP_DIR ?= $(TOP_DIR)
+UNCHANGED_TOP_DIR ?= $(ECO1_TOP_DIR)
 UNCHANGED_TOP = $(PYTHON) checks/unchanged.py --pair $(RELEASED_TOP_DIR)/final.def $(1) \
-	--pair $(RELEASED_TOP_DIR)/final.v $(ECO1_TOP_DIR)/final.v --report $(2)
+	--pair $(RELEASED_TOP_DIR)/final.v $(UNCHANGED_TOP_DIR)/final.v --report $(2)
 
 .PHONY: unchanged-top checks-bad-unchanged-top
-unchanged-top: $(ECO1_TOP_DIR)/final.def $(ECO1_TOP_DIR)/final.v
-	$(call UNCHANGED_TOP,$(ECO1_TOP_DIR)/final.def,$(CHECKS_DIR)/top/unchanged.rpt)
+unchanged-top: $(UNCHANGED_TOP_DIR)/final.def $(UNCHANGED_TOP_DIR)/final.v
+	$(call UNCHANGED_TOP,$(UNCHANGED_TOP_DIR)/final.def,$(CHECKS_DIR)/top/unchanged.rpt)
 
-checks-bad-unchanged-top: $(ECO1_TOP_DIR)/final.def $(ECO1_TOP_DIR)/final.v
+checks-bad-unchanged-top: $(UNCHANGED_TOP_DIR)/final.def $(UNCHANGED_TOP_DIR)/final.v
 	rm -rf $(CHECKS_DIR)/bad/unchanged && mkdir -p $(CHECKS_DIR)/bad/unchanged
 	awk '!done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) = $$(NF-4) + 480; done = 1 } { print }' \
-	    $(ECO1_TOP_DIR)/final.def > $(CHECKS_DIR)/bad/unchanged/moved.def
+	    $(UNCHANGED_TOP_DIR)/final.def > $(CHECKS_DIR)/bad/unchanged/moved.def
 	! $(call UNCHANGED_TOP,$(CHECKS_DIR)/bad/unchanged/moved.def,$(CHECKS_DIR)/bad/unchanged/unchanged.rpt) \
 	    > $(CHECKS_DIR)/bad/unchanged/check.log 2>&1
 	grep -q '^FAIL  .*moved.def differs from' $(CHECKS_DIR)/bad/unchanged/unchanged.rpt
@@ -527,6 +530,9 @@ SPARE_CHECK = $(PYTHON) checks/spares.py --lef $(CELL_LEF) --liberty $(MFG_LIBER
 BAD_SPARES_DIR := $(CHECKS_DIR)/bad/spares
 SPARES_RELEASED_LANE ?= $(ECO1_LANE_DIR)/final.def
 SPARES_RELEASED_TOP ?= $(ECO1_TOP_DIR)/final.def
+# Spares that a metal-only ECO used, and cells it freed, comma-separated
+SPARES_USED_LANE ?=
+SPARES_FREED_LANE ?=
 
 .PHONY: spares-check spares-check-lane spares-check-top checks-bad-spares
 spares-check: spares-check-lane spares-check-top
@@ -534,7 +540,8 @@ spares-check: spares-check-lane spares-check-top
 spares-check-lane:
 	@mkdir -p $(CHECKS_DIR)/lane
 	$(SPARE_CHECK) --def $(CHECK_LANE_DIR)/final.def --released $(SPARES_RELEASED_LANE) --report $(CHECKS_DIR)/lane/spares.rpt \
-	    --list $(CHECKS_DIR)/lane/spares.txt --signoff-report $(CHECK_SIGNOFF_DIR)/sdt_lane/report.json
+	    --list $(CHECKS_DIR)/lane/spares.txt --signoff-report $(CHECK_SIGNOFF_DIR)/sdt_lane/report.json \
+	    --used "$(SPARES_USED_LANE)" --freed "$(SPARES_FREED_LANE)"
 
 spares-check-top:
 	@mkdir -p $(CHECKS_DIR)/top
@@ -558,6 +565,22 @@ checks-bad-spares:
 	! $(SPARE_CHECK) --def $(CHECK_LANE_DIR)/final.def --released $(BAD_SPARES_DIR)/clock_moved.def \
 	    --report $(BAD_SPARES_DIR)/clock.rpt > $(BAD_SPARES_DIR)/clock.log 2>&1
 	grep -q '^miss: clock net .* differs from the released one' $(BAD_SPARES_DIR)/clock.rpt
+
+# The spares that ECO 2 used: the lane of release 1.3 fails the check when
+# they are not named, and when a free spare is named as used as well
+.PHONY: checks-bad-spares-used
+checks-bad-spares-used: $(ECO2_LANE_DIR)/final.def $(ECO2_LANE_DIR)/reports/6_metal_eco.rpt
+	rm -rf $(BAD_SPARES_DIR)-used && mkdir -p $(BAD_SPARES_DIR)-used
+	used=$$(sed -n 's/^metal eco: spares used //p' $(ECO2_LANE_DIR)/reports/6_metal_eco.rpt | tr -d ' '); \
+	test -n "$$used" || { echo "checks-bad-spares-used: the ECO report names no used spare"; exit 1; }; \
+	$(SPARE_CHECK) --def $(ECO2_LANE_DIR)/final.def --report $(BAD_SPARES_DIR)-used/named.rpt --used "$$used" \
+	    > $(BAD_SPARES_DIR)-used/named.log && \
+	! $(SPARE_CHECK) --def $(ECO2_LANE_DIR)/final.def --report $(BAD_SPARES_DIR)-used/unnamed.rpt \
+	    > $(BAD_SPARES_DIR)-used/unnamed.log 2>&1 && \
+	grep -q '^miss: output .* is connected to' $(BAD_SPARES_DIR)-used/unnamed.rpt && \
+	! $(SPARE_CHECK) --def $(ECO2_LANE_DIR)/final.def --report $(BAD_SPARES_DIR)-used/free.rpt --used "$$used,spare_0_inv_0" \
+	    > $(BAD_SPARES_DIR)-used/free.log 2>&1 && \
+	grep -q '^miss: used spare spare_0_inv_0 drives nothing' $(BAD_SPARES_DIR)-used/free.rpt
 
 # Release 1.2 against release 1.1: clock figures and scan chains as
 # before, flat timing within 2% of the period. The bad inputs are copies of

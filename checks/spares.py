@@ -7,12 +7,17 @@ Spare cells), from its DEF alone:
   centres) of every cell of one complete group;
 - every input of a spare cell is on a net that a tie cell of its own group
   drives, with at most the plan's loads a tie, within the plan's reach;
-- no output of a spare cell is connected.
+- no output of a spare cell is connected, but those of the spares that a
+  metal-only ECO used (--used), each of which must drive cells of the
+  design and no spare;
+- cells that such an ECO took out of the logic (--freed) are placed, with
+  their outputs open.
 
 Registers are the cells with a flip-flop in the Liberty file, spares aside.
 Prints one line a check and a verdict, writes them to the report, and exits
 nonzero on any miss. With --list it also writes the spare list of the
-hand-off: instance, cell, place, orientation and tie."""
+hand-off: instance, cell, place, orientation, tie and state (free, used
+with the net it drives, or freed).""" 
 
 import argparse
 import re
@@ -161,8 +166,12 @@ def main():
     parser.add_argument("--released", help="the released DEF, whose clock nets must keep their pins and wires")
     parser.add_argument("--typical", help="the cells' typical Liberty, for the spares' leakage")
     parser.add_argument("--signoff-report", help="the level's sign-off report.json, for the share of its power")
+    parser.add_argument("--used", default="", help="spares that an ECO used, comma-separated")
+    parser.add_argument("--freed", default="", help="cells that an ECO freed, comma-separated")
     arguments = parser.parse_args()
 
+    used = {name for name in arguments.used.split(",") if name}
+    freed = {name for name in arguments.freed.split(",") if name}
     plan = read_group(arguments.group)
     masters = read_lef(arguments.lef)
     flops = read_flops(arguments.liberty)
@@ -255,6 +264,10 @@ def main():
     inputs = 0
     farthest_tie = 0.0
     tie_of = {}
+    state_of = {}
+    unknown = sorted(used - spare_names)
+    if unknown:
+        misses.append(f"spares named as used are not spares of the layout: {', '.join(unknown)}")
     for g, cells in sorted(groups.items()):
         for key, name in sorted(cells.items()):
             master = components[name][0]
@@ -264,6 +277,9 @@ def main():
                 inputs += 1
                 net = pins.get((name, pin))
                 tie = drivers.get(net)
+                if tie is None and name in used and net:
+                    tie_of[name] = tie_of.get(name, []) + [f"{pin}=net:{net}"]
+                    continue
                 if tie is None:
                     misses.append(f"{name}/{pin} is not tied" + (f" (net {net})" if net else ""))
                     continue
@@ -275,8 +291,17 @@ def main():
                 farthest_tie = max(farthest_tie, abs(tx - cx) + abs(ty - cy))
                 tie_of[name] = tie_of.get(name, []) + [f"{pin}={tie}"]
             for pin in sorted(masters[master]["outputs"]):
-                if (name, pin) in pins:
+                if (name, pin) in pins and name not in used:
                     misses.append(f"output {name}/{pin} is connected to {pins[(name, pin)]}")
+                elif name in used:
+                    net = pins.get((name, pin))
+                    targets = [load for load in loads.get(net, []) if load != (name, pin)] if net else []
+                    if not targets:
+                        misses.append(f"used spare {name} drives nothing from {pin}")
+                    for inst, load_pin in targets:
+                        if inst in spare_names:
+                            misses.append(f"used spare {name} drives {inst}/{load_pin}, which is a spare")
+                    state_of[name] = f"used:{net}:" + ",".join(f"{inst}/{load_pin}" for inst, load_pin in targets)
     for net, tie in drivers.items():
         if tie in spare_names:
             count = len(loads.get(net, []))
@@ -289,8 +314,39 @@ def main():
         misses.append(f"a tie feeds an input {farthest_tie:.1f} um away, beyond {tie_reach:g} um")
     connected = sum(1 for name in spare_names for pin in masters[components[name][0]]["outputs"]
                     if (name, pin) in pins and components[name][0] != tie_master)
-    lines.append(f"spare inputs {inputs}, each on a tie of its group, at most {tie_loads} a tie, "
-                 f"farthest {farthest_tie:.1f} um; spare outputs connected: {connected}")
+    lines.append(f"spare inputs {inputs}, each on a tie of its group or, for a used spare, on its logic, "
+                 f"at most {tie_loads} a tie, farthest {farthest_tie:.1f} um; spare outputs connected: "
+                 f"{connected}, used spares named: {len(used)}")
+    for name in sorted(used & spare_names):
+        lines.append(f"used spare {name} ({components[name][0]}): {state_of.get(name, 'open')}")
+
+    # Cells freed by an ECO: placed, outputs open
+    for name in sorted(freed):
+        if name not in components:
+            misses.append(f"freed cell {name} is not in the layout")
+            continue
+        master = components[name][0]
+        for pin in sorted(masters.get(master, {}).get("outputs", [])):
+            if (name, pin) in pins:
+                misses.append(f"freed cell {name} still drives {pins[(name, pin)]} from {pin}")
+        state_of[name] = "freed"
+    lines.append(f"freed cells: {len(freed)}" + (f" ({', '.join(sorted(freed))})" if freed else ""))
+
+    # Groups whose every cell is still free, after the spares an ECO used
+    free_groups = [g for g in complete if not set(logic[g]) & used]
+    if used:
+        reach_free = 0.0
+        beyond = 0
+        for name in registers:
+            rx, ry = centre(name)
+            best = min((max(abs(rx - x) + abs(ry - y) for x, y in places[g]) for g in free_groups),
+                       default=float("inf"))
+            if best > plan["distance"]:
+                beyond += 1
+            else:
+                reach_free = max(reach_free, best)
+        lines.append(f"groups with every cell free: {len(free_groups)} of {len(complete)}; registers beyond "
+                     f"{plan['distance']:g} um of such a group: {beyond}")
 
     # Clock nets as released: pins and wires, statement for statement
     if arguments.released:
@@ -360,12 +416,17 @@ def main():
     if arguments.list:
         with open(arguments.list, "w") as handle:
             handle.write(f"# Spare cells of {components and arguments.def_path}, written by checks/spares.py\n")
-            handle.write("# instance cell x_um y_um orientation ties (input=tie cell)\n")
+            handle.write("# instance cell x_um y_um orientation ties (input=tie cell) state "
+                         "(free, used:net:loads, freed)\n")
             for g, cells in sorted(groups.items()):
                 for key, name in sorted(cells.items(), key=lambda item: item[0]):
                     master, x, y, orient = components[name]
                     ties = ",".join(tie_of.get(name, [])) or "-"
-                    handle.write(f"{name} {master} {x / units:.3f} {y / units:.3f} {orient} {ties}\n")
+                    state = state_of.get(name, "free")
+                    handle.write(f"{name} {master} {x / units:.3f} {y / units:.3f} {orient} {ties} {state}\n")
+            for name in sorted(freed & set(components)):
+                master, x, y, orient = components[name]
+                handle.write(f"{name} {master} {x / units:.3f} {y / units:.3f} {orient} - freed\n")
     sys.exit(1 if misses else 0)
 
 

@@ -109,6 +109,26 @@ foreach {name pieces} $metal_kept {
 }
 set old_nets [lsort -unique $old_nets]
 
+# A released cell that the change leaves without a load stays in place with
+# its inputs as they are, and its output and the empty net are taken off
+set freed {}
+foreach item $metal_freed {
+    lassign $item inst_name pin
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+        error "metal eco: $inst_name/$pin still has loads"
+    }
+    $iterm disconnect
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set old_nets [lsearch -all -inline -not -exact $old_nets [$net getName]]
+    dict unset kept [$net getName]
+    odb::dbNet_destroy $net
+    lappend freed $inst_name
+}
+
 # New nets from the spares' open outputs. Each pin takes the nearest spare
 # that is not excluded, or one that already serves a pin of the same value
 # if that is no more than the share reach farther.
@@ -463,6 +483,7 @@ set file [open $report a]
 puts $file "metal eco: spares used [join $used {, }]"
 puts $file "metal eco: nets given pieces of their wires back [join $old_nets {, }]"
 puts $file "metal eco: new nets [join $new_nets {, }]"
+puts $file "metal eco: freed cells [join $freed {, }]"
 puts $file "metal eco: released nets that took a pin [join $reused_nets {, }]"
 puts $file "metal eco: released nets the router moved to make way [llength $rerouted]: [join $rerouted {, }]"
 puts $file "metal eco: markers $markers, antenna nets $antennas, new wire off the layer plan [llength $off_plan]"
@@ -476,3 +497,38 @@ if {$markers > 0 || $antennas > 0 || [llength $off_plan]} {
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 report_corners "6_metal_eco" $report
 report_design_area >> $report
+
+# Setup and hold of the paths through each used spare, and of the paths
+# from the registers whose inputs changed
+set file [open $report a]
+foreach spare $used {
+    set output [get_pins -of_objects [get_cells $spare] -filter "direction == output"]
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            utl::redirectStringBegin
+            report_checks -through $output -path_delay $delay -corner $corner -format end -digits 3
+            set text [string trim [utl::redirectStringEnd]]
+            if {[string match "*No paths found*" $text]} {
+                set text "no timed path"
+            } elseif {$text eq ""} {
+                error "metal eco: no timing report through $spare"
+            }
+            puts $file "metal eco: through $spare at $corner, [expr {$delay eq "max" ? "setup" : "hold"}]: $text"
+        }
+    }
+}
+set changed [lsort -unique [lmap move $metal_moves {lindex $move 0}]]
+foreach corner {slow fast} {
+    foreach delay {max min} {
+        set worst {}
+        foreach name $changed {
+            set path [lindex [find_timing_paths -from [get_cells $name] -path_delay $delay -corner $corner] 0]
+            if {$path ne ""} {
+                lappend worst [get_property $path slack]
+            }
+        }
+        puts $file "metal eco: from the changed registers at $corner, [expr {$delay eq "max" ? "setup" : "hold"}]\
+ slack [expr {[llength $worst] ? [format %.3f [expr {[tcl::mathfunc::min {*}$worst]}]] : "none"}] ns"
+    }
+}
+close $file

@@ -541,6 +541,7 @@ def main():
         loads.setdefault(pick[1][0], []).append((instance, pin))
 
     kept_pieces = {}
+    freed = []
     failed = False
     for name, lost in sorted(losing_pins.items()):
         net = nets[name]
@@ -559,8 +560,10 @@ def main():
             lines.append(f"net {name}: cutting it back takes wire off {', '.join(outside)}, outside the "
                          "layer plan")
             failed = True
-        if len(left_loads) <= 1:
+        if len(left_loads) <= 1 and name not in gains:
+            drivers = [pin for pin in left_loads if pin[0] in components]
             lines.append(f"net {name}: only its driver is left, which joins the spares as a freed cell")
+            freed.extend(pin for pin in drivers)
 
     # Plan and report
     with open(arguments.out, "w") as handle:
@@ -583,6 +586,10 @@ def main():
             for length, (name, cell, output, value) in ranked[:CANDIDATES]:
                 handle.write(f"        {{{name} {output} {value} {length:.2f}}}\n")
             handle.write("    }\n")
+        handle.write("}\n")
+        handle.write("set metal_freed {\n")
+        for instance, pin in freed:
+            handle.write(f"    {{{{{instance}}} {pin}}}\n")
         handle.write("}\n")
         handle.write("set metal_kept {\n")
         for name, stay in sorted(kept_pieces.items()):
