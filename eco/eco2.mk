@@ -121,3 +121,11 @@ $(ECO2_TOP_LIBS): $(ECO2_TOP_DIR)/sdt_top.lef
 
 eco2-top: $(ECO2_TOP_DIR)/final.gds $(ECO2_TOP_DIR)/final.v $(ECO2_TOP_SPEFS)
 eco2: eco2-lane eco2-top
+
+# Picture of the change, drawn from the two DEFs
+$(ECO2_LANE_DIR)/sdt_lane_eco2.svg: $(call stamp,$(ECO2_LANE_DIR)/final.def flow/eco/metal_picture.py)
+	$(PYTHON) flow/eco/metal_picture.py --before $(SPARES_LANE_DIR)/final.def --after $(ECO2_LANE_DIR)/final.def \
+	    --report $(ECO2_LANE_DIR)/reports/6_metal_eco.rpt --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	    --title "sdt_lane, release 1.3 against 1.2:" -o $@
+
+eco2-pictures: $(ECO2_LANE_DIR)/sdt_lane_eco2.svg
