@@ -816,6 +816,19 @@ A spare takes a gap that no other Metal1 wire crosses if one lies within
 otherwise it takes the nearest gap, and the router moves the Metal1 wire
 there. The signal nets so routed again are counted in the run record.
 
+**First use.** ECO 2 (release 1.3) is the first fix made on the spares. It
+changes five constant inputs of the lane's start-of-frame threshold, so it
+takes three spares whose tied inputs give the constants (an inverter and a
+NOR for 1, an OR for 0) and leaves their inputs on their ties. No timed
+path passes through those spares, so the 0.35 ns estimate above is still
+the only figure for a spare gate in a path. The registers that the fix
+changes keep +5.806 ns of setup and +0.190 ns of hold at the slow and fast
+corners (Runs, ECO 2). The three spares came from two groups, which are no
+longer complete, and 168 of the lane's 3,635 registers now lie farther
+than 150 um from a group whose every cell is free. Each still has its
+nearest group with the other cells, and every register still lies within
+150 um of a complete group when the used spares are counted.
+
 Verification and checks
 -----------------------
 

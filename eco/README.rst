@@ -41,6 +41,34 @@ checks judge what the script makes. The top keeps its released
 database and takes the new lane's GDS and views. The run record is
 ``runs/13_eco1.rst``.
 
+ECO 2 (release 1.3) is in ``eco2/`` and is applied after ``eco1/``. It is a
+metal-only change of release 1.2, whose base layers stay as ordered:
+
+=============================== ==============================================
+patch                           change
+=============================== ==============================================
+``01-quiet-threshold.patch``    ``sdt_dpll.sv`` and the model: a CAN start of
+                                frame follows 9 21/64 nominal bit times of
+                                recessive line, so that a start of frame in
+                                the third bit of intermission is decoded
+=============================== ==============================================
+
+``make eco2-source`` applies both folders to ``build/eco2/src``. ``eco2.mk``
+synthesizes the patched lane and finds its changed pins against release
+1.2's routed netlist (``flow/eco/changed_registers.py``). The change is five
+constant inputs of the threshold's registers. ``flow/eco/metal_plan.py``
+gives each pin the open output of the nearest spare whose tied inputs make
+that constant, and cuts each released net that loses a pin back to the
+wires its other pins need. ``flow/eco/metal.tcl`` then rewrites those
+nets' wires, routes the new nets on Metal1 to Metal3 in an incremental
+session, and gives a released net its wire back wherever the router moved
+it and no marker follows. No cell is added, removed, moved or resized, and
+fill stays. The layer plan (``ECO2_LAYERS``) lets Metal1 to Metal4 and
+Via1 to Via3 change, and the stage stops on any change outside it. The GDS,
+parasitics and views follow as in the flow, and the top takes release 1.2's
+database with the new lane. ``make mask-list`` compares both levels' GDS
+with release 1.2's. The run record is ``runs/15_eco2.rst``.
+
 To change a patch, apply the folder to a clean copy, edit, and write the
 difference back with ``diff -ruN`` or ``git diff`` against the copy before
 the edit; the cases in a patch are regenerated with the patched generator.
