@@ -67,7 +67,7 @@ fill stays. The layer plan (``ECO2_LAYERS``) lets Metal1 to Metal4 and
 Via1 to Via3 change, and the stage stops on any change outside it. The GDS,
 parasitics and views follow as in the flow, and the top takes release 1.2's
 database with the new lane. ``make mask-list`` compares both levels' GDS
-with release 1.2's. The run record is ``runs/15_eco2.rst``.
+with release 1.2's. Its run record is Runs, ECO 2.
 
 To change a patch, apply the folder to a clean copy, edit, and write the
 difference back with ``diff -ruN`` or ``git diff`` against the copy before
