@@ -75,15 +75,16 @@ $(TOP_NETLIST): $(call stamp,$(TOP_FILES) constraints/sdt_top.sdc tools/synth.tc
 
 # Equivalence of the netlist and the RTL: $(1) top, $(2) files, $(3) black
 # boxes, $(4) clocks, $(5) macros, $(6) job options, $(7) the folder of the
-# netlist and its stages if not the level's own. eqcheck refuses paths
-# through links and inputs in its own folder, so each job runs in the real
-# folder on copies one level below it.
+# netlist and its stages if not the level's own, $(8) the synthesis whose
+# copy of the RTL is the reference if not the level's own. eqcheck refuses
+# paths through links and inputs in its own folder, so each job runs in the
+# real folder on copies one level below it.
 define equivalence
 	@test -n "$(strip $(2))" || { echo "no RTL files for $(1): check its design description"; exit 1; }
 	@rm -rf $(@D) && mkdir -p $(@D)/in
 	gatesyn ref --top $(1) --lib $(STDCELL_SLOW) $(foreach lib,$(call sram_slow,$(5)),--lib $(lib)) \
 		$(foreach box,$(3),--blackbox $(box)) --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v \
-		$(call snapshot,$(1),$(2)) \
+		$(call snapshot,$(or $(8),$(1)),$(2)) \
 		> $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
 	cp $(or $(7),$(SYNTH_DIR)/$(1))/synth.v $(@D)/in/synth.v
 	cp -r $(or $(7),$(SYNTH_DIR)/$(1))/stages $(@D)/in/stages
@@ -116,23 +117,45 @@ $(EQCHECK_DIR)/sdt_top/passed: $(TOP_NETLIST) tools/eqcheck_job.py
 equivalence-lane: $(EQCHECK_DIR)/sdt_lane/passed
 equivalence-top: $(EQCHECK_DIR)/sdt_top/passed
 
+# Mutant proofs run on release 1.3's RTL, the copy with both ECOs'
+# patches, against its lane synthesis, and on release 1.0's with
+# MUTANT_RELEASE=1.0. Each release keeps its own results.
+MUTANT_RELEASE ?= 1.3
+ifeq ($(MUTANT_RELEASE),1.3)
+MUTANT_LANE_FILES := $(addprefix $(ECO2_SRC)/,$(LANE_FILES))
+MUTANT_TOP_FILES := $(addprefix $(ECO2_SRC)/,$(TOP_FILES))
+MUTANT_LANE_SOURCES := $(call stamp,$(ECO2_SRC)/applied)
+MUTANT_TOP_SOURCES := $(MUTANT_LANE_SOURCES)
+MUTANT_LANE_SYNTH := sdt_lane-eco2
+else ifeq ($(MUTANT_RELEASE),1.0)
+MUTANT_LANE_FILES := $(LANE_FILES)
+MUTANT_TOP_FILES := $(TOP_FILES)
+MUTANT_LANE_SOURCES := $(LANE_FILES)
+MUTANT_TOP_SOURCES := $(TOP_FILES)
+MUTANT_LANE_SYNTH := sdt_lane
+else
+$(error MUTANT_RELEASE must be 1.3 or 1.0, not $(MUTANT_RELEASE))
+endif
+MUTANT_LANE_NETLIST := $(SYNTH_DIR)/$(MUTANT_LANE_SYNTH)/synth.v
+
 # Survivors of the lane's mutant check that no port shows in functional
 # mode. Each is a copy of the lane's RTL with the one-line edit of
 # tests/mutants/NAME.sed, synthesized and proved equal to the design's own
 # RTL twice: in functional mode, and with scan_en high, where every clock
 # gate is open whatever its enable.
 LANE_MUTANTS := $(basename $(notdir $(wildcard tests/mutants/*.sed)))
-MUTANT_DIR := build/mutants
+MUTANT_DIR := build/mutants/$(MUTANT_RELEASE)
 
 .PRECIOUS: $(MUTANT_DIR)/%/netlist/synth.v
 
-$(MUTANT_DIR)/%/netlist/synth.v: tests/mutants/%.sed $(LANE_FILES) constraints/sdt_lane.sdc tools/synth.tcl
+$(MUTANT_DIR)/%/netlist/synth.v: tests/mutants/%.sed $(MUTANT_LANE_SOURCES) constraints/sdt_lane.sdc tools/synth.tcl
+	@test -n "$(strip $(MUTANT_LANE_FILES))" || { echo "no RTL files for sdt_lane: check its design description"; exit 1; }
 	@rm -rf $(MUTANT_DIR)/$*/rtl && mkdir -p $(MUTANT_DIR)/$*/rtl
-	cp $(LANE_FILES) $(MUTANT_DIR)/$*/rtl/
+	cp $(MUTANT_LANE_FILES) $(MUTANT_DIR)/$*/rtl/
 	sed -i -f $< $(MUTANT_DIR)/$*/rtl/*.sv
-	@changed=$$(for file in $(LANE_FILES); do diff $$file $(MUTANT_DIR)/$*/rtl/$$(basename $$file); done | grep -c '^>'); \
+	@changed=$$(for file in $(MUTANT_LANE_FILES); do diff $$file $(MUTANT_DIR)/$*/rtl/$$(basename $$file); done | grep -c '^>'); \
 		test "$$changed" = 1 || { echo "$<: the edit changes $$changed lines of the RTL, not one"; exit 1; }
-	$(call synthesize,sdt_lane,$(addprefix $(MUTANT_DIR)/$*/rtl/,$(notdir $(LANE_FILES))),$(MUTANT_BOXES_$*),,rst_sample_n)
+	$(call synthesize,sdt_lane,$(addprefix $(MUTANT_DIR)/$*/rtl/,$(notdir $(MUTANT_LANE_FILES))),$(MUTANT_BOXES_$*),,rst_sample_n)
 
 # A register left without its reset can power up in any state, so its
 # proof starts from a reset. The reset then reaches the register's enable,
@@ -142,11 +165,11 @@ $(MUTANT_DIR)/%/netlist/synth.v: tests/mutants/%.sed $(LANE_FILES) constraints/s
 MUTANT_JOB_busy_pattern_reset := --reset rst_sample_n=0 --reset-cycles 2 --control-rule off
 MUTANT_BOXES_busy_pattern_reset := sdt_lane_decode sdt_qualifier sdt_class_tracker sdt_pattern_bank sdt_comparator
 
-$(MUTANT_DIR)/%/func/passed: $(MUTANT_DIR)/%/netlist/synth.v $(LANE_NETLIST) tools/eqcheck_job.py
-	$(call equivalence,sdt_lane,$(LANE_FILES),$(MUTANT_BOXES_$*),clk_sample,$(LANE_MACROS),--constant scan_en=0 --constant test_mode=0 $(MUTANT_JOB_$*),$(MUTANT_DIR)/$*/netlist)
+$(MUTANT_DIR)/%/func/passed: $(MUTANT_DIR)/%/netlist/synth.v $(MUTANT_LANE_NETLIST) tools/eqcheck_job.py
+	$(call equivalence,sdt_lane,$(MUTANT_LANE_FILES),$(MUTANT_BOXES_$*),clk_sample,$(LANE_MACROS),--constant scan_en=0 --constant test_mode=0 $(MUTANT_JOB_$*),$(MUTANT_DIR)/$*/netlist,$(MUTANT_LANE_SYNTH))
 
-$(MUTANT_DIR)/%/shift/passed: $(MUTANT_DIR)/%/netlist/synth.v $(LANE_NETLIST) tools/eqcheck_job.py
-	$(call equivalence,sdt_lane,$(LANE_FILES),$(MUTANT_BOXES_$*),clk_sample,$(LANE_MACROS),--control-rule off --constant scan_en=1 $(MUTANT_JOB_$*),$(MUTANT_DIR)/$*/netlist)
+$(MUTANT_DIR)/%/shift/passed: $(MUTANT_DIR)/%/netlist/synth.v $(MUTANT_LANE_NETLIST) tools/eqcheck_job.py
+	$(call equivalence,sdt_lane,$(MUTANT_LANE_FILES),$(MUTANT_BOXES_$*),clk_sample,$(LANE_MACROS),--control-rule off --constant scan_en=1 $(MUTANT_JOB_$*),$(MUTANT_DIR)/$*/netlist,$(MUTANT_LANE_SYNTH))
 
 .PHONY: prove-lane-mutants
 prove-lane-mutants: $(foreach name,$(LANE_MUTANTS),$(MUTANT_DIR)/$(name)/func/passed $(MUTANT_DIR)/$(name)/shift/passed)
@@ -179,12 +202,13 @@ equivalence-lane-placed: $(EQCHECK_DIR)/sdt_lane/placed/passed
 # proved equal to its own reference, and then, with the inputs $(4) held, to
 # the design's. $(1) instance path, $(2) text of its module, $(3) the change,
 # $(4) job options of the second proof, $(5) more modules kept as boxes.
+TOP_MUTANT_DIR := $(EQCHECK_DIR)/mutants/$(MUTANT_RELEASE)
 MUTANT_LIBS := --lib $(STDCELL_SLOW) $(foreach lib,$(call sram_slow,$(LANE_MACROS) $(TOP_MACROS)),--lib $(lib))
 
 define mutant_equivalence
 	@rm -rf $(@D) && mkdir -p $(@D)/copy/in $(@D)/design/in
 	$(PYTHON) checks/mutant_copy.py --top sdt_top --path $(1) --old "$(2)" --new "$(3)" \
-		--golden $(@D)/rtl --mutant $(@D)/mutant $(TOP_FILES)
+		--golden $(@D)/rtl --mutant $(@D)/mutant $(MUTANT_TOP_FILES)
 	gatesyn ref --top sdt_top $(MUTANT_LIBS) $(foreach box,sdt_lane $(5),--blackbox $(box)) --findings $(@D)/design/in/ref.findings \
 		-o $(@D)/design/in/ref.v $(@D)/rtl/*.sv > $(@D)/design/ref.log 2>&1 || { cat $(@D)/design/ref.log; exit 1; }
 	gatesyn ref --top sdt_top $(MUTANT_LIBS) $(foreach box,sdt_lane $(5),--blackbox $(box)) --findings $(@D)/copy/in/ref.findings \
@@ -209,7 +233,7 @@ endef
 # functional mode, and in test mode the top's own synchronizer bypass holds
 # the lane's reset input high, so the lane's reset stage is high one clock
 # after test_mode rises.
-$(EQCHECK_DIR)/mutants/lane0_bypass/passed: $(TOP_FILES) checks/mutant_copy.py tools/eqcheck_job.py tools/synth.tcl
+$(TOP_MUTANT_DIR)/lane0_bypass/passed: $(MUTANT_TOP_SOURCES) checks/mutant_copy.py tools/eqcheck_job.py tools/synth.tcl
 	$(call mutant_equivalence,u_lane0.u_reset,reset_stage | test_mode,reset_stage | 1'b0,--constant test_mode=0)
 
 # The second flop of the request synchronizer without its reset, clocked
@@ -223,15 +247,15 @@ AROUND_HANDSHAKE := sdt_timestamp sdt_merge sdt_sequencer sdt_trigger sdt_record
 REQUEST_SYNC_OLD := q <= RESET_VALUE;\n        end else begin\n            first_stage <= d;\n            q <= first_stage;\n        end\n    end
 REQUEST_SYNC_NEW := // q has no reset\n        end else begin\n            first_stage <= d;\n        end\n    end\n\n    always_ff @(posedge clk) begin\n        q <= first_stage;\n    end
 
-$(EQCHECK_DIR)/mutants/request_sync_reset/passed: $(TOP_FILES) checks/mutant_copy.py tools/eqcheck_job.py tools/synth.tcl
+$(TOP_MUTANT_DIR)/request_sync_reset/passed: $(MUTANT_TOP_SOURCES) checks/mutant_copy.py tools/eqcheck_job.py tools/synth.tcl
 	$(call mutant_equivalence,u_handshake.u_request_sync,$(REQUEST_SYNC_OLD),$(REQUEST_SYNC_NEW),--constant test_mode=0 \
 		--reset rst_sample_n=0 --reset rst_fabric_n=0 --reset-cycles 4,$(AROUND_HANDSHAKE))
 
 .PHONY: prove-top-mutants prove-top-mutants-open
-prove-top-mutants: $(EQCHECK_DIR)/mutants/lane0_bypass/passed
+prove-top-mutants: $(TOP_MUTANT_DIR)/lane0_bypass/passed
 
 # Proofs that end with no answer so far, kept out of CI and listed as open
-prove-top-mutants-open: $(EQCHECK_DIR)/mutants/request_sync_reset/passed
+prove-top-mutants-open: $(TOP_MUTANT_DIR)/request_sync_reset/passed
 
 # Gate-level simulation: the netlist runs from x on the kit's cell models,
 # timing off. $(1) file list, $(2) testbench.
