@@ -51,6 +51,19 @@ $(ECO2_LANE_DIR)/changed.json: $(call stamp,$(SPARES_LANE_DIR)/final.v $(ECO2_LA
 	    { cat $(ECO2_LANE_DIR)/logs/changed_registers.log; rm -f $@; exit 1; }
 	grep '^changed registers' $(ECO2_LANE_DIR)/logs/changed_registers.log
 
+# The changed registers alone, from release 1.2's synthesis (release 1.1's
+# RTL) and release 1.3's. ECO 2 moves the CAN quiet threshold from
+# {6'd10, 24'd0} to {6'd9, 24'h540000}, so exactly the flip-flops of the bits
+# that differ must change.
+QUIET_THRESHOLD_BITS := 18 20 22 24 25
+
+.PHONY: eco2-changed-registers
+eco2-changed-registers: $(call stamp,$(ECO1_LANE_NETLIST) $(ECO2_LANE_NETLIST) flow/eco/changed_registers.py)
+	mkdir -p $(ECO2_DIR)
+	$(ECO2_CHANGED) --released $(ECO1_LANE_NETLIST) --patched $(ECO2_LANE_NETLIST) \
+	    $(foreach bit,$(QUIET_THRESHOLD_BITS),--expect u_decode.u_dpll.quiet_threshold[$(bit)]) \
+	    --out $(ECO2_DIR)/changed_registers.json
+
 # Spares for the changed pins, and what the released nets keep
 $(ECO2_LANE_DIR)/plan.tcl: $(call stamp,$(ECO2_LANE_DIR)/changed.json $(ECO2_LANE_NETLIST) $(SPARES_LANE_DIR)/final.def \
 	flow/eco/metal_plan.py flow/eco/changed_registers.py)

@@ -11,14 +11,15 @@ failures=()
 step() {
     local name=$1
     shift
+    local start=$SECONDS
     echo "=== $name"
     if "$@"; then
         passed=$((passed + 1))
-        echo "=== $name: passed"
+        echo "=== $name: passed in $((SECONDS - start)) s"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "=== $name: FAILED"
+        echo "=== $name: FAILED in $((SECONDS - start)) s"
     fi
 }
 
@@ -52,25 +53,25 @@ step lane-placement make ci-layout LAYOUT_THREADS=4
 step lane-floorplan-check make ci-layout-check
 step lane-equivalence make equivalence-lane-placed
 
-# Mutant survivors that no port shows, proved equal to the design
-step lane-mutant-proofs make prove-lane-mutants
-step top-mutant-proofs make prove-top-mutants
-
 # Constraints and taps before routing, at both levels
 step early-lane signoff run signoff/sdt_lane.toml -j "$jobs" --early build/lane/3_place.def --out build/signoff/ci/sdt_lane.early
 step early-top signoff run signoff/sdt_top.toml -j "$jobs" --early build/synth/sdt_top/synth.v --out build/signoff/ci/sdt_top.early
 
-# Release 1.1, the newest: the ECO's patches on a copy of the sources, its
-# model, cases, decoder bench, function at both levels with mutants and
-# coverage, and the changed registers that the layout ECO takes from its
-# synthesis
-step eco1-source make eco1-source
-step eco1-model bash -c 'cd build/eco1/src && python3 -m pytest -q model/test_model.py'
-step eco1-cases-current bash -c 'cd build/eco1/src && python3 model/generate_cases.py > /dev/null && sha256sum --quiet -c applied'
-step eco1-decode-unit make unit-decode-eco1
-step eco1-function-lane signoff run signoff/sdt_lane_eco1.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_lane_eco1
-step eco1-function-top signoff run signoff/sdt_top_eco1.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_top_eco1
-step eco1-changed-registers make eco1-changed-registers
+# Release 1.3, the newest: both ECOs' patches on a copy of the sources, its
+# model, cases and decoder bench, function at both levels with mutants and
+# coverage, and the changed registers from release 1.2's lane synthesis
+step eco2-source make eco2-source
+step eco2-model bash -c 'cd build/eco2/src && python3 -m pytest -q model/test_model.py'
+step eco2-cases-current bash -c 'cd build/eco2/src && python3 model/generate_cases.py > /dev/null && sha256sum --quiet -c applied'
+step eco2-decode-unit make unit-decode-eco2
+step eco2-function-lane signoff run signoff/sdt_lane_eco2.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_lane_eco2
+step eco2-function-top signoff run signoff/sdt_top_eco2.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_top_eco2
+step eco2-changed-registers make eco2-changed-registers
+
+# Mutant survivors of release 1.3 that no port shows, proved equal to the
+# design
+step lane-mutant-proofs make prove-lane-mutants
+step top-mutant-proofs make prove-top-mutants
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

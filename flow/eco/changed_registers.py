@@ -382,6 +382,9 @@ def main():
     parser.add_argument("--patch", help="Tcl lists of the new cones for the layout")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--layout", help="the released routed netlist, whose nets the new cones may read")
+    parser.add_argument("--expect", action="append", default=[],
+                        help="a register bit of the RTL, such as u_block.count[3], that the change must reach; "
+                             "with any given, the run fails unless exactly these registers changed")
     arguments = parser.parse_args()
 
     functions, sequential = read_liberty(arguments.liberty)
@@ -499,6 +502,38 @@ def main():
         print(f"  removed {name}")
     for name in report["added_instances"]:
         print(f"  added {name}")
+
+    if arguments.expect:
+        faults = unexpected_changes(report, arguments.expect)
+        for fault in faults:
+            print(f"  {fault}")
+        if faults:
+            sys.exit(f"changed registers: not exactly the {len(arguments.expect)} expected registers")
+        print(f"changed registers: exactly the {len(arguments.expect)} expected registers changed")
+
+
+def is_register(instance, bit):
+    """Whether a synthesized register instance holds the RTL register bit.
+    Synthesis keeps the RTL name and may add a suffix after it."""
+    name = instance.lstrip("\\")
+    rest = name[len(bit):]
+    return name.startswith(bit) and not re.match(r"[\w\[]", rest)
+
+
+def unexpected_changes(report, expected):
+    faults = []
+    for key in report["changed_pins"]:
+        if key[0] != "pin" or not any(is_register(key[1], bit) for bit in expected):
+            faults.append(f"unexpected change at {' '.join(key[1:])}")
+    for bit in expected:
+        if not any(is_register(name, bit) for name in report["changed_instances"]):
+            faults.append(f"no change reached {bit}")
+    for kind in ("removed", "added"):
+        for name in report[f"{kind}_instances"]:
+            faults.append(f"register {kind}: {name}")
+        for key in report[f"{kind}_pins"]:
+            faults.append(f"endpoint {kind}: {' '.join(key[1:])}")
+    return faults
 
 
 if __name__ == "__main__":
