@@ -444,8 +444,10 @@ The window takes the worst of three effects:
   intermission starts 11 of its bits after the edge into the ACK slot, so
   up to 11 ``df`` early.
 * Edge jitter. The edge into recessive that starts the ACK delimiter comes
-  from 10 % early to 40 % late (Edge jitter, with the data rate equal to
-  the nominal rate as the worst case). Edges into dominant are in place.
+  from 10 % early to 40 % late of a bit (Edge jitter). We take these
+  fractions of the nominal bit, as in classic CAN, where the data rate is
+  the nominal rate. At a higher data rate the same delays are a smaller
+  part of the nominal bit. Edges into dominant are in place.
 * The sample point. A node that samples dominant in its second bit of
   intermission sends an overload flag, whatever its sample point. The
   tolerance conditions of ISO 11898-1 tie ``df`` to the phase buffers, so
@@ -496,12 +498,20 @@ flag), and the error delimiter and intermission are followed by the next
 start of frame, in the third bit of intermission or later.
 
 After an error or overload flag the nodes have seen no edge into dominant
-for up to 22 bits (6 bits of flag, 8 of delimiter and 2 of intermission),
-or 34 where flags from several nodes follow each other, so the windows are
-wider there. At the largest tolerance a start of frame after a delimiter
-whose edge into recessive came 40 % late can fall below ``Q + 3w`` and be
-missed. For a flag of 6 bits this needs a node more than 1.1 % fast, and
-for 12 bits of flags more than 0.7 %.
+since the flag began. A node's third bit of intermission then starts 16 of
+its bits after that edge (6 bits of flag, 8 of delimiter and 2 of
+intermission), and the edge into recessive that ends the flags comes from
+the node whose flag ends last, 6 of its bits after the first edge, or 12
+where flags from several nodes follow each other. The run before a start
+of frame in the third bit is then at least 10 - 0.4 - 22 ``df`` (34 ``df``
+after 12 bits of flags), and the run before an overload flag in the second
+bit at most 9 + 0.1 + 21 ``df``, so at the largest tolerance the windows
+overlap there. A start of frame can fall below ``Q + 3w`` and be missed,
+which needs a node more than 1.1 % fast after a flag of 6 bits and more
+than 0.7 % after 12. An overload flag in the second bit can pass ``Q + w``
+and be taken as a start of frame, which the decoder then ends with a stuff
+error at the flag's sixth bit; that needs a node more than 1.1 % fast. The
+frame after the overload delimiter is decoded either way.
 
 Edge jitter
 ^^^^^^^^^^^
