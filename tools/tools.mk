@@ -401,15 +401,37 @@ bench-case: $(ECO1_SRC)/applied
 # RTL and the model on the same sampled lines (valid gaps, reset and MODE
 # writes, the restart after an error), which must give the same frames.
 # PROBE_SRC names another copy of the sources.
-PROBE_SRC ?= $(ECO1_SRC)
 PROBE_DIR ?= build/probes
 CAN_PROBES := reset_and_mode error_restart valid_gaps later_frames
 
-.PHONY: probe-can-quiet
-probe-can-quiet: $(ECO1_SRC)/applied
-	@mkdir -p $(PROBE_DIR)
-	@status=0; for probe in $(CAN_PROBES); do \
-		PROBE_SRC=$(PROBE_SRC) PROBE_BUILD=$(PROBE_DIR)/$$probe PROBE_SIMULATOR="poppy sim --top tb_probe --threads 1" \
-			$(PYTHON) tests/probes/$$probe.py 1e6 8e6 > $(PROBE_DIR)/$$probe.log 2>&1 || status=1; \
-		echo "$$probe: $$(tail -n 1 $(PROBE_DIR)/$$probe.log)"; \
+# $(1) probes, $(2) folder of their logs
+define run_probes
+	@mkdir -p $(2)
+	@status=0; for probe in $(1); do \
+		PROBE_SRC=$(PROBE_SRC) PROBE_REFERENCE=$(ECO1_SRC) PROBE_BUILD=$(2)/$$probe \
+		PROBE_SIMULATOR="poppy sim --top tb_probe --threads 1" \
+			$(PYTHON) tests/probes/$$probe.py 1e6 8e6 > $(2)/$$probe.log 2>&1 || status=1; \
+		echo "$$probe: $$(tail -n 1 $(2)/$$probe.log)"; \
 	done; exit $$status
+endef
+
+.PHONY: probe-can-quiet
+probe-can-quiet: PROBE_SRC ?= $(ECO1_SRC)
+probe-can-quiet: $(ECO1_SRC)/applied
+	$(call run_probes,$(CAN_PROBES),$(PROBE_DIR))
+
+# Probes of release 1.3: a start of frame in the third bit of intermission
+# at the edges of its window, after flags, resets and register writes, the
+# restart after an error, and USB decoding against release 1.2's RTL. Release
+# 1.2 fails the first. The open probes fail until the findings they show are
+# fixed, and are kept out of CI.
+INTERMISSION_PROBES := intermission error_restart usb_unchanged
+
+.PHONY: probe-can-intermission probe-can-intermission-open
+probe-can-intermission: PROBE_SRC ?= $(ECO2_SRC)
+probe-can-intermission: $(ECO1_SRC)/applied $(ECO2_SRC)/applied
+	$(call run_probes,$(INTERMISSION_PROBES),$(PROBE_DIR)/intermission)
+
+probe-can-intermission-open: PROBE_SRC ?= $(ECO2_SRC)
+probe-can-intermission-open: $(ECO1_SRC)/applied $(ECO2_SRC)/applied
+	$(call run_probes,intermission_open,$(PROBE_DIR)/intermission)
