@@ -3,9 +3,22 @@ Boucle-SDT design review
 
 The plan was checked against the specification's requirements before any
 design work, by working concrete cases through it and recomputing its
-budgets. Every finding below came with a case that failed, and each has been
-fixed in the plan (Boucle-SDT design plan) and, where it shows at a port or
-register, in the Boucle-SDT interface.
+budgets. Every finding below came with a case that failed, and each one not
+marked open has been fixed in the plan (Boucle-SDT design plan) and, where it
+shows at a port or register, in the Boucle-SDT interface.
+
+Findings 41 to 47 came from a reading of functional ECO 2 (release 1.3)
+against the interface, with probes that run one sampled line through the
+lane decoder's RTL and through the model (``make probe-can-intermission``).
+The new threshold held. At every edge of the interface's window and at all
+16 places of the edges in a word, a start of frame in the third bit of
+intermission is decoded and an overload flag in the first or second bit
+gives no event, also after flags, resets and ``MODE`` writes. USB packets
+are decoded as by release 1.2's RTL, to the sample. Two findings corrected
+numbers of the interface and two mended the probes. Findings 43 to 45 are
+open, since their fixes lie in the model or are a choice of the owners, and
+``make probe-can-intermission-open`` fails on them until they are fixed.
+None of the seven needs a change of the RTL.
 
 Findings 33 to 40 came from a reading of functional ECO 1 (release 1.1)
 against the interface, with probes that run one sampled line through the
@@ -28,7 +41,7 @@ design, and those of 23, 26, 27 and 28 fail on the design before the fix.
 
 A test named in the last column is a run of the top-level testbench unless
 it names a make target. A layout run is named by its stage. Every finding is
-covered by now.
+covered by now, the open ones by a probe that fails.
 
 .. list-table::
    :header-rows: 1
@@ -454,4 +467,109 @@ covered by now.
      - The bench checks every CAN last bit at the reset gains against a
        bound derived from the sampling, and its README gives the bound.
      - ``make unit-decode-eco1`` (41 misses on release 1.0's loop)
-
+   * - 41
+     - The interface understated the oscillator tolerance
+     - With a jump width of at most 4 time quanta, ISO 11898-1's two
+       tolerance conditions (as remembered, not checked against the text)
+       allow ``df`` = 1.66 % at 12 time quanta with phase buffers of 5
+       (sample point 58 %), not 1.58 %. The shortest run before a start of
+       frame in the third bit is then 9.40 bits and the longest before an
+       overload flag 9.28, and the margins at 1 Mb/s are 0.047 and 0.055
+       bit, where the interface gave 9.41, 9.27, 0.056 and 0.063.
+     - minor
+     - The interface gives 1.66 % with the new table and margins, and says
+       that the window still holds as ``df`` nears 2 %, which no bit timing
+       reaches (0.006 and 0.017 bit to spare at 1 Mb/s). No RTL change.
+     - ``make probe-can-intermission`` (``intermission``: every row of the
+       table at 1.66 % and the two rows next to ``Q`` at 2 %, all 16
+       places in the word for those two; release 1.2 misses the start of
+       frame, and copies with ``Q`` at 9 and at 9 13/32 take the overload
+       flag or miss the frame)
+   * - 42
+     - Wrong bit counts after a flag
+     - The interface said the nodes see no edge into dominant for up to 22
+       bits after a flag (6 of flag, 8 of delimiter and 2 of
+       intermission), which make 16, or 34 after several flags, which is 22
+       for 12 bits of flags. The 22 and 34 are the factors of ``df`` in the
+       shortest run, 9.6 - 22 ``df`` and 9.6 - 34 ``df``. The limits of
+       1.1 % and 0.7 % were right.
+     - minor
+     - Corrected, and the shortest runs are stated, so that the limits can
+       be checked. No RTL change.
+     - ``intermission``: frames 9.358 bits after 6 bits of flag (a node
+       1.1 % fast) and 9.362 after 12 (0.7 %), after overload and error
+       flags, are decoded
+   * - 43
+     - A fast node's overload flag is taken as a dominant seventh EOF bit
+       when the decoder samples late
+     - A good classic frame at 1 Mb/s, then an overload flag in the first
+       bit of intermission from a node 1.66 % fast, 8.851 bits after the ACK
+       slot edge. With ``SAMPLE_POINT`` at 218 (0.852 bit) or later the
+       decoder samples its seventh EOF bit after the flag's edge and reports
+       a form error for the frame, RTL and model alike, while every node
+       takes the frame as good. At 217 the frame is good. The interface puts
+       no bound on the nominal sample point and says that the decoder
+       writes no event for such a flag.
+     - minor
+     - Open. The interface can ask for a nominal sample point no later than
+       the latest one of the nodes on the bus, since ISO 11898-1's
+       tolerance then keeps the seventh EOF bit's sample ahead of every
+       node's first bit of intermission (9 ``df`` < 1 - sample point). The
+       other way is for the framer to end a good frame at a dominant seventh
+       EOF bit, as the standard's receivers do, which changes the RTL.
+     - ``make probe-can-intermission-open`` (``SAMPLE_POINT`` at 205, 217,
+       218 and 224; fails at 218 and 224)
+   * - 44
+     - The lane and the model count the recessive time across an
+       ``NCO_NOMINAL`` write differently
+     - The lane adds each word at the step of its own cycle and holds the
+       count once it has reached ``Q``, the model multiplies all the words
+       by the step in force at the edge. With ``NCO_NOMINAL`` written 1 %
+       lower 9 bits after the ACK delimiter edge and the next frame at
+       9.40 bits, the lane decodes the frame and the model misses it. Written
+       1 % higher with the frame at 9.33 bits, the model decodes it and the
+       lane does not. The interface allows the write on an idle line and
+       does not say which step counts.
+     - minor
+     - Open. The interface should say that a word counts at the
+       ``NCO_NOMINAL`` of the cycle in which it is taken, and the model
+       should count so, in a patch of the ECO. No RTL change.
+     - ``make probe-can-intermission-open`` (both writes)
+   * - 45
+     - After a ``MODE`` write to USB the lane takes no packet for 8 bit
+       periods counted in cycles
+     - The loop measures 8 bit periods at one sample a cycle before its
+       idle test can arm, 31 cycles at 480 Mb/s and 56 at 265 Mb/s. An IN
+       token 40 or 100 bit times after the write is missed by the lane and
+       decoded by the model, while the interface asks only for 8 bit times
+       with no transition. Every release behaves so.
+     - minor
+     - Open. The interface should give the wait as the longer of 8 bit
+       times and the measurement, which is 128 bit times at any rate, and
+       the model should follow it. No RTL change.
+     - ``make probe-can-intermission-open`` (three tokens); ``usb_unchanged``
+       starts its traffic 300 bit times after the write
+   * - 46
+     - The ``error_restart`` probe no longer met the restart after an error
+     - It swept a start of frame from 4 words before to 13 words after 10
+       bits past the error's bit. With ``Q`` at 9.328 every case is decoded
+       in release 1.3, so the probe passed on a model that restarts its
+       count one word after the error's bit instead of six, the fault of
+       finding 35.
+     - minor
+     - The probe sweeps around both thresholds. In release 1.3 the frame is
+       first decoded 7 words after 9.328 bits, and a model that restarts
+       one word after the error's bit fails in both releases.
+     - ``make probe-can-intermission`` and ``make probe-can-quiet``
+       (``error_restart``)
+   * - 47
+     - A probe that stopped on an exception printed PROBE PASS
+     - The verdict at exit counted only the differences found so far, so a
+       probe stopped by a Python exception (a name clash in a first version
+       of the ``error_restart`` sweep, or no simulator command) ended with
+       PROBE PASS, which is the line that the make targets show. The target
+       failed only on the exit code.
+     - minor
+     - A probe stopped by an exception ends with PROBE FAIL and the
+       exception's name.
+     - a probe that raises, run by hand

@@ -438,9 +438,10 @@ delimiter. The nodes last resynchronized at the edge into the ACK slot.
 
 The window takes the worst of three effects:
 
-* Oscillator tolerance. The bit timing of ISO 11898-1 allows at most
-  ``df`` = 1.58 % (phase buffers of 4 of 10 time quanta, sample point at
-  60 %), and CAN FD bit timing allows less. A node's third bit of
+* Oscillator tolerance. With a resynchronization jump width of at most 4
+  time quanta, the bit timing of ISO 11898-1 allows at most ``df`` = 1.66 %
+  (phase buffers of 5 of 12 time quanta, sample point at 58 %), and CAN FD
+  bit timing allows less. A node's third bit of
   intermission starts 11 of its bits after the edge into the ACK slot, so
   up to 11 ``df`` early.
 * Edge jitter. The edge into recessive that starts the ACK delimiter comes
@@ -452,8 +453,8 @@ The window takes the worst of three effects:
   intermission sends an overload flag, whatever its sample point. The
   tolerance conditions of ISO 11898-1 tie ``df`` to the phase buffers, so
   the earliest start of frame still comes after every node's sample point
-  in the second bit (10.83 bits after the edge into the ACK slot, against
-  10.77 at a 60 % sample point and the largest ``df``).
+  in the second bit (10.82 bits after the edge into the ACK slot, against
+  10.76 at a 58 % sample point and the largest ``df``).
 
 .. list-table:: Recessive run before the edge into dominant, in nominal bit times
    :header-rows: 1
@@ -464,34 +465,37 @@ The window takes the worst of three effects:
      - longest
    * - overload flag in the first bit of intermission
      - 8
-     - 7.44
-     - 8.26
+     - 7.43
+     - 8.27
    * - overload flag in the second bit of intermission
      - 9
-     - 8.43
-     - 9.27
+     - 8.42
+     - 9.28
    * - start of frame in the third bit of intermission
      - 10
-     - 9.41
-     - 11.31
+     - 9.40
+     - 11.32
    * - start of frame on an idle line
      - 11 or more
-     - 10.39
+     - 10.38
      - any
 
 The shortest run before a start of frame is 11 (1 - ``df``) - 1 - 0.4 -
-``df`` = 9.41, and the longest before an overload flag is 10 (1 + ``df``) -
-1 + 0.1 + ``df`` = 9.27. ``Q`` = 9.328 lies between them. At 1 Mb/s a
-start of frame is taken with 0.056 bit to spare (9.41 against ``Q + 3w`` =
-9.354), and an overload flag left with 0.063 (9.27 against ``Q + w`` =
-9.337). The slicer's one
-sample is under 0.001 bit at the nominal rates.
+``df`` = 9.40, and the longest before an overload flag is 10 (1 + ``df``) -
+1 + 0.1 + ``df`` = 9.28. ``Q`` = 9.328 lies between them. At 1 Mb/s a
+start of frame is taken with 0.047 bit to spare (9.40 against ``Q + 3w`` =
+9.354), and an overload flag left with 0.055 (9.28 against ``Q + w`` =
+9.337). A longer bit with a wider jump width brings ``df`` towards 2 %,
+which no bit timing reaches, and the window still holds there at 1 Mb/s
+with 0.006 and 0.017 bit to spare. The slicer's one sample is under
+0.001 bit at the nominal rates.
 
 An overload flag in the first or second bit of intermission is not a start
 of frame. The decoder stays idle and writes no event for it, and the flag's
 dominant bits start the count again. The overload delimiter's 8 recessive
 bits and two bits of intermission then give the same 10 bits as after a
-frame, and a start of frame in the third bit is decoded. Error frames are
+frame, and a start of frame in the third bit is decoded, within the
+tolerance given below. Error frames are
 handled the same way. The frame under way ends with the error that the
 decoder finds (at the latest a stuff error at the sixth bit of the error
 flag), and the error delimiter and intermission are followed by the next

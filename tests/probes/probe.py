@@ -121,6 +121,7 @@ class Line:
         gaps = [(16 * a, 16 * b) for a, b in self.gaps]
         changes = [(16 * w, offset, value) for w, offset, value in self.changes]
         frames = LaneModel(config).run(runs, skip=skip, changes=changes, gaps=gaps)
+        self.decoded = frames
         return [(f.extras['index'], OUTCOMES[f.outcome], f.identifier, f.protocol) for f in frames]
 
     def truth(self):
@@ -145,6 +146,15 @@ def fd_frame(line, identifier, length=64, rng=None, **kw):
 # Every probe compares the RTL's frames with the model's, and the run fails
 # at exit if any differ
 MISSES = []
+STOPPED = []
+
+
+def stopped(kind, value, trace):
+    STOPPED.append(kind.__name__)
+    sys.__excepthook__(kind, value, trace)
+
+
+sys.excepthook = stopped
 
 
 def agree(title, rtl, model):
@@ -155,6 +165,9 @@ def agree(title, rtl, model):
 
 @atexit.register
 def verdict():
+    if STOPPED:
+        print(f'PROBE FAIL: stopped by {STOPPED[0]}')
+        os._exit(1)
     if MISSES:
         print(f'PROBE FAIL: {len(MISSES)} of the probes differ')
         os._exit(1)
