@@ -371,6 +371,8 @@ unit-top:
 # minute), with the bench and cases of release 1.1 from the ECO's patched
 # copy. BENCH_RTL names the folder that holds the design's RTL files, so
 # that release 1.0's RTL (BENCH_RTL=rtl) runs with the same bench and case.
+# BENCH_SOURCES=build/eco2/src takes the bench and cases of release 1.3,
+# can_intermission, can_overload and can_error_frame among them.
 BENCH_DIR ?= build/bench
 BENCH_SOURCES ?= $(ECO1_SRC)
 BENCH_RTL ?= $(BENCH_SOURCES)/rtl
@@ -386,7 +388,7 @@ BENCH_FILES = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 bench-canfd-long: BENCH_CASE = canfd_long
 bench-canfd-long: bench-case
 
-bench-case: $(ECO1_SRC)/applied
+bench-case: $(ECO1_SRC)/applied $(if $(filter $(ECO2_SRC)%,$(BENCH_SOURCES) $(BENCH_RTL)),$(ECO2_SRC)/applied)
 	@test -n "$(strip $(TOP_FILES))" || { echo "no RTL files for sdt_top: check its design description"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	@log=$(BENCH_DIR)/$(BENCH_CASE)-$(subst /,_,$(BENCH_RTL)).log; \
