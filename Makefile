@@ -45,7 +45,7 @@ synth-top: $(TOP_NETLIST)
 # release 1.0's model, which loses frames, and release 1.1's in the ECO's
 # copy. Each prints a table a rate pair and fails on any lost frame.
 SWEEP_DRAWS ?= 20
-.PHONY: sweep-canfd sweep-canfd-eco1
+.PHONY: sweep-canfd sweep-canfd-eco1 sweep-canfd-eco2 sweep-canfd-1.2-im2
 sweep-canfd:
 	@mkdir -p build/sweep
 	$(PYTHON) model/sweep_canfd.py --draws $(SWEEP_DRAWS) --out build/sweep/canfd_release_1.0.txt
@@ -53,6 +53,19 @@ sweep-canfd:
 sweep-canfd-eco1: $(ECO1_SRC)/applied
 	@mkdir -p build/sweep
 	$(PYTHON) $(ECO1_SRC)/model/sweep_canfd.py --draws $(SWEEP_DRAWS) --out build/sweep/canfd_release_1.1.txt
+
+# The same draws with every start of frame in the third bit of intermission:
+# release 1.3's model, and release 1.2's model run by the script of release
+# 1.3, which loses frames
+sweep-canfd-eco2: $(ECO2_SRC)/applied
+	@mkdir -p build/sweep
+	$(PYTHON) $(ECO2_SRC)/model/sweep_canfd.py --draws $(SWEEP_DRAWS) --intermission 2 \
+		--out build/sweep/canfd_release_1.3_intermission_2.txt
+
+sweep-canfd-1.2-im2: $(ECO1_SRC)/applied $(ECO2_SRC)/applied
+	@mkdir -p build/sweep
+	$(PYTHON) $(ECO2_SRC)/model/sweep_canfd.py --draws $(SWEEP_DRAWS) --intermission 2 \
+		--model $(ECO1_SRC)/model --out build/sweep/canfd_release_1.2_intermission_2.txt
 
 # The checks of every landing (the README's test command)
 .PHONY: ci

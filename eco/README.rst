@@ -51,6 +51,17 @@ patch                           change
                                 frame follows 9 21/64 nominal bit times of
                                 recessive line, so that a start of frame in
                                 the third bit of intermission is decoded
+``02-intermission-cases.patch`` starts of frame at the earliest and latest
+                                point of the third bit of intermission, after
+                                frames, overload flags and error frames, in
+                                sections of the sign-off runs
+                                ``canfd_rates`` and ``errors`` and at length
+                                in ``can_intermission``, ``can_overload`` and
+                                ``can_error_frame``, another node's error
+                                flag in the encoder, the sweep with 2 bits of
+                                intermission and another release's model,
+                                model tests of the window, and the
+                                regenerated cases
 =============================== ==============================================
 
 ``make eco2-source`` applies both folders to ``build/eco2/src``. ``eco2.mk``
