@@ -29,6 +29,21 @@ sdt_lane_eco1,setup_slack_ns,1.80541
 sdt_lane_eco1,synth_cells,17198
 sdt_lane_eco1,timed_endpoints,17192
 sdt_lane_eco1,wire_length_um,1.273e+06
+sdt_lane_eco2,bench_lane_latency_cycles,18
+sdt_lane_eco2,bench_lane_words_per_cycle,1
+sdt_lane_eco2,bench_trigger_latency_cycles,28
+sdt_lane_eco2,cell_area_um2,410940
+sdt_lane_eco2,core_area_um2,804062
+sdt_lane_eco2,die_area_um2,965306
+sdt_lane_eco2,excepted_endpoints,0
+sdt_lane_eco2,exceptions,2
+sdt_lane_eco2,hold_slack_ns,0.086834
+sdt_lane_eco2,period_ns,8.62
+sdt_lane_eco2,power_mw,21.1034
+sdt_lane_eco2,setup_slack_ns,1.80092
+sdt_lane_eco2,synth_cells,17198
+sdt_lane_eco2,timed_endpoints,17192
+sdt_lane_eco2,wire_length_um,1.27996e+06
 sdt_lane_spares,bench_lane_latency_cycles,18
 sdt_lane_spares,bench_lane_words_per_cycle,1
 sdt_lane_spares,bench_trigger_latency_cycles,28
@@ -76,6 +91,22 @@ sdt_top_eco1,setup_slack_ns,1.57195
 sdt_top_eco1,synth_cells,14967
 sdt_top_eco1,timed_endpoints,18491
 sdt_top_eco1,wire_length_um,2.09187e+06
+sdt_top_eco2,bench_lane_latency_cycles,18
+sdt_top_eco2,bench_lane_words_per_cycle,1
+sdt_top_eco2,bench_trigger_latency_cycles,28
+sdt_top_eco2,cell_area_um2,418999
+sdt_top_eco2,core_area_um2,5.26597e+06
+sdt_top_eco2,die_area_um2,5.44658e+06
+sdt_top_eco2,excepted_endpoints,344
+sdt_top_eco2,exceptions,8
+sdt_top_eco2,hold_slack_ns,0.073117
+sdt_top_eco2,max_delays_ns,18.62
+sdt_top_eco2,period_ns,8.62
+sdt_top_eco2,power_mw,113.349
+sdt_top_eco2,setup_slack_ns,1.55868
+sdt_top_eco2,synth_cells,14967
+sdt_top_eco2,timed_endpoints,18491
+sdt_top_eco2,wire_length_um,2.10187e+06
 sdt_top_spares,bench_lane_latency_cycles,18
 sdt_top_spares,bench_lane_words_per_cycle,1
 sdt_top_spares,bench_trigger_latency_cycles,28
