@@ -55,6 +55,12 @@ record                 commit  level stage          WNS (ns) TNS (ns) hold (ns) 
 14_spares.rst          a18a519 lane  spare sign-off +1.801   0        +0.087    n/r      0   410,940
 14_spares.rst          a18a519 top   spare sign-off +1.559   0        +0.073    n/r      0   418,999
 14_spares.rst          a18a519 both  flat timing    +1.574   0        +0.067    n/a      n/a n/a
+15_eco2.rst            bd5c212 lane  ECO2 sign-off  +1.801   0        +0.087    n/a      0   410,940 †
+15_eco2.rst            bd5c212 top   ECO2 sign-off  +1.559   0        +0.073    n/a      0   418,999 †
+15_eco2.rst            502c27b lane  metal ECO      +1.833   0        +0.084    n/a      0   n/r
+15_eco2.rst            502c27b lane  ECO2 sign-off  +1.801   0        +0.087    n/a      0   410,940
+15_eco2.rst            502c27b top   ECO2 sign-off  +1.559   0        +0.073    n/a      0   418,999
+15_eco2.rst            502c27b both  flat timing    +1.574   0        +0.067    n/a      n/a n/a
 ====================== ======= ===== ============== ======== ======== ========= ======== === ==========
 
 \* synthesis area without the SRAMs, \*\* placed area with the SRAMs, † failed.
@@ -85,3 +91,12 @@ top's ``[frozen]`` table removed. The ``14_spares.rst`` rows are release
 ``559b33c`` signed off both levels and stopped in the hand-off, and that of
 ``a18a519`` is the release. The spare stage routes the tie nets
 incrementally, so it has no overflow figure of its own.
+
+The ``15_eco2.rst`` rows are release 1.3, the metal-only ECO 2 on release
+1.2's lane. The runs of ``bd5c212`` were sign-off on the working build
+before the cases were folded into the sign-off runs: every check passed but
+``record`` (no row yet) and, at the top, ``levels``, which read the lane's
+verdict (†). The metal ECO row is the stage's own extraction, and its
+routing is incremental, with no overflow figure. The runs of ``502c27b``
+are the release run.
+
