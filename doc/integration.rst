@@ -714,6 +714,17 @@ tie cell of each input) with the spare check's report in
 the partition and reaches all four copies; the top's spares serve the
 top's own logic.
 
+Release 1.3 changes the lane's metal layers alone (ECO 2): five tied data
+inputs of the CAN start-of-frame threshold take the outputs of three lane
+spares (``spare_9_inv_1``, ``spare_9_or2_0`` and ``spare_15_nor2_1``),
+whose inputs stay on their ties. The lane's outline, pins, pin order,
+placement and base layers are release 1.2's, and its views time as
+release 1.2's did. The chip makes the masks of Metal1 to Metal4 and Via1
+to Via3 again, as ``reports/masks.txt`` of each level's hand-off lists;
+Metal5, TopMetal1, TopMetal2 and their vias are unchanged, and so are the
+top's own layers. The spare list marks the used spares with the nets they
+drive. Two of the lane's 47 groups are no longer complete.
+
 Not measured
 ------------
 
