@@ -825,9 +825,9 @@ the only figure for a spare gate in a path. The registers that the fix
 changes keep +5.806 ns of setup and +0.190 ns of hold at the slow and fast
 corners (Runs, ECO 2). The three spares came from two groups, which are no
 longer complete, and 168 of the lane's 3,635 registers now lie farther
-than 150 um from a group whose every cell is free. Each still has its
-nearest group with the other cells, and every register still lies within
-150 um of a complete group when the used spares are counted.
+than 150 um from a group whose every cell is free. The spare check counts
+a group as complete by the cells placed, so it still passes, and its
+report gives the figure for free groups beside it.
 
 Verification and checks
 -----------------------
