@@ -257,6 +257,10 @@ The picture ``doc/images/sdt_lane_eco2.svg`` (``make eco2-pictures``) shows
 the three nets that were cut back as released in grey and all changed wires
 as routed now, by layer, with the changed registers and the used spares.
 
+The strict antenna check (``make antenna-strict-eco2``) found no marker at
+either level, on the working build of ``78317f9``, whose DEFs are those of
+the release run (23 minutes).
+
 Open and unchecked
 ------------------
 
