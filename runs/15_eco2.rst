@@ -133,9 +133,8 @@ the three new ones, the three cut back and ``net1202``.
 **Layers.** New wire runs on Metal1 (ways into pins) to Metal3. The two
 branches cut from ``net110`` and ``net369`` ran on Metal4, so Via3 and
 Metal4 change too, by wire taken off and one patch at a via stack of
-``net369``, and no wire is added
-on Metal4. Metal5, TopMetal1, TopMetal2 and their vias, the supply layers
-above Metal4, keep every shape. The mask list (``make mask-list``) compares
+``net369``, with no wire added there. Metal5, TopMetal1 and TopMetal2 and
+their vias keep every shape. The mask list (``make mask-list``) compares
 both levels' GDS with release 1.2's:
 
 =========== ================================================ =================
