@@ -256,6 +256,21 @@ The picture ``doc/images/sdt_lane_eco2.svg`` (``make eco2-pictures``) shows
 the three nets that were cut back as released in grey and all changed wires
 as routed now, by layer, with the changed registers and the used spares.
 
+Releases 1.0 to 1.2 still sign off from their targets on the same clone,
+after the release run: ``make signoff-1.2`` (12:15 to 13:09 UTC, 7 jobs),
+``make signoff-1.0`` (12:23 to 13:12, 7 jobs; its first start collided with
+``signoff-1.2`` on a content stamp and was started again) and ``make
+signoff-1.1`` (12:34 to 13:24, 5 jobs), side by side. Each exited 0 with
+its own checks passing:
+
+=========== ================================ ================================
+release     lane                             top
+=========== ================================ ================================
+1.0         ``SIGNOFF PASS``, 30 checks      ``SIGNOFF PASS``, 31 checks
+1.1         ``SIGNOFF PASS``, 31 checks      ``SIGNOFF PASS``, 31 checks
+1.2         ``SIGNOFF PASS``, 31 checks      ``SIGNOFF PASS``, 32 checks
+=========== ================================ ================================
+
 The strict antenna check (``make antenna-strict-eco2``) found no marker at
 either level, on the working build of ``78317f9``, whose DEFs are those of
 the release run (23 minutes).
