@@ -301,3 +301,10 @@ Open and unchecked
   group whose every cell is free.
 - The ISO 11898-1 tolerance formulas and the intermission rule are as
   remembered, not checked against the standard's text.
+- Gaps of the interface seen while the cases were written, and left: the
+  window is counted from the edge that starts the ACK delimiter, which an
+  unacknowledged frame does not have; the margins are given at 1 Mb/s
+  only; the window of a start of frame after the restart five words after
+  an error is not stated in bits; and flags of several nodes longer than
+  7 bits are named only for the tolerance, not for what the decoder does.
+- Propagation delay between nodes is not in the window's derivation.
