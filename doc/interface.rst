@@ -150,8 +150,9 @@ last-bit position, if all of these hold:
 
 Otherwise the request is dropped. One request waits at a time; a request that
 arrives while another waits is dropped, so the earlier frame wins. A request
-that waits d cycles in the merge, d more than 5, reaches the output stage
-after its due cycle, fires d - 5 cycles late and is counted in
+that arrives in the cycle in which the waiting one is decided is dropped too.
+A request that waits d cycles in the merge, d more than 5, reaches the output
+stage after its due cycle, fires d - 5 cycles late and is counted in
 ``TRIGGER_STATUS.late``. ``timebase_position`` holds its last value between
 pulses.
 
@@ -292,7 +293,10 @@ The lane decoders wait for an idle line after reset and after every write
 that changes ``MODE`` (9 21/64 nominal bit times of recessive line for CAN,
 see CAN and CAN FD, and 8 bit times with no transition for USB), so a frame
 already under way when reset ends or the
-lane is switched on is not decoded. The handshake's holding registers have no
+lane is switched on is not decoded. A write that changes ``MODE`` ends the
+frame under way without an event, and a frame whose ``T`` is at least 4
+cycles before the write's ``reg_req`` at the lane still gives its event. The
+handshake's holding registers have no
 reset, and a new request is raised only when the synchronized acknowledge is
 low, so an access after a fabric reset never pairs with an old acknowledge.
 
@@ -353,12 +357,16 @@ USB HS (``MODE.protocol`` = 1), after NRZI decoding (a transition is a 0 bit)
 and removal of the 0 bit that follows six 1 bits:
 
 * A packet starts at an edge on an idle line. The SYNC is at least three 0
-  bits and then a 1 bit (12 to 32 bits arrive after hubs); an edge followed by
-  fewer than three 0 bits is ignored.
+  bits and then a 1 bit (12 to 32 bits arrive after hubs), and the edge that
+  starts the packet is the first of the three 0 bits. An edge followed by
+  fewer than three 0 bits is ignored. Hits are promised for a SYNC of 12 bits
+  or more. After a shorter SYNC, a data packet close behind its token may be
+  compared with a bank that still holds some of another class's patterns.
 * The packet ends at the seventh 1 bit in a row (the end-of-packet stuff
   violation); that bit is the last bit. The seven bits before it belong to
   the EOP. If the remaining bit count is not a multiple of 8, the outcome is
-  a stuff error.
+  a stuff error whatever the PID, and the event carries either identifier 0
+  with class 0 or the last identifier with its class.
 * PID check nibble wrong, or PID 0000: form error, with identifier and
   class 0.
 * Tokens OUT, IN, SOF, SETUP and PING carry 11 bits and CRC-5 (24 bits after
@@ -367,7 +375,8 @@ and removal of the 0 bit that follows six 1 bits:
   SETUP and PING is the identifier and is kept as the lane's last identifier
   with its class.
 * DATA0, DATA1, DATA2 and MDATA carry 0 to 1,024 bytes and CRC-16; fewer
-  than 16 bits after the PID is a form error, a bad CRC-16 a CRC error.
+  than 16 bits after the PID, or more than 1,024 bytes, is a form error, a
+  bad CRC-16 a CRC error.
 * Handshakes ACK, NAK, STALL, NYET and ERR carry nothing after the PID;
   anything more is a form error.
 * Data, handshake and SPLIT packets report the last identifier and its class.
@@ -408,11 +417,13 @@ CAN and CAN FD (``MODE.protocol`` = 2), sampled at the sample point:
   field (FD); six equal bits there are a stuff error. FD frames have the
   stuff count (Gray count modulo 8 and parity) with fixed stuff bits, and a
   fixed stuff bit after every four CRC bits; a fixed stuff bit equal to the
-  bit before it is a stuff error. A wrong stuff count, or a wrong parity bit,
-  is a CRC error found at the parity bit, which is then the frame's last
-  bit.
+  bit before it is a stuff error. Five equal bits at the end of an FD data
+  field are followed by their dynamic stuff bit, which the stuff count
+  includes, and then by the first fixed stuff bit. A wrong stuff count, or a
+  wrong parity bit, is a CRC error found at the parity bit, which is then the
+  frame's last bit.
 * CRC-15 (classic), CRC-17 (FD, up to 16 bytes) or CRC-21 (FD, more); a
-  mismatch is a CRC error.
+  mismatch is a CRC error found at the last CRC bit.
 * A dominant CRC delimiter, ACK delimiter or EOF bit, or a recessive FD
   reserved bit after FDF, is a form error. The ACK slot is not checked.
 * The last bit of a good frame is the seventh EOF bit. The last bit of a
@@ -563,7 +574,10 @@ for the same fractions of the bit at every data rate up to 8 Mb/s, which the
 standard does not cover. Every bit then holds its level from 40 % to 90 % of
 the bit, counted from the ideal edges, and the data sample point must lie in
 that window with room for the loop's phase error. In the arbitration phase the
-same delays are a small part of the bit.
+same delays are a small part of the bit. For frames with BRS, ``SAMPLE_POINT``
+bits 7:0 must equal the nominal sample point of the transmitting node, because
+the lane switches rate at its own sample point of BRS. CAN FD networks set
+every node alike.
 
 Pattern comparison
 ~~~~~~~~~~~~~~~~~~
@@ -631,10 +645,11 @@ therefore less than 2\ :sup:`25` cycles apart, or the second is a marker
 with the full time, and software rebuilds the upper time bits by counting
 wraps of bits 28:4 from the last marker.
 
-The queue holds 1,024 records. A record that finds it full is dropped, the
-drop count rises (saturating at 65,535) and the next record written carries
-the dropped flag. Records written in one cycle are at most one; events are
-released one per cycle.
+The queue holds 1,024 records, including those already read ahead into the
+output FIFO and the one on the record port. A record that finds it full is
+dropped, the drop count rises (saturating at 65,535) and the next record
+written carries the dropped flag. Records written in one cycle are at most
+one; events are released one per cycle.
 
 Merge and sequencer
 -------------------
@@ -693,8 +708,8 @@ Top registers
      - ``FABRIC_STATUS``
      - RO, W1C
      - 0 ``sample_reset_seen`` (sticky, write 1 to clear), 1
-       ``sample_in_reset`` (live); served in the fabric domain, also during a
-       sample reset
+       ``sample_in_reset`` (live); served in the fabric domain with two wait
+       states, also during a sample reset
    * - 0x000C
      - ``TIME``
      - RO
@@ -707,12 +722,14 @@ Top registers
    * - 0x0014
      - ``RECORD_STATUS``
      - RO
-     - 15:0 dropped records, 26:16 records queued, 31:28 ``lost`` events
+     - 15:0 dropped records, 26:16 records queued (written and not yet
+       taken), 31:28 ``lost`` events
        (saturating)
    * - 0x0018
      - ``TRIGGER_STATUS``
      - RO
-     - 0 armed, 1 request waiting, 5:4 lane of the last request, 15:8
+     - 0 armed (``timebase_arm`` seen low since the last trigger or reset,
+       and high now), 1 request waiting, 5:4 lane of the last request, 15:8
        ``late`` (saturating), 31:16 triggers fired (wrapping)
    * - 0x0024
      - ``TRIGGER_TIME``
@@ -733,8 +750,8 @@ Top registers
    * - 0x0040 + 16s
      - ``STAGE_MATCH[s]``
      - RW
-     - 3:0 lane mask, 7:4 outcome mask, 15:8 hit mask (0: any hits, else at
-       least one of these hits), 31:16 class mask
+     - 3:0 lane mask, 7:4 outcome mask, 15:8 hit mask (0: the hits are not
+       looked at, else at least one of these hits), 31:16 class mask
    * - 0x0044 + 16s
      - ``STAGE_WINDOW[s]``
      - RW
@@ -776,7 +793,8 @@ cross to the lane over its register bus.
      - ``LOOP``
      - RW
      - 3:0 proportional shift, 7:4 integral shift; reset 0x00, which
-       selects 0xA2 for USB and 0xF1 for CAN
+       selects 0xA2 for USB and 0xF1 for CAN. Other values set the gains for
+       evaluation, and a nibble of 0 in them is a shift of 0
    * - 0x14
      - ``COMPARE_BASE``
      - RW
@@ -790,7 +808,8 @@ cross to the lane over its register bus.
      - ``TABLE_COMMAND``
      - WO
      - 0 write the staged data to the indexed row or pattern, 1 read it into
-       ``TABLE_DATA``, 2 clear both tables to 0
+       ``TABLE_DATA``, 2 clear both tables to 0; bit 2 takes precedence over
+       bit 0, and bit 0 over bit 1; reads 0
    * - 0x20 to 0x2C
      - ``TABLE_DATA[0..3]``
      - RW
@@ -803,7 +822,10 @@ cross to the lane over its register bus.
    * - 0x34
      - ``LANE_STATUS``
      - RO
-     - 0 in a frame, 1 CAN FD data rate, 2 waiting for idle
+     - 0 in a frame, 1 CAN FD data rate, 2 waiting for idle (after a
+       ``MODE`` change to 1 or 2 and after every frame, until 8 bit times
+       pass without a transition for USB or the recessive run reaches ``Q``
+       for CAN)
 
 Qualifier row ``r`` holds the class of identifier ``8r + j`` in bits
 ``4j+3:4j``. Pattern ``n`` is stored as value row ``2n`` and mask row
@@ -868,7 +890,21 @@ Requests that meet
      - the value and mask rows are written in two consecutive cycles; a bank
        load waits, so a frame sees a pattern entirely old or entirely new
    * - frame and pattern update
-     - a frame uses the rows as read at its bank load
+     - a frame uses the rows as read at its bank load; a USB data packet uses
+       those of the last load of its token's class (its token's own load, or
+       a later one after a token that failed)
+   * - frame and qualifier update
+     - a frame's class is read from the qualifier row in cycle ``W + 7``,
+       where ``W`` is the cycle of the word that holds the pick of the
+       identifier's last bit; a write that reached the table earlier is seen
+   * - configuration write and frames or events in flight
+     - ``COMPARE_BASE`` is written with ``MODE`` at 0 or between frames. A
+       frame is compared with the old value if its ``T`` is at least 11
+       cycles before the write's ``reg_req`` at the lane, with the new one if
+       it starts after the write, and otherwise may be compared wrongly. A
+       write to ``CONTROL``, ``RECORD_FILTER``, ``SEQ_CONTROL``,
+       ``STAGE_MATCH`` or ``STAGE_WINDOW`` applies to the events released
+       after its acknowledge, and an earlier event may meet either value
    * - record write and record read on one buffer
      - the write wins; reads run ahead into a two-entry output FIFO
    * - record and time marker due in one cycle
