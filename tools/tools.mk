@@ -70,6 +70,11 @@ ECO2_LANE_NETLIST := $(SYNTH_DIR)/sdt_lane-eco2/synth.v
 $(ECO2_LANE_NETLIST): $(call stamp,$(ECO2_SRC)/applied constraints/sdt_lane.sdc tools/synth.tcl)
 	$(call synthesize,sdt_lane,$(addprefix $(ECO2_SRC)/,$(LANE_FILES)),,,rst_sample_n)
 
+# The lane of release 1.4: the copy with the patches of all three ECOs
+ECO3_LANE_NETLIST := $(SYNTH_DIR)/sdt_lane-eco3/synth.v
+$(ECO3_LANE_NETLIST): $(call stamp,$(ECO3_SRC)/applied constraints/sdt_lane.sdc tools/synth.tcl)
+	$(call synthesize,sdt_lane,$(addprefix $(ECO3_SRC)/,$(LANE_FILES)),,,rst_sample_n)
+
 $(TOP_NETLIST): $(call stamp,$(TOP_FILES) constraints/sdt_top.sdc tools/synth.tcl)
 	$(call synthesize,sdt_top,$(TOP_FILES),sdt_lane,,rst_sample_n rst_fabric_n)
 
@@ -117,11 +122,17 @@ $(EQCHECK_DIR)/sdt_top/passed: $(TOP_NETLIST) tools/eqcheck_job.py
 equivalence-lane: $(EQCHECK_DIR)/sdt_lane/passed
 equivalence-top: $(EQCHECK_DIR)/sdt_top/passed
 
-# Mutant proofs run on release 1.3's RTL, the copy with both ECOs'
-# patches, against its lane synthesis, and on release 1.0's with
-# MUTANT_RELEASE=1.0. Each release keeps its own results.
-MUTANT_RELEASE ?= 1.3
-ifeq ($(MUTANT_RELEASE),1.3)
+# Mutant proofs run on release 1.4's RTL, the copy with all three ECOs'
+# patches, against its lane synthesis, and on release 1.3's or 1.0's with
+# MUTANT_RELEASE=1.3 or 1.0. Each release keeps its own results.
+MUTANT_RELEASE ?= 1.4
+ifeq ($(MUTANT_RELEASE),1.4)
+MUTANT_LANE_FILES := $(addprefix $(ECO3_SRC)/,$(LANE_FILES))
+MUTANT_TOP_FILES := $(addprefix $(ECO3_SRC)/,$(TOP_FILES))
+MUTANT_LANE_SOURCES := $(call stamp,$(ECO3_SRC)/applied)
+MUTANT_TOP_SOURCES := $(MUTANT_LANE_SOURCES)
+MUTANT_LANE_SYNTH := sdt_lane-eco3
+else ifeq ($(MUTANT_RELEASE),1.3)
 MUTANT_LANE_FILES := $(addprefix $(ECO2_SRC)/,$(LANE_FILES))
 MUTANT_TOP_FILES := $(addprefix $(ECO2_SRC)/,$(TOP_FILES))
 MUTANT_LANE_SOURCES := $(call stamp,$(ECO2_SRC)/applied)
@@ -134,7 +145,7 @@ MUTANT_LANE_SOURCES := $(LANE_FILES)
 MUTANT_TOP_SOURCES := $(TOP_FILES)
 MUTANT_LANE_SYNTH := sdt_lane
 else
-$(error MUTANT_RELEASE must be 1.3 or 1.0, not $(MUTANT_RELEASE))
+$(error MUTANT_RELEASE must be 1.4, 1.3 or 1.0, not $(MUTANT_RELEASE))
 endif
 MUTANT_LANE_NETLIST := $(SYNTH_DIR)/$(MUTANT_LANE_SYNTH)/synth.v
 
@@ -344,6 +355,13 @@ unit-decode-eco2: $(ECO2_SRC)/applied
 	@$(PYTHON) $(ECO2_SRC)/tests/unit/decode/run_decode_bench.py --build $(UNIT_DIR)/decode-eco2 $(DECODE_UNIT_FLAGS) \
 		--simulator "poppy sim --top tb_lane_decode --threads 1 $(addprefix $(ECO2_SRC)/,$(DECODE_UNIT_FILES))"
 
+# The same bench and RTL of release 1.4
+.PHONY: unit-decode-eco3
+unit-decode-eco3: $(ECO3_SRC)/applied
+	@mkdir -p $(UNIT_DIR)/decode-eco3
+	@$(PYTHON) $(ECO3_SRC)/tests/unit/decode/run_decode_bench.py --build $(UNIT_DIR)/decode-eco3 $(DECODE_UNIT_FLAGS) \
+		--simulator "poppy sim --top tb_lane_decode --threads 1 $(addprefix $(ECO3_SRC)/,$(DECODE_UNIT_FILES))"
+
 # Unit bench of the top with stand-in lanes: three seeds of the main run,
 # and the time marker after 2^24 quiet cycles, about 20 s, in a run of its
 # own. The bench reports a miss without $error, so a run passes only with
@@ -372,7 +390,8 @@ unit-top:
 # copy. BENCH_RTL names the folder that holds the design's RTL files, so
 # that release 1.0's RTL (BENCH_RTL=rtl) runs with the same bench and case.
 # BENCH_SOURCES=build/eco2/src takes the bench and cases of release 1.3,
-# can_intermission, can_overload and can_error_frame among them.
+# can_intermission, can_overload and can_error_frame among them, and
+# BENCH_SOURCES=build/eco3/src those of release 1.4.
 BENCH_DIR ?= build/bench
 BENCH_SOURCES ?= $(ECO1_SRC)
 BENCH_RTL ?= $(BENCH_SOURCES)/rtl
@@ -388,7 +407,8 @@ BENCH_FILES = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 bench-canfd-long: BENCH_CASE = canfd_long
 bench-canfd-long: bench-case
 
-bench-case: $(ECO1_SRC)/applied $(if $(filter $(ECO2_SRC)%,$(BENCH_SOURCES) $(BENCH_RTL)),$(ECO2_SRC)/applied)
+bench-case: $(ECO1_SRC)/applied $(if $(filter $(ECO2_SRC)%,$(BENCH_SOURCES) $(BENCH_RTL)),$(ECO2_SRC)/applied) \
+	$(if $(filter $(ECO3_SRC)%,$(BENCH_SOURCES) $(BENCH_RTL)),$(ECO3_SRC)/applied)
 	@test -n "$(strip $(TOP_FILES))" || { echo "no RTL files for sdt_top: check its design description"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	@log=$(BENCH_DIR)/$(BENCH_CASE)-$(subst /,_,$(BENCH_RTL)).log; \
