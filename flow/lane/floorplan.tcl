@@ -94,6 +94,27 @@ set south [lmap port [get_ports *] {
 set_io_pin_constraint -pin_names [lmap port $north {get_full_name $port}] -region top:$logic_x-$die_width
 set_io_pin_constraint -pin_names [lmap port $south {get_full_name $port}] -region bottom:$logic_x-$die_width
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+
+# A run that keeps a released boundary takes that layout's pins instead,
+# so that the top's routing to the lane stays valid.
+if {[info exists ::env(RELEASED_PINS)]} {
+    source $::env(RELEASED_PINS)
+    set block [ord::get_db_block]
+    foreach pin $released_pins {
+        lassign $pin name layer_name x0 y0 x1 y1 status
+        set term [$block findBTerm $name]
+        if {$term eq "NULL"} {
+            error "floorplan: released pin $name is not a port of the design"
+        }
+        foreach old [$term getBPins] {
+            odb::dbBPin_destroy $old
+        }
+        set bpin [odb::dbBPin_create $term]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus $status
+    }
+    puts "floorplan: [llength $released_pins] pins placed as released"
+}
 source [file join $flow_dir rules clock_ports.tcl]
 
 # Manufacturability rules and scan flops

@@ -395,7 +395,31 @@ def main():
     groups = []
     on_wires = [0]
 
+    core_x1 = max(r.x + r.count * r.step for r in rows)
+    core_y1 = max(r.y + height for r in rows)
+
     def place_group(tx, ty):
+        """The group at its place, or, where the rows there are too full for a
+        tie within its reach of every load, at places moved by a fifth of the
+        tie reach at a time towards the core's centre."""
+        for attempt in range(20):
+            saved = [bytes(row.taken) for row in rows]
+            placed = try_group(tx, ty)
+            if all(abs(x - spot[3]) + abs(y - spot[4]) <= tie_reach
+                   for name, master, spot, chunk in placed["ties"] for x, y in chunk["places"]):
+                groups.append(placed)
+                return
+            for row, taken in zip(rows, saved):
+                row.taken[:] = taken
+            cx, cy = (core_x0 + core_x1) / 2, (core_y0 + core_y1) / 2
+            length = abs(cx - tx) + abs(cy - ty)
+            if length == 0:
+                break
+            step = min(1.0, tie_reach / 5 / length)
+            tx, ty = tx + (cx - tx) * step, ty + (cy - ty) * step
+        groups.append(placed)
+
+    def try_group(tx, ty):
         """The group's cells, widest first, each at the free place nearest the
         group's place; then its ties, each for at most tie_loads inputs of
         cells within a third of the tie reach of the first such cell, placed at the
@@ -423,7 +447,7 @@ def main():
             my = sum(p[1] for p in chunk["places"]) / len(chunk["places"])
             ties.append((f"spare_{g}_tie_{t}", tie_master, place_cell(tie_master, mx, my, arguments.tie_clear_reach),
                          chunk))
-        groups.append({"cells": cells, "ties": ties})
+        return {"cells": cells, "ties": ties}
 
     for tx, ty in targets:
         place_group(tx, ty)
