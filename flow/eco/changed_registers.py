@@ -43,6 +43,10 @@ MOST_LOADS = 6
 MOST_PROVED_LEAVES = 20
 
 
+# Clock pins of the Liberty cells, which a forced change leaves alone
+CLOCK_PINS = set()
+
+
 def read_liberty(path):
     """Output functions of the combinational cells, and the sequential cells."""
     functions = {}
@@ -60,6 +64,8 @@ def read_liberty(path):
                 continue
             if re.match(r"\s*(ff|latch|statetable)\s*\(", line):
                 sequential.add(cell)
+            if re.match(r"\s*clock\s*:\s*true\s*;", line) and cell and pin:
+                CLOCK_PINS.add((cell, pin))
             match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
             if match and cell and pin:
                 functions.setdefault(cell, {})[pin] = match.group(1)
@@ -316,9 +322,11 @@ def leaf_reference(view, net):
     return f"pin {tcl_word(driver[0].lstrip(chr(92)))} {driver[1]}"
 
 
-def write_patch(path, view, functions, changed, prefix, reuse=None):
-    """Tcl lists for the layout stage: new cells with their connections, and
-    the endpoint pins that move to the new cones."""
+def write_patch(path, view, functions, changed, prefix, reuse=None, registers=(), removed=()):
+    """Tcl lists for the layout stage: new cells with their connections, the
+    endpoint pins and output ports that move to the new cones, and the new
+    registers, which keep their names and whose clock pins the layout stage
+    joins to the nearest leaf of their clock's tree."""
     order, leaves = [], set()
     reused = {}
 
@@ -332,13 +340,21 @@ def write_patch(path, view, functions, changed, prefix, reuse=None):
             reused[net] = reuse.match(net, max(1, len(readers)))
         return reused[net] is not None
 
+    def endpoint_net(key):
+        if key[0] == "pin":
+            return view.pin_bits[key[1], key[2]]
+        return view.net(key[1])
+
     for key in changed:
-        if key[0] != "pin":
-            raise NetlistError(f"changed output port {key[1]} is not handled")
-        cells, cone_leaves = cone(view, functions, view.pin_bits[key[1], key[2]], stop)
+        cells, cone_leaves = cone(view, functions, endpoint_net(key), stop)
         order += [cell for cell in cells if cell not in order]
         leaves |= cone_leaves
     internal = {}
+    for name in registers:
+        instance = view.module.instances[name]
+        for pin, bits in instance.pins.items():
+            if bits and view.drivers.get(view.net(bits[0])) == (name, pin):
+                internal[view.net(bits[0])] = f"{prefix}net_{len(internal)}"
     for name in order:
         instance = view.module.instances[name]
         for pin, bits in instance.pins.items():
@@ -355,6 +371,17 @@ def write_patch(path, view, functions, changed, prefix, reuse=None):
 
     with open(path, "w") as handle:
         handle.write("# written by flow/eco/changed_registers.py from the patched netlist\n")
+        handle.write("set eco_registers {\n")
+        for name in registers:
+            instance = view.module.instances[name]
+            pins = " ".join(f"{pin} {tcl_word(reference(bits[0]))}"
+                            for pin, bits in instance.pins.items() if bits)
+            handle.write(f"    {{{tcl_word(name.lstrip(chr(92)))} {instance.cell} {{{pins}}}}}\n")
+        handle.write("}\n")
+        handle.write("set eco_removed {\n")
+        for name in removed:
+            handle.write(f"    {tcl_word(name.lstrip(chr(92)))}\n")
+        handle.write("}\n")
         handle.write("set eco_cells {\n")
         for number, name in enumerate(order):
             instance = view.module.instances[name]
@@ -364,10 +391,16 @@ def write_patch(path, view, functions, changed, prefix, reuse=None):
         handle.write("}\n")
         handle.write("set eco_endpoints {\n")
         for key in changed:
-            net = view.pin_bits[key[1], key[2]]
-            handle.write(f"    {{{tcl_word(key[1].lstrip(chr(92)))} {key[2]} {tcl_word(reference(net))}}}\n")
+            if key[0] == "pin":
+                handle.write(f"    {{{tcl_word(key[1].lstrip(chr(92)))} {key[2]} {tcl_word(reference(endpoint_net(key)))}}}\n")
         handle.write("}\n")
-    return len(order), len(leaves), len({net for net in reused.values() if net})
+        handle.write("set eco_ports {\n")
+        for key in changed:
+            if key[0] == "port":
+                name = key[1].lstrip(chr(92)).replace(" ", "")
+                handle.write(f"    {{{tcl_word(name)} {tcl_word(reference(endpoint_net(key)))}}}\n")
+        handle.write("}\n")
+    return len(order) + len(registers), len(leaves), len({net for net in reused.values() if net})
 
 
 def main():
@@ -382,6 +415,9 @@ def main():
     parser.add_argument("--patch", help="Tcl lists of the new cones for the layout")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--layout", help="the released routed netlist, whose nets the new cones may read")
+    parser.add_argument("--force", action="append", default=[],
+                        help="a register of the RTL whose inputs are taken as changed although they were equal "
+                             "on the random values, for a change that those values do not reach")
     parser.add_argument("--expect", action="append", default=[],
                         help="a register bit of the RTL, such as u_block.count[3], that the change must reach; "
                              "with any given, the run fails unless exactly these registers changed")
@@ -395,12 +431,14 @@ def main():
         macros.update(models)
         cells.update(models)
 
-    views = []
+    netlists = []
     for path in (arguments.released, arguments.patched):
         modules = read_netlist(path)
         if arguments.top not in modules:
             raise NetlistError(f"{path}: no module {arguments.top}")
-        views.append(Design(modules, cells).view(arguments.top))
+        netlists.append(modules)
+    renamed = match_register_names(netlists[0][arguments.top], netlists[1][arguments.top], sequential)
+    views = [Design(modules, cells).view(arguments.top) for modules in netlists]
     released, patched = views
 
     seed = 1
@@ -434,12 +472,38 @@ def main():
                 caught += 1
                 changed.append(key)
 
+    # An endpoint that reads a removed register has changed, even where
+    # the random values could not tell
+    old_registers = {n for n, i in released.module.instances.items() if i.cell in sequential}
+    new_registers = {n for n, i in patched.module.instances.items() if i.cell in sequential}
+    gone = old_registers - new_registers
+    reading_removed = 0
+    for key in sorted(set(old_points) & set(new_points), key=str):
+        if key in changed:
+            continue
+        if any(leaf[0] == "pin" and leaf[1] in gone for leaf in old_support(old_points[key])):
+            changed.append(key)
+            reading_removed += 1
+
+    forced = 0
+    for key in sorted(set(old_points) & set(new_points), key=str):
+        if key in changed or key[0] != "pin":
+            continue
+        instance = patched.module.instances[key[1]]
+        if (instance.cell, key[2]) in CLOCK_PINS:
+            continue
+        if any(in_register(key[1], bit) for bit in arguments.force):
+            changed.append(key)
+            forced += 1
+    for bit in arguments.force:
+        if not any(in_register(name, bit) for name in patched.module.instances):
+            raise NetlistError(f"no register {bit} to force")
+
     def instances(keys):
         return sorted({key[1] for key in keys if key[0] == "pin"})
 
-    old_registers = {n for n, i in released.module.instances.items() if i.cell in sequential}
-    new_registers = {n for n, i in patched.module.instances.items() if i.cell in sequential}
     report = {
+        "renamed_registers": renamed,
         "changed_pins": [list(key) for key in changed],
         "changed_instances": instances(changed),
         "removed_instances": sorted(old_registers - new_registers),
@@ -450,6 +514,8 @@ def main():
         "unchanged_proved": proved,
         "unchanged_on_random_values_only": unproved,
         "changed_found_by_proof": caught,
+        "changed_by_force": forced,
+        "changed_reading_removed": reading_removed,
     }
     with open(arguments.out, "w") as handle:
         json.dump(report, handle, indent=1)
@@ -457,6 +523,9 @@ def main():
           f"{len(new_points)} in the patched one, {len(changed)} changed on "
           f"{len(report['changed_instances'])} instances, {len(report['removed_instances'])} "
           f"registers removed, {len(report['added_instances'])} added")
+    for old_name, new_name in renamed:
+        print(f"changed registers: {new_name} of the patched netlist is the released {old_name}")
+    print(f"changed registers: {reading_removed} endpoints that read a removed register, {forced} named with --force")
     print(f"changed registers: {proved} unchanged endpoints proved on every value of their leaves, "
           f"{unproved} with over {MOST_PROVED_LEAVES} leaves equal on the random values only, "
           f"{caught} changes that only the proof found")
@@ -474,16 +543,18 @@ def main():
     print(f"released cells read only by the changed endpoints: {len(exclusive)}")
 
     if arguments.patch:
-        if report["removed_instances"] or report["added_instances"]:
-            raise NetlistError("registers were added or removed, which the layout stage does not handle")
         reuse = None
         if arguments.layout:
             modules = read_netlist(arguments.layout)
             if arguments.top not in modules:
                 raise NetlistError(f"{arguments.layout}: no module {arguments.top}")
             reuse = Reuse(Design(modules, cells).view(arguments.top), patched, functions, seed)
-        count, leaves, matched = write_patch(arguments.patch, patched, functions, changed,
-                                             arguments.prefix, reuse)
+        # A new register's inputs are endpoints of the patch like a changed
+        # register's
+        endpoints_new = changed + [key for key in added if key[0] == "pin"]
+        count, leaves, matched = write_patch(arguments.patch, patched, functions, endpoints_new,
+                                             arguments.prefix, reuse, report["added_instances"],
+                                             report["removed_instances"])
         report["patch_cells"] = count
         report["reused_nets"] = matched
         if reuse:
@@ -510,6 +581,48 @@ def main():
         if faults:
             sys.exit(f"changed registers: not exactly the {len(arguments.expect)} expected registers")
         print(f"changed registers: exactly the {len(arguments.expect)} expected registers changed")
+
+
+def in_register(instance, register):
+    """Whether a synthesized register instance holds a bit of the RTL
+    register, or the register itself for a single bit."""
+    name = instance.lstrip("\\")
+    rest = name[len(register):]
+    return name.startswith(register) and not re.match(r"\w", rest)
+
+
+def register_stem(name):
+    """A register's RTL name without the cell-type suffix that synthesis
+    appends, such as $_DFF_PN0_ for a flop with an asynchronous clear."""
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+
+def match_register_names(released, patched, sequential):
+    """Gives a patched register the released name where only the suffix
+    differs, as when the patch takes away a register's asynchronous reset,
+    so that the layout's register is changed and not replaced. Returns the
+    pairs renamed."""
+    def registers(module):
+        return {name for name, instance in module.instances.items() if instance.cell in sequential}
+
+    old_only = registers(released) - registers(patched)
+    new_only = registers(patched) - registers(released)
+    old_stems, new_stems = {}, {}
+    for name in old_only:
+        old_stems.setdefault(register_stem(name), []).append(name)
+    for name in new_only:
+        new_stems.setdefault(register_stem(name), []).append(name)
+    renamed = []
+    for stem, names in sorted(new_stems.items()):
+        if len(names) != 1 or len(old_stems.get(stem, [])) != 1:
+            continue
+        old, new = old_stems[stem][0], names[0]
+        if new in patched.instances and old not in patched.instances:
+            instance = patched.instances.pop(new)
+            instance.name = old
+            patched.instances[old] = instance
+            renamed.append([old, new])
+    return renamed
 
 
 def is_register(instance, bit):

@@ -71,8 +71,35 @@ proc eco_net {reference} {
     error "eco: unknown reference $reference"
 }
 
-# New cones
+# New registers, whose clock pins are joined once they are placed
 set added {}
+set new_registers [dict create]
+foreach cell $eco_registers {
+    lassign $cell name master_name pins
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    set clock_pin ""
+    foreach {pin reference} $pins {
+        if {[lindex $reference 0] eq "port"} {
+            set term [$block findBTerm [lindex $reference 1]]
+            if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+                set clock_pin [list $pin [lindex $reference 1]]
+                continue
+            }
+        }
+        [$inst findITerm $pin] connect [eco_net $reference]
+    }
+    if {$clock_pin eq ""} {
+        error "eco: new register $name has no clock port"
+    }
+    dict set new_registers $name $clock_pin
+    lappend added $inst
+}
+
+# New cones
 foreach cell $eco_cells {
     lassign $cell name master_name pins
     set master [[ord::get_db] findMaster $master_name]
@@ -90,6 +117,7 @@ foreach cell $eco_cells {
 set endpoints {}
 foreach endpoint $eco_endpoints {
     lassign $endpoint name pin reference
+    if {[dict exists $new_registers $name]} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "eco: no endpoint $name in the database"
@@ -103,6 +131,69 @@ foreach endpoint $eco_endpoints {
     $iterm connect [eco_net $reference]
     lappend endpoints $inst
 }
+
+# Output ports that move to the new cones
+foreach port $eco_ports {
+    lassign $port name reference
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+        error "eco: no port $name in the database"
+    }
+    if {[$term getNet] ne "NULL"} {
+        lappend touched [$term getNet]
+    }
+    $term disconnect
+    $term connect [eco_net $reference]
+}
+
+# Removed registers leave the scan chain, whose next link takes the
+# removed register's scan input, and then the layout; the logic that only
+# they read goes with the dead gates below.
+set removed {}
+set queue {}
+set removed_outputs {}
+foreach name $eco_removed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no removed register $name in the database"
+    }
+    set scan_in [$inst findITerm SCD]
+    set output [$inst findITerm Q]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend removed_outputs [[$output getNet] getName]
+    }
+    if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        set source [$scan_in getNet]
+        foreach load [[$output getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "SCD" && [$load getInst] ne $inst} {
+                lappend touched [$load getNet]
+                $load disconnect
+                $load connect $source
+            }
+        }
+        foreach term [[$output getNet] getBTerms] {
+            lappend touched [$term getNet]
+            $term disconnect
+            $term connect $source
+        }
+        lappend touched $source
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        $iterm disconnect
+        lappend touched $net
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                lappend queue [[$other getInst] getName]
+            }
+        }
+    }
+    lappend removed $name
+    odb::dbInst_destroy $inst
+}
+set removed_registers $removed
+puts "eco: [llength $removed] registers removed"
 
 # Dead gates
 # A cell whose outputs reach no load is removed, and so are the drivers that
@@ -130,8 +221,6 @@ proc dead {inst} {
     return [expr {$outputs > 0}]
 }
 
-set removed {}
-set queue {}
 foreach net $touched {
     if {[$net isSpecial]} continue
     foreach iterm [$net getITerms] {
@@ -162,31 +251,78 @@ while {[llength $queue]} {
     lappend removed [$inst getName]
     odb::dbInst_destroy $inst
 }
-puts "eco: [llength $added] cells added, [llength $removed] dead cells removed"
+foreach name $removed_outputs {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]]} {
+        error "eco: [llength [$net getITerms]] pins still read removed register output $name"
+    }
+}
+puts "eco: [llength $added] cells added, [expr {[llength $removed] - [llength $removed_registers]}] dead cells removed"
 
 # New cells start on their endpoint or, inside a cone, on the first cell
-# that reads them, and are legalized with every released cell locked.
-set placed {}
-foreach inst [lreverse $added] {
-    set anchor ""
+# that reads them, and are legalized with every released cell locked. A
+# cell whose loads are all new and not yet placed waits for a later pass,
+# and one in a loop of new cells starts on a placed cell that drives it.
+proc anchor_place {anchor} {
+    if {[catch {$anchor getLocation} place]} {
+        set box [$anchor getBBox]
+        set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $place
+}
+
+proc placed_neighbour {inst outputs} {
+    global released placed_set
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            set other [$load getInst]
-            if {$other ne $inst && ([dict exists $released [$other getName]] || [$other getName] in $placed)} {
-                set anchor $other
-                break
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        if {$outputs != [$iterm isOutputSignal]} continue
+        foreach other_term [[$iterm getNet] getITerms] {
+            set other [$other_term getInst]
+            if {$other ne $inst && ([dict exists $released [$other getName]] || [dict exists $placed_set [$other getName]])} {
+                return $other
+            }
+        }
+        if {$outputs} {
+            foreach term [[$iterm getNet] getBTerms] {
+                return $term
             }
         }
     }
-    if {$anchor eq ""} {
-        error "eco: [$inst getName] has no placed load"
-    }
-    lassign [$anchor getLocation] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend placed [$inst getName]
+    return ""
 }
+
+set placed_set [dict create]
+set waiting [lreverse $added]
+set by_driver 0
+while {[llength $waiting]} {
+    set left {}
+    foreach inst $waiting {
+        set anchor [placed_neighbour $inst 1]
+        if {$anchor eq ""} {
+            lappend left $inst
+            continue
+        }
+        lassign [anchor_place $anchor] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set placed_set [$inst getName] 1
+    }
+    if {[llength $left] == [llength $waiting]} {
+        set inst [lindex $left 0]
+        set anchor [placed_neighbour $inst 0]
+        if {$anchor eq ""} {
+            error "eco: [$inst getName] has no placed load or driver"
+        }
+        lassign [anchor_place $anchor] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set placed_set [$inst getName] 1
+        set left [lrange $left 1 end]
+        incr by_driver
+    }
+    set waiting $left
+}
+puts "eco: [dict size $placed_set] new cells placed, $by_driver of them on a driver"
 
 # Then each new cell moves, a few rounds over, to the mean place of the
 # cells it connects to, so that a cone spreads between its leaves and its
@@ -231,6 +367,38 @@ proc legalize {} {
 }
 legalize
 
+# A new register's clock pin joins the leaf net of the nearest released
+# register on its clock's own tree, not a gated one, so that it is clocked
+# with its neighbours rather than from the root.
+dict for {name clock_pin} $new_registers {
+    lassign $clock_pin pin port
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance -1
+    foreach other [$block getInsts] {
+        if {![dict exists $released [$other getName]]} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![string match "clknet_leaf_*_$port" [$net getName]]} continue
+            lassign [$other getLocation] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no leaf of the $port tree for $name"
+    }
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $best
+    lappend touched $best
+    puts "eco: new register $name clocked from [$best getName], [expr {$best_distance / double([$block getDefUnits])}] um away"
+}
+
 # A released net that new cells read from afar gets a buffer beside its
 # driver, which takes those loads: the released driver is not resized, so
 # the new wire would otherwise slow every released path through it.
@@ -241,6 +409,7 @@ proc distance {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 set far_nets [dict create]
+set far_net_objects [dict create]
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -250,21 +419,28 @@ foreach inst $added {
             if {[$source isOutputSignal] && [dict exists $released [[$source getInst] getName]]
                 && [distance [$source getInst] $inst] > $far_distance} {
                 dict lappend far_nets [$net getName] $iterm
+                dict set far_net_objects [$net getName] $net
             }
         }
     }
 }
 set far_buffers 0
+set far_name 0
 foreach name [lsort [dict keys $far_nets]] {
-    set net [$block findNet $name]
+    set net [dict get $far_net_objects $name]
     set driver ""
     foreach source [$net getITerms] {
         if {[$source isOutputSignal]} {
             set driver [$source getInst]
         }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] eco_far_$far_buffers]
-    set output [odb::dbNet_create $block eco_far_net_$far_buffers]
+    # An earlier ECO's far buffers keep their names
+    while {[$block findInst eco_far_$far_name] ne "NULL" || [$block findNet eco_far_net_$far_name] ne "NULL"} {
+        incr far_name
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] eco_far_$far_name]
+    set output [odb::dbNet_create $block eco_far_net_$far_name]
+    incr far_name
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
     # Every new load of the net moves to the buffer, near or far
