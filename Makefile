@@ -30,11 +30,17 @@ ECO1_SRC := $(ECO1_DIR)/src
 ECO2_DIR := build/eco2
 ECO2_SRC := $(ECO2_DIR)/src
 
+# Release 1.4's lane is laid out again by eco/eco3.mk from its own patched
+# copy of the sources, in release 1.3's boundary.
+ECO3_DIR := build/eco3
+ECO3_SRC := $(ECO3_DIR)/src
+
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
 include eco/spares.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include flow/handoff.mk
 include checks/checks.mk
 
@@ -80,7 +86,7 @@ OWN_CHECKS := scan-flush-lane scan-flush-top reset-x-lane reset-x-top flat-timin
 BAD_INPUT_CHECKS := checks-bad-scan checks-bad-reset checks-bad-timing checks-bad-mfg checks-bad-em \
 	checks-bad-outline checks-bad-latency checks-bad-handoff-sdc checks-bad-clocks checks-bad-abstract-tracks \
 	checks-bad-unchanged-top checks-bad-antenna-strict checks-bad-spares checks-bad-compare checks-bad-masks \
-	checks-bad-spares-used
+	checks-bad-spares-used checks-bad-reset-path
 SIGNOFF_JOBS ?= 12
 # A run of record renews runs/signoff.csv, which is then committed
 SIGNOFF_FLAGS ?= --record
@@ -180,12 +186,44 @@ checks-eco2:
 antenna-strict-eco2:
 	$(MAKE) -k antenna-strict $(ECO2_LEVELS)
 
-signoff: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef spares eco2 \
+# Release 1.3 again, as released: the whole sign-off run of both 1.3
+# levels and their own checks (make signoff-1.3)
+signoff-1.3: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef spares eco2 \
 	$(ECO2_TOP_DIR)/sdt_top.lef
 	status=0; \
-	signoff run signoff/sdt_lane_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_DIR)/sdt_lane || status=1; \
-	signoff run signoff/sdt_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_DIR)/sdt_top || status=1; \
+	signoff run signoff/sdt_lane_eco2.toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_eco2.toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_DIR)/sdt_top || status=1; \
 	$(MAKE) checks-eco2 || status=1; \
+	exit $$status
+
+# Release 1.4: every earlier release's layout built from the checkout, the
+# lane laid out again from release 1.4's RTL with release 1.3's boundary,
+# the whole sign-off run of both 1.4 levels, their own checks with the spare
+# check (the lane's clock wires against its run before the spares), the
+# reset path into the lane's memories, and the top held to release 1.3's.
+# The lane is a new layout, so the clock figures and scan chains are not
+# compared with release 1.3's. Each part runs even when an earlier one
+# fails, and the target fails if any did.
+ECO3_SIGNOFF_DIR := build/signoff-eco3
+ECO3_CHECKS_DIR := build/checks-eco3
+ECO3_LEVELS = CHECK_LANE_DIR=$(ECO3_LANE_DIR) CHECK_TOP_DIR=$(ECO3_TOP_DIR) CHECK_SIGNOFF_DIR=$(ECO3_SIGNOFF_DIR) \
+	CHECKS_DIR=$(ECO3_CHECKS_DIR) SPARES_RELEASED_LANE=$(ECO3_RUN_DIR)/final.def \
+	SPARES_RELEASED_TOP=$(ECO1_TOP_DIR)/final.def RELEASED_TOP_DIR=$(ECO2_TOP_DIR) UNCHANGED_TOP_DIR=$(ECO3_TOP_DIR)
+
+.PHONY: checks-eco3 antenna-strict-eco3
+checks-eco3:
+	$(MAKE) -k checks abstract-tracks-check spares-check unchanged-top reset-path-lane $(ECO3_LEVELS)
+
+# The strict antenna check of both levels of release 1.4
+antenna-strict-eco3:
+	$(MAKE) -k antenna-strict $(ECO3_LEVELS)
+
+signoff: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef spares eco2 \
+	$(ECO2_TOP_DIR)/sdt_top.lef eco3 $(ECO3_TOP_DIR)/sdt_top.lef
+	status=0; \
+	signoff run signoff/sdt_lane_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO3_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO3_SIGNOFF_DIR)/sdt_top || status=1; \
+	$(MAKE) checks-eco3 || status=1; \
 	exit $$status
 
 # Release 1.0's own levels, signed off as released, and their own checks
@@ -196,18 +234,18 @@ signoff-1.0: finish-lane abstract-lane spef-lane finish-top spef-top
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-# Release: a run of record, the release bars at both levels of release 1.3,
+# Release: a run of record, the release bars at both levels of release 1.4,
 # the own checks again on the release runs' reports, and the hand-off of
-# release 1.3 with its spare lists and mask list, and the pictures of the
-# change. Run it from a fresh clone with build/ empty. Each step runs even
-# when an earlier one fails, and the target fails if any did.
+# release 1.4 with its spare lists, and the picture of the change. Run it
+# from a fresh clone with build/ empty. Each step runs even when an earlier
+# one fails, and the target fails if any did.
 .PHONY: release
 release:
 	status=0; \
 	$(MAKE) signoff || status=1; \
-	signoff run signoff/sdt_lane_eco2.toml --release -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_DIR)/sdt_lane || status=1; \
-	signoff run signoff/sdt_top_eco2.toml --release -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_DIR)/sdt_top || status=1; \
-	$(MAKE) checks-eco2 || status=1; \
+	signoff run signoff/sdt_lane_eco3.toml --release -j $(SIGNOFF_JOBS) --out $(ECO3_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_eco3.toml --release -j $(SIGNOFF_JOBS) --out $(ECO3_SIGNOFF_DIR)/sdt_top || status=1; \
+	$(MAKE) checks-eco3 || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) eco2-pictures || status=1; \
+	$(MAKE) eco3-pictures || status=1; \
 	exit $$status

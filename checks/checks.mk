@@ -657,3 +657,36 @@ checks-bad-masks:
 	status=0; $(call mask_list,$(BAD_MASKS_DIR)/truncated,$(BAD_MASKS_DIR)/truncated.gds,$(MASK_NEW_LANE)) > $(BAD_MASKS_DIR)/truncated.log 2>&1 || status=$$?; \
 	test $$status -eq 2 || { echo "checks-bad-masks: status $$status on a GDS cut short, not 2"; exit 1; }
 	grep '^mask list: error: cannot read' $(BAD_MASKS_DIR)/truncated.rpt
+
+# Sample reset into the lane's memories: the clear arcs from the reset
+# register to the memories' control pins, timed in a session a corner, and
+# no path from the lane's rst_sample_n port through a clear arc. Release 1.4
+# on; release 1.3's lane, whose reset register is cleared by that port,
+# fails it (make checks-bad-reset-path).
+RESET_PATH_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+lane_memory_libs = $(foreach size,256x32 256x64,$(call sram,lib,$(size),_$(1).lib))
+
+# $(1) lane folder, $(2) corner, $(3) memory corner, $(4) results folder
+reset_path_session = CORNER=$(2) RESET_DIR=$(4) CELL_LIB_DIR=$(CELL_LIB_DIR) MACRO_LIBS="$(call lane_memory_libs,$(3))" \
+	LANE_VERILOG=$(1)/final.v LANE_SPEF=$(1)/final_$(2).spef SDC_FILE=constraints/sdt_lane.sdc \
+	$(call pnr_threads,2) checks/reset_path.tcl > $(4)/reset_path_$(2).log 2>&1
+
+# $(1) lane folder, $(2) results folder
+define reset_path
+	rm -rf $(2) && mkdir -p $(2)
+	status=0; \
+	$(call reset_path_session,$(1),slow_1p08V_125C,slow_1p08V_125C,$(2)) || status=1; \
+	$(call reset_path_session,$(1),fast_1p32V_m40C,fast_1p32V_m55C,$(2)) || status=1; \
+	grep -h "^FAIL\|^worst\|^reset path\|^memory control" $(2)/reset_path_*.log; \
+	cat $(2)/reset_path_*.rpt > $(2)/reset_path.rpt; \
+	exit $$status
+endef
+
+.PHONY: reset-path-lane checks-bad-reset-path
+reset-path-lane: $(CHECK_LANE_DIR)/final.v $(CHECK_LANE_SPEFS) checks/reset_path.tcl
+	$(call reset_path,$(CHECK_LANE_DIR),$(CHECKS_DIR)/lane/reset_path)
+
+checks-bad-reset-path: $(ECO2_LANE_DIR)/final.v $(ECO2_LANE_SPEFS) checks/reset_path.tcl
+	rm -rf $(CHECKS_DIR)/bad_reset_path && mkdir -p $(CHECKS_DIR)/bad_reset_path
+	! $(call reset_path_session,$(ECO2_LANE_DIR),slow_1p08V_125C,slow_1p08V_125C,$(CHECKS_DIR)/bad_reset_path)
+	grep "^FAIL: a path from rst_sample_n reaches a memory control pin" $(CHECKS_DIR)/bad_reset_path/reset_path_slow_1p08V_125C.log

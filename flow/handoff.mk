@@ -13,8 +13,8 @@ HANDOFF_WORK := build/handoff-work
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
 HANDOFF_LEVELS := sdt_lane sdt_top
-SIGNOFF_DIR ?= build/signoff-eco2
-HANDOFF_CHECKS_DIR ?= build/checks-eco2
+SIGNOFF_DIR ?= build/signoff-eco3
+HANDOFF_CHECKS_DIR ?= build/checks-eco3
 HANDOFF_RUN := $(shell date -u +%Y%m%dT%H%M%SZ)
 
 # Constraints and timing are read in OpenROAD, whose timer sign-off uses.
@@ -23,18 +23,18 @@ HANDOFF_RUN := $(shell date -u +%Y%m%dT%H%M%SZ)
 HANDOFF_STA = $(OPENROAD) -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 
 # Levels
-# The hand-off is release 1.3's: release 1.2 after the metal-only ECO 2
-LEVEL_DIR_sdt_lane := $(ECO2_LANE_DIR)
-LEVEL_DIR_sdt_top := $(ECO2_TOP_DIR)
-LEVEL_ENV_sdt_lane = $(ECO2_LANE_ENV)
-LEVEL_ENV_sdt_top = $(ECO2_TOP_ENV)
+# The hand-off is release 1.4's: release 1.3 after the functional ECO 3
+LEVEL_DIR_sdt_lane := $(ECO3_LANE_DIR)
+LEVEL_DIR_sdt_top := $(ECO3_TOP_DIR)
+LEVEL_ENV_sdt_lane = $(ECO3_LANE_ENV)
+LEVEL_ENV_sdt_top = $(ECO3_TOP_ENV)
 LEVEL_CHECKS_sdt_lane := $(HANDOFF_CHECKS_DIR)/lane
 LEVEL_CHECKS_sdt_top := $(HANDOFF_CHECKS_DIR)/top
 LEVEL_NAME_sdt_lane := lane partition
 LEVEL_NAME_sdt_top := top level
 # The top is timed on the lane's views, as sign-off times it.
 LEVEL_READS_sdt_lane :=
-LEVEL_READS_sdt_top := $(ECO2_LANE_DIR)/sdt_lane.lef $(ECO2_LANE_LIBS)
+LEVEL_READS_sdt_top := $(ECO3_LANE_DIR)/sdt_lane.lef $(ECO3_LANE_LIBS)
 
 # Abstracts
 # The level folders are parameters, so that the abstract rules and their
@@ -50,7 +50,7 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,gds/$(1).gds lef/$(1).lef veril
 	$(foreach corner,$(CORNERS),lib/$(1)_$(corner).lib spef/$(1)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),sdc/$(1)_$(mode)_$(corner).sdc \
 	    timing/$(1)_$(mode)_$(corner).rpt)) timing/summary.txt \
-	$(addprefix reports/,signoff.txt manufacturability.rpt electromigration.rpt latency.rpt spares.txt spares.rpt masks.txt masks.rpt \
+	$(addprefix reports/,signoff.txt manufacturability.rpt electromigration.rpt latency.rpt spares.txt spares.rpt \
 	    $(foreach net,VDD VSS,ir_drop_$(net).log ir_drop_$(net)_voltage.csv)))
 
 # Inputs from sign-off and the own checks
@@ -58,7 +58,7 @@ $(SIGNOFF_DIR)/%:
 	@echo "handoff: no $@, which sign-off writes (make signoff)"; exit 1
 
 $(HANDOFF_CHECKS_DIR)/%:
-	@echo "handoff: no $@, which the own checks write (make checks-eco2, after sign-off)"; exit 1
+	@echo "handoff: no $@, which the own checks write (make checks-eco3, after sign-off)"; exit 1
 
 # Records
 # Each step writes what its file is, where it comes from and the commit and
@@ -172,13 +172,9 @@ $$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/manufacturability.rpt
 $$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/electromigration.rpt,$(LEVEL_CHECKS_$(1))/electromigration.rpt,\
 	Electromigration of VDD and VSS from the drop analysis currents,$(LEVEL_DIR_$(1))/final.def $(SIGNOFF_DIR)/$(1)/report.json))
 $$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/spares.txt,$(LEVEL_CHECKS_$(1))/spares.txt,\
-	Spare cells for metal-only fixes (instance; cell; place in um; orientation; the tie cell of each input; free or used by ECO 2 with the net it drives; freed cells),$(LEVEL_DIR_$(1))/final.def))
+	Spare cells for metal-only fixes (instance; cell; place in um; orientation; the tie cell of each input; free or used by ECO 2 with the net it drives; cells freed by ECO 2),$(LEVEL_DIR_$(1))/final.def))
 $$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/spares.rpt,$(LEVEL_CHECKS_$(1))/spares.rpt,\
 	Spare check (complete groups; every register within the planned distance of one; inputs tied; outputs open but those ECO 2 used),$(LEVEL_DIR_$(1))/final.def))
-$$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/masks.txt,$(LEVEL_CHECKS_$(1))/masks.txt,\
-	Masks to make again for release 1.3 (the layers whose shapes differ from release 1.2's GDS),$(LEVEL_DIR_$(1))/final.gds))
-$$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/masks.rpt,$(LEVEL_CHECKS_$(1))/masks.rpt,\
-	Layer-by-layer comparison of the GDS with release 1.2's (base layers unchanged),$(LEVEL_DIR_$(1))/final.gds))
 $$(eval $$(call handoff_report,$(HANDOFF_DIR)/$(1)/reports/latency.rpt,$(HANDOFF_CHECKS_DIR)/top/latency.rpt,\
 	Lane and trigger latency as the bench measured them at both levels,$(SIGNOFF_DIR)/sdt_lane/report.json $(SIGNOFF_DIR)/sdt_top/report.json))
 $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(CORNERS),$$(eval $$(call handoff_timing,$(1),$$(mode),$$(corner)))))

@@ -57,18 +57,19 @@ step lane-equivalence make equivalence-lane-placed
 step early-lane signoff run signoff/sdt_lane.toml -j "$jobs" --early build/lane/3_place.def --out build/signoff/ci/sdt_lane.early
 step early-top signoff run signoff/sdt_top.toml -j "$jobs" --early build/synth/sdt_top/synth.v --out build/signoff/ci/sdt_top.early
 
-# Release 1.3, the newest: both ECOs' patches on a copy of the sources, its
-# model, cases and decoder bench, function at both levels with mutants and
-# coverage, and the changed registers from release 1.2's lane synthesis
-step eco2-source make eco2-source
-step eco2-model bash -c 'cd build/eco2/src && python3 -m pytest -q model/test_model.py'
-step eco2-cases-current bash -c 'cd build/eco2/src && python3 model/generate_cases.py > /dev/null && sha256sum --quiet -c applied'
-step eco2-decode-unit make unit-decode-eco2
-step eco2-function-lane signoff run signoff/sdt_lane_eco2.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_lane_eco2
-step eco2-function-top signoff run signoff/sdt_top_eco2.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_top_eco2
-step eco2-changed-registers make eco2-changed-registers
+# Release 1.4, the newest: the three ECOs' patches on a copy of the
+# sources, its model, cases and decoder bench, function at both levels with
+# mutants and coverage, and the changed registers from release 1.3's lane
+# synthesis
+step eco3-source make eco3-source
+step eco3-model bash -c 'cd build/eco3/src && python3 -m pytest -q model/test_model.py'
+step eco3-cases-current bash -c 'cd build/eco3/src && python3 model/generate_cases.py > /dev/null && sha256sum --quiet -c applied'
+step eco3-decode-unit make unit-decode-eco3
+step eco3-function-lane signoff run signoff/sdt_lane_eco3.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_lane_eco3
+step eco3-function-top signoff run signoff/sdt_top_eco3.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_top_eco3
+step eco3-changed-registers make eco3-changed-registers
 
-# Mutant survivors of release 1.3 that no port shows, proved equal to the
+# Mutant survivors of release 1.4 that no port shows, proved equal to the
 # design
 step lane-mutant-proofs make prove-lane-mutants
 step top-mutant-proofs make prove-top-mutants

@@ -32,6 +32,7 @@ module tb_probe;
     logic        in_frame;
     logic        data_phase;
     logic        waiting_idle;
+    logic        mode_restart;
 
     sdt_lane_decode dut (.*);
 
