@@ -67,6 +67,8 @@ foreach marker $markers {
 # under on Metal3 instead of turning to another track. A blockage over such
 # a jumper during a reroute of the trunk makes it go round on its layers.
 # Wires within the access length of the net's pins are the way into them.
+# The pin of its net that a wire lies within the access length of, as its
+# index among the net's pins, or -1
 proc near_pin {name x0 y0 x1 y1} {
     set net [[ord::get_db_block] findNet $name]
     set reach [dbu $::clock_access_length]
@@ -74,18 +76,24 @@ proc near_pin {name x0 y0 x1 y1} {
     foreach bterm [$net getBTerms] {
         lappend boxes [$bterm getBBox]
     }
+    set index 0
     foreach box $boxes {
         set dx [expr {max(0, max([$box xMin] - max($x0, $x1), min($x0, $x1) - [$box xMax]))}]
         set dy [expr {max(0, max([$box yMin] - max($y0, $y1), min($y0, $y1) - [$box yMax]))}]
         if {$dx <= $reach && $dy <= $reach} {
-            return 1
+            return $index
         }
+        incr index
     }
-    return 0
+    return -1
 }
 
+# A way into a pin counts too once its wires off the trunk layers add up
+# to more than the access length, which the manufacturability rule allows
+# a stub.
 proc off_layer_jumpers {def_path nets layers} {
     set jumpers {}
+    set access [dict create]
     set file [open $def_path]
     set in_nets 0
     set name ""
@@ -102,13 +110,26 @@ proc off_layer_jumpers {def_path nets layers} {
                 && $layer ni $layers} {
             if {$x1 eq "*"} {set x1 $x0}
             if {$y1 eq "*"} {set y1 $y0}
-            if {![near_pin $name $x0 $y0 $x1 $y1]} {
+            set pin [near_pin $name $x0 $y0 $x1 $y1]
+            if {$pin < 0} {
                 lappend jumpers [list $name $layer $x0 $y0 $x1 $y1]
+            } else {
+                dict lappend access [list $name $pin] [list $name $layer $x0 $y0 $x1 $y1]
             }
         }
         if {[regexp {^END NETS} $line]} break
     }
     close $file
+    dict for {key wires} $access {
+        set length 0
+        foreach wire $wires {
+            lassign $wire name layer x0 y0 x1 y1
+            set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        if {$length > [dbu $::clock_access_length]} {
+            lappend jumpers {*}$wires
+        }
+    }
     return $jumpers
 }
 
