@@ -7,6 +7,10 @@ budgets. Every finding below came with a case that failed, and each one not
 marked open has been fixed in the plan (Boucle-SDT design plan) and, where it
 shows at a port or register, in the Boucle-SDT interface.
 
+Findings 48 and 49 came from the probes and the loop harness run on
+release 1.4, whose lane mends eight faults of release 1.3 (Runs, release
+1.4). Both are open.
+
 Findings 41 to 47 came from a reading of functional ECO 2 (release 1.3)
 against the interface, with probes that run one sampled line through the
 lane decoder's RTL and through the model (``make probe-can-intermission``).
@@ -15,10 +19,9 @@ The new threshold held. At every edge of the interface's window and at all
 intermission is decoded and an overload flag in the first or second bit
 gives no event, also after flags, resets and ``MODE`` writes. USB packets
 are decoded as by release 1.2's RTL, to the sample. Two findings corrected
-numbers of the interface and two mended the probes. Findings 43 to 45 are
-open, since their fixes lie in the model or are a choice of the owners, and
-``make probe-can-intermission-open`` fails on them until they are fixed.
-None of the seven needs a change of the RTL.
+numbers of the interface and two mended the probes. Findings 43 and 45
+were fixed in release 1.4. Finding 44 is open, and
+``make probe-can-intermission-open`` fails on it until it is fixed.
 
 Findings 33 to 40 came from a reading of functional ECO 1 (release 1.1)
 against the interface, with probes that run one sampled line through the
@@ -511,14 +514,14 @@ covered by now, the open ones by a probe that fails.
        no bound on the nominal sample point and says that the decoder
        writes no event for such a flag.
      - minor
-     - Open. The interface can ask for a nominal sample point no later than
-       the latest one of the nodes on the bus, since ISO 11898-1's
-       tolerance then keeps the seventh EOF bit's sample ahead of every
-       node's first bit of intermission (9 ``df`` < 1 - sample point). The
-       other way is for the framer to end a good frame at a dominant seventh
-       EOF bit, as the standard's receivers do, which changes the RTL.
-     - ``make probe-can-intermission-open`` (``SAMPLE_POINT`` at 205, 217,
-       218 and 224; fails at 218 and 224)
+     - Fixed in release 1.4. The framer ends a good frame at the seventh
+       EOF bit whatever its level, as the standard's receivers do, and the
+       model likewise. The probe's frames are good at every sample point in
+       RTL and model; at 224 their last-bit positions differ, which is
+       finding 48.
+     - ``can_eof7`` and the section of ``errors`` (fail on release 1.3);
+       ``make probe-can-intermission-open PROBE_SRC=build/eco3/src``
+       (``SAMPLE_POINT`` at 205, 217, 218 and 224)
    * - 44
      - The lane and the model count the recessive time across an
        ``NCO_NOMINAL`` write differently
@@ -544,11 +547,13 @@ covered by now, the open ones by a probe that fails.
        decoded by the model, while the interface asks only for 8 bit times
        with no transition. Every release behaves so.
      - minor
-     - Open. The interface should give the wait as the longer of 8 bit
-       times and the measurement, which is 128 bit times at any rate, and
-       the model should follow it. No RTL change.
-     - ``make probe-can-intermission-open`` (three tokens); ``usb_unchanged``
-       starts its traffic 300 bit times after the write
+     - Fixed in release 1.4. The loop times the line at ``NCO_NOMINAL``
+       from reset instead of measuring 8 bit periods in cycles, so the wait
+       is 8 bit times, counted in the words after the write's ``reg_ack``
+       (Boucle-SDT interface, Resets), as the model already had it.
+     - ``usb_mode_write`` and the section of ``usb_sync`` (fail on release
+       1.3); ``make probe-can-intermission-open PROBE_SRC=build/eco3/src``
+       (the three tokens agree)
    * - 46
      - The ``error_restart`` probe no longer met the restart after an error
      - It swept a start of frame from 4 words before to 13 words after 10
@@ -573,3 +578,34 @@ covered by now, the open ones by a probe that fails.
      - A probe stopped by an exception ends with PROBE FAIL and the
        exception's name.
      - a probe that raises, run by hand
+   * - 48
+     - The model takes a CAN correction at the edge's own sample, the lane
+       three words later
+     - The frame of finding 43 at ``SAMPLE_POINT`` 224, whose overload flag
+       starts in its seventh EOF bit. Lane and model give a good event for
+       it, the lane's last bit 37 samples (0.02 bit) later than the model's,
+       since the flag's edge moves the model's phase before the last pick
+       and the lane's only after it. A first try at delaying the model's
+       correction by the lane's pipeline moved the model's pick a bit late,
+       so the lane's timing of a correction inside a word is not yet
+       modelled.
+     - minor
+     - Open. The model should take each CAN correction at the word in which
+       the lane's phase takes it.
+     - ``make probe-can-intermission-open PROBE_SRC=build/eco3/src`` (fails
+       at 224)
+   * - 49
+     - USB packets whose every edge sits at the jitter limit are still lost
+     - Release 1.4 decodes USB HS at 480 Mb/s and 500 ppm either way with
+       every edge moved at random inside 0.58 sample (0 wrong in 38,000
+       packets of 12- to 32-bit SYNC). With every edge at exactly +0.58 or
+       -0.58 sample, random in sign, 33 and 26 of 3,000 packets go wrong at
+       -500 and +500 ppm (544 and 617 on release 1.3). Some are lost at the
+       SYNC's first bit, where two edges at opposite extremes leave no
+       place for the next bit; others deep in long DATA packets, where a
+       loop that corrects once a word drifts to about 0.9 sample.
+     - major
+     - Open. Taking an error at every edge of a word, not only its first
+       and last, is a larger change of the loop than this release made.
+     - the loop harness of release 1.4's work, not kept in the repository;
+       ``usb_jitter_sync`` holds the reported packet, which passes

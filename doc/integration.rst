@@ -420,8 +420,10 @@ through a two-stage synchronizer in its own domain, except where noted below.
      - asynchronous
      - no port delay, and the path from the pin is bounded by 8.62 ns
        (slack +8.189 ns at the slow corner)
-     - the top's synchronizer, then one more stage in each lane, so all
-       four lanes leave reset in the same cycle
+     - the top's synchronizer, then one more stage in each lane, which
+       samples it at every ``clk_sample`` edge, so all four lanes enter
+       reset one edge after the top and leave it in the same cycle;
+       ``clk_sample`` must run while the reset is low
    * - ``rst_fabric_n``
      - synchronous to ``clk_fabric``
      - recovery and removal against 30% of the period (3.00 ns external,

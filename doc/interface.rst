@@ -260,8 +260,11 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The top sends its synchronized sample reset to
-each lane, where one more register stage drives the lane's logic, so every
-lane leaves reset in the same cycle. The AHB port's address-phase registers
+each lane, where one more register stage, which samples it at every
+``clk_sample`` edge, drives the lane's logic. Every lane therefore enters reset
+at the first ``clk_sample`` edge after the top's sample logic and leaves it in
+the same cycle as the top, and ``clk_sample`` must run while ``rst_sample_n``
+is low. The AHB port's address-phase registers
 are the exception, since ``rst_fabric_n`` releases them directly (see
 AHB-Lite slave).
 
@@ -293,7 +296,12 @@ The lane decoders wait for an idle line after reset and after every write
 that changes ``MODE`` (9 21/64 nominal bit times of recessive line for CAN,
 see CAN and CAN FD, and 8 bit times with no transition for USB), so a frame
 already under way when reset ends or the
-lane is switched on is not decoded. A write that changes ``MODE`` ends the
+lane is switched on is not decoded. For USB the 8 bit times are counted at
+``NCO_NOMINAL`` in the words after the one presented in the cycle of the
+write's ``reg_ack`` (after reset, from the first word), and a packet is
+decoded if its first edge lies in a word that at least 8 such bit times
+precede. At 480 Mb/s that is from the second word after the one with
+``reg_ack``. A write that changes ``MODE`` ends the
 frame under way without an event, and a frame whose ``T`` is at least 4
 cycles before the write's ``reg_req`` at the lane still gives its event. The
 handshake's holding registers have no
@@ -424,8 +432,11 @@ CAN and CAN FD (``MODE.protocol`` = 2), sampled at the sample point:
   frame's last bit.
 * CRC-15 (classic), CRC-17 (FD, up to 16 bytes) or CRC-21 (FD, more); a
   mismatch is a CRC error found at the last CRC bit.
-* A dominant CRC delimiter, ACK delimiter or EOF bit, or a recessive FD
-  reserved bit after FDF, is a form error. The ACK slot is not checked.
+* A dominant CRC delimiter, ACK delimiter or EOF bit 1 to 6, or a recessive
+  FD reserved bit after FDF, is a form error. The ACK slot and the seventh
+  EOF bit are not checked, since a dominant seventh EOF bit is an overload
+  condition for a receiver. A frame that its sender repeats after it saw
+  its own seventh EOF bit dominant therefore gives two events.
 * The last bit of a good frame is the seventh EOF bit. The last bit of a
   frame with an error is the bit at which the error is found, and the decoder
   then waits for the next start of frame.
@@ -846,18 +857,33 @@ word. For CAN the sample point is ``SAMPLE_POINT``. For USB it is 0.5 less
 half a step, so the pick is the sample nearest the bit's centre: with under
 four samples a bit, the first sample after the centre can lie next to the
 following edge once the line has jitter. At each word's first transition
-the phase error is the phase at that sample less half a step; the phase is
-corrected by the error shifted right by the proportional shift, and the
-integral term by the error shifted right by the integral shift. For CAN only
+the phase error is the phase at that sample less half a step. For USB it is
+taken at the mean of the word's first and last transitions instead, by
+adding half the phase that ``NCO_NOMINAL`` gives from the first to the last,
+less whole bits. The phase is corrected by the error shifted right by the
+proportional shift, and the integral term by the error shifted right by the
+integral shift. The integral term is held within 1/32 of the step that it
+corrects, ``NCO_NOMINAL`` >> 5 (``NCO_DATA`` >> 5 in a CAN FD data phase)
+either way, which is above the 1.66 % oscillator tolerance of CAN. For CAN only
 a first transition into dominant corrects the loop, and a word whose first
 transition is into recessive leaves phase and integral term alone, because
 the transceivers delay edges into recessive (Edge jitter). On the first edge
 after an idle line (USB) or at a start of frame (CAN) the phase is set as if
-that edge were a bit boundary halfway between two samples, and the integral
-term is cleared. At the CAN FD rate change, in both directions, the phase is
+that edge were a bit boundary halfway between two samples, for USB at the
+mean of the word's first and last transitions, and the integral term is
+cleared. For USB the word after the one with the hard sync then corrects the
+phase at once by half its error, not through the proportional shift, and
+leaves the integral term alone. At the CAN FD rate change, in both
+directions, the phase is
 set to the new sample point at the bit's sample and the integral term is
 cleared, since it was learned at the other rate's step. The switch takes the
 loop about 13 words, and edges in that time correct nothing.
+
+With the integral term held so, a CAN frame that the decoder cannot follow,
+such as an FD data phase sampled at the nominal rate, ends with a stuff
+error at the sixth bit picked on a recessive line, within 6.2 nominal bit
+times of it (picks can lie up to 32/31 of a bit apart), and the decoder then
+waits for the next start of frame.
 
 The step is loaded from ``NCO_NOMINAL`` or ``NCO_DATA`` only at a hard sync,
 a rate change and a write that changes ``MODE``. ``NCO_NOMINAL``,

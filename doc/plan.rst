@@ -84,9 +84,12 @@ register. Synthesis infers further gates.
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. The top sends its synchronized
 sample reset to each partition's ``rst_sample_n`` pin on the south edge,
-where one more register stage, cleared asynchronously by it, drives the
-lane's logic. Every lane therefore leaves reset in the same cycle, and each
-recovery path stays inside one partition. What each domain does while the
+where one more register stage, which samples it at every ``clk_sample``
+edge, drives the lane's logic. Every lane therefore enters reset one edge
+after the top and leaves it in the same cycle, each recovery path stays
+inside one partition, and the table macros' control flops change only just
+after a clock edge, inside the macros' timing. A second register, cleared
+at once, holds the lane's ``in_ready`` low with the reset. What each domain does while the
 other is in reset is listed in the Boucle-SDT interface, Resets. The
 important points for the design are that configuration lives only in the
 sample domain, that the handshake's holding registers have no reset, and that

@@ -80,6 +80,46 @@ parasitics and views follow as in the flow, and the top takes release 1.2's
 database with the new lane. ``make mask-list`` compares both levels' GDS
 with release 1.2's. Its run record is Runs, ECO 2.
 
+ECO 3 (release 1.4) is in ``eco3/`` and is applied after ``eco1/`` and
+``eco2/``:
+
+=============================== ==============================================
+patch                           change
+=============================== ==============================================
+``01-pll.patch``                ``sdt_dpll.sv``: the USB idle and settle
+                                tests time the line at ``NCO_NOMINAL`` from
+                                reset, the USB hard sync and each word's
+                                error are taken at the mean of the word's
+                                first and last edges, the word after the sync
+                                word corrects at once, and the integral term
+                                is held within 1/32 of its step; the model's
+                                integral bound
+``02-framing.patch``            the bank's reload after a failed token, the
+                                lookup of a frame cut by a ``MODE`` write,
+                                the identifier of a packet that ends before
+                                its PID, the CAN stuff count restarted at the
+                                start of frame, the seventh EOF bit left
+                                unchecked, and the lane's reset register
+                                sampling ``rst_sample_n`` at each edge with a
+                                separate register for ``in_ready``; the
+                                model's EOF rule
+``03-cases.patch``              a case for each of the seven faults and
+                                sections of them in ``usb_sync`` and
+                                ``errors``, alternative entries and word
+                                tolerances in the bench, and the regenerated
+                                cases
+=============================== ==============================================
+
+``make eco3-source`` applies the three folders to ``build/eco3/src``. The
+loop's mend changes 229 registers, removes 101 and adds 44, and a
+functional ECO of release 1.3's routed lane left setup 3.7 ns short
+(``make eco3-functional-attempt``), so ``eco3.mk`` lays the lane out again
+through the flow's stages on the patched synthesis. The floorplan takes
+release 1.3's pins from its DEF (``flow/lane/released_pins.py``), spare
+groups are placed as for release 1.2, and the top keeps release 1.3's
+database with the new lane's GDS and views. Its run record is Runs, release
+1.4.
+
 To change a patch, apply the folder to a clean copy, edit, and write the
 difference back with ``diff -ruN`` or ``git diff`` against the copy before
 the edit; the cases in a patch are regenerated with the patched generator.
