@@ -457,3 +457,11 @@ probe-can-intermission: $(ECO1_SRC)/applied $(ECO2_SRC)/applied
 probe-can-intermission-open: PROBE_SRC ?= $(ECO2_SRC)
 probe-can-intermission-open: $(ECO1_SRC)/applied $(ECO2_SRC)/applied
 	$(call run_probes,intermission_open,$(PROBE_DIR)/intermission)
+
+# USB HS at the edge-jitter limit on release 1.4's sources: edges inside
+# the limit are decoded, and every edge at the limit is a listed miss
+# (Boucle-SDT design review, finding 49), on which the target fails
+.PHONY: probe-usb-jitter-limit
+probe-usb-jitter-limit: PROBE_SRC ?= $(ECO3_SRC)
+probe-usb-jitter-limit: $(ECO1_SRC)/applied $(ECO3_SRC)/applied
+	$(call run_probes,usb_jitter_limit,$(PROBE_DIR)/usb)
