@@ -7,9 +7,8 @@ budgets. Every finding below came with a case that failed, and each one not
 marked open has been fixed in the plan (Boucle-SDT design plan) and, where it
 shows at a port or register, in the Boucle-SDT interface.
 
-Findings 48 and 49 came from the probes and the loop harness run on
-release 1.4, whose lane mends eight faults of release 1.3 (Runs, release
-1.4). Both are open.
+Findings 48 and 49 came from the probes run on release 1.4, whose lane
+mends eight faults of release 1.3 (Runs, release 1.4). Both are open.
 
 Findings 41 to 47 came from a reading of functional ECO 2 (release 1.3)
 against the interface, with probes that run one sampled line through the
@@ -597,15 +596,17 @@ covered by now, the open ones by a probe that fails.
    * - 49
      - USB packets whose every edge sits at the jitter limit are still lost
      - Release 1.4 decodes USB HS at 480 Mb/s and 500 ppm either way with
-       every edge moved at random inside 0.58 sample (0 wrong in 38,000
-       packets of 12- to 32-bit SYNC). With every edge at exactly +0.58 or
+       every edge moved at random inside 0.58 sample (3,000 of 3,000
+       STALL, IN and DATA packets of 12- to 32-bit SYNC at each rate;
+       release 1.3 lost 3 and 19). With every edge at exactly +0.58 or
        -0.58 sample, random in sign, 33 and 26 of 3,000 packets go wrong at
-       -500 and +500 ppm (544 and 617 on release 1.3). Some are lost at the
-       SYNC's first bit, where two edges at opposite extremes leave no
-       place for the next bit; others deep in long DATA packets, where a
-       loop that corrects once a word drifts to about 0.9 sample.
+       -500 and +500 ppm (544 and 617 on release 1.3), and one in the
+       model. Some are lost at the SYNC's first bit, where two edges at
+       opposite extremes leave no place for the next bit, others deep in
+       long DATA packets, where a loop that corrects once a word drifts to
+       about 0.9 sample.
      - major
      - Open. Taking an error at every edge of a word, not only its first
        and last, is a larger change of the loop than this release made.
-     - the loop harness of release 1.4's work, not kept in the repository;
+     - ``make probe-usb-jitter-limit`` (fails, a listed miss);
        ``usb_jitter_sync`` holds the reported packet, which passes
