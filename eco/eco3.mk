@@ -194,11 +194,9 @@ eco3-functional-attempt: $(call stamp,$(ECO2_LANE_DIR)/final.odb $(ECO3_ATTEMPT_
 	    $(PNR) flow/eco/functional.tcl > $(ECO3_ATTEMPT_DIR)/logs/5_2_functional_eco.log 2>&1; \
 	grep -v '^eco: new register' $(ECO3_ATTEMPT_DIR)/logs/5_2_functional_eco.log | grep '^eco:\|DPL-9537\|^ *final\|RSZ-0062'
 
-# Picture of the new lane against release 1.3's: cells of release 1.4 that
-# release 1.3 did not have, and the reverse
-$(ECO3_LANE_DIR)/sdt_lane_eco3.svg: $(call stamp,$(ECO3_LANE_DIR)/final.def flow/eco/eco_picture.py)
-	$(PYTHON) flow/eco/eco_picture.py --released $(ECO2_LANE_DIR)/final.def --eco $(ECO3_LANE_DIR)/final.def \
-	    --macro RM_IHPSG13_1P_256x32_c2_bm_bist:416.64:118.78 --macro RM_IHPSG13_1P_256x64_c2_bm_bist:784.48:118.78 \
-	    --title "sdt_lane, release 1.4 against 1.3" -o $@
+# Picture of the new lane's routed layout, with the supply layers hidden
+$(ECO3_LANE_DIR)/sdt_lane_routed.png: $(call stamp,$(ECO3_LANE_DIR)/final.def flow/picture.tcl)
+	$(ECO3_LANE_ENV) PICTURE_DEF=$(ECO3_LANE_DIR)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(ECO3_LANE_DIR)/logs/picture_routed.log 2>&1
 
-eco3-pictures: $(ECO3_LANE_DIR)/sdt_lane_eco3.svg
+eco3-pictures: $(ECO3_LANE_DIR)/sdt_lane_routed.png
