@@ -44,6 +44,21 @@ sdt_lane_eco2,setup_slack_ns,1.80092
 sdt_lane_eco2,synth_cells,17198
 sdt_lane_eco2,timed_endpoints,17192
 sdt_lane_eco2,wire_length_um,1.27996e+06
+sdt_lane_eco3,bench_lane_latency_cycles,18
+sdt_lane_eco3,bench_lane_words_per_cycle,1
+sdt_lane_eco3,bench_trigger_latency_cycles,28
+sdt_lane_eco3,cell_area_um2,428061
+sdt_lane_eco3,core_area_um2,804062
+sdt_lane_eco3,die_area_um2,965306
+sdt_lane_eco3,excepted_endpoints,0
+sdt_lane_eco3,exceptions,2
+sdt_lane_eco3,hold_slack_ns,0.085069
+sdt_lane_eco3,period_ns,8.62
+sdt_lane_eco3,power_mw,21.2774
+sdt_lane_eco3,setup_slack_ns,1.29139
+sdt_lane_eco3,synth_cells,19179
+sdt_lane_eco3,timed_endpoints,16908
+sdt_lane_eco3,wire_length_um,1.37589e+06
 sdt_lane_spares,bench_lane_latency_cycles,18
 sdt_lane_spares,bench_lane_words_per_cycle,1
 sdt_lane_spares,bench_trigger_latency_cycles,28
@@ -107,6 +122,22 @@ sdt_top_eco2,setup_slack_ns,1.55868
 sdt_top_eco2,synth_cells,14967
 sdt_top_eco2,timed_endpoints,18491
 sdt_top_eco2,wire_length_um,2.10187e+06
+sdt_top_eco3,bench_lane_latency_cycles,18
+sdt_top_eco3,bench_lane_words_per_cycle,1
+sdt_top_eco3,bench_trigger_latency_cycles,28
+sdt_top_eco3,cell_area_um2,418999
+sdt_top_eco3,core_area_um2,5.26597e+06
+sdt_top_eco3,die_area_um2,5.44658e+06
+sdt_top_eco3,excepted_endpoints,344
+sdt_top_eco3,exceptions,8
+sdt_top_eco3,hold_slack_ns,0.073117
+sdt_top_eco3,max_delays_ns,18.62
+sdt_top_eco3,period_ns,8.62
+sdt_top_eco3,power_mw,114.047
+sdt_top_eco3,setup_slack_ns,1.55868
+sdt_top_eco3,synth_cells,14967
+sdt_top_eco3,timed_endpoints,18491
+sdt_top_eco3,wire_length_um,2.10187e+06
 sdt_top_spares,bench_lane_latency_cycles,18
 sdt_top_spares,bench_lane_words_per_cycle,1
 sdt_top_spares,bench_trigger_latency_cycles,28
