@@ -61,6 +61,12 @@ record                 commit  level stage          WNS (ns) TNS (ns) hold (ns) 
 15_eco2.rst            502c27b lane  ECO2 sign-off  +1.801   0        +0.087    n/a      0   410,940
 15_eco2.rst            502c27b top   ECO2 sign-off  +1.559   0        +0.073    n/a      0   418,999
 15_eco2.rst            502c27b both  flat timing    +1.574   0        +0.067    n/a      n/a n/a
+16_eco3.rst            5e80af9 lane  ECO attempt    -3.695   -229.7   n/r       n/a      n/r n/r
+16_eco3.rst            5e80af9 lane  global route   +1.182   0        +0.094    22       n/a n/r
+16_eco3.rst            5e80af9 lane  routed         +1.300   0        +0.091    n/a      0   n/r
+16_eco3.rst            5e80af9 lane  sign-off       +1.291   0        +0.085    22       0   428,061
+16_eco3.rst            5e80af9 top   sign-off       +1.559   0        +0.073    n/a      0   418,999
+16_eco3.rst            5e80af9 both  flat timing    +1.193   0        +0.047    n/a      n/a n/a
 ====================== ======= ===== ============== ======== ======== ========= ======== === ==========
 
 \* synthesis area without the SRAMs, \*\* placed area with the SRAMs, † failed.
@@ -100,3 +106,11 @@ verdict (†). The metal ECO row is the stage's own extraction, and its
 routing is incremental, with no overflow figure. The runs of ``502c27b``
 are the release run.
 
+The ``16_eco3.rst`` rows are release 1.4, the lane laid out again from its
+patched RTL in release 1.3's boundary, all from the release run of
+``5e80af9`` but the ECO attempt, which is ``make eco3-functional-attempt``
+on the working build at that commit: the functional ECO on release 1.3's
+lane, at the repair after placement, where it was stopped. The global route
+and routed rows are the flow's own timing of the new run (after the spares
+for the routed row), and the top's row is release 1.3's database on the new
+lane's views.
