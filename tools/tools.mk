@@ -75,6 +75,11 @@ ECO3_LANE_NETLIST := $(SYNTH_DIR)/sdt_lane-eco3/synth.v
 $(ECO3_LANE_NETLIST): $(call stamp,$(ECO3_SRC)/applied constraints/sdt_lane.sdc tools/synth.tcl)
 	$(call synthesize,sdt_lane,$(addprefix $(ECO3_SRC)/,$(LANE_FILES)),,,rst_sample_n)
 
+# The lane of release 1.5: the copy with the patches of all four ECOs
+ECO4_LANE_NETLIST := $(SYNTH_DIR)/sdt_lane-eco4/synth.v
+$(ECO4_LANE_NETLIST): $(call stamp,$(ECO4_SRC)/applied constraints/sdt_lane.sdc tools/synth.tcl)
+	$(call synthesize,sdt_lane,$(addprefix $(ECO4_SRC)/,$(LANE_FILES)),,,rst_sample_n)
+
 $(TOP_NETLIST): $(call stamp,$(TOP_FILES) constraints/sdt_top.sdc tools/synth.tcl)
 	$(call synthesize,sdt_top,$(TOP_FILES),sdt_lane,,rst_sample_n rst_fabric_n)
 
@@ -122,11 +127,17 @@ $(EQCHECK_DIR)/sdt_top/passed: $(TOP_NETLIST) tools/eqcheck_job.py
 equivalence-lane: $(EQCHECK_DIR)/sdt_lane/passed
 equivalence-top: $(EQCHECK_DIR)/sdt_top/passed
 
-# Mutant proofs run on release 1.4's RTL, the copy with all three ECOs'
-# patches, against its lane synthesis, and on release 1.3's or 1.0's with
-# MUTANT_RELEASE=1.3 or 1.0. Each release keeps its own results.
-MUTANT_RELEASE ?= 1.4
-ifeq ($(MUTANT_RELEASE),1.4)
+# Mutant proofs run on release 1.5's RTL, the copy with all four ECOs'
+# patches, against its lane synthesis, and on release 1.4's, 1.3's or 1.0's
+# with MUTANT_RELEASE=1.4, 1.3 or 1.0. Each release keeps its own results.
+MUTANT_RELEASE ?= 1.5
+ifeq ($(MUTANT_RELEASE),1.5)
+MUTANT_LANE_FILES := $(addprefix $(ECO4_SRC)/,$(LANE_FILES))
+MUTANT_TOP_FILES := $(addprefix $(ECO4_SRC)/,$(TOP_FILES))
+MUTANT_LANE_SOURCES := $(call stamp,$(ECO4_SRC)/applied)
+MUTANT_TOP_SOURCES := $(MUTANT_LANE_SOURCES)
+MUTANT_LANE_SYNTH := sdt_lane-eco4
+else ifeq ($(MUTANT_RELEASE),1.4)
 MUTANT_LANE_FILES := $(addprefix $(ECO3_SRC)/,$(LANE_FILES))
 MUTANT_TOP_FILES := $(addprefix $(ECO3_SRC)/,$(TOP_FILES))
 MUTANT_LANE_SOURCES := $(call stamp,$(ECO3_SRC)/applied)
@@ -145,7 +156,7 @@ MUTANT_LANE_SOURCES := $(LANE_FILES)
 MUTANT_TOP_SOURCES := $(TOP_FILES)
 MUTANT_LANE_SYNTH := sdt_lane
 else
-$(error MUTANT_RELEASE must be 1.4, 1.3 or 1.0, not $(MUTANT_RELEASE))
+$(error MUTANT_RELEASE must be 1.5, 1.4, 1.3 or 1.0, not $(MUTANT_RELEASE))
 endif
 MUTANT_LANE_NETLIST := $(SYNTH_DIR)/$(MUTANT_LANE_SYNTH)/synth.v
 
@@ -362,6 +373,13 @@ unit-decode-eco3: $(ECO3_SRC)/applied
 	@$(PYTHON) $(ECO3_SRC)/tests/unit/decode/run_decode_bench.py --build $(UNIT_DIR)/decode-eco3 $(DECODE_UNIT_FLAGS) \
 		--simulator "poppy sim --top tb_lane_decode --threads 1 $(addprefix $(ECO3_SRC)/,$(DECODE_UNIT_FILES))"
 
+# The same bench and RTL of release 1.5
+.PHONY: unit-decode-eco4
+unit-decode-eco4: $(ECO4_SRC)/applied
+	@mkdir -p $(UNIT_DIR)/decode-eco4
+	@$(PYTHON) $(ECO4_SRC)/tests/unit/decode/run_decode_bench.py --build $(UNIT_DIR)/decode-eco4 $(DECODE_UNIT_FLAGS) \
+		--simulator "poppy sim --top tb_lane_decode --threads 1 $(addprefix $(ECO4_SRC)/,$(DECODE_UNIT_FILES))"
+
 # Unit bench of the top with stand-in lanes: three seeds of the main run,
 # and the time marker after 2^24 quiet cycles, about 20 s, in a run of its
 # own. The bench reports a miss without $error, so a run passes only with
@@ -391,7 +409,8 @@ unit-top:
 # that release 1.0's RTL (BENCH_RTL=rtl) runs with the same bench and case.
 # BENCH_SOURCES=build/eco2/src takes the bench and cases of release 1.3,
 # can_intermission, can_overload and can_error_frame among them, and
-# BENCH_SOURCES=build/eco3/src those of release 1.4.
+# BENCH_SOURCES=build/eco3/src those of release 1.4, and
+# BENCH_SOURCES=build/eco4/src those of release 1.5.
 BENCH_DIR ?= build/bench
 BENCH_SOURCES ?= $(ECO1_SRC)
 BENCH_RTL ?= $(BENCH_SOURCES)/rtl
@@ -408,7 +427,8 @@ bench-canfd-long: BENCH_CASE = canfd_long
 bench-canfd-long: bench-case
 
 bench-case: $(ECO1_SRC)/applied $(if $(filter $(ECO2_SRC)%,$(BENCH_SOURCES) $(BENCH_RTL)),$(ECO2_SRC)/applied) \
-	$(if $(filter $(ECO3_SRC)%,$(BENCH_SOURCES) $(BENCH_RTL)),$(ECO3_SRC)/applied)
+	$(if $(filter $(ECO3_SRC)%,$(BENCH_SOURCES) $(BENCH_RTL)),$(ECO3_SRC)/applied) \
+	$(if $(filter $(ECO4_SRC)%,$(BENCH_SOURCES) $(BENCH_RTL)),$(ECO4_SRC)/applied)
 	@test -n "$(strip $(TOP_FILES))" || { echo "no RTL files for sdt_top: check its design description"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	@log=$(BENCH_DIR)/$(BENCH_CASE)-$(subst /,_,$(BENCH_RTL)).log; \
@@ -458,10 +478,17 @@ probe-can-intermission-open: PROBE_SRC ?= $(ECO2_SRC)
 probe-can-intermission-open: $(ECO1_SRC)/applied $(ECO2_SRC)/applied
 	$(call run_probes,intermission_open,$(PROBE_DIR)/intermission)
 
-# USB HS at the edge-jitter limit on release 1.4's sources: edges inside
-# the limit are decoded, and every edge at the limit is a listed miss
-# (Boucle-SDT design review, finding 49), on which the target fails
+# USB HS at the edge-jitter limit on release 1.5's sources: edges drawn
+# inside the limit, and every edge at the limit or 0.01 sample inside it
 .PHONY: probe-usb-jitter-limit
-probe-usb-jitter-limit: PROBE_SRC ?= $(ECO3_SRC)
-probe-usb-jitter-limit: $(ECO1_SRC)/applied $(ECO3_SRC)/applied
+probe-usb-jitter-limit: PROBE_SRC ?= $(ECO4_SRC)
+probe-usb-jitter-limit: $(ECO1_SRC)/applied $(ECO4_SRC)/applied
 	$(call run_probes,usb_jitter_limit,$(PROBE_DIR)/usb)
+
+# The same with the signs of every edge at the limit searched for the least
+# margin, outside CI (about five minutes). With PROBE_SRC=build/eco3/src,
+# after make eco3-source, it runs release 1.4 at its own gains and fails.
+.PHONY: probe-usb-jitter-search
+probe-usb-jitter-search: PROBE_SRC ?= $(ECO4_SRC)
+probe-usb-jitter-search: $(ECO1_SRC)/applied $(ECO4_SRC)/applied
+	$(call run_probes,usb_jitter_search,$(PROBE_DIR)/usb)
