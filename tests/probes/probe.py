@@ -76,7 +76,7 @@ class Line:
             lines.append(packed)
         return lines, samples
 
-    def rtl(self, name, total, trace=False):
+    def rtl(self, name, total, trace=False, picks=False):
         os.makedirs(BUILD, exist_ok=True)
         lines, _ = self.words(total)
         stim = os.path.join(BUILD, name + '.hex')
@@ -92,6 +92,8 @@ class Line:
                    '+stimulus=' + stim, '+log=' + log, '+words={}'.format(len(lines))]
         if trace:
             command.append('+trace')
+        if picks:
+            command.append('+picks')
         result = subprocess.run(command, capture_output=True, text=True)
         if result.returncode != 0 or not os.path.exists(log):
             raise RuntimeError(result.stdout[-2000:] + result.stderr[-2000:])
@@ -101,7 +103,7 @@ class Line:
             if fields[0] == 'end':
                 v = [int(x) for x in fields[1:]]
                 frames.append((16 * (v[0] - LATENCY) + v[8], OUTCOMES[v[2]], v[3], v[1]))
-            elif fields[0] in ('dpll', 'step'):
+            elif fields[0] in ('dpll', 'step', 'phase', 'pick'):
                 dpll.append(text.strip())
         return frames, dpll
 

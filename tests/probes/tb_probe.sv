@@ -43,6 +43,7 @@ module tb_probe;
     string       stimulus_path;
     string       log_path;
     logic        trace;
+    logic        picks;
     logic [23:0] step_seen;
 
     initial begin
@@ -57,6 +58,7 @@ module tb_probe;
             $fatal(1, "missing plusargs");
         end
         trace = $test$plusargs("trace");
+        picks = $test$plusargs("picks");
         $readmemh(stimulus_path, stimulus, 0, word_count - 1);
         log_file = $fopen(log_path, "w");
         {nco_nominal, nco_data, sample_point_nominal, sample_point_data, loop_p_shift, loop_i_shift}
@@ -84,6 +86,13 @@ module tb_probe;
                         dut.u_dpll.switch_busy, nco_nominal, nco_data);
             end
             step_seen = dut.u_dpll.step;
+            if (picks) begin
+                $fwrite(log_file, "phase %0d %07x\n", cycle, dut.u_dpll.phase);
+                if (dut.bit_count != 0) begin
+                    $fwrite(log_file, "pick %0d %0d %05x %02x\n", cycle, dut.bit_count, dut.bit_position,
+                            dut.bit_value);
+                end
+            end
             if (id_valid) $fwrite(log_file, "id %0d %0d\n", cycle, id);
             if (frame_end) begin
                 $fwrite(log_file, "end %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle,

@@ -21,7 +21,7 @@ class UsbLine(Line):
         super().__init__(CanTiming())
         self.changes = [(0, MODE, 1)]
         self.config[NCO_NOMINAL] = 0x4234F7
-        self.config[LOOP] = 0xA2
+        self.config[LOOP] = 0xF3
 
     def model_ids(self, total):
         self.config[LOOP], loop = 0, self.config[LOOP]
@@ -34,8 +34,8 @@ class UsbLine(Line):
 
 def random_line(ppm, seed, corner):
     """STALL, IN and DATA packets with SYNCs of 12 to 32 bits at random word
-    phases, each edge moved at random inside the limit or, for a corner, to
-    the limit itself with a random sign."""
+    phases, each edge moved at random inside the limit or, where corner is
+    given, by exactly corner samples with a random sign."""
     rng = random.Random(seed)
     bit = USB_BIT / (1 + ppm * 1e-6)
     line = UsbLine()
@@ -56,7 +56,7 @@ def random_line(ppm, seed, corner):
         first = len(wave.edges)
         wave.usb_packet(payload, frame, sync_bits=sync, bit_samples=bit)
         if corner:
-            wave.edges[first:] = [(t + rng.choice((-LIMIT, LIMIT)), level) for t, level in wave.edges[first:]]
+            wave.edges[first:] = [(t + rng.choice((-corner, corner)), level) for t, level in wave.edges[first:]]
         else:
             wave.edges[first:] = [(t + rng.uniform(-LIMIT, LIMIT), level) for t, level in wave.edges[first:]]
         last = sent[-1][1] if sent else 0
@@ -92,9 +92,9 @@ def sweep(title, ppm, seed, corner):
         print(f'{title}: {PACKETS} of {PACKETS} packets decoded, RTL and model')
 
 
-sweep('edges inside 0.58 sample, -500 ppm', -500, 41, False)
-sweep('edges inside 0.58 sample, +500 ppm', 500, 42, False)
-# Every edge at the limit is still lost at times (Boucle-SDT design review,
-# finding 49), so these two are a listed miss.
-sweep('every edge at 0.58 sample, -500 ppm', -500, 49, True)
-sweep('every edge at 0.58 sample, +500 ppm', 500, 50, True)
+sweep('edges inside 0.58 sample, -500 ppm', -500, 41, None)
+sweep('edges inside 0.58 sample, +500 ppm', 500, 42, None)
+sweep('every edge at 0.58 sample, -500 ppm', -500, 49, LIMIT)
+sweep('every edge at 0.58 sample, +500 ppm', 500, 50, LIMIT)
+sweep('every edge at 0.57 sample, -500 ppm', -500, 57, 0.57)
+sweep('every edge at 0.57 sample, +500 ppm', 500, 58, 0.57)
