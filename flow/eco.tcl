@@ -275,8 +275,41 @@ if {[llength $blockages]} {
         -droute_end_iter 64 -droute_time_limit $route_time_limit -or_seed $route_seed -verbose 1
 }
 
+# A marker that the blockage above it did not clear is routed again with a
+# blockage of its own size beside it, to the west, east, south and north in
+# turn, since the pins of a macro turned on its side meet their wires from
+# the east or west. Each round takes a new seed and ends with a pass over
+# the whole database.
 detailed_route -check_only -output_drc [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt]
-set left [llength [read_markers [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt]]]
+set markers [read_markers [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt]]
+set sides {{-1 0} {1 0} {0 -1} {0 1}}
+for {set round 1} {$round <= [llength $sides] && [llength $markers]} {incr round} {
+    lassign [lindex $sides [expr {$round - 1}]] east north
+    set blockages {}
+    set nets {}
+    foreach marker $markers {
+        lassign $marker type names box layer_name
+        lassign $box x0 y0 x1 y1
+        set dx [expr {$east * ($x1 - $x0)}]
+        set dy [expr {$north * ($y1 - $y0)}]
+        lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+            [dbu [expr {$x0 + $dx}]] [dbu [expr {$y0 + $dy}]] [dbu [expr {$x1 + $dx}]] [dbu [expr {$y1 + $dy}]]]
+        foreach name $names {
+            lappend nets [$block findNet $name]
+        }
+        puts "eco: $type on $layer_name at $box um left, nets [join $names {, }] routed again, round $round"
+    }
+    lappend touched {*}$nets
+    reroute $nets [expr {10 + $round}]
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt] \
+        -droute_end_iter 64 -droute_time_limit $route_time_limit -or_seed [expr {$route_seed + 10 + $round}] -verbose 1
+    detailed_route -check_only -output_drc [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt]
+    set markers [read_markers [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt]]
+}
+set left [llength $markers]
 save_stage 5_3_eco
 set jumpers [off_layer_jumpers [file join $results 5_3_eco.def] $trunks $rule_layers]
 set antennas [check_antennas]
