@@ -35,12 +35,18 @@ ECO2_SRC := $(ECO2_DIR)/src
 ECO3_DIR := build/eco3
 ECO3_SRC := $(ECO3_DIR)/src
 
+# Release 1.5 is built by the functional ECO of eco/eco4.mk from release
+# 1.4's layout, with its own patched copy of the sources.
+ECO4_DIR := build/eco4
+ECO4_SRC := $(ECO4_DIR)/src
+
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
 include eco/spares.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/eco4.mk
 include flow/handoff.mk
 include checks/checks.mk
 
@@ -72,6 +78,14 @@ sweep-canfd-1.2-im2: $(ECO1_SRC)/applied $(ECO2_SRC)/applied
 	@mkdir -p build/sweep
 	$(PYTHON) $(ECO2_SRC)/model/sweep_canfd.py --draws $(SWEEP_DRAWS) --intermission 2 \
 		--model $(ECO1_SRC)/model --out build/sweep/canfd_release_1.2_intermission_2.txt
+
+# The same sweep with release 1.5's model, whose CAN decoding is release
+# 1.3's
+.PHONY: sweep-canfd-eco4
+sweep-canfd-eco4: $(ECO4_SRC)/applied
+	@mkdir -p build/sweep
+	$(PYTHON) $(ECO4_SRC)/model/sweep_canfd.py --draws $(SWEEP_DRAWS) --intermission 2 \
+		--out build/sweep/canfd_release_1.5_intermission_2.txt
 
 # The checks of every landing (the README's test command)
 .PHONY: ci
@@ -218,12 +232,43 @@ checks-eco3:
 antenna-strict-eco3:
 	$(MAKE) -k antenna-strict $(ECO3_LEVELS)
 
-signoff: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef spares eco2 \
+# Release 1.4 again, as released: the whole sign-off run of both 1.4
+# levels and their own checks (make signoff-1.4)
+signoff-1.4: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef spares eco2 \
 	$(ECO2_TOP_DIR)/sdt_top.lef eco3 $(ECO3_TOP_DIR)/sdt_top.lef
 	status=0; \
 	signoff run signoff/sdt_lane_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO3_SIGNOFF_DIR)/sdt_lane || status=1; \
 	signoff run signoff/sdt_top_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO3_SIGNOFF_DIR)/sdt_top || status=1; \
 	$(MAKE) checks-eco3 || status=1; \
+	exit $$status
+
+# Release 1.5: every earlier release's layout built from the checkout, the
+# lane laid out again from release 1.5's RTL with release 1.4's boundary,
+# the whole sign-off run of both 1.5 levels, their own checks with the spare
+# check (the lane's clock wires against its run before the spares), the
+# reset path into the lane's memories, and the top held to release 1.4's.
+# Each part runs even when an earlier one fails, and the target fails if any
+# did.
+ECO4_SIGNOFF_DIR := build/signoff-eco4
+ECO4_CHECKS_DIR := build/checks-eco4
+ECO4_LEVELS = CHECK_LANE_DIR=$(ECO4_LANE_DIR) CHECK_TOP_DIR=$(ECO4_TOP_DIR) CHECK_SIGNOFF_DIR=$(ECO4_SIGNOFF_DIR) \
+	CHECKS_DIR=$(ECO4_CHECKS_DIR) SPARES_RELEASED_LANE=$(ECO4_RUN_DIR)/final.def \
+	SPARES_RELEASED_TOP=$(ECO1_TOP_DIR)/final.def RELEASED_TOP_DIR=$(ECO3_TOP_DIR) UNCHANGED_TOP_DIR=$(ECO4_TOP_DIR)
+
+.PHONY: checks-eco4 antenna-strict-eco4
+checks-eco4:
+	$(MAKE) -k checks abstract-tracks-check spares-check unchanged-top reset-path-lane $(ECO4_LEVELS)
+
+# The strict antenna check of both levels of release 1.5
+antenna-strict-eco4:
+	$(MAKE) -k antenna-strict $(ECO4_LEVELS)
+
+signoff: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef spares eco2 \
+	$(ECO2_TOP_DIR)/sdt_top.lef eco3 $(ECO3_TOP_DIR)/sdt_top.lef eco4 $(ECO4_TOP_DIR)/sdt_top.lef
+	status=0; \
+	signoff run signoff/sdt_lane_eco4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO4_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_eco4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO4_SIGNOFF_DIR)/sdt_top || status=1; \
+	$(MAKE) checks-eco4 || status=1; \
 	exit $$status
 
 # Release 1.0's own levels, signed off as released, and their own checks
@@ -234,18 +279,18 @@ signoff-1.0: finish-lane abstract-lane spef-lane finish-top spef-top
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-# Release: a run of record, the release bars at both levels of release 1.4,
-# the own checks again on the release runs' reports, and the hand-off of
-# release 1.4 with its spare lists, and the picture of the change. Run it
+# Release: a run of record, the release bars at both levels of release 1.5,
+# the own checks again on the release runs' reports, the hand-off of
+# release 1.5 with its spare lists, and the picture of the new lane. Run it
 # from a fresh clone with build/ empty. Each step runs even when an earlier
 # one fails, and the target fails if any did.
 .PHONY: release
 release:
 	status=0; \
 	$(MAKE) signoff || status=1; \
-	signoff run signoff/sdt_lane_eco3.toml --release -j $(SIGNOFF_JOBS) --out $(ECO3_SIGNOFF_DIR)/sdt_lane || status=1; \
-	signoff run signoff/sdt_top_eco3.toml --release -j $(SIGNOFF_JOBS) --out $(ECO3_SIGNOFF_DIR)/sdt_top || status=1; \
-	$(MAKE) checks-eco3 || status=1; \
+	signoff run signoff/sdt_lane_eco4.toml --release -j $(SIGNOFF_JOBS) --out $(ECO4_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_eco4.toml --release -j $(SIGNOFF_JOBS) --out $(ECO4_SIGNOFF_DIR)/sdt_top || status=1; \
+	$(MAKE) checks-eco4 || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) eco3-pictures || status=1; \
+	$(MAKE) eco4-pictures || status=1; \
 	exit $$status

@@ -57,19 +57,21 @@ step lane-equivalence make equivalence-lane-placed
 step early-lane signoff run signoff/sdt_lane.toml -j "$jobs" --early build/lane/3_place.def --out build/signoff/ci/sdt_lane.early
 step early-top signoff run signoff/sdt_top.toml -j "$jobs" --early build/synth/sdt_top/synth.v --out build/signoff/ci/sdt_top.early
 
-# Release 1.4, the newest: the three ECOs' patches on a copy of the
-# sources, its model, cases and decoder bench, function at both levels with
-# mutants and coverage, and the changed registers from release 1.3's lane
-# synthesis
-step eco3-source make eco3-source
-step eco3-model bash -c 'cd build/eco3/src && python3 -m pytest -q model/test_model.py'
-step eco3-cases-current bash -c 'cd build/eco3/src && python3 model/generate_cases.py > /dev/null && sha256sum --quiet -c applied'
-step eco3-decode-unit make unit-decode-eco3
-step eco3-function-lane signoff run signoff/sdt_lane_eco3.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_lane_eco3
-step eco3-function-top signoff run signoff/sdt_top_eco3.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_top_eco3
-step eco3-changed-registers make eco3-changed-registers
+# Release 1.5, the newest: the four ECOs' patches on a copy of the
+# sources, its model, cases and decoder bench, the USB jitter case and
+# probe, function at both levels with mutants and coverage, and the changed
+# registers from release 1.4's lane synthesis
+step eco4-source make eco4-source
+step eco4-model bash -c 'cd build/eco4/src && python3 -m pytest -q model/test_model.py'
+step eco4-cases-current bash -c 'cd build/eco4/src && python3 model/generate_cases.py > /dev/null && sha256sum --quiet -c applied'
+step eco4-decode-unit make unit-decode-eco4
+step eco4-usb-jitter-case make bench-case BENCH_SOURCES=build/eco4/src BENCH_CASE=usb_jitter_limit
+step eco4-usb-jitter-probe make probe-usb-jitter-limit
+step eco4-function-lane signoff run signoff/sdt_lane_eco4.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_lane_eco4
+step eco4-function-top signoff run signoff/sdt_top_eco4.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_top_eco4
+step eco4-changed-registers make eco4-changed-registers
 
-# Mutant survivors of release 1.4 that no port shows, proved equal to the
+# Mutant survivors of release 1.5 that no port shows, proved equal to the
 # design
 step lane-mutant-proofs make prove-lane-mutants
 step top-mutant-proofs make prove-top-mutants
