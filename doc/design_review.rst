@@ -8,7 +8,8 @@ marked open has been fixed in the plan (Boucle-SDT design plan) and, where it
 shows at a port or register, in the Boucle-SDT interface.
 
 Findings 48 and 49 came from the probes run on release 1.4, whose lane
-mends eight faults of release 1.3 (Runs, release 1.4). Both are open.
+mends eight faults of release 1.3 (Runs, release 1.4). Finding 49 was fixed
+in release 1.5 (Runs, release 1.5), and finding 48 is open.
 
 Findings 41 to 47 came from a reading of functional ECO 2 (release 1.3)
 against the interface, with probes that run one sampled line through the
@@ -606,7 +607,15 @@ covered by now, the open ones by a probe that fails.
        long DATA packets, where a loop that corrects once a word drifts to
        about 0.9 sample.
      - major
-     - Open. Taking an error at every edge of a word, not only its first
-       and last, is a larger change of the loop than this release made.
-     - ``make probe-usb-jitter-limit`` (fails, a listed miss);
-       ``usb_jitter_sync`` holds the reported packet, which passes
+     - Fixed in release 1.5. The loop took the distance between a word's
+       first and last edges to the nearest whole bit, which is half a bit
+       wrong once two edges lie 1.93 samples off their distance, and its
+       integral term followed the edges' displacement. Each edge's error is
+       now taken within half a bit of the phase, in the SYNC the whole bits
+       are the edges less one, the three words after the hard sync correct
+       the phase at once by the whole error, a half and a quarter, ``LOOP``
+       at 0 gives USB the gains 0xF3, and the framer passes over a 1 bit
+       after fewer than three 0 bits of the SYNC.
+     - ``make probe-usb-jitter-limit`` (every edge at 0.58 and 0.57 sample,
+       3,000 packets at each rate, none lost);
+       ``usb_jitter_limit``, which release 1.4 fails

@@ -366,10 +366,13 @@ and removal of the 0 bit that follows six 1 bits:
 
 * A packet starts at an edge on an idle line. The SYNC is at least three 0
   bits and then a 1 bit (12 to 32 bits arrive after hubs), and the edge that
-  starts the packet is the first of the three 0 bits. An edge followed by
-  fewer than three 0 bits is ignored. Hits are promised for a SYNC of 12 bits
-  or more. After a shorter SYNC, a data packet close behind its token may be
-  compared with a bank that still holds some of another class's patterns.
+  starts the packet is the first of the three 0 bits. Within the SYNC, a 1
+  bit after fewer than three 0 bits is passed over while the line keeps
+  changing, because the loop can misread the first bits of a jittered SYNC.
+  An edge followed by three 1 bits before three 0 bits is ignored. Hits are
+  promised for a SYNC of 12 bits or more. After a shorter SYNC, a data
+  packet close behind its token may be compared with a bank that still holds
+  some of another class's patterns.
 * The packet ends at the seventh 1 bit in a row (the end-of-packet stuff
   violation); that bit is the last bit. The seven bits before it belong to
   the EOP. If the remaining bit count is not a multiple of 8, the outcome is
@@ -804,7 +807,7 @@ cross to the lane over its register bus.
      - ``LOOP``
      - RW
      - 3:0 proportional shift, 7:4 integral shift; reset 0x00, which
-       selects 0xA2 for USB and 0xF1 for CAN. Other values set the gains for
+       selects 0xF3 for USB and 0xF1 for CAN. Other values set the gains for
        evaluation, and a nibble of 0 in them is a shift of 0
    * - 0x14
      - ``COMPARE_BASE``
@@ -858,9 +861,13 @@ half a step, so the pick is the sample nearest the bit's centre: with under
 four samples a bit, the first sample after the centre can lie next to the
 following edge once the line has jitter. At each word's first transition
 the phase error is the phase at that sample less half a step. For USB it is
-taken at the mean of the word's first and last transitions instead, by
-adding half the phase that ``NCO_NOMINAL`` gives from the first to the last,
-less whole bits. The phase is corrected by the error shifted right by the
+the mean of the errors at the word's first and last transitions instead,
+each taken within half a bit of the phase. The last one's is the first one's
+plus the phase that ``NCO_NOMINAL`` gives from the first to the last, less
+whole bits. In the word with the hard sync and the next, whose transitions
+are all SYNC bits, the whole bits are the transitions less one, as long as
+that leaves at most 0.625 bit, and otherwise the nearest number. The phase
+is corrected by the error shifted right by the
 proportional shift, and the integral term by the error shifted right by the
 integral shift. The integral term is held within 1/32 of the step that it
 corrects, ``NCO_NOMINAL`` >> 5 (``NCO_DATA`` >> 5 in a CAN FD data phase)
@@ -871,9 +878,10 @@ the transceivers delay edges into recessive (Edge jitter). On the first edge
 after an idle line (USB) or at a start of frame (CAN) the phase is set as if
 that edge were a bit boundary halfway between two samples, for USB at the
 mean of the word's first and last transitions, and the integral term is
-cleared. For USB the word after the one with the hard sync then corrects the
-phase at once by half its error, not through the proportional shift, and
-leaves the integral term alone. At the CAN FD rate change, in both
+cleared. For USB the three words after the one with the hard sync then
+correct the phase at once, by the whole error, by half of it and by a
+quarter, not through the proportional shift, and leave the integral term
+alone. At the CAN FD rate change, in both
 directions, the phase is
 set to the new sample point at the bit's sample and the integral term is
 cleared, since it was learned at the other rate's step. The switch takes the

@@ -120,6 +120,37 @@ groups are placed as for release 1.2, and the top keeps release 1.3's
 database with the new lane's GDS and views. Its run record is Runs, release
 1.4.
 
+ECO 4 (release 1.5) is in ``eco4/`` and is applied after the first three:
+
+=============================== ==============================================
+patch                           change
+=============================== ==============================================
+``01-usb-loop.patch``           ``sdt_dpll.sv``: each edge's error is taken
+                                within half a bit of the phase and a word's
+                                error is their mean, the whole bits of a SYNC
+                                word are its edges less one, and the three
+                                words after the hard sync correct at once;
+                                ``sdt_lane_registers.sv``: ``LOOP`` at 0
+                                gives USB the gains 0xF3;
+                                ``sdt_usb_framer.sv``: a 1 bit after fewer
+                                than three 0 bits of the SYNC is passed over;
+                                the model and its tests likewise, and the
+                                decoder bench at the new reset gains
+``02-jitter-case.patch``        the case ``usb_jitter_limit``, with every
+                                edge at 0.57 or 0.58 sample, and the
+                                regenerated cases
+=============================== ==============================================
+
+``make eco4-source`` applies the four folders to ``build/eco4/src``. The
+mend changes 64 registers and adds 5, among them the loop's phase. A
+functional ECO of release 1.4's routed lane (``make
+eco4-functional-attempt``) copied 2,482 cells into it, which took free
+sites up to 98 um from their logic, and left setup 1.6 ns short on the
+paths into the phase, so ``eco4.mk`` lays the lane out again as
+``eco3.mk`` did, with release 1.4's pins. The top keeps release 1.4's
+database with the new lane's GDS and views. Its run record is Runs,
+release 1.5.
+
 To change a patch, apply the folder to a clean copy, edit, and write the
 difference back with ``diff -ruN`` or ``git diff`` against the copy before
 the edit; the cases in a patch are regenerated with the patched generator.
