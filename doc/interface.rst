@@ -297,8 +297,8 @@ that changes ``MODE`` (9 21/64 nominal bit times of recessive line for CAN,
 see CAN and CAN FD, and 8 bit times with no transition for USB), so a frame
 already under way when reset ends or the
 lane is switched on is not decoded. For USB the 8 bit times are counted at
-``NCO_NOMINAL`` in the words after the one presented in the cycle of the
-write's ``reg_ack`` (after reset, from the first word), and a packet is
+``NCO_NOMINAL`` in the words from the one presented in the cycle of the
+write's ``reg_ack`` on (after reset, from the first word), and a packet is
 decoded if its first edge lies in a word that at least 8 such bit times
 precede. At 480 Mb/s that is from the second word after the one with
 ``reg_ack``. A write that changes ``MODE`` ends the
@@ -370,9 +370,10 @@ and removal of the 0 bit that follows six 1 bits:
   bit after fewer than three 0 bits is passed over while the line keeps
   changing, because the loop can misread the first bits of a jittered SYNC.
   An edge followed by three 1 bits before three 0 bits is ignored. Hits are
-  promised for a SYNC of 12 bits or more. After a shorter SYNC, a data
-  packet close behind its token may be compared with a bank that still holds
-  some of another class's patterns.
+  promised when the data packet and the packets on either side of it have a
+  SYNC of 12 bits or more. After a shorter SYNC, a data packet close behind
+  its token, or one that a token follows closely, may be compared with a
+  bank that still holds some of another class's patterns.
 * The packet ends at the seventh 1 bit in a row (the end-of-packet stuff
   violation); that bit is the last bit. The seven bits before it belong to
   the EOP. If the remaining bit count is not a multiple of 8, the outcome is
@@ -888,10 +889,10 @@ cleared, since it was learned at the other rate's step. The switch takes the
 loop about 13 words, and edges in that time correct nothing.
 
 With the integral term held so, a CAN frame that the decoder cannot follow,
-such as an FD data phase sampled at the nominal rate, ends with a stuff
-error at the sixth bit picked on a recessive line, within 6.2 nominal bit
-times of it (picks can lie up to 32/31 of a bit apart), and the decoder then
-waits for the next start of frame.
+such as an FD data phase sampled at the nominal rate, ends with an error at
+the latest at the sixth bit picked on a recessive line (a stuff error
+there), within 6.2 nominal bit times of it (picks can lie up to 32/31 of a
+bit apart), and the decoder then waits for the next start of frame.
 
 The step is loaded from ``NCO_NOMINAL`` or ``NCO_DATA`` only at a hard sync,
 a rate change and a write that changes ``MODE``. ``NCO_NOMINAL``,
