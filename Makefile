@@ -237,8 +237,8 @@ antenna-strict-eco3:
 signoff-1.4: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef spares eco2 \
 	$(ECO2_TOP_DIR)/sdt_top.lef eco3 $(ECO3_TOP_DIR)/sdt_top.lef
 	status=0; \
-	signoff run signoff/sdt_lane_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO3_SIGNOFF_DIR)/sdt_lane || status=1; \
-	signoff run signoff/sdt_top_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO3_SIGNOFF_DIR)/sdt_top || status=1; \
+	signoff run signoff/sdt_lane_eco3.toml -j $(SIGNOFF_JOBS) --out $(ECO3_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_eco3.toml -j $(SIGNOFF_JOBS) --out $(ECO3_SIGNOFF_DIR)/sdt_top || status=1; \
 	$(MAKE) checks-eco3 || status=1; \
 	exit $$status
 
