@@ -59,6 +59,21 @@ sdt_lane_eco3,setup_slack_ns,1.29139
 sdt_lane_eco3,synth_cells,19179
 sdt_lane_eco3,timed_endpoints,16908
 sdt_lane_eco3,wire_length_um,1.37589e+06
+sdt_lane_eco4,bench_lane_latency_cycles,18
+sdt_lane_eco4,bench_lane_words_per_cycle,1
+sdt_lane_eco4,bench_trigger_latency_cycles,28
+sdt_lane_eco4,cell_area_um2,425970
+sdt_lane_eco4,core_area_um2,804062
+sdt_lane_eco4,die_area_um2,965306
+sdt_lane_eco4,excepted_endpoints,0
+sdt_lane_eco4,exceptions,2
+sdt_lane_eco4,hold_slack_ns,0.10387
+sdt_lane_eco4,period_ns,8.62
+sdt_lane_eco4,power_mw,20.8971
+sdt_lane_eco4,setup_slack_ns,1.17452
+sdt_lane_eco4,synth_cells,19515
+sdt_lane_eco4,timed_endpoints,16933
+sdt_lane_eco4,wire_length_um,1.36774e+06
 sdt_lane_spares,bench_lane_latency_cycles,18
 sdt_lane_spares,bench_lane_words_per_cycle,1
 sdt_lane_spares,bench_trigger_latency_cycles,28
@@ -138,6 +153,22 @@ sdt_top_eco3,setup_slack_ns,1.55868
 sdt_top_eco3,synth_cells,14967
 sdt_top_eco3,timed_endpoints,18491
 sdt_top_eco3,wire_length_um,2.10187e+06
+sdt_top_eco4,bench_lane_latency_cycles,18
+sdt_top_eco4,bench_lane_words_per_cycle,1
+sdt_top_eco4,bench_trigger_latency_cycles,28
+sdt_top_eco4,cell_area_um2,418999
+sdt_top_eco4,core_area_um2,5.26597e+06
+sdt_top_eco4,die_area_um2,5.44658e+06
+sdt_top_eco4,excepted_endpoints,344
+sdt_top_eco4,exceptions,8
+sdt_top_eco4,hold_slack_ns,0.073117
+sdt_top_eco4,max_delays_ns,18.62
+sdt_top_eco4,period_ns,8.62
+sdt_top_eco4,power_mw,112.521
+sdt_top_eco4,setup_slack_ns,1.55868
+sdt_top_eco4,synth_cells,14967
+sdt_top_eco4,timed_endpoints,18491
+sdt_top_eco4,wire_length_um,2.10187e+06
 sdt_top_spares,bench_lane_latency_cycles,18
 sdt_top_spares,bench_lane_words_per_cycle,1
 sdt_top_spares,bench_trigger_latency_cycles,28
