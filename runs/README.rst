@@ -67,6 +67,12 @@ record                 commit  level stage          WNS (ns) TNS (ns) hold (ns) 
 16_eco3.rst            5e80af9 lane  sign-off       +1.291   0        +0.085    22       0   428,061
 16_eco3.rst            5e80af9 top   sign-off       +1.559   0        +0.073    n/a      0   418,999
 16_eco3.rst            5e80af9 both  flat timing    +1.193   0        +0.047    n/a      n/a n/a
+17_eco4.rst            3d19637 lane  ECO attempt    -1.598   -27.5    +0.091    n/a      n/r n/r
+17_eco4.rst            3d19637 lane  global route   +1.054   0        +0.086    5        n/a n/r
+17_eco4.rst            3d19637 lane  routed         +1.213   0        +0.091    n/a      0   n/r
+17_eco4.rst            3d19637 lane  sign-off       +1.175   0        +0.104    5        0   425,970
+17_eco4.rst            3d19637 top   sign-off       +1.559   0        +0.073    n/a      0   418,999
+17_eco4.rst            3d19637 both  flat timing    +1.090   0        +0.004    n/a      n/a n/a
 ====================== ======= ===== ============== ======== ======== ========= ======== === ==========
 
 \* synthesis area without the SRAMs, \*\* placed area with the SRAMs, † failed.
@@ -114,3 +120,12 @@ lane, at the repair after placement, where it was stopped. The global route
 and routed rows are the flow's own timing of the new run (after the spares
 for the routed row), and the top's row is release 1.3's database on the new
 lane's views.
+
+The ``17_eco4.rst`` rows are release 1.5, the lane laid out again from its
+patched RTL in release 1.4's boundary, all from the release run of
+``3d19637`` but the ECO attempt, which is ``make
+eco4-functional-attempt`` on the working build at that commit: the
+functional ECO on release 1.4's lane, to its own routed timing. The global
+route and routed rows are the flow's own timing of the new run (after the
+spares for the routed row), and the top's row is release 1.4's database on
+the new lane's views.
