@@ -287,11 +287,11 @@ ns hold at the fast, 22 control pins from 20 flops). An earlier release run
 of ``9e5e2d9`` passed the lane's run of record with the mutant of the third
 quick correction alive, and was stopped during the top's.
 
-What was not run: the strict antenna check of release 1.5 (``make
-antenna-strict-eco4``, half an hour), and a CI rehearsal of the final
-commit; a rehearsal of ``9e5e2d9`` with an empty ``HOME`` and
-``CI_JOBS=4`` passed 26 of 26 steps in 36 minutes beside the stopped
-release run.
+A CI rehearsal of ``74f0dd8`` on a clean clone with an empty ``HOME`` and
+8 jobs, the machine otherwise idle, passed 26 of 26 steps in 15.6 minutes;
+one of ``9e5e2d9`` with 4 jobs beside the stopped release run had taken 36.
+The strict antenna check of release 1.5 (``make antenna-strict-eco4``, half
+an hour) was not run.
 
 What is open
 ------------
