@@ -78,7 +78,7 @@ word while the filter's land three words later. The interface's Frames and
 their last bit, ``LOOP`` and Digital PLL sections state the new rules.
 
 A sweep harness of the decoder's RTL in the probe bench, not kept, ran the
-issue's kind of traffic (tokens, handshakes, SPLITs and data of up to 20
+reported kind of traffic (tokens, handshakes, SPLITs and data of up to 20
 bytes, SYNCs of 12 to 32 bits, 8 to 20 idle bit times apart, 600 packets a
 draw) while the mend was built up. With every edge at exactly ±0.58 sample
 and random signs, release 1.4 lost 74 of 12,000. The framer's rule alone
