@@ -290,8 +290,18 @@ quick correction alive, and was stopped during the top's.
 A CI rehearsal of ``74f0dd8`` on a clean clone with an empty ``HOME`` and
 8 jobs, the machine otherwise idle, passed 26 of 26 steps in 15.6 minutes;
 one of ``9e5e2d9`` with 4 jobs beside the stopped release run had taken 36.
-The strict antenna check of release 1.5 (``make antenna-strict-eco4``, half
-an hour) was not run.
+The strict antenna check of release 1.5 (``make antenna-strict-eco4``) ran
+after the release, on a build of ``c69f347`` (release 1.5's sources and
+flow, documents aside) made from an empty ``build/``: no marker at either
+level, 31 rules judged, in 12 minutes for the lane and 29 for the top, with
+a CI rehearsal on the machine at the same time. That build's lane stages
+gave the run's figures above (setup +1.054 ns at global route, +1.217 ns
+routed, one marker cleared by the routing ECO stage). The release run's
+build was no longer on the machine, so its DEFs were not compared with
+this build's.
+
+A CI rehearsal of ``c69f347`` on a clean clone with an empty ``HOME`` and
+6 jobs, beside that antenna check, passed 26 of 26 steps in 30.4 minutes.
 
 What is open
 ------------
