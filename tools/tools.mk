@@ -80,6 +80,11 @@ ECO4_LANE_NETLIST := $(SYNTH_DIR)/sdt_lane-eco4/synth.v
 $(ECO4_LANE_NETLIST): $(call stamp,$(ECO4_SRC)/applied constraints/sdt_lane.sdc tools/synth.tcl)
 	$(call synthesize,sdt_lane,$(addprefix $(ECO4_SRC)/,$(LANE_FILES)),,,rst_sample_n)
 
+# The lane of release 1.6: the copy with the patches of all five ECOs
+ECO5_LANE_NETLIST := $(SYNTH_DIR)/sdt_lane-eco5/synth.v
+$(ECO5_LANE_NETLIST): $(call stamp,$(ECO5_SRC)/applied constraints/sdt_lane.sdc tools/synth.tcl)
+	$(call synthesize,sdt_lane,$(addprefix $(ECO5_SRC)/,$(LANE_FILES)),,,rst_sample_n)
+
 $(TOP_NETLIST): $(call stamp,$(TOP_FILES) constraints/sdt_top.sdc tools/synth.tcl)
 	$(call synthesize,sdt_top,$(TOP_FILES),sdt_lane,,rst_sample_n rst_fabric_n)
 
@@ -127,11 +132,18 @@ $(EQCHECK_DIR)/sdt_top/passed: $(TOP_NETLIST) tools/eqcheck_job.py
 equivalence-lane: $(EQCHECK_DIR)/sdt_lane/passed
 equivalence-top: $(EQCHECK_DIR)/sdt_top/passed
 
-# Mutant proofs run on release 1.5's RTL, the copy with all four ECOs'
-# patches, against its lane synthesis, and on release 1.4's, 1.3's or 1.0's
-# with MUTANT_RELEASE=1.4, 1.3 or 1.0. Each release keeps its own results.
-MUTANT_RELEASE ?= 1.5
-ifeq ($(MUTANT_RELEASE),1.5)
+# Mutant proofs run on release 1.6's RTL, the copy with all five ECOs'
+# patches, against its lane synthesis, and on release 1.5's, 1.4's, 1.3's
+# or 1.0's with MUTANT_RELEASE=1.5, 1.4, 1.3 or 1.0. Each release keeps its
+# own results.
+MUTANT_RELEASE ?= 1.6
+ifeq ($(MUTANT_RELEASE),1.6)
+MUTANT_LANE_FILES := $(addprefix $(ECO5_SRC)/,$(LANE_FILES))
+MUTANT_TOP_FILES := $(addprefix $(ECO5_SRC)/,$(TOP_FILES))
+MUTANT_LANE_SOURCES := $(call stamp,$(ECO5_SRC)/applied)
+MUTANT_TOP_SOURCES := $(MUTANT_LANE_SOURCES)
+MUTANT_LANE_SYNTH := sdt_lane-eco5
+else ifeq ($(MUTANT_RELEASE),1.5)
 MUTANT_LANE_FILES := $(addprefix $(ECO4_SRC)/,$(LANE_FILES))
 MUTANT_TOP_FILES := $(addprefix $(ECO4_SRC)/,$(TOP_FILES))
 MUTANT_LANE_SOURCES := $(call stamp,$(ECO4_SRC)/applied)
@@ -156,7 +168,7 @@ MUTANT_LANE_SOURCES := $(LANE_FILES)
 MUTANT_TOP_SOURCES := $(TOP_FILES)
 MUTANT_LANE_SYNTH := sdt_lane
 else
-$(error MUTANT_RELEASE must be 1.5, 1.4, 1.3 or 1.0, not $(MUTANT_RELEASE))
+$(error MUTANT_RELEASE must be 1.6, 1.5, 1.4, 1.3 or 1.0, not $(MUTANT_RELEASE))
 endif
 MUTANT_LANE_NETLIST := $(SYNTH_DIR)/$(MUTANT_LANE_SYNTH)/synth.v
 
@@ -380,6 +392,13 @@ unit-decode-eco4: $(ECO4_SRC)/applied
 	@$(PYTHON) $(ECO4_SRC)/tests/unit/decode/run_decode_bench.py --build $(UNIT_DIR)/decode-eco4 $(DECODE_UNIT_FLAGS) \
 		--simulator "poppy sim --top tb_lane_decode --threads 1 $(addprefix $(ECO4_SRC)/,$(DECODE_UNIT_FILES))"
 
+# The same bench and RTL of release 1.6
+.PHONY: unit-decode-eco5
+unit-decode-eco5: $(ECO5_SRC)/applied
+	@mkdir -p $(UNIT_DIR)/decode-eco5
+	@$(PYTHON) $(ECO5_SRC)/tests/unit/decode/run_decode_bench.py --build $(UNIT_DIR)/decode-eco5 $(DECODE_UNIT_FLAGS) \
+		--simulator "poppy sim --top tb_lane_decode --threads 1 $(addprefix $(ECO5_SRC)/,$(DECODE_UNIT_FILES))"
+
 # Unit bench of the top with stand-in lanes: three seeds of the main run,
 # and the time marker after 2^24 quiet cycles, about 20 s, in a run of its
 # own. The bench reports a miss without $error, so a run passes only with
@@ -410,7 +429,8 @@ unit-top:
 # BENCH_SOURCES=build/eco2/src takes the bench and cases of release 1.3,
 # can_intermission, can_overload and can_error_frame among them, and
 # BENCH_SOURCES=build/eco3/src those of release 1.4, and
-# BENCH_SOURCES=build/eco4/src those of release 1.5.
+# BENCH_SOURCES=build/eco4/src those of release 1.5, and
+# BENCH_SOURCES=build/eco5/src those of release 1.6.
 BENCH_DIR ?= build/bench
 BENCH_SOURCES ?= $(ECO1_SRC)
 BENCH_RTL ?= $(BENCH_SOURCES)/rtl
@@ -428,7 +448,8 @@ bench-canfd-long: bench-case
 
 bench-case: $(ECO1_SRC)/applied $(if $(filter $(ECO2_SRC)%,$(BENCH_SOURCES) $(BENCH_RTL)),$(ECO2_SRC)/applied) \
 	$(if $(filter $(ECO3_SRC)%,$(BENCH_SOURCES) $(BENCH_RTL)),$(ECO3_SRC)/applied) \
-	$(if $(filter $(ECO4_SRC)%,$(BENCH_SOURCES) $(BENCH_RTL)),$(ECO4_SRC)/applied)
+	$(if $(filter $(ECO4_SRC)%,$(BENCH_SOURCES) $(BENCH_RTL)),$(ECO4_SRC)/applied) \
+	$(if $(filter $(ECO5_SRC)%,$(BENCH_SOURCES) $(BENCH_RTL)),$(ECO5_SRC)/applied)
 	@test -n "$(strip $(TOP_FILES))" || { echo "no RTL files for sdt_top: check its design description"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	@log=$(BENCH_DIR)/$(BENCH_CASE)-$(subst /,_,$(BENCH_RTL)).log; \
@@ -478,17 +499,33 @@ probe-can-intermission-open: PROBE_SRC ?= $(ECO2_SRC)
 probe-can-intermission-open: $(ECO1_SRC)/applied $(ECO2_SRC)/applied
 	$(call run_probes,intermission_open,$(PROBE_DIR)/intermission)
 
-# USB HS at the edge-jitter limit on release 1.5's sources: edges drawn
+# USB HS at the edge-jitter limit on release 1.6's sources: edges drawn
 # inside the limit, and every edge at the limit or 0.01 sample inside it
 .PHONY: probe-usb-jitter-limit
-probe-usb-jitter-limit: PROBE_SRC ?= $(ECO4_SRC)
-probe-usb-jitter-limit: $(ECO1_SRC)/applied $(ECO4_SRC)/applied
+probe-usb-jitter-limit: PROBE_SRC ?= $(ECO5_SRC)
+probe-usb-jitter-limit: $(ECO1_SRC)/applied $(ECO5_SRC)/applied
 	$(call run_probes,usb_jitter_limit,$(PROBE_DIR)/usb)
 
 # The same with the signs of every edge at the limit searched for the least
 # margin, outside CI (about five minutes). With PROBE_SRC=build/eco3/src,
 # after make eco3-source, it runs release 1.4 at its own gains and fails.
 .PHONY: probe-usb-jitter-search
-probe-usb-jitter-search: PROBE_SRC ?= $(ECO4_SRC)
-probe-usb-jitter-search: $(ECO1_SRC)/applied $(ECO4_SRC)/applied
+probe-usb-jitter-search: PROBE_SRC ?= $(ECO5_SRC)
+probe-usb-jitter-search: $(ECO1_SRC)/applied $(ECO5_SRC)/applied
 	$(call run_probes,usb_jitter_search,$(PROBE_DIR)/usb)
+
+# USB HS packets with SYNCs of 4 to 11 bits inside the edge-jitter limit on
+# release 1.6's sources, through the lane decoder's RTL and the model. With
+# PROBE_SRC=build/eco4/src, after make eco4-source, it runs release 1.5 and
+# fails.
+.PHONY: probe-usb-short-sync
+probe-usb-short-sync: PROBE_SRC ?= $(ECO5_SRC)
+probe-usb-short-sync: $(ECO1_SRC)/applied $(ECO5_SRC)/applied
+	$(call run_probes,usb_short_sync,$(PROBE_DIR)/usb)
+
+# Longer packets at the limit, one in ten after a SYNC of 4 to 11 bits, in
+# 100 runs, outside CI
+.PHONY: probe-usb-short-sync-long
+probe-usb-short-sync-long: PROBE_SRC ?= $(ECO5_SRC)
+probe-usb-short-sync-long: $(ECO1_SRC)/applied $(ECO5_SRC)/applied
+	$(call run_probes,usb_short_sync_long,$(PROBE_DIR)/usb)
