@@ -35,10 +35,15 @@ ECO2_SRC := $(ECO2_DIR)/src
 ECO3_DIR := build/eco3
 ECO3_SRC := $(ECO3_DIR)/src
 
-# Release 1.5 is built by the functional ECO of eco/eco4.mk from release
-# 1.4's layout, with its own patched copy of the sources.
+# Release 1.5's lane is laid out again by eco/eco4.mk from its own patched
+# copy of the sources, in release 1.4's boundary.
 ECO4_DIR := build/eco4
 ECO4_SRC := $(ECO4_DIR)/src
+
+# Release 1.6's lane is laid out again by eco/eco5.mk from its own patched
+# copy of the sources, in release 1.5's boundary.
+ECO5_DIR := build/eco5
+ECO5_SRC := $(ECO5_DIR)/src
 
 include tools/tools.mk
 include flow/flow.mk
@@ -47,6 +52,7 @@ include eco/spares.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include eco/eco4.mk
+include eco/eco5.mk
 include flow/handoff.mk
 include checks/checks.mk
 
@@ -263,12 +269,44 @@ checks-eco4:
 antenna-strict-eco4:
 	$(MAKE) -k antenna-strict $(ECO4_LEVELS)
 
-signoff: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef spares eco2 \
+# Release 1.5 again, as released: the whole sign-off run of both 1.5
+# levels and their own checks (make signoff-1.5)
+signoff-1.5: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef spares eco2 \
 	$(ECO2_TOP_DIR)/sdt_top.lef eco3 $(ECO3_TOP_DIR)/sdt_top.lef eco4 $(ECO4_TOP_DIR)/sdt_top.lef
 	status=0; \
-	signoff run signoff/sdt_lane_eco4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO4_SIGNOFF_DIR)/sdt_lane || status=1; \
-	signoff run signoff/sdt_top_eco4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO4_SIGNOFF_DIR)/sdt_top || status=1; \
+	signoff run signoff/sdt_lane_eco4.toml -j $(SIGNOFF_JOBS) --out $(ECO4_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_eco4.toml -j $(SIGNOFF_JOBS) --out $(ECO4_SIGNOFF_DIR)/sdt_top || status=1; \
 	$(MAKE) checks-eco4 || status=1; \
+	exit $$status
+
+# Release 1.6: every earlier release's layout built from the checkout, the
+# lane laid out again from release 1.6's RTL with release 1.5's boundary,
+# the whole sign-off run of both 1.6 levels, their own checks with the spare
+# check (the lane's clock wires against its run before the spares), the
+# reset path into the lane's memories, and the top held to release 1.5's.
+# Each part runs even when an earlier one fails, and the target fails if any
+# did.
+ECO5_SIGNOFF_DIR := build/signoff-eco5
+ECO5_CHECKS_DIR := build/checks-eco5
+ECO5_LEVELS = CHECK_LANE_DIR=$(ECO5_LANE_DIR) CHECK_TOP_DIR=$(ECO5_TOP_DIR) CHECK_SIGNOFF_DIR=$(ECO5_SIGNOFF_DIR) \
+	CHECKS_DIR=$(ECO5_CHECKS_DIR) SPARES_RELEASED_LANE=$(ECO5_RUN_DIR)/final.def \
+	SPARES_RELEASED_TOP=$(ECO1_TOP_DIR)/final.def RELEASED_TOP_DIR=$(ECO4_TOP_DIR) UNCHANGED_TOP_DIR=$(ECO5_TOP_DIR)
+
+.PHONY: checks-eco5 antenna-strict-eco5
+checks-eco5:
+	$(MAKE) -k checks abstract-tracks-check spares-check unchanged-top reset-path-lane $(ECO5_LEVELS)
+
+# The strict antenna check of both levels of release 1.6
+antenna-strict-eco5:
+	$(MAKE) -k antenna-strict $(ECO5_LEVELS)
+
+signoff: finish-lane abstract-lane spef-lane finish-top spef-top eco1 $(ECO1_TOP_DIR)/sdt_top.lef spares eco2 \
+	$(ECO2_TOP_DIR)/sdt_top.lef eco3 $(ECO3_TOP_DIR)/sdt_top.lef eco4 $(ECO4_TOP_DIR)/sdt_top.lef \
+	eco5 $(ECO5_TOP_DIR)/sdt_top.lef
+	status=0; \
+	signoff run signoff/sdt_lane_eco5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO5_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_eco5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO5_SIGNOFF_DIR)/sdt_top || status=1; \
+	$(MAKE) checks-eco5 || status=1; \
 	exit $$status
 
 # Release 1.0's own levels, signed off as released, and their own checks
@@ -279,18 +317,18 @@ signoff-1.0: finish-lane abstract-lane spef-lane finish-top spef-top
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-# Release: a run of record, the release bars at both levels of release 1.5,
+# Release: a run of record, the release bars at both levels of release 1.6,
 # the own checks again on the release runs' reports, the hand-off of
-# release 1.5 with its spare lists, and the picture of the new lane. Run it
+# release 1.6 with its spare lists, and the picture of the new lane. Run it
 # from a fresh clone with build/ empty. Each step runs even when an earlier
 # one fails, and the target fails if any did.
 .PHONY: release
 release:
 	status=0; \
 	$(MAKE) signoff || status=1; \
-	signoff run signoff/sdt_lane_eco4.toml --release -j $(SIGNOFF_JOBS) --out $(ECO4_SIGNOFF_DIR)/sdt_lane || status=1; \
-	signoff run signoff/sdt_top_eco4.toml --release -j $(SIGNOFF_JOBS) --out $(ECO4_SIGNOFF_DIR)/sdt_top || status=1; \
-	$(MAKE) checks-eco4 || status=1; \
+	signoff run signoff/sdt_lane_eco5.toml --release -j $(SIGNOFF_JOBS) --out $(ECO5_SIGNOFF_DIR)/sdt_lane || status=1; \
+	signoff run signoff/sdt_top_eco5.toml --release -j $(SIGNOFF_JOBS) --out $(ECO5_SIGNOFF_DIR)/sdt_top || status=1; \
+	$(MAKE) checks-eco5 || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) eco4-pictures || status=1; \
+	$(MAKE) eco5-pictures || status=1; \
 	exit $$status

@@ -865,9 +865,14 @@ the phase error is the phase at that sample less half a step. For USB it is
 the mean of the errors at the word's first and last transitions instead,
 each taken within half a bit of the phase. The last one's is the first one's
 plus the phase that ``NCO_NOMINAL`` gives from the first to the last, less
-whole bits. In the word with the hard sync and the next, whose transitions
-are all SYNC bits, the whole bits are the transitions less one, as long as
-that leaves at most 0.625 bit, and otherwise the nearest number. The phase
+whole bits. In the word with the hard sync and the next, the whole bits are
+the nearest number, unless the rest lies between 7/16 and 9/16 bit with at
+least as many whole bits as transitions less one. At the interface's jitter
+the count can then be either number (two transitions 6 samples apart are
+one bit or two). The word with the hard sync then takes the lower number,
+since its first three transitions are SYNC bits, and the next word takes
+the number that leaves the last transition within half a bit of the phase,
+since the SYNC's closing 1 and the PID can lie in it. The phase
 is corrected by the error shifted right by the
 proportional shift, and the integral term by the error shifted right by the
 integral shift. The integral term is held within 1/32 of the step that it
@@ -882,7 +887,8 @@ mean of the word's first and last transitions, and the integral term is
 cleared. For USB the three words after the one with the hard sync then
 correct the phase at once, by the whole error, by half of it and by a
 quarter, not through the proportional shift, and leave the integral term
-alone. At the CAN FD rate change, in both
+alone. The first of them corrects by half its error if it holds a single
+transition, as it can after a SYNC of four or five bits. At the CAN FD rate change, in both
 directions, the phase is
 set to the new sample point at the bit's sample and the integral term is
 cleared, since it was learned at the other rate's step. The switch takes the

@@ -151,6 +151,39 @@ paths into the phase, so ``eco4.mk`` lays the lane out again as
 database with the new lane's GDS and views. Its run record is Runs,
 release 1.5.
 
+ECO 5 (release 1.6) is in ``eco5/`` and is applied after the first four:
+
+=============================== ==============================================
+patch                           change
+=============================== ==============================================
+``01-usb-count.patch``          ``sdt_dpll.sv``: in the hard-sync word and
+                                the next, the whole bits between the first
+                                and last edge are the nearest number, where
+                                the rest lies between 7/16 and 9/16 bit the
+                                hard-sync word takes the lower number and the
+                                next word the one that leaves the last edge
+                                within half a bit of the phase, and a first
+                                quick correction from a single edge is
+                                halved; the model and its tests likewise
+``02-short-sync-case.patch``    the case ``usb_short_sync``: the reported ACK
+                                after a 7-bit SYNC and 3,200 packets with
+                                SYNCs of 4 to 8 bits and edges inside
+                                ±0.58 sample, and the regenerated cases
+``03-sync-case.patch``          a SETUP token after a 4-bit SYNC with every
+                                edge at 0.58 sample in ``usb_sync``, which a
+                                whole first correction from several edges
+                                needs, and the regenerated cases
+=============================== ==============================================
+
+``make eco5-source`` applies the five folders to ``build/eco5/src``. The
+mend changes 25 registers, the loop's phase among them, and adds one. A
+functional ECO of release 1.5's routed lane (``make
+eco5-functional-attempt``) copied 1,645 cells into it, moved cells up to
+98.7 um and left setup 1.05 ns short, so ``eco5.mk`` lays the lane out
+again as ``eco4.mk`` did, with release 1.5's pins. The top keeps release
+1.5's database with the new lane's GDS and views. Its run record is Runs,
+release 1.6.
+
 To change a patch, apply the folder to a clean copy, edit, and write the
 difference back with ``diff -ruN`` or ``git diff`` against the copy before
 the edit; the cases in a patch are regenerated with the patched generator.

@@ -13,8 +13,8 @@ HANDOFF_WORK := build/handoff-work
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
 HANDOFF_LEVELS := sdt_lane sdt_top
-SIGNOFF_DIR ?= build/signoff-eco4
-HANDOFF_CHECKS_DIR ?= build/checks-eco4
+SIGNOFF_DIR ?= build/signoff-eco5
+HANDOFF_CHECKS_DIR ?= build/checks-eco5
 HANDOFF_RUN := $(shell date -u +%Y%m%dT%H%M%SZ)
 
 # Constraints and timing are read in OpenROAD, whose timer sign-off uses.
@@ -23,18 +23,18 @@ HANDOFF_RUN := $(shell date -u +%Y%m%dT%H%M%SZ)
 HANDOFF_STA = $(OPENROAD) -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 
 # Levels
-# The hand-off is release 1.5's: the lane laid out again in ECO 4
-LEVEL_DIR_sdt_lane := $(ECO4_LANE_DIR)
-LEVEL_DIR_sdt_top := $(ECO4_TOP_DIR)
-LEVEL_ENV_sdt_lane = $(ECO4_LANE_ENV)
-LEVEL_ENV_sdt_top = $(ECO4_TOP_ENV)
+# The hand-off is release 1.6's: the lane laid out again in ECO 5
+LEVEL_DIR_sdt_lane := $(ECO5_LANE_DIR)
+LEVEL_DIR_sdt_top := $(ECO5_TOP_DIR)
+LEVEL_ENV_sdt_lane = $(ECO5_LANE_ENV)
+LEVEL_ENV_sdt_top = $(ECO5_TOP_ENV)
 LEVEL_CHECKS_sdt_lane := $(HANDOFF_CHECKS_DIR)/lane
 LEVEL_CHECKS_sdt_top := $(HANDOFF_CHECKS_DIR)/top
 LEVEL_NAME_sdt_lane := lane partition
 LEVEL_NAME_sdt_top := top level
 # The top is timed on the lane's views, as sign-off times it.
 LEVEL_READS_sdt_lane :=
-LEVEL_READS_sdt_top := $(ECO4_LANE_DIR)/sdt_lane.lef $(ECO4_LANE_LIBS)
+LEVEL_READS_sdt_top := $(ECO5_LANE_DIR)/sdt_lane.lef $(ECO5_LANE_LIBS)
 
 # Abstracts
 # The level folders are parameters, so that the abstract rules and their
@@ -58,7 +58,7 @@ $(SIGNOFF_DIR)/%:
 	@echo "handoff: no $@, which sign-off writes (make signoff)"; exit 1
 
 $(HANDOFF_CHECKS_DIR)/%:
-	@echo "handoff: no $@, which the own checks write (make checks-eco4, after sign-off)"; exit 1
+	@echo "handoff: no $@, which the own checks write (make checks-eco5, after sign-off)"; exit 1
 
 # Records
 # Each step writes what its file is, where it comes from and the commit and

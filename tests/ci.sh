@@ -57,21 +57,23 @@ step lane-equivalence make equivalence-lane-placed
 step early-lane signoff run signoff/sdt_lane.toml -j "$jobs" --early build/lane/3_place.def --out build/signoff/ci/sdt_lane.early
 step early-top signoff run signoff/sdt_top.toml -j "$jobs" --early build/synth/sdt_top/synth.v --out build/signoff/ci/sdt_top.early
 
-# Release 1.5, the newest: the four ECOs' patches on a copy of the
-# sources, its model, cases and decoder bench, the USB jitter case and
-# probe, function at both levels with mutants and coverage, and the changed
-# registers from release 1.4's lane synthesis
-step eco4-source make eco4-source
-step eco4-model bash -c 'cd build/eco4/src && python3 -m pytest -q model/test_model.py'
-step eco4-cases-current bash -c 'cd build/eco4/src && python3 model/generate_cases.py > /dev/null && sha256sum --quiet -c applied'
-step eco4-decode-unit make unit-decode-eco4
-step eco4-usb-jitter-case make bench-case BENCH_SOURCES=build/eco4/src BENCH_CASE=usb_jitter_limit
-step eco4-usb-jitter-probe make probe-usb-jitter-limit
-step eco4-function-lane signoff run signoff/sdt_lane_eco4.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_lane_eco4
-step eco4-function-top signoff run signoff/sdt_top_eco4.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_top_eco4
-step eco4-changed-registers make eco4-changed-registers
+# Release 1.6, the newest: the five ECOs' patches on a copy of the
+# sources, its model, cases and decoder bench, the USB cases and probes at
+# the jitter limit, function at both levels with mutants and coverage, and
+# the changed registers from release 1.5's lane synthesis
+step eco5-source make eco5-source
+step eco5-model bash -c 'cd build/eco5/src && python3 -m pytest -q model/test_model.py'
+step eco5-cases-current bash -c 'cd build/eco5/src && python3 model/generate_cases.py > /dev/null && sha256sum --quiet -c applied'
+step eco5-decode-unit make unit-decode-eco5
+step eco5-usb-jitter-case make bench-case BENCH_SOURCES=build/eco5/src BENCH_CASE=usb_jitter_limit
+step eco5-usb-short-sync-case make bench-case BENCH_SOURCES=build/eco5/src BENCH_CASE=usb_short_sync
+step eco5-usb-jitter-probe make probe-usb-jitter-limit
+step eco5-usb-short-sync-probe make probe-usb-short-sync
+step eco5-function-lane signoff run signoff/sdt_lane_eco5.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_lane_eco5
+step eco5-function-top signoff run signoff/sdt_top_eco5.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci/sdt_top_eco5
+step eco5-changed-registers make eco5-changed-registers
 
-# Mutant survivors of release 1.5 that no port shows, proved equal to the
+# Mutant survivors of release 1.6 that no port shows, proved equal to the
 # design
 step lane-mutant-proofs make prove-lane-mutants
 step top-mutant-proofs make prove-top-mutants
