@@ -73,6 +73,12 @@ record                 commit  level stage          WNS (ns) TNS (ns) hold (ns) 
 17_eco4.rst            3d19637 lane  sign-off       +1.175   0        +0.104    5        0   425,970
 17_eco4.rst            3d19637 top   sign-off       +1.559   0        +0.073    n/a      0   418,999
 17_eco4.rst            3d19637 both  flat timing    +1.090   0        +0.004    n/a      n/a n/a
+18_eco5.rst            a09a6a1 lane  ECO attempt    -1.048   -12.3    +0.100    n/a      n/r n/r
+18_eco5.rst            a09a6a1 lane  global route   +1.196   0        +0.093    3        n/a n/r
+18_eco5.rst            a09a6a1 lane  routed         +1.271   0        +0.090    n/a      0   n/r
+18_eco5.rst            a09a6a1 lane  sign-off       +1.261   0        +0.099    3        0   427,948
+18_eco5.rst            a09a6a1 top   sign-off       +1.559   0        +0.035    n/a      0   418,999
+18_eco5.rst            a09a6a1 both  flat timing    +1.151   0        +0.029    n/a      n/a n/a
 ====================== ======= ===== ============== ======== ======== ========= ======== === ==========
 
 \* synthesis area without the SRAMs, \*\* placed area with the SRAMs, † failed.
@@ -129,3 +135,11 @@ functional ECO on release 1.4's lane, to its own routed timing. The global
 route and routed rows are the flow's own timing of the new run (after the
 spares for the routed row), and the top's row is release 1.4's database on
 the new lane's views.
+
+The ``18_eco5.rst`` rows are release 1.6, the lane laid out again from its
+patched RTL in release 1.5's boundary, all from the release run of
+``a09a6a1`` but the ECO attempt, which is ``make eco5-functional-attempt``
+on the working build at that commit: the functional ECO on release 1.5's
+lane, to its own routed timing. The global route and routed rows are the
+flow's own timing of the new run (after the spares for the routed row), and
+the top's row is release 1.5's database on the new lane's views.

@@ -74,6 +74,21 @@ sdt_lane_eco4,setup_slack_ns,1.17452
 sdt_lane_eco4,synth_cells,19515
 sdt_lane_eco4,timed_endpoints,16933
 sdt_lane_eco4,wire_length_um,1.36774e+06
+sdt_lane_eco5,bench_lane_latency_cycles,18
+sdt_lane_eco5,bench_lane_words_per_cycle,1
+sdt_lane_eco5,bench_trigger_latency_cycles,28
+sdt_lane_eco5,cell_area_um2,427948
+sdt_lane_eco5,core_area_um2,804062
+sdt_lane_eco5,die_area_um2,965306
+sdt_lane_eco5,excepted_endpoints,0
+sdt_lane_eco5,exceptions,2
+sdt_lane_eco5,hold_slack_ns,0.09883
+sdt_lane_eco5,period_ns,8.62
+sdt_lane_eco5,power_mw,20.796
+sdt_lane_eco5,setup_slack_ns,1.26084
+sdt_lane_eco5,synth_cells,19537
+sdt_lane_eco5,timed_endpoints,16938
+sdt_lane_eco5,wire_length_um,1.41215e+06
 sdt_lane_spares,bench_lane_latency_cycles,18
 sdt_lane_spares,bench_lane_words_per_cycle,1
 sdt_lane_spares,bench_trigger_latency_cycles,28
@@ -169,6 +184,22 @@ sdt_top_eco4,setup_slack_ns,1.55868
 sdt_top_eco4,synth_cells,14967
 sdt_top_eco4,timed_endpoints,18491
 sdt_top_eco4,wire_length_um,2.10187e+06
+sdt_top_eco5,bench_lane_latency_cycles,18
+sdt_top_eco5,bench_lane_words_per_cycle,1
+sdt_top_eco5,bench_trigger_latency_cycles,28
+sdt_top_eco5,cell_area_um2,418999
+sdt_top_eco5,core_area_um2,5.26597e+06
+sdt_top_eco5,die_area_um2,5.44658e+06
+sdt_top_eco5,excepted_endpoints,344
+sdt_top_eco5,exceptions,8
+sdt_top_eco5,hold_slack_ns,0.035456
+sdt_top_eco5,max_delays_ns,18.62
+sdt_top_eco5,period_ns,8.62
+sdt_top_eco5,power_mw,112.116
+sdt_top_eco5,setup_slack_ns,1.55868
+sdt_top_eco5,synth_cells,14967
+sdt_top_eco5,timed_endpoints,18491
+sdt_top_eco5,wire_length_um,2.10187e+06
 sdt_top_spares,bench_lane_latency_cycles,18
 sdt_top_spares,bench_lane_words_per_cycle,1
 sdt_top_spares,bench_trigger_latency_cycles,28
